@@ -1,0 +1,252 @@
+Dupnitsa-GFE interface
+======================
+
+The block takes the ODUflex payload of one 200G client as 256-bit words on
+``clk_otn``, finds the GFP-F frames in it (ITU-T G.7041, frame-mapped GFP),
+stores the good Ethernet frames and sends them to the FlexE shim as 64b/66b
+blocks on ``clk_core``. A register port on ``clk_reg`` gives configuration,
+status and frame statistics. This note specifies what is seen at the ports and
+registers. The internals are in the specification.
+
+Ports
+-----
+
+All inputs are sampled and all outputs are launched on the rising edge of the
+clock named in the table. Resets are active low and asynchronous at the pin.
+
+========================  =====  ===  ==========  =================================================
+port                      width  dir  clock       function
+========================  =====  ===  ==========  =================================================
+``clk_core``              1      in               1,125 MHz, Ethernet PLL, shared with the shim
+``clk_otn``               1      in               1,000 MHz, OTN PLL, shared with the demapper
+``clk_reg``               1      in               250 MHz, asynchronous to both
+``rst_core_n``            1      in               reset of the ``clk_core`` logic
+``rst_otn_n``             1      in               reset of the ``clk_otn`` logic
+``rst_reg_n``             1      in               reset of the ``clk_reg`` logic
+``odu_data``              256    in   clk_otn     ODUflex payload word, byte 0 in bits 255:248
+``odu_valid``             1      in   clk_otn     ``odu_data`` holds a payload word
+``odu_frame``             1      in   clk_otn     the word is the first payload word of an OPU frame
+``shim_request``          3      in   clk_core    number of blocks requested, 0 to 4
+``shim_block``            264    out  clk_core    four 66-bit blocks, lane 0 in bits 65:0
+``shim_valid``            4      out  clk_core    one bit for each lane of ``shim_block``
+``reg_req``               1      in   clk_reg     access request, four-phase
+``reg_write``             1      in   clk_reg     1 for a write, 0 for a read
+``reg_addr``              12     in   clk_reg     word address
+``reg_wdata``             32     in   clk_reg     write data
+``reg_ack``               1      out  clk_reg     access acknowledge, four-phase
+``reg_rdata``             32     out  clk_reg     read data, valid while ``reg_ack`` is high
+``scan_en``               1      in   per chain   scan shift enable, 0 in functional operation
+``scan_in``               10     in   per chain   chain inputs
+``scan_out``              10     out  per chain   chain outputs
+========================  =====  ===  ==========  =================================================
+
+Scan chains 0 to 7 are clocked by ``clk_core``, chain 8 by ``clk_otn`` and
+chain 9 by ``clk_reg``. In functional operation ``scan_en`` must be 0 and
+``scan_out`` carries no meaning.
+
+Byte and bit order
+------------------
+
+A 256-bit word carries 32 bytes. Byte 0 is the first byte in transmission
+order and sits in bits 255:248, byte 31 in bits 7:0. Within a byte the most
+significant bit is sent first. GFP fields, the cHEC and tHEC CRC-16 and the
+x^43+1 scrambler all follow this order, as in G.7041.
+
+A 66-bit block on ``shim_block`` has its sync header in bits 65:64, written as
+in IEEE 802.3 clause 82 (2'b01 for a data block, 2'b10 for a control block).
+Bits 63:56 hold block byte 0 (the block type of a control block, or the first
+data byte), bits 7:0 hold block byte 7. Lane 0 is first in time, then lanes 1,
+2 and 3.
+
+ODU input
+---------
+
+A word is accepted on every ``clk_otn`` edge with ``odu_valid`` high. There is
+no back-pressure. ``odu_valid`` may be low in any cycle, for any number of
+cycles. ``odu_frame`` is counted in the ``ODU_FRAMES`` counter for each accepted
+word that carries it and has no other effect. Words arriving while either the
+``clk_otn`` or the ``clk_core`` logic is in reset, or while the input FIFO is
+being cleared after such a reset, are discarded.
+
+The payload is a stream of GFP-F frames. We handle it as follows.
+
+- A core header is a 16-bit PLI and a 16-bit cHEC (CRC-16, generator
+  x^16+x^12+x^5+1, initial value 0), XORed with 0xB6AB31E0 on the line.
+- A frame with PLI 0 is an idle frame of four bytes. A frame with PLI 1 to 3 is
+  a control frame and is skipped. Any other frame has a payload area of PLI
+  bytes after its core header.
+- The payload areas are scrambled by the self-synchronous x^43+1 scrambler. Its
+  state carries across core headers and idle frames, which are not scrambled.
+- The payload area starts with a four-byte type header: PTI (3 bits), PFI (1),
+  EXI (4), UPI (8) and the tHEC, a CRC-16 over those two bytes.
+
+Delineation follows G.7041. In HUNT every byte position is tried as a core
+header, without correction. The first position that checks clean moves the
+state to PRESYNC. In PRESYNC the header that the first one points to must check
+clean (DELTA = 1), which moves the state to SYNC. Any failure in PRESYNC
+returns to HUNT and the search restarts at the next byte. In SYNC a core header
+with a single-bit error is corrected and counted in ``CHEC_CORRECTED``. A
+header with more errors returns to HUNT and is counted in ``SYNC_LOSS``. The
+frame whose header moved the state to SYNC is the first frame processed.
+
+The descrambler history is cleared when SYNC is entered, and it takes only the
+payload bytes of frames processed in SYNC. The first 43 payload bits after SYNC
+is entered are therefore descrambled against a zero history. A frame that holds
+them normally fails its tHEC or FCS and is dropped and counted as such.
+
+Frame classification
+--------------------
+
+Every non-idle frame processed in SYNC is counted in exactly one of the
+counters below, checked in the order of the table. The frame is stored and
+sent only in the last row.
+
+=====================================================  ==================
+condition                                              counter
+=====================================================  ==================
+FIFO cleared by a reset before the frame ended         ``DROP_ABORT``
+PLI 1 to 3, or PLI 4 to 7 (no room for a type header)  ``DROP_UNKNOWN``
+tHEC does not check (no correction is attempted)       ``DROP_THEC``
+PTI = 100 (client management frame)                   ``CMF_FRAMES``
+not PTI = 000, PFI = 0, EXI = 0000, UPI = 0x01         ``DROP_UNKNOWN``
+Ethernet frame shorter than 64 bytes                   ``DROP_RUNT``
+Ethernet frame longer than ``CONFIG.max_length``       ``DROP_OVERSIZE``
+Ethernet FCS (CRC-32) does not check                   ``DROP_FCS``
+frame buffer or descriptor store full                  ``DROP_FULL``
+none of the above                                      ``RX_FRAMES_OK``
+=====================================================  ==================
+
+The Ethernet frame is the payload information field, PLI - 4 bytes, from the
+destination address through the FCS. Its length counts all of these bytes. A
+client management frame records its UPI in ``STATUS.cmf_upi`` (0x01 is loss of
+client signal, 0x02 loss of character synchronization). Idle frames processed
+in SYNC are counted in ``IDLE_FRAMES``. A frame that is dropped for any reason
+leaves no trace at the shim. Frames are sent in the order they arrived.
+
+The buffer holds 1,024 words of 32 bytes, and each stored frame takes
+ceil(length / 32) words. The descriptor store holds 256 frames. A frame that
+meets a full buffer while it is written, or a full descriptor store when it is
+committed at its end, is dropped whole and counted in ``DROP_FULL``. Space is
+freed when a frame's last block has been read for the shim.
+
+Shim output
+-----------
+
+``shim_request`` in cycle N sets what appears on ``shim_valid`` and
+``shim_block`` after the next edge, in cycle N+1. A request of n (values 5 to
+7 count as 4) sets ``shim_valid`` lanes 0 to n-1 and clears the others. Every
+requested block is delivered. A lane whose valid is low carries no meaning.
+
+Each stored frame of L bytes is sent as floor(L/8) + 2 blocks, in consecutive
+valid lanes:
+
+=======  ======  =============================================================
+block    sync    bytes 0 to 7
+=======  ======  =============================================================
+start    10      0x78, 0x55 six times, 0xD5 (preamble and SFD)
+data     01      the next eight frame bytes
+term     10      type by n = L mod 8 (0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2,
+                 0xE1, 0xFF for n = 0 to 7), then the last n frame bytes,
+                 then zeros
+idle     10      0x1E, then zeros
+=======  ======  =============================================================
+
+Idle blocks fill every requested lane while no frame is in progress. Once a
+frame's start block has been sent, every requested lane carries that frame's
+blocks until its terminate block, with no idle between. The next frame's start
+block may follow a terminate block directly, in the next lane. The shim's idle
+insertion keeps the average gap on its side.
+
+Register port
+-------------
+
+An access is a four-phase handshake on ``clk_reg``. The host drives
+``reg_addr``, ``reg_write`` and ``reg_wdata`` and then raises ``reg_req``. It
+holds them until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid from
+the edge at which ``reg_ack`` is first seen high until ``reg_ack`` falls. The
+host then lowers ``reg_req``, and the block lowers ``reg_ack`` after it. A new
+request must wait until ``reg_ack`` is low. The access itself is done in the
+``clk_core`` domain, so an access takes about 6 ``clk_reg`` cycles.
+
+Addresses are 32-bit word addresses. An address that is not in the map reads 0
+and ignores writes, and is acknowledged like any other. A write to a read-only
+register is ignored.
+
+=======  ==================  ====  ===========  ====================================
+address  name                type  reset        content
+=======  ==================  ====  ===========  ====================================
+0x000    ``ID``              RO    0x47464531   block identifier
+0x001    ``CONFIG``          RW    0x00002580   bits 13:0 ``max_length``, others 0
+0x002    ``STATUS``          RO    0x00000000   see below
+0x010    ``RX_FRAMES_OK``    RO    0            frames stored
+0x011    ``RX_BYTES_OK``     RO    0            bytes of the frames stored
+0x012    ``TX_FRAMES``       RO    0            frames whose terminate block was sent
+0x013    ``DROP_FCS``        RO    0            see the classification
+0x014    ``DROP_RUNT``       RO    0
+0x015    ``DROP_OVERSIZE``   RO    0
+0x016    ``DROP_THEC``       RO    0
+0x017    ``DROP_UNKNOWN``    RO    0
+0x018    ``DROP_FULL``       RO    0
+0x019    ``DROP_ABORT``      RO    0
+0x01A    ``CMF_FRAMES``      RO    0
+0x01B    ``IDLE_FRAMES``     RO    0
+0x01C    ``CHEC_CORRECTED``  RO    0            core headers corrected in SYNC
+0x01D    ``SYNC_LOSS``       RO    0            returns from SYNC to HUNT
+0x01E    ``ODU_FRAMES``      RO    0            accepted words with ``odu_frame``
+=======  ==================  ====  ===========  ====================================
+
+``STATUS`` holds the delineation state in bits 1:0 (0 HUNT, 1 PRESYNC, 2
+SYNC), the UPI of the last client management frame in bits 15:8 and, in bit
+16, a flag that is set by the first client management frame after reset.
+
+The counters are 32 bits wide, count up, wrap at 2^32 and are not cleared by a
+read. ``max_length`` applies to frames whose length check is made after the
+write has been acknowledged. Values below 64 drop every client frame as
+oversize.
+
+Where requests meet
+-------------------
+
+- A counter read in the cycle that the counter increments returns the value
+  before the increment. The next read shows it.
+- A read with the shim requesting and no frame ready returns idle blocks in
+  every requested lane.
+- A frame whose end meets a full descriptor store is dropped and counted in
+  ``DROP_FULL``, even if a descriptor is freed in the same cycle.
+- A write and a read of one register are two accesses of the port, done in the
+  order of the handshake. The read returns the written value.
+- A write to ``CONFIG`` in the cycle in which a frame's length is checked does
+  not apply to that frame.
+
+Resets
+------
+
+Each reset is synchronized in its own domain and acts two or three cycles of
+that clock after the pin falls, for as long as the pin is low plus the same
+delay. Any length of reset, one cycle included, has the full effect below.
+
+=================  ==============================================================
+reset              effect
+=================  ==============================================================
+``rst_otn_n``      ODU words are discarded from the reset until the input FIFO
+                   has been cleared on both sides. The ``clk_core`` side drops
+                   the frame in progress (``DROP_ABORT``), returns delineation to
+                   HUNT and keeps everything stored, its counters and its
+                   configuration. Frames already stored are sent as usual.
+``rst_core_n``     Everything on ``clk_core`` returns to its reset state:
+                   stored frames are lost, counters and ``CONFIG`` are cleared
+                   to their reset values and delineation restarts in HUNT. While
+                   it lasts ``shim_valid`` is 0 and ``shim_request`` is
+                   ignored, ODU words are discarded, and ``reg_ack`` does not
+                   rise. The input FIFO is cleared on both sides.
+``rst_reg_n``      ``reg_ack`` is 0 while it lasts. An access in progress is
+                   abandoned. If its ``clk_core`` part had been done, a write
+                   has taken effect. Nothing else changes.
+=================  ==============================================================
+
+The input FIFO is cleared by a four-phase handshake between the two domains,
+so that neither side reads or writes until both pointers are zero. After the
+last reset ends, the first ODU word is accepted at most 24 ``clk_otn`` cycles
+later, and the first access on the register port may start in the first
+``clk_reg`` cycle after ``rst_reg_n`` rises. It is acknowledged once the
+``clk_core`` logic is out of reset.
