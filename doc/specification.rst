@@ -7,6 +7,109 @@ frames, and hands them to the FlexE shim as 64b/66b blocks. It is built in
 ASAP7 as one flat level, ``gfe``, and closes at 1.125 GHz at SS, 0.63 V,
 100 C. What is seen at the ports and registers is in the interface note.
 
+Units and pipeline
+------------------
+
+Every unit but the write side of the input FIFO and the register port runs on
+``clk_core``. Words move west to east.
+
+======================  ================================================================
+unit                    content
+======================  ================================================================
+``gfe_input_fifo``      ODU input register (clk_otn), six 32 x 46 register files as one
+                        32-deep FIFO of 276 bits (257 used), Gray pointers through
+                        two-flop synchronizers, the clearing handshake, read register
+``gfe_delineate``       core header unmask, cHEC syndromes and single-bit correction at
+                        all 32 byte positions, next-header table, pointer doubling, the
+                        boundary loop, HUNT, PRESYNC and SYNC, header marks
+``gfe_extract``         payload packing, x^43+1 descrambling, type header and tHEC,
+                        classification, alignment of each client frame onto a word,
+                        CRC-32 FCS check
+``gfe_frame_buffer``    sixteen 256 x 64 SRAMs as four word groups (1,024 words), write
+                        queue, rewind of dropped frames, descriptor store of 256 lengths
+``gfe_encode``          start, data and terminate blocks, four a cycle, skid queue of
+                        ``SKID_DEPTH`` entries of four blocks, idle fill, output
+                        registers
+``gfe_regs``            four-phase request and acknowledge into clk_core, register
+                        decode, statistics counters
+======================  ================================================================
+
+The path from the FIFO read to the frame-buffer write is bounded at 16
+``clk_core`` cycles, counted for every word from the edge that reads it to the
+edge that first writes its bytes into the macros. We use 15 cycles and one
+partial-word wait.
+
+=======  ==========================================================================
+stage    work
+=======  ==========================================================================
+1        FIFO macro read
+2        capture, core header unmask and cHEC syndrome at 32 positions
+3        single-bit correction, corrected PLI, ``next[i] = i + 4 + PLI(i)``
+4        pointer doubling: for each entry offset, the last header in the word
+5        the boundary loop and the delineation state machine
+6 to 7   header marks for the word
+8        removal of core headers and idle frames, packing of the payload bytes
+9        x^43+1 descrambling of the packed stream with a 43-bit history
+10       type header, tHEC, PTI, UPI and EXI decode
+11, 12   alignment of each client frame onto a word boundary, CRC-32 beside it
+13       write queue
+14, 15   wait for the even slot, macro write
+=======  ==========================================================================
+
+Header bytes at positions 29 to 31 straddle into the next word, so stages 2
+and 3 need the first three bytes of word W+1. Reading is therefore separated
+from popping. W is popped only when W+1 is in the FIFO, and W+1 is always read
+in the next cycle, whether it can be popped or not. It is popped only when
+W+2 is present, and is otherwise read again later. The wait falls in the FIFO,
+ahead of the bounded path, and no stage waits. Reads run at 1,125 MHz against
+writes of at most 1,000 MHz, so a successor that is read but not popped is the
+normal case about every ninth cycle.
+
+Alignment can leave a word partly filled while the next input word is late.
+Such a word is written as it is after one cycle and written again when it is
+complete, so that no byte waits for more than one cycle in stage 12. This
+costs one extra write for each gap in the input, which the write slots absorb.
+
+The boundary loop is the main timing risk, since up to eight idle frames can
+share a word. The loop register holds only the remaining length to the next
+header (17 bits). Everything that depends on the word alone is built in stages
+2 to 4, so the loop is one compare and subtract and one 32:1 select of a
+precomputed exit.
+
+Descrambling waits until the core headers are removed, because the x^43+1
+scrambler covers only the payload areas and carries its state across core
+headers and idle frames (ITU-T G.7041, payload area scrambling).
+
+Memories
+--------
+
+=====================  =====  ================  =======================================
+macro                  count  size (um)         use
+=====================  =====  ================  =======================================
+``fakeram_256x64``     16     16.72 x 42.00     frame buffer, four word groups of four
+``fakeregfile_32x46``  6      6.08 x 16.80      input FIFO, 276 bits wide
+``fakeram7_64x28``     1      14.63 x 6.00      descriptor store, two lengths a row
+=====================  =====  ================  =======================================
+
+All three have 218 ps from clock to read data in their typical-only view, to
+which we add a 10% derate, and 50 ps of setup and hold. They take 11,937 um2
+together. The kit ships no model for ``fakeram7_64x28``, and its model of
+``fakeregfile_32x46`` has a malformed port list and ORs each write into the
+old word, so the project has its own models of these (and of
+``fakeram_256x64``, whose kit model ORs writes too), true to their Liberty and
+LEF pins.
+
+Word ``w`` of the frame buffer lives in group ``w mod 4`` at row ``w / 4``.
+Any two consecutive words sit in different groups, so a line of 512 bits is
+two consecutive words at any word address. Lines are written on even cycles
+and read on odd cycles, and each single-port macro sees at most one access a
+cycle. Client frames start on a word boundary and are stored block aligned.
+
+The descriptor store holds 256 lengths of 14 bits in FIFO order: 128 in the
+64 x 28 macro, two to a row, and 128 in registers. The start word of each frame
+follows from the lengths before it, because committed frames lie back to back,
+and every committed frame is good.
+
 Unit interfaces
 ---------------
 
@@ -117,3 +220,66 @@ Address, write flag and data are held from request to acknowledge. The
 ``clk_core`` side decodes the address, reads or writes, and holds the read data
 until the request falls. It owns ``CONFIG``, ``STATUS`` and the counters, which
 take the event signals above.
+
+Clocks, resets and crossings
+----------------------------
+
+==============  =========  ===========================  ==================================
+clock           period     setup / hold uncertainty     source
+==============  =========  ===========================  ==================================
+``clk_core``    888.9 ps   22.2 / 10 ps                 Ethernet PLL, shared with the shim
+``clk_otn``     1,000 ps   25 / 10 ps                   OTN PLL, shared with the demapper
+``clk_reg``     4,000 ps   100 / 10 ps                  asynchronous to both
+==============  =========  ===========================  ==================================
+
+The three clocks are asynchronous to one another. Signals cross only through
+the two-flop synchronizer ``gfe_sync2``, with no logic between its flops, and
+through the four-phase request and acknowledge handshake ("LDL and Other
+Synchronizers for GALS and MCD", the standard 4-phase synchronizer).
+
+- The FIFO's Gray write and read pointers cross from registers into
+  ``gfe_sync2``. FIFO words are qualified by the synchronized pointer. Each
+  pointer crossing is bounded at 888.9 ps, the smaller period, so that the
+  skew between its bits stays under the source period.
+- The register access crosses from clk_reg to clk_core and back by the
+  four-phase handshake. Address, write flag and write data are held from
+  request to acknowledge, and read data from acknowledge until the request
+  falls, so they are sampled without synchronizers.
+- The FIFO's clearing handshake crosses by the same four-phase scheme.
+
+Each reset pin goes only into its own ``gfe_reset_sync``, which gives an
+active-high synchronous reset in that domain. All registers use synchronous
+reset, because the ASAP7 scan flops have no asynchronous reset.
+
+A reset of either FIFO side starts a four-phase clearing handshake, with the
+clk_core side as master:
+
+1. A clk_otn reset zeroes the write pointer and sets a pending flag. A clk_core
+   reset zeroes the read pointer and raises the clear request. The clk_core
+   side also raises the request when it sees the pending flag.
+2. The clk_otn side, on the request, holds the write pointer at zero, drops
+   the pending flag and raises the acknowledge.
+3. The clk_core side, on the acknowledge and a synchronized write pointer of
+   zero, drops the request once its own reset has ended.
+4. The clk_otn side drops the acknowledge, and the clk_core side then resumes
+   reading and gives ``fifo_restart``.
+
+Writes are allowed only with no reset, no pending flag, no acknowledge and no
+request seen. Reads are allowed only with neither request nor acknowledge.
+Because the pending flag is held until the request is seen, a reset of a single
+cycle starts a full handshake, and since neither side moves until both
+pointers are zero, no old word is read again. ``fifo_restart`` returns
+delineation to HUNT and drops a frame cut by it (``DROP_ABORT``).
+
+Modes
+-----
+
+The ``func`` mode runs the clocks above. In ``shift`` all three clocks run at
+250 MHz on their own pins and every port, ``scan_en`` included, is held to
+1.6 ns of the 4 ns period. In ``func`` ``scan_en`` is held at 0 and the scan
+outputs have a false path, because they carry no meaning there.
+
+There are ten scan chains: eight on clk_core, one on clk_otn and one on
+clk_reg. They are stitched by location within their domain after the first
+global placement. No chain crosses a domain or ends on a synchronizer's first
+stage. The clock gates are ``ICGx1`` cells whose test enable is ``scan_en``.

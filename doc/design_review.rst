@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was read by reviewers who had no part in it, with only the
+requirements and the plan in hand. Each finding below is a failing case they
+worked through. The plan was then fixed, and each fix has a test or run that
+covers it. Findings S1 to S3 came from a second reading of the plan, made
+after the first fixes. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The payload was descrambled over whole words before the headers were
+       found. With a core header at bytes 12 to 15 and the type header at 16 to
+       19, the type header was XORed with core-header bits and every tHEC
+       failed.
+     - high
+     - The cHEC is checked on the received bytes. Core headers and idle frames
+       are removed first, and the packed payload stream is descrambled with a
+       43-bit history (stage 9).
+     - bench run ``test=scrambler``: a true scrambler whose state crosses
+       headers and runs of idles, and a frame after eight idle frames in one
+       word
+   * - R2
+     - A 9,600-byte frame followed by 64-byte frames: 114 frames commit while
+       the long one is sent, against 64 descriptors, so good frames were lost
+       with the buffer half empty.
+     - high
+     - Lengths are packed two to a row of the 64 x 28 macro, start word and
+       status are implied, and the store was then enlarged again (S2). A full
+       store or buffer drops the arriving frame whole and counts it.
+     - bench run ``test=descriptors``: the pattern without loss, then a full
+       store with the drop count
+   * - R3
+     - A 65-byte frame ending in the first half of a line, followed by idles,
+       was never written. Rewriting a line after a rewind put a dropped
+       frame's word over the unsent tail of the previous frame.
+     - high
+     - Four word groups with their own addresses and enables (word w in group
+       w mod 4). An even slot writes up to two pending words, and a frame's
+       last word goes at the next slot.
+     - bench run ``test=lines``: 65-byte frames then a long idle gap, and an FCS
+       failure rewound on an odd word before a good frame
+   * - R4
+     - A word waiting in stage 2 for the first bytes of its successor reached
+       the buffer after 17 cycles when ``odu_valid`` had gaps.
+     - high
+     - The wait moved into the FIFO, ahead of the bounded path, and the stages
+       were recounted to 15. See also S1.
+     - assertions in the RTL on every word's path, exercised by bench run
+       ``test=gaps`` with gaps of every length
+   * - R5
+     - A client signal fail frame (PTI 100, no Ethernet FCS) was counted as an
+       FCS drop.
+     - low
+     - The type is decoded after the tHEC. Management frames are counted
+       apart and the last UPI is kept in ``STATUS``. Other types count as
+       unknown.
+     - bench run ``test=types``
+   * - R6
+     - With four requests a cycle, a skid queue of four entries let idles into
+       a long frame, because about three cycles pass between the read decision
+       and the data.
+     - medium
+     - The floor on ``SKID_DEPTH`` is derived from the read round trip, and a
+       start block is sent only when the queue covers it.
+     - bench run ``test=requests``: requests held at four through a 9,600-byte
+       frame, no idle inside a frame
+   * - R7
+     - With one source point per bump at a 50 um pitch, the static drop over
+       the buffer rows scaled to about 3.6%.
+     - high
+     - Each bump is modelled by the strap points under its 16 um pad. The drop
+       is checked at the floorplan with the macro powers, and the strap pitch
+       over the rows is tightened if needed.
+     - IR estimate at the floorplan, and the sign-off ``ir`` check
+   * - R8
+     - The unit estimates added up to 56,500 cells before scan, the tree and
+       repair, above the planned size at any skid depth.
+     - medium
+     - The per-pair read capture stage was dropped, because a direct read
+       across the field fits the cycle. The count is taken at the first
+       synthesis and the plan corrected with it.
+     - first synthesis count in runs/, and placed read timing at SS
+   * - R9
+     - ``scan_out`` failed its 1.6 ns budget in functional mode, and a
+       ``scan_en`` held in both modes left the inserted enable constant.
+     - medium
+     - Scan ports are budgeted in shift only. In func ``scan_en`` is held at 0
+       and ``scan_out`` has a false path with its reason. In shift ``scan_en``
+       is timed as a port with a buffer tree.
+     - sign-off early run and the full run in both modes
+   * - R10
+     - The read pointer crossing was bounded by the destination period
+       (1,000 ps) against a source period of 888.9 ps, so clk_otn could
+       sample a pointer that was neither old nor new.
+     - medium
+     - Both pointer crossings are bounded at 888.9 ps.
+     - the constraints, the sign-off early run and the crossings check
+   * - R11
+     - A reset of one FIFO side took its pointer to zero in one step, a jump
+       of several Gray bits, while the far side still read.
+     - low
+     - Superseded by S3: the FIFO is cleared by a handshake that stops both
+       sides until both pointers are zero. A frame cut by it is dropped and
+       counted.
+     - bench runs ``test=reset_otn``, ``test=reset_core``, ``test=reset_reg``
+   * - S1
+     - The successor rule forbade reading W+1 after W when W+2 had not arrived,
+       so a header at bytes 29 to 31 of W was checked with wrong bytes about
+       every ninth cycle at full rate.
+     - high
+     - Reading is separated from popping. In the cycle after a pop the
+       successor is always read for its first bytes. It is popped only when
+       its own successor is present, and read again then.
+     - bench run ``test=chec``: headers at bytes 29 to 31 with the FIFO
+       holding only W and W+1
+   * - S2
+     - 128 descriptors assumed 84 bytes a frame, but GFP-F carries no preamble
+       or gap. With 72-byte GFP frames at the full input rate about 171 frames
+       arrive while a 9,600-byte frame is sent, and about 200 at the peak.
+     - high
+     - The store holds 256 lengths: 128 in the macro and 128 in registers.
+     - bench run ``test=descriptors`` at the full input rate
+   * - S3
+     - A one-cycle reset of the clk_otn side was never seen with both pointers
+       at zero, so the FIFO hung. A three-cycle reset of the clk_core side
+       replayed old words.
+     - high
+     - The FIFO is cleared by a four-phase handshake from the clk_core side.
+       A reset of either side latches a request, and neither side reads or
+       writes until both pointers are confirmed zero. Any reset length works.
+     - bench runs ``test=reset_otn`` and ``test=reset_core`` with resets of one
+       cycle and longer
