@@ -8,10 +8,14 @@ module ICGx1_ASAP7_75t_L (
 
   reg open;
 
+  /* verilator lint_off LATCH */
+
   always @(CLK or ENA or SE) begin
     if (!CLK)
       open = ENA | SE;
   end
+
+  /* verilator lint_on LATCH */
 
   assign GCLK = CLK & open;
 
