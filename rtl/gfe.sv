@@ -85,7 +85,7 @@ module gfe #(
   logic         dl_sync_entry;
   logic         dl_frame;
   logic [3:0]   ev_corrected;
-  logic         ev_sync_loss;
+  logic [3:0]   ev_sync_loss;
   logic [3:0]   ev_idle;
 
   gfe_delineate u_delineate (

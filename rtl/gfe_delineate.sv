@@ -17,7 +17,7 @@ module gfe_delineate (
   output logic [1:0]   dl_state,
   output logic         dl_sync_entry,
   output logic [3:0]   ev_corrected,
-  output logic         ev_sync_loss,
+  output logic [3:0]   ev_sync_loss,
   output logic [3:0]   ev_idle
 );
 
@@ -614,6 +614,7 @@ module gfe_delineate (
   logic [31:0] idle_hit_6;
   logic [7:0]  corrected_group_6;
   logic [7:0]  idle_group_6;
+  logic [7:0]  loss_group_6;
 
   assign marked_6 = (visit_sync & accept_6) | (visit_presync & clean_6);
   assign corrected_6 = visit_sync & accept_6 & ~clean_6;
@@ -623,6 +624,7 @@ module gfe_delineate (
     for (int g = 0; g < 8; g++) begin
       corrected_group_6[g] = |corrected_6[4 * g +: 4];
       idle_group_6[g] = |idle_hit_6[4 * g +: 4];
+      loss_group_6[g] = |(visit_sync[4 * g +: 4] & ~accept_6[4 * g +: 4]);
     end
   end
 
@@ -634,7 +636,7 @@ module gfe_delineate (
   logic [27:0]       marked_7;
   logic [7:0]        corrected_group_7;
   logic [7:0]        idle_group_7;
-  logic              sync_loss_7;
+  logic [7:0]        loss_group_7;
   logic              sync_entry_7;
   logic              exit_zero_7;
   logic [1:0]        state_7;
@@ -663,7 +665,7 @@ module gfe_delineate (
     marked_7 <= marked_6[27:0];
     corrected_group_7 <= corrected_group_6;
     idle_group_7 <= idle_group_6;
-    sync_loss_7 <= |(visit_sync & ~accept_6);
+    loss_group_7 <= loss_group_6;
     sync_entry_7 <= |(visit_presync & clean_6);
     exit_zero_7 <= loop_state == SYNC && loop_header == 17'd32;
     carry_sync_7 <= lower_first_6[5];   // the entry check is of the carried state
@@ -692,13 +694,16 @@ module gfe_delineate (
 
   logic [3:0] corrected_count;
   logic [3:0] idle_count;
+  logic [3:0] loss_count;
 
   always_comb begin
     corrected_count = 4'd0;
     idle_count = 4'd0;
+    loss_count = 4'd0;
     for (int g = 0; g < 8; g++) begin
       corrected_count = corrected_count + 4'(corrected_group_7[g]);
       idle_count = idle_count + 4'(idle_group_7[g]);
+      loss_count = loss_count + 4'(loss_group_7[g]);
     end
   end
 
@@ -714,7 +719,7 @@ module gfe_delineate (
       dl_state <= HUNT;
       dl_sync_entry <= 1'b0;
       ev_corrected <= 4'd0;
-      ev_sync_loss <= 1'b0;
+      ev_sync_loss <= 4'd0;
       ev_idle <= 4'd0;
     end else begin
       dl_valid <= valid_7;
@@ -726,7 +731,7 @@ module gfe_delineate (
       dl_state <= state_7;
       dl_sync_entry <= valid_7 & sync_entry_7;
       ev_corrected <= {4{valid_7}} & corrected_count;
-      ev_sync_loss <= valid_7 & sync_loss_7;
+      ev_sync_loss <= {4{valid_7}} & loss_count;
       ev_idle <= {4{valid_7}} & idle_count;
     end
   end

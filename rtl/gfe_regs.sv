@@ -17,7 +17,7 @@ module gfe_regs (
   input  logic [1:0]  dl_state,
   input  logic        ev_odu_frame,
   input  logic [3:0]  ev_corrected,
-  input  logic        ev_sync_loss,
+  input  logic [3:0]  ev_sync_loss,
   input  logic [3:0]  ev_idle,
   input  logic [7:0]  ev_drop,
   input  logic [7:0]  cmf_upi,

@@ -16,7 +16,7 @@ module gfe_regs_core (
   input  logic [1:0]  dl_state,
   input  logic        ev_odu_frame,
   input  logic [3:0]  ev_corrected,
-  input  logic        ev_sync_loss,
+  input  logic [3:0]  ev_sync_loss,
   input  logic [3:0]  ev_idle,
   input  logic [7:0]  ev_drop,
   input  logic [7:0]  cmf_upi,
@@ -189,7 +189,9 @@ module gfe_regs_core (
     .count (counts[12])
   );
 
-  gfe_counter u_sync_loss (
+  gfe_counter #(
+    .STEP_WIDTH (4)
+  ) u_sync_loss (
     .clk   (clk),
     .rst   (rst),
     .step  (ev_sync_loss),
