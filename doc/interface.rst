@@ -84,9 +84,10 @@ Delineation follows G.7041. In HUNT every byte position is tried as a core
 header, without correction. The first position that checks clean moves the
 state to PRESYNC. In PRESYNC the header that the first one points to must check
 clean (DELTA = 1), which moves the state to SYNC. Any failure in PRESYNC
-returns to HUNT and the search restarts at the next byte. In SYNC a core header
-with a single-bit error is corrected and counted in ``CHEC_CORRECTED``. A
-header with more errors returns to HUNT and is counted in ``SYNC_LOSS``. The
+returns to HUNT. In SYNC a core header with a single-bit error is corrected
+and counted in ``CHEC_CORRECTED``. A header with more errors returns to HUNT
+and is counted in ``SYNC_LOSS``. After a failed check the search goes on from
+the byte that follows the first byte of the failed header. The
 frame whose header moved the state to SYNC is the first frame processed.
 
 The descrambler history is cleared when SYNC is entered, and it takes only the
@@ -238,7 +239,9 @@ reset              effect
                    to their reset values and delineation restarts in HUNT. While
                    it lasts ``shim_valid`` is 0 and ``shim_request`` is
                    ignored, ODU words are discarded, and ``reg_ack`` does not
-                   rise. The input FIFO is cleared on both sides.
+                   rise for an access whose ``clk_core`` part had not been
+                   done before the reset. The input FIFO is cleared on both
+                   sides.
 ``rst_reg_n``      ``reg_ack`` is 0 while it lasts. An access in progress is
                    abandoned. If its ``clk_core`` part had been done, a write
                    has taken effect. Nothing else changes.
