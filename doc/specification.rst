@@ -174,17 +174,18 @@ signal             width  meaning
 ``ex_good``        1      with ``ex_end``, the frame passed every check
 ``ex_length``      14     with ``ex_end`` and ``ex_good``, the frame's length in bytes
 ``ev_drop``        8      one bit a reason: FCS, runt, oversize, tHEC, unknown,
-                          abort, and bit 6 for a client management frame
+                          abort, 6 a client management frame, 7 a frame
+                          that met a full output queue (counted as full)
 ``cmf_upi``        8      with ``ev_drop[6]``, the frame's UPI
 ``cfg_max_length`` 14     input from the register file
 =================  =====  =======================================================
 
 A frame that is dropped before its first word has no ``ex_first`` and no
 ``ex_end``. Every frame with ``ex_first`` has exactly one ``ex_end``, in the
-cycle of its last word or later, and before the next ``ex_first``. A partly
-filled word is written when it has waited three cycles for its next bytes, so
-that no byte waits longer than the 16-cycle bound allows, and is written again
-when it is complete.
+cycle of its last word or later (possibly with no word), and before the next
+``ex_first``. A partly filled word is written in the first cycle without
+input, with ``ex_hold``, so that no byte waits longer than the 16-cycle bound
+allows, and is written again, without ``ex_first``, when it is complete.
 
 Frame buffer to encoder (``gfe_frame_buffer``, ``gfe_encode``)
 

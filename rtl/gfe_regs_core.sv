@@ -150,10 +150,13 @@ module gfe_regs_core (
     );
   end
 
-  gfe_counter u_drop_full (
+  // The buffer and the extraction's output queue can each drop a frame as full in one cycle
+  gfe_counter #(
+    .STEP_WIDTH (2)
+  ) u_drop_full (
     .clk   (clk),
     .rst   (rst),
-    .step  (ev_full),
+    .step  (2'(ev_full) + 2'(ev_drop[7])),
     .count (counts[8])
   );
 
@@ -204,12 +207,6 @@ module gfe_regs_core (
     .step  (ev_odu_frame),
     .count (counts[14])
   );
-
-  // No drop reason is assigned to this bit
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic drop_spare;
-  assign drop_spare = ev_drop[7];
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // READ
   // The counters are sampled before this edge's increment, so a read in the
