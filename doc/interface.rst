@@ -124,6 +124,13 @@ client signal, 0x02 loss of character synchronization). Idle frames processed
 in SYNC are counted in ``IDLE_FRAMES``. A frame that is dropped for any reason
 leaves no trace at the shim. Frames are sent in the order they arrived.
 
+The block keeps up with a full 200GE client, 22.2 bytes of Ethernet frame,
+preamble and minimum gap a ``clk_core`` cycle. The ODU port can carry more
+than that, up to 28.4 bytes of GFP a ``clk_core`` cycle. Frames are stored at
+one 32-byte word a cycle and each frame starts on a new word, so a long run of
+frames of 65 to 96 bytes at that full rate can exceed the store's rate. Frames
+that do are dropped whole and counted in ``DROP_FULL``.
+
 The buffer holds 1,024 words of 32 bytes, and each stored frame takes
 ceil(length / 32) words. The descriptor store holds 256 frames. A frame that
 meets a full buffer while it is written, or a full descriptor store when it is
