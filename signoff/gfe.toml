@@ -1,0 +1,82 @@
+include = ["signoff/gfe.limits.toml", "signoff/gfe.bumps.toml"]
+design = "design.json"
+
+[files]
+synth = "build/gfe/synth/gfe.v"
+def = "build/gfe/6_final.def"
+gds = "build/gfe/6_final.gds"
+
+# MACROS
+# The kit ships no model for the 64x28 SRAM and a faulty one for the register file, so all three use our own.
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/gfe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gfe_shift.sdc"]
+
+# INPUT FIFO CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_fifo.wr_ptr[5]", "u_input_fifo.wr_gray_low", "u_input_fifo.rd_ptr[5]", "u_input_fifo.rd_gray_low"]
+reason = "Gray write and read pointers, each bit straight from its register into gfe_sync2; the top bit is the binary count's own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_fifo.u_clear.reset_pending", "u_input_fifo.u_clear.clear_ack", "u_input_fifo.u_clear.clear_req"]
+reason = "levels of the four-phase clearing handshake, each held until the far side answers"
+
+# REGISTER PORT CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.access_req", "u_regs.u_core.access_ack"]
+reason = "four-phase request and acknowledge of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_write", "u_regs.access_addr", "u_regs.access_wdata"]
+reason = "held from request to acknowledge, and captured by a clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.access_rdata"]
+reason = "held from acknowledge until the request falls, and loaded into reg_rdata only once the synchronized acknowledge is seen"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_otn_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each asynchronous reset pin feeds only the first stage of its own gfe_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_otn_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in shift mode the reset pins still reach only their synchronizers, which shift through their own scan inputs"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the RTL ties scan_out low"
+
+# POWER
+# The bump sources are written from the layout into gfe.bumps.toml by signoff/bumps.py.
+[power]
+workload = "test=workload"
