@@ -741,7 +741,7 @@ module gfe_delineate (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) loop_state != 2'd3);
-  assert property (@(posedge clk) disable iff (rst) loop_state == HUNT || loop_header >= 17'd32);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) loop_state != 2'd3);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) loop_state == HUNT || loop_header >= 17'd32);
 
 endmodule

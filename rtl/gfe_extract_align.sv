@@ -414,23 +414,23 @@ module gfe_extract_align (
   // CHECKS
   // An unwritten partial word must have been filled in the previous cycle, so
   // none waits more than one cycle for its hold.
-  partial_written_in_time: assert property (@(posedge clk) disable iff (rst)
+  partial_written_in_time: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (open && emit && fill != 5'd0 && !held) |-> fresh);
 
-  end_without_words_is_short: assert property (@(posedge clk) disable iff (rst)
+  end_without_words_is_short: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (open_end && !first_sent) |-> reason != REASON_CHECK);
 
-  open_frame_leads_word: assert property (@(posedge clk) disable iff (rst)
+  open_frame_leads_word: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (open_here && word_has_end) |-> (word_start & ((32'd2 << word_first_end) - 32'd1)) == 32'd0);
 
-  open_frame_fills_word: assert property (@(posedge clk) disable iff (rst)
+  open_frame_fills_word: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (open_here && !word_has_end) |-> word_start == 32'd0);
 
   // Frames of five bytes or more, so at most six start and end in a word.
-  few_frames_inside: assert property (@(posedge clk) disable iff (rst)
+  few_frames_inside: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     inside_total <= 6'd6);
 
-  closed_frame_starts_word: assert property (@(posedge clk) disable iff (rst)
+  closed_frame_starts_word: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (word_valid && !open) |-> word_start[0]);
 
 endmodule

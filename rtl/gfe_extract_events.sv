@@ -55,7 +55,7 @@ module gfe_extract_events (
 
   // CHECKS
   for (genvar r = 0; r < 8; r++) begin : g_check
-    no_lost_event: assert property (@(posedge clk) disable iff (rst) !sum[r][8]);
+    no_lost_event: assert property (@(posedge clk) disable iff (rst !== 1'b0) !sum[r][8]);
   end
 
 endmodule

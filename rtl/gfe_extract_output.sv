@@ -223,10 +223,10 @@ module gfe_extract_output (
   end
 
   // CHECKS
-  second_push_needs_first: assert property (@(posedge clk) disable iff (rst)
+  second_push_needs_first: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     push_b |-> push_a);
 
-  second_push_ends_frame: assert property (@(posedge clk) disable iff (rst)
+  second_push_ends_frame: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     push_b |-> (!push_a_end && push_a_word && !push_a_first));
 
 endmodule
