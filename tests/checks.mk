@@ -1,0 +1,58 @@
+CHECKS = build/checks
+
+# SIMULATOR CALLS
+# Each takes a file list as its last word. These stand in until the tools include defines them.
+XCHECK_SIM ?= $(SIM) sim --top xcheck_tb -f
+SCAN_SIM   ?= $(SIM) sim -nospecify --top scan_tb -f
+
+.PHONY: xcheck xcheck-bad scan-check scan-check-bad
+
+# FOUR-STATE RESET CHECK
+xcheck:
+	XCHECK_SIM='$(XCHECK_SIM)' tests/xcheck/run.sh $(CHECKS)/xcheck
+
+# A counter without its reset must show as an unknown reg_rdata when it is read.
+xcheck-bad:
+	@mkdir -p $(CHECKS)
+	@if XCHECK_SIM='$(XCHECK_SIM)' tests/xcheck/run.sh $(CHECKS)/xcheck_bad \
+	    --edit rtl/gfe_counter.sv "/count <= '0;/d" > $(CHECKS)/xcheck_bad.out 2>&1; then \
+	  cat $(CHECKS)/xcheck_bad.out; echo "xcheck-bad: a counter without reset passed"; exit 1; \
+	fi
+	@grep -m3 "unknown reg_rdata" $(CHECKS)/xcheck_bad.out \
+	  || { cat $(CHECKS)/xcheck_bad.out; echo "xcheck-bad: no unknown reg_rdata"; exit 1; }
+	@grep "^xcheck: [0-9]* samples" $(CHECKS)/xcheck_bad.out
+
+# SCAN SHIFT
+# The placed design is the default. Any DEF of the design can be given, with the stitching log that
+# belongs to it, or with none.
+SCAN_DEF        ?= $(BUILD)/3_3_placed.def
+SCAN_STITCH_LOG ?= $(BUILD)/3_2_stitched.log
+
+$(BUILD)/3_3_placed.def: $(BUILD)/3_3_placed.odb ;
+
+# The netlist is written afresh on every run, because SCAN_DEF may name another design.
+define scan_netlist
+	@mkdir -p $(CHECKS)/scan
+	SCAN_DEF=$(SCAN_DEF) SCAN_NETLIST=$(CHECKS)/scan/gfe.v $(call pnr_run,tests/scan/write_netlist.tcl,$(CHECKS)/scan/write_netlist.log) \
+	  || { tail -5 $(CHECKS)/scan/write_netlist.log; exit 1; }
+endef
+
+scan-check: $(SCAN_DEF)
+	$(scan_netlist)
+	SCAN_SIM='$(SCAN_SIM)' tests/scan/run.sh --build $(CHECKS)/scan --netlist $(CHECKS)/scan/gfe.v \
+	  $(if $(SCAN_STITCH_LOG),--stitch-log $(SCAN_STITCH_LOG))
+
+# A tied SI pin must break its chain in the trace and in the shift. A tied SE pin leaves the
+# trace whole and must be caught by the shift alone.
+scan-check-bad: $(SCAN_DEF)
+	$(scan_netlist)
+	@for pin in si se; do \
+	  out=$(CHECKS)/scan_bad_$$pin.out; \
+	  if SCAN_SIM='$(SCAN_SIM)' tests/scan/run.sh --build $(CHECKS)/scan_bad_$$pin --netlist $(CHECKS)/scan/gfe.v \
+	      $(if $(SCAN_STITCH_LOG),--stitch-log $(SCAN_STITCH_LOG)) --break $$pin > $$out 2>&1; then \
+	    cat $$out; echo "scan-check-bad: a tied $$pin pin passed"; exit 1; \
+	  fi; \
+	  grep "bad input\|broken\|on no chain\|PASS\|FAIL\|shifts" $$out; \
+	  grep -m2 "scan_out is" $$out || { cat $$out; echo "scan-check-bad: the shift missed a tied $$pin pin"; exit 1; }; \
+	done
+	@grep -q "is broken" $(CHECKS)/scan_bad_si.out || { echo "scan-check-bad: the trace missed a tied si pin"; exit 1; }

@@ -1,0 +1,108 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+usage="usage: tests/scan/run.sh --build DIR --netlist FILE [--stitch-log FILE] [--break si|se]"
+build=""
+netlist=""
+stitch_log=""
+break_pin=""
+while [ $# -gt 0 ]; do
+  case $1 in
+    --build) build=$2; shift 2;;
+    --netlist) netlist=$2; shift 2;;
+    --stitch-log) stitch_log=$2; shift 2;;
+    --break) break_pin=$2; shift 2;;
+    *) echo "$usage" >&2; exit 2;;
+  esac
+done
+[ -n "$build" ] && [ -n "$netlist" ] || { echo "$usage" >&2; exit 2; }
+case $break_pin in ""|si|se) ;; *) echo "$usage" >&2; exit 2;; esac
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+mkdir -p "$build"
+build=$(cd "$build" && pwd)
+
+if [ -z "${SCAN_SIM:-}" ]; then
+  echo "scan: SCAN_SIM is not set, so nothing was simulated" >&2
+  exit 2
+fi
+if [ -z "${LEFS:-}" ]; then
+  echo "scan: LEFS is not set, so pin directions are unknown" >&2
+  exit 2
+fi
+for file in "$netlist" ${stitch_log:+"$stitch_log"}; do
+  [ -f "$file" ] || { echo "scan: $file is missing" >&2; exit 1; }
+done
+platform=${PLATFORM:-$FLOW_HOME/platforms/asap7}
+
+# CELL MODELS
+# The kit models only its RVT cells, so run-time copies are renamed to the LVT names that the netlist
+# uses, and the clock gate comes from models/. Each flop gets 10 ps from clock to output, because
+# with zero delay a flop behind clock buffers can take its neighbour's new value (Icarus does so).
+cells="$build/cells"
+rm -rf "$cells"
+mkdir -p "$cells"
+for model in "$platform"/verilog/stdcell/asap7sc7p5t_*.v "$platform"/verilog/stdcell/empty.v; do
+  awk '/^module ICGx1_ASAP7_75t_R[ (]/ {skip = 1} !skip {print} skip && /^endmodule/ {skip = 0}' "$model" \
+    | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' -e 's/^\tbuf (\(QN\?\), /\tbuf #0.01 (\1, /' \
+    > "$cells/$(basename "$model" .v)_L.v"
+done
+grep -q 'buf #0.01 (QN' "$cells"/asap7sc7p5t_SEQ_*_L.v || { echo "scan: no flop model took the clock-to-output delay" >&2; exit 1; }
+
+# BAD INPUT
+# The middle scan flop of the netlist, in file order, gets its SI or SE pin tied low in a copy.
+if [ -n "$break_pin" ]; then
+  broken="$build/broken.v"
+  python3 - "$netlist" "$broken" "$break_pin" <<'EOF'
+import re
+import sys
+
+source, target, pin = sys.argv[1], sys.argv[2], sys.argv[3].upper()
+text = open(source).read()
+pins = list(re.finditer(r"\." + pin + r"\(([^()]*)\)", text))
+if not pins:
+    sys.exit(f"scan: the netlist has no {pin} pin")
+chosen = pins[len(pins) // 2]
+owner = re.findall(r"\n\s*SDF\S+\s+(\S+)\s*\(", text[:chosen.start()])[-1]
+print(f"scan: bad input, {pin} of {owner} tied to 1'b0 in place of {chosen.group(1)}")
+open(target, "w").write(text[:chosen.start()] + f".{pin}(1'b0)" + text[chosen.end():])
+EOF
+  netlist=$broken
+fi
+
+# CHAINS
+status=0
+# shellcheck disable=SC2086
+python3 tests/scan/chains.py --netlist "$netlist" --lef $LEFS ${stitch_log:+--stitch-log "$stitch_log"} \
+  --package "$build/scan_chains.sv" || status=1
+[ -f "$build/scan_chains.sv" ] || exit 1
+
+# SHIFT
+{
+  ls "$cells"/*.v
+  ls models/*.v
+  echo "$build/scan_chains.sv"
+  echo "$netlist"
+  echo tests/scan/scan_tb.sv
+} > "$build/files.f"
+log="$build/scan.log"
+start=$(date +%s)
+simulation=0
+# shellcheck disable=SC2086
+$SCAN_SIM "$build/files.f" > "$log" 2>&1 || simulation=$?
+seconds=$(( $(date +%s) - start ))
+
+# RESULT
+grep '^scan:' "$log" || true
+if [ "$simulation" -ne 0 ]; then
+  echo "scan: the simulation exited with $simulation after $seconds s, last lines of $log:"
+  tail -15 "$log"
+  exit 1
+fi
+if ! grep -q '^scan: PASS$' "$log"; then
+  grep -q '^scan: FAIL$' "$log" || { echo "scan: the bench ended without a result, see $log"; tail -15 "$log"; }
+  exit 1
+fi
+echo "scan: $seconds s"
+exit $status
