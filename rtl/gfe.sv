@@ -1,6 +1,6 @@
 // GFP-F to FlexE client re-encoder for one 200G client.
 module gfe #(
-  parameter int SKID_DEPTH = 6
+  parameter int SKID_DEPTH = 7
 ) (
   input  logic         clk_core,
   input  logic         clk_otn,
@@ -25,7 +25,9 @@ module gfe #(
   output logic [31:0]  reg_rdata,
 
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [9:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [9:0]   scan_out
 );
 
@@ -162,7 +164,6 @@ module gfe #(
   gfe_frame_buffer u_frame_buffer (
     .clk              (clk_core),
     .rst              (rst_core),
-    .scan_en          (scan_en),
     .ex_valid         (ex_valid),
     .ex_data          (ex_data),
     .ex_first         (ex_first),
