@@ -183,7 +183,11 @@ module gfe_encode #(
   assign insert_count = 4'(attr_first[1]) + attr_data_blocks[1] + 4'(attr_last[1]);
 
   // QUEUE
+  // A ring of CAPACITY blocks. Lines are written at the write pointer, and the four lanes are read at the
+  // read pointer, so the request only moves the read pointer.
   logic [65:0] queue [CAPACITY];
+  logic [4:0]  read_pointer;
+  logic [4:0]  write_pointer;
   logic        pending;
   logic [3:0]  pending_blocks;
   logic [4:0]  available;
@@ -193,25 +197,21 @@ module gfe_encode #(
   assign available = pending ? queue_count - 5'(pending_blocks) : queue_count;
   assign ready = available > 5'd4 ? 3'd4 : 3'(available);
 
-  // Queue and blocks after this cycle, as if the insert went in behind what is there
-  logic [65:0] extended [CAPACITY + 4];
+  function automatic logic [4:0] ring(input logic [5:0] position);
+    ring = position >= 6'(CAPACITY) ? 5'(position - 6'(CAPACITY)) : 5'(position);
+  endfunction
 
-  always_comb begin
-    for (int k = 0; k < CAPACITY + 4; k++) begin
-      extended[k] = insert_block[0];
-      if (k < CAPACITY && 5'(k) < queue_count) begin
-        extended[k] = queue[k];
-      end else begin
-        for (int j = 0; j < LINE_BLOCKS; j++) begin
-          if (k == int'(queue_count) + j) begin
-            extended[k] = insert_block[j];
-          end
-        end
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < CAPACITY; e++) begin
+      logic [4:0] offset;
+      offset = ring(6'(e) + 6'(CAPACITY) - 6'(write_pointer));
+      if (insert && offset < 5'(insert_count)) begin
+        queue[e] <= insert_block[offset[3:0]];
       end
     end
   end
 
-  // The request selects among five precomputed shifts; nothing else waits for it
+  // The request selects only how far the read pointer moves
   logic [2:0] requested;
   logic [2:0] taken;
 
@@ -219,24 +219,22 @@ module gfe_encode #(
   assign taken = requested > ready ? ready : requested;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < CAPACITY; k++) begin
-      queue[k] <= extended[k + int'(taken)];
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (rst) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
       queue_count <= '0;
       inflight_blocks <= '0;
       pending <= 1'b0;
       pending_blocks <= '0;
     end else begin
-      queue_count <= queue_count - 5'(taken) + (insert ? 5'(insert_count) : 5'd0);
-      inflight_blocks <= inflight_blocks + (issue ? 5'(line_blocks) : 5'd0) - (insert ? 5'(insert_count) : 5'd0);
+      read_pointer <= ring(6'(read_pointer) + 6'(taken));
       if (insert) begin
+        write_pointer <= ring(6'(write_pointer) + 6'(insert_count));
         pending <= attr_first[1] && !attr_last[1];
         pending_blocks <= insert_count;
       end
+      queue_count <= queue_count - 5'(taken) + (insert ? 5'(insert_count) : 5'd0);
+      inflight_blocks <= inflight_blocks + (issue ? 5'(line_blocks) : 5'd0) - (insert ? 5'(insert_count) : 5'd0);
     end
   end
 
@@ -246,8 +244,10 @@ module gfe_encode #(
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      lanes[66 * i +: 66] = 3'(i) < ready ? queue[i] : IDLE_BLOCK;
-      terminate_lane[i] = 3'(i) < ready && queue[i][65:64] == 2'b10 && queue[i][63:56] != 8'h78;
+      logic [65:0] block;
+      block = queue[ring(6'(read_pointer) + 6'(i))];
+      lanes[66 * i +: 66] = 3'(i) < ready ? block : IDLE_BLOCK;
+      terminate_lane[i] = 3'(i) < ready && block[65:64] == 2'b10 && block[63:56] != 8'h78;
     end
   end
 
