@@ -60,24 +60,54 @@ module gfe_encode #(
   logic [9:0]  line_start;
   logic        issue;
 
+  // The next descriptor is taken ahead into registers, so that the read decision never waits on the
+  // descriptor store's output select
+  logic        next_valid;
+  logic [10:0] next_data_blocks;
+  logic [8:0]  next_lines;
+  logic [2:0]  next_tail;
+  logic [9:0]  next_words;
+  logic        load_next;
+
+  assign load_next = desc_valid && (!next_valid || (issue && !reading));
+  assign desc_pop = load_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_valid <= 1'b0;
+    end else if (load_next) begin
+      next_valid <= 1'b1;
+    end else if (issue && !reading) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_next) begin
+      next_data_blocks <= 11'(desc_length[13:3]);
+      next_lines <= 9'((15'(desc_length) + 15'd63) >> 6);
+      next_tail <= desc_length[2:0];
+      next_words <= 10'((15'(desc_length) + 15'd31) >> 5);
+    end
+  end
+
   always_comb begin
     line_first = !reading;
-    line_data_left = reading ? data_blocks_left : 11'(desc_length[13:3]);
-    line_lines = reading ? lines_left : 9'((15'(desc_length) + 15'd63) >> 6);
-    line_tail = reading ? frame_tail : desc_length[2:0];
-    line_frame_words = reading ? frame_words : 10'((15'(desc_length) + 15'd31) >> 5);
+    line_data_left = reading ? data_blocks_left : next_data_blocks;
+    line_lines = reading ? lines_left : next_lines;
+    line_tail = reading ? frame_tail : next_tail;
+    line_frame_words = reading ? frame_words : next_words;
     line_start = reading ? line_word : next_frame_word;
     line_last = line_lines == 9'd1;
     line_data_blocks = line_data_left > 11'd8 ? 4'd8 : 4'(line_data_left);
     line_blocks = 4'(line_first) + line_data_blocks + 4'(line_last);
   end
 
-  assign issue = rd_slot && (reading || desc_valid)
+  assign issue = rd_slot && (reading || next_valid)
                  && 6'(queue_count) + 6'(inflight_blocks) + 6'(line_blocks) <= 6'(CAPACITY);
 
   assign rd_req = issue;
   assign rd_word = line_start;
-  assign desc_pop = issue && !reading;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -218,6 +248,17 @@ module gfe_encode #(
   assign requested = shim_request > 3'd4 ? 3'd4 : shim_request;
   assign taken = requested > ready ? ready : requested;
 
+  // Everything that depends on how many blocks leave is worked out for each count beforehand
+  logic [4:0] read_pointer_after [5];
+  logic [4:0] count_after [5];
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      read_pointer_after[k] = ring(6'(read_pointer) + 6'(k));
+      count_after[k] = queue_count - 5'(k) + (insert ? 5'(insert_count) : 5'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pointer <= '0;
@@ -227,13 +268,13 @@ module gfe_encode #(
       pending <= 1'b0;
       pending_blocks <= '0;
     end else begin
-      read_pointer <= ring(6'(read_pointer) + 6'(taken));
+      read_pointer <= read_pointer_after[taken];
+      queue_count <= count_after[taken];
       if (insert) begin
         write_pointer <= ring(6'(write_pointer) + 6'(insert_count));
         pending <= attr_first[1] && !attr_last[1];
         pending_blocks <= insert_count;
       end
-      queue_count <= queue_count - 5'(taken) + (insert ? 5'(insert_count) : 5'd0);
       inflight_blocks <= inflight_blocks + (issue ? 5'(line_blocks) : 5'd0) - (insert ? 5'(insert_count) : 5'd0);
     end
   end
@@ -251,13 +292,21 @@ module gfe_encode #(
     end
   end
 
+  logic sent_after [5];
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      sent_after[k] = |(terminate_lane & 4'((5'd1 << k) - 5'd1));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       shim_valid <= '0;
       ev_sent <= 1'b0;
     end else begin
       shim_valid <= 4'((5'd1 << requested) - 5'd1);
-      ev_sent <= |(terminate_lane & 4'((5'd1 << taken) - 5'd1));
+      ev_sent <= sent_after[taken];
     end
     shim_block <= lanes;
   end
