@@ -133,8 +133,8 @@ that do are dropped whole and counted in ``DROP_FULL``.
 
 The buffer holds 1,024 words of 32 bytes, and each stored frame takes
 ceil(length / 32) words. The descriptor store holds 256 frames, and the
-encoder takes the next descriptor ahead even while the shim requests nothing,
-so 257 stored frames can wait to be sent. A frame that
+encoder takes up to four descriptors ahead even while the shim requests
+nothing, so 260 stored frames can wait to be sent. A frame that
 meets a full buffer while it is written, or a full descriptor store when it is
 committed at its end, is dropped whole and counted in ``DROP_FULL``. Space is
 freed when a frame's last block has been read for the shim.

@@ -1,6 +1,6 @@
 // GFP-F to FlexE client re-encoder for one 200G client.
 module gfe #(
-  parameter int SKID_DEPTH = 7
+  parameter int SKID_DEPTH = 6
 ) (
   input  logic         clk_core,
   input  logic         clk_otn,
@@ -164,6 +164,7 @@ module gfe #(
   gfe_frame_buffer u_frame_buffer (
     .clk              (clk_core),
     .rst              (rst_core),
+    .scan_en          (scan_en),
     .ex_valid         (ex_valid),
     .ex_data          (ex_data),
     .ex_first         (ex_first),
@@ -194,6 +195,7 @@ module gfe #(
   ) u_encode (
     .clk          (clk_core),
     .rst          (rst_core),
+    .scan_en      (scan_en),
     .shim_request (shim_request),
     .shim_block   (shim_block),
     .shim_valid   (shim_valid),

@@ -1,7 +1,8 @@
-// Descriptor store of 256 frame lengths, in registers at the output and in the SRAM behind them.
+// Descriptor store: 256 frame lengths in FIFO order, half in the 64 x 28 SRAM and half in registers.
 module gfe_desc_store (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [13:0] push_length,
   input  logic        pop,
@@ -9,138 +10,123 @@ module gfe_desc_store (
   output logic [13:0] out_length
 );
 
-  localparam int REGISTER_DEPTH = 128;
+  // Slots 0 to 127 are the SRAM, two to a row with the even slot in bits 27:14, and slots 128 to 255
+  // the registers. Both pointers carry a wrap bit so that a full store differs from an empty one.
+  logic [8:0] store_slot;  // next slot to write
+  logic [8:0] fetch_slot;  // next slot to move to the output
 
   // REGISTER PART
-  logic [13:0] entry [REGISTER_DEPTH];
-  logic [6:0]  write_index;
-  logic [6:0]  read_index;
-  logic [7:0]  register_count;
+  logic [13:0] entry [128];
+
+  for (genvar i = 0; i < 128; i++) begin : g_entry
+    logic        entry_clk;
+    logic [13:0] length;
+
+    gfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && store_slot[7] && store_slot[6:0] == 7'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      length <= push_length;
+    end
+
+    assign entry[i] = length;
+  end
 
   // SRAM PART
-  // Each row holds two lengths, the older in bits 27:14.
-  logic [5:0]  row_write;
-  logic [5:0]  row_read;
-  logic [6:0]  row_count;
-  logic        pair_valid;
-  logic [13:0] pair_length;
-  logic        row_pending;
-  logic        second_valid;
-  logic [13:0] second_length;
-  logic [27:0] row_data;
+  // A row is written as soon as its even slot arrives and again with both lengths when the odd one
+  // does, so that a single waiting length is never stranded. The even length is kept for the rewrite.
+  logic        sram_write;
+  logic        sram_read;
+  logic [27:0] sram_rdata;
+  logic [13:0] even_length;
+  logic        fetch;
+  logic        fetch_from_sram;
+  logic        returning;       // an SRAM read lands this cycle
+  logic        return_odd;
 
-  // Once anything waits behind the registers, new lengths go behind it too, to keep the order
-  logic spill;
-  logic direct;
-  logic row_write_enable;
-  logic row_read_enable;
-  logic drain;
-
-  assign spill = row_count != 7'd0 || pair_valid || row_pending || second_valid;
-  assign direct = push && !spill && register_count != 8'(REGISTER_DEPTH);
-  assign row_write_enable = push && !direct && pair_valid;
-  assign row_read_enable = !row_write_enable && row_count != 7'd0 && !row_pending && !second_valid
-                           && register_count <= 8'(REGISTER_DEPTH - 2);
-  assign drain = !push && pair_valid && row_count == 7'd0 && !row_pending && !second_valid
-                 && register_count != 8'(REGISTER_DEPTH);
+  assign sram_write = push && !store_slot[7];
+  assign fetch_from_sram = !fetch_slot[7];
+  assign sram_read = fetch && fetch_from_sram;
 
   gfe_sram_64x28 u_sram (
     .clk   (clk),
-    .ce    (row_write_enable | row_read_enable),
-    .we    (row_write_enable),
-    .addr  (row_write_enable ? row_write : row_read),
-    .wdata ({pair_length, push_length}),
-    .rdata (row_data)
+    .ce    (sram_write || sram_read),
+    .we    (sram_write),
+    .addr  (sram_write ? store_slot[6:1] : fetch_slot[6:1]),
+    .wdata ({store_slot[0] ? even_length : push_length, push_length}),
+    .rdata (sram_rdata)
   );
 
-  // REGISTER WRITE PORT
-  logic        register_write;
-  logic [13:0] register_data;
-
-  always_comb begin
-    register_write = 1'b1;
-    register_data = push_length;
-    if (row_pending) begin
-      register_data = row_data[27:14];
-    end else if (second_valid) begin
-      register_data = second_length;
-    end else if (drain) begin
-      register_data = pair_length;
-    end else if (!direct) begin
-      register_write = 1'b0;
-    end
-  end
-
   always_ff @(posedge clk) begin
-    if (register_write) begin
-      entry[write_index] <= register_data;
+    if (sram_write && !store_slot[0]) begin
+      even_length <= push_length;
     end
   end
 
-  // POINTERS
-  logic popped;
+  // FETCH
+  // Two output registers let a length be popped every second cycle from either part. A fetch is
+  // started only if its length will find a free register, and never while an SRAM read is landing,
+  // so at most one length arrives in a cycle.
+  logic        next_valid;
+  logic [13:0] next_length;
+  logic [1:0]  held_after_pop;
+  logic        arrive;
+  logic [13:0] arrive_length;
 
-  assign popped = pop && out_valid;
+  assign held_after_pop = 2'(out_valid) + 2'(next_valid) - 2'(pop && out_valid);
+  assign fetch = fetch_slot != store_slot && !returning && held_after_pop != 2'd2
+                 && !(fetch_from_sram && sram_write);
+  assign arrive = returning || (fetch && !fetch_from_sram);
+  assign arrive_length = returning ? (return_odd ? sram_rdata[13:0] : sram_rdata[27:14]) : entry[fetch_slot[6:0]];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_index <= '0;
-      read_index <= '0;
-      register_count <= '0;
-      row_write <= '0;
-      row_read <= '0;
-      row_count <= '0;
-      pair_valid <= 1'b0;
-      row_pending <= 1'b0;
-      second_valid <= 1'b0;
+      store_slot <= '0;
+      fetch_slot <= '0;
+      returning <= 1'b0;
     end else begin
-      if (register_write) begin
-        write_index <= write_index + 7'd1;
-      end
-      if (popped) begin
-        read_index <= read_index + 7'd1;
-      end
-      register_count <= register_count + 8'(register_write) - 8'(popped);
+      store_slot <= store_slot + 9'(push);
+      fetch_slot <= fetch_slot + 9'(fetch);
+      returning <= sram_read;
+    end
+    return_odd <= fetch_slot[0];
+  end
 
-      if (row_write_enable) begin
-        row_write <= row_write + 6'd1;
-      end
-      if (row_read_enable) begin
-        row_read <= row_read + 6'd1;
-      end
-      row_count <= row_count + 7'(row_write_enable) - 7'(row_read_enable);
-
-      if (push && !direct) begin
-        pair_valid <= !pair_valid;
-      end else if (drain) begin
-        pair_valid <= 1'b0;
-      end
-
-      row_pending <= row_read_enable;
-      if (row_pending) begin
-        second_valid <= 1'b1;
-      end else if (second_valid) begin
-        second_valid <= 1'b0;
-      end
+  // OUTPUT
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      next_valid <= 1'b0;
+    end else if (pop && out_valid) begin
+      out_valid <= next_valid || arrive;
+      next_valid <= next_valid && arrive;
+    end else if (!out_valid) begin
+      out_valid <= arrive;
+    end else if (!next_valid) begin
+      next_valid <= arrive;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push && !direct && !pair_valid) begin
-      pair_length <= push_length;
-    end
-    if (row_pending) begin
-      second_length <= row_data[13:0];
+    if (pop && out_valid) begin
+      out_length <= next_valid ? next_length : arrive_length;
+      next_length <= arrive_length;
+    end else if (!out_valid) begin
+      out_length <= arrive_length;
+    end else if (!next_valid) begin
+      next_length <= arrive_length;
     end
   end
 
-  // OUTPUT
-  assign out_valid = register_count != 8'd0;
-  assign out_length = entry[read_index];
-
   // CHECKS
-  no_push_when_full: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    push |-> (32'(register_count) + 2 * 32'(row_count) + 32'(pair_valid) + 2 * 32'(row_pending)
-              + 32'(second_valid)) < 256);
+  never_overwrites_a_waiting_length: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    push |-> !(store_slot[7:0] == fetch_slot[7:0] && store_slot[8] != fetch_slot[8]));
+
+  output_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (arrive && out_valid && next_valid) |-> (pop && out_valid));
 
 endmodule

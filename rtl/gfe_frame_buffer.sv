@@ -1,7 +1,8 @@
-// Frame buffer of 1,024 words in four word groups, with its write queue and descriptor store.
+// Frame buffer of 1,024 words in four word groups, with its descriptor store.
 module gfe_frame_buffer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic         ex_valid,
   input  logic [255:0] ex_data,
@@ -29,12 +30,10 @@ module gfe_frame_buffer (
   output logic         ev_full
 );
 
-  localparam int WORDS = 1024;
-  localparam int DESCRIPTORS = 256;
+  localparam logic [10:0] WORDS = 11'd1024;
 
   // SLOTS
-  // Lines are written at the edge that ends an even cycle and read at the one that ends an odd cycle.
-  logic phase;
+  logic phase;  // high in odd cycles, which read
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -46,90 +45,64 @@ module gfe_frame_buffer (
 
   assign rd_slot = phase;
 
-  // WRITE POINTERS
-  logic [9:0]  next_address;
-  logic [9:0]  frame_base;
-  logic [10:0] frame_words;
-  logic [10:0] used_words;
-  logic        hold_pending;
-  logic [9:0]  hold_address;
-  logic        frame_overflow;
-  logic [8:0]  descriptor_count;
+  // WRITE POINTER
+  // used_words counts the open frame's words too, so the room check is a single bit and only a drop
+  // has to give words back.
+  logic [9:0]  write_word;   // where the next word goes
+  logic [9:0]  frame_first;  // first word of the open frame
+  logic [9:0]  frame_words;  // words the open frame has taken
+  logic        frame_full;   // the open frame met a full buffer
+  logic [10:0] used_words;   // committed and open words
+  logic [8:0]  desc_count;   // committed and not yet popped
 
-  logic        rewrite;
-  logic [9:0]  word_address;
-  logic        space;
-  logic        overflow_now;
+  logic [9:0]  open_words;
+  logic        open_full;
+  logic        room;
   logic        accept;
-  logic        new_word;
-
-  // A frame's first word never rewrites, even when an aborted frame left a held word behind
-  assign rewrite = hold_pending && !ex_first;
-  assign word_address = rewrite ? hold_address : next_address;
-  assign space = 12'(used_words) + 12'(frame_words) < 12'(WORDS);
-  assign overflow_now = ex_valid && !rewrite && !space;
-  assign accept = ex_valid && !(frame_overflow && !ex_first) && (rewrite || space);
-  assign new_word = accept && !rewrite;
-
-  // COMMIT
-  logic [10:0] words_in_frame;
-  logic        overflowed;
-  logic        descriptors_full;
+  logic        advance;
+  logic [9:0]  words_after;
+  logic        full_after;
   logic        commit;
-  logic        drop_full;
-
-  assign words_in_frame = (ex_first ? 11'd0 : frame_words) + 11'(new_word);
-  assign overflowed = (frame_overflow && !ex_first) || overflow_now;
-  assign descriptors_full = descriptor_count == 9'(DESCRIPTORS);
-  assign commit = ex_end && ex_good && !overflowed && !descriptors_full;
-  assign drop_full = ex_end && ex_good && !commit;
-
-  logic [10:0] freed;
+  logic        drop;
   logic        popped;
+  logic [10:0] kept_words;
 
-  assign freed = free_valid ? 11'(free_words) : 11'd0;
+  assign open_words = ex_first ? 10'd0 : frame_words;
+  assign open_full = ex_first ? 1'b0 : frame_full;
+  assign room = !used_words[10];
+  assign accept = ex_valid && !open_full && room;
+  assign advance = accept && !ex_hold;
+  assign words_after = open_words + 10'(advance);
+  assign full_after = open_full || (ex_valid && !room);
+  assign commit = ex_end && ex_good && !full_after && !desc_count[8];
+  assign drop = ex_end && !commit;
   assign popped = desc_pop && desc_valid;
+  assign kept_words = drop ? used_words - {1'b0, open_words} : used_words + 11'(advance);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      next_address <= '0;
-      frame_base <= '0;
+      write_word <= '0;
+      frame_first <= '0;
       frame_words <= '0;
+      frame_full <= 1'b0;
       used_words <= '0;
-      hold_pending <= 1'b0;
-      frame_overflow <= 1'b0;
-      descriptor_count <= '0;
+      desc_count <= '0;
     end else begin
-      if (ex_end) begin
-        frame_words <= '0;
-        hold_pending <= 1'b0;
-        frame_overflow <= 1'b0;
+      if (ex_first) begin
+        frame_first <= write_word;
+      end
+
+      // A dropped frame gives back every word it took
+      if (drop) begin
+        write_word <= ex_first ? write_word : frame_first;
       end else begin
-        frame_words <= words_in_frame;
-        if (accept) begin
-          hold_pending <= ex_hold;
-        end
-        frame_overflow <= overflowed;
+        write_word <= write_word + 10'(advance);
       end
 
-      if (ex_end && !commit) begin
-        next_address <= frame_base;
-      end else if (new_word) begin
-        next_address <= next_address + 10'd1;
-      end
-
-      if (commit) begin
-        frame_base <= next_address + 10'(new_word);
-      end
-
-      used_words <= used_words + (commit ? words_in_frame : 11'd0) - freed;
-      descriptor_count <= descriptor_count + 9'(commit) - 9'(popped);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      hold_address <= word_address;
+      frame_words <= ex_end ? 10'd0 : words_after;
+      frame_full <= ex_end ? 1'b0 : full_after;
+      used_words <= kept_words - (free_valid ? {1'b0, free_words} : 11'd0);
+      desc_count <= desc_count + 9'(commit) - 9'(popped);
     end
   end
 
@@ -140,150 +113,163 @@ module gfe_frame_buffer (
       ev_full <= 1'b0;
     end else begin
       ev_stored <= commit;
-      ev_full <= drop_full;
+      ev_full <= ex_end && ex_good && !commit;
     end
     ev_stored_length <= ex_length;
   end
 
   // WRITE QUEUE
-  // Two entries are enough: a word waits at most for the next even slot, which writes both.
-  logic         entry_valid [2];
-  logic [9:0]   entry_address [2];
-  logic [255:0] entry_data [2];
+  // One register for each word group, loaded through its own clock gate. Consecutive words go to
+  // different groups, and a word held for a rewrite is simply replaced, so a group never has two
+  // words waiting. Each even slot writes whatever is pending, so a word is in the macros at the
+  // second or third edge after ex_valid.
+  logic [255:0] group_data [4];
+  logic [7:0]   group_row [4];
+  logic [3:0]   group_load;
+  logic [3:0]   group_pending;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      entry_valid[0] <= 1'b0;
-      entry_valid[1] <= 1'b0;
-    end else if (!phase) begin
-      entry_valid[0] <= accept;
-      entry_valid[1] <= 1'b0;
-    end else if (!entry_valid[0]) begin
-      entry_valid[0] <= accept;
-    end else begin
-      entry_valid[1] <= accept;
+  for (genvar g = 0; g < 4; g++) begin : g_queue
+    logic         group_clk;
+    logic [255:0] data;
+    logic [7:0]   row;
+
+    assign group_load[g] = accept && write_word[1:0] == 2'(g);
+
+    gfe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_load[g]),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      data <= ex_data;
+      row <= write_word[9:2];
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      if (!phase || !entry_valid[0]) begin
-        entry_address[0] <= word_address;
-        entry_data[0] <= ex_data;
-      end else begin
-        entry_address[1] <= word_address;
-        entry_data[1] <= ex_data;
+    assign group_data[g] = data;
+    assign group_row[g] = row;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        group_pending[g] <= 1'b0;
+      end else if (group_load[g]) begin
+        group_pending[g] <= 1'b1;
+      end else if (!phase) begin
+        group_pending[g] <= 1'b0;
       end
     end
   end
-
-  // READ REQUEST
-  logic [9:0] second_word;
-
-  assign second_word = rd_word + 10'd1;
 
   // MACROS
-  logic [255:0] group_data [4];
+  logic [1:0]   read_group;
+  logic [1:0]   read_group_next;
+  logic [7:0]   read_row;
+  logic [7:0]   read_row_wrapped;
+  logic [255:0] group_rdata [4];
 
-  for (genvar group = 0; group < 4; group++) begin : g_group
-    logic         write_newer;
-    logic         write_older;
-    logic         read_first;
-    logic         read_second;
-    logic         enable;
-    logic [7:0]   row;
-    logic [255:0] data;
+  assign read_group = rd_word[1:0];
+  assign read_group_next = read_group + 2'd1;
+  assign read_row = rd_word[9:2];
+  assign read_row_wrapped = read_row + 8'd1;
 
-    // The newer entry wins when both hold the same word, which is a rewrite of a held word
-    assign write_newer = entry_valid[1] && entry_address[1][1:0] == 2'(group);
-    assign write_older = entry_valid[0] && entry_address[0][1:0] == 2'(group);
-    assign read_first = rd_req && rd_word[1:0] == 2'(group);
-    assign read_second = rd_req && second_word[1:0] == 2'(group);
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    logic       read_hit;
+    logic       enable;
+    logic [7:0] row;
 
-    always_comb begin
-      if (!phase) begin
-        enable = write_newer || write_older;
-        row = write_newer ? entry_address[1][9:2] : entry_address[0][9:2];
-        data = write_newer ? entry_data[1] : entry_data[0];
-      end else begin
-        enable = read_first || read_second;
-        row = read_first ? rd_word[9:2] : second_word[9:2];
-        data = entry_data[0];
-      end
+    assign read_hit = rd_req && (read_group == 2'(g) || read_group_next == 2'(g));
+    assign enable = phase ? read_hit : group_pending[g];
+
+    // Only group 0 can hold the second word of a line one row further on
+    if (g == 0) begin : g_wrap
+      assign row = phase ? (read_group == 2'd3 ? read_row_wrapped : read_row) : group_row[g];
+    end else begin : g_plain
+      assign row = phase ? read_row : group_row[g];
     end
 
-    for (genvar part = 0; part < 4; part++) begin : g_part
+    for (genvar m = 0; m < 4; m++) begin : g_macro
       gfe_sram_256x64 u_sram (
         .clk   (clk),
         .ce    (enable),
         .we    (!phase),
         .addr  (row),
-        .wdata (data[255 - 64 * part -: 64]),
-        .rdata (group_data[group][255 - 64 * part -: 64])
+        .wdata (group_data[g][255 - 64 * m -: 64]),
+        .rdata (group_rdata[g][255 - 64 * m -: 64])
       );
     end
   end
 
   // READ CAPTURE
-  logic       read_issued;
-  logic [1:0] read_group;
+  // The macros' read data are registered once, here, and sent on to the encoder.
+  logic       read_taken;
+  logic [3:0] first_select;
+  logic [3:0] second_select;
+  logic       capture_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_issued <= 1'b0;
+      read_taken <= 1'b0;
       rd_valid <= 1'b0;
     end else begin
-      read_issued <= rd_req && phase;
-      rd_valid <= read_issued;
+      read_taken <= rd_req && phase;
+      rd_valid <= read_taken;
     end
-    read_group <= rd_word[1:0];
+    for (int g = 0; g < 4; g++) begin
+      first_select[g] <= read_group == 2'(g);
+      second_select[g] <= read_group_next == 2'(g);
+    end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_issued) begin
-      rd_data <= {group_data[read_group], group_data[read_group + 2'd1]};
-    end
+  gfe_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_taken),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rd_data <= {
+      ({256{first_select[0]}} & group_rdata[0]) | ({256{first_select[1]}} & group_rdata[1])
+        | ({256{first_select[2]}} & group_rdata[2]) | ({256{first_select[3]}} & group_rdata[3]),
+      ({256{second_select[0]}} & group_rdata[0]) | ({256{second_select[1]}} & group_rdata[1])
+        | ({256{second_select[2]}} & group_rdata[2]) | ({256{second_select[3]}} & group_rdata[3])
+    };
   end
 
   // DESCRIPTORS
-  // The descriptor follows the commit by two cycles, after the frame's last word has reached the macros.
-  logic        push_delay [2];
-  logic [13:0] length_delay [2];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      push_delay[0] <= 1'b0;
-      push_delay[1] <= 1'b0;
-    end else begin
-      push_delay[0] <= commit;
-      push_delay[1] <= push_delay[0];
-    end
-    length_delay[0] <= ex_length;
-    length_delay[1] <= length_delay[0];
-  end
-
+  // The store takes each length a cycle after the commit, from the event register.
   gfe_desc_store u_desc_store (
     .clk         (clk),
     .rst         (rst),
-    .push        (push_delay[1]),
-    .push_length (length_delay[1]),
+    .scan_en     (scan_en),
+    .push        (ev_stored),
+    .push_length (ev_stored_length),
     .pop         (popped),
     .out_valid   (desc_valid),
     .out_length  (desc_length)
   );
 
   // CHECKS
-  queue_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (accept && phase && entry_valid[0]) |-> !entry_valid[1]);
+  // Every even cycle writes what is pending, so these two bound a word's wait to one odd cycle
+  for (genvar g = 0; g < 4; g++) begin : g_check
+    taken_word_is_pending: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      group_load[g] |=> group_pending[g]);
 
-  queue_entries_differ_by_group: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (entry_valid[0] && entry_valid[1] && entry_address[0] != entry_address[1])
-      |-> entry_address[0][1:0] != entry_address[1][1:0]);
+    pending_word_meets_next_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      (group_pending[g] && phase) |=> (group_pending[g] && !phase));
+  end
+
+  committed_words_match_length: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    commit |-> 10'((15'(ex_length) + 15'd31) >> 5) == words_after);
 
   reads_only_in_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    rd_req |-> rd_slot);
+    rd_req |-> phase);
 
-  frees_only_what_is_used: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  frees_only_what_is_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     free_valid |-> 11'(free_words) <= used_words);
+
+  never_more_than_the_buffer: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    used_words <= WORDS);
 
 endmodule
