@@ -1,0 +1,162 @@
+TOP       = gfe
+THREADS   = 8
+BUILD     = build/$(TOP)
+STAMPS    = $(BUILD)/stamps
+REPORTS   = $(BUILD)/reports
+PLATFORM  = $(FLOW_HOME)/platforms/asap7
+LIB_DIR   = $(PLATFORM)/lib/NLDM
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC ?= constraints/gfe_func.sdc
+CONSTRAINTS = $(sort $(SDC) $(wildcard constraints/*.sdc))
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+
+# LIBRARIES
+# Slow corner, LVT only. DFFHQx4 has no scan twin, and the scan flops are swapped in after the floorplan.
+# The RVT buffers are read only for the port driver that the constraints name.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R
+SS_LIBS = $(BUILD)/lib/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib \
+          $(BUILD)/lib/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib \
+          $(BUILD)/lib/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib \
+          $(BUILD)/lib/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib \
+          $(BUILD)/lib/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+TT_LIBS = $(BUILD)/lib/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib \
+          $(BUILD)/lib/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib \
+          $(BUILD)/lib/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib \
+          $(BUILD)/lib/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib \
+          $(BUILD)/lib/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
+MACROS     = fakeram_256x64 fakeregfile_32x46 fakeram7_64x28
+MACRO_LIBS = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+MACRO_LEFS = $(foreach m,$(MACROS),$(PLATFORM)/lef/$(m).lef)
+
+$(BUILD)/lib/%.lib: $(LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+# Layout scripts read their inputs from the environment.
+export FLOW_HOME PLATFORM TOP THREADS BUILD REPORTS DONT_USE_CELLS
+export LIBS = $(SS_LIBS) $(MACRO_LIBS)
+export TYPICAL_LIBS = $(TT_LIBS) $(MACRO_LIBS)
+export LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(MACRO_LEFS)
+export SDC_FILE = $(SDC)
+export NETLIST = $(BUILD)/synth/$(TOP).v
+
+# CONTENT STAMPS
+# A stamp holds the md5 sums of a stage's inputs and its settings, and is rewritten only when they change,
+# so a stage reruns on new content and never on a touched file.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; md5sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
+endef
+
+FLOW_COMMON = flow/settings.tcl tools/tools.mk
+FLOW_SETTINGS = $(PNR_VERSION) $(THREADS) $(DONT_USE_CELLS) $(LIBS) $(LEFS)
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk $(SS_LIBS:$(BUILD)/lib/%.lib=$(LIB_DIR)/%.lib.gz) $(MACRO_LIBS),$(SYNTH_VERSION) $(THREADS) $(DONT_USE_CELLS))
+$(STAMPS)/floorplan: FORCE $(NETLIST)
+	$(call stamp,$(NETLIST) $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl,$(FLOW_SETTINGS))
+$(STAMPS)/global_place: FORCE $(BUILD)/2_floorplan.odb
+	$(call stamp,$(BUILD)/2_floorplan.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/global_place.tcl,$(FLOW_SETTINGS))
+$(STAMPS)/scan_stitch: FORCE $(BUILD)/3_1_global.odb
+	$(call stamp,$(BUILD)/3_1_global.odb $(FLOW_COMMON) flow/scan_stitch.tcl,$(FLOW_SETTINGS))
+$(STAMPS)/detail_place: FORCE $(BUILD)/3_2_stitched.odb
+	$(call stamp,$(BUILD)/3_2_stitched.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/detail_place.tcl,$(FLOW_SETTINGS))
+$(STAMPS)/ir: FORCE $(BUILD)/2_floorplan.odb
+	$(call stamp,$(BUILD)/2_floorplan.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/ir_floorplan.tcl,$(FLOW_SETTINGS))
+
+# SYNTHESIS
+$(NETLIST): $(STAMPS)/synth | $(SS_LIBS)
+	@mkdir -p $(BUILD)/synth
+	SYNTH_TOP=$(TOP) SYNTH_RTL='$(RTL)' SYNTH_LIBS='$(LIBS)' SYNTH_SDC=$(SDC) SYNTH_OUT=$(BUILD)/synth \
+	  $(call synth_run,$(BUILD)/synth)
+	@grep -h "FLOW-040" $(BUILD)/synth/synth.log || true
+
+# LAYOUT
+# Each stage is a fresh session that writes a database for the next one and a DEF for checks and pictures.
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan | $(SS_LIBS)
+	@mkdir -p $(REPORTS)
+	$(call pnr_run,flow/floorplan.tcl,$(BUILD)/2_floorplan.log)
+
+$(BUILD)/3_1_global.odb: $(STAMPS)/global_place | $(SS_LIBS)
+	$(call pnr_run,flow/global_place.tcl,$(BUILD)/3_1_global.log)
+
+$(BUILD)/3_2_stitched.odb: $(STAMPS)/scan_stitch | $(SS_LIBS)
+	$(call pnr_run,flow/scan_stitch.tcl,$(BUILD)/3_2_stitched.log)
+
+$(BUILD)/3_3_placed.odb: $(STAMPS)/detail_place | $(SS_LIBS)
+	$(call pnr_run,flow/detail_place.tcl,$(BUILD)/3_3_placed.log)
+
+$(REPORTS)/ir_floorplan.rpt: $(STAMPS)/ir | $(SS_LIBS) $(TT_LIBS)
+	$(call pnr_run,flow/ir_floorplan.tcl,$(BUILD)/ir_floorplan.log)
+
+# TARGETS
+.PHONY: all synth floorplan global_place place ir check picture test_checks equiv early signoff_quick ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place ir check picture
+
+synth: $(NETLIST)
+floorplan: $(BUILD)/2_floorplan.odb
+global_place: $(BUILD)/3_1_global.odb
+place: $(BUILD)/3_3_placed.odb
+ir: $(REPORTS)/ir_floorplan.rpt
+
+# The floorplan and scan targets, held against the placed design.
+check: $(BUILD)/3_3_placed.odb
+	CHECK_DEF=$(BUILD)/3_3_placed.def $(call pnr_run,scripts/check_floorplan.tcl,$(REPORTS)/check_floorplan.log) \
+	  || { grep -h "^FAIL\|checks:\|rror" $(REPORTS)/check_floorplan.log; exit 1; }
+	@grep -h "^chain\|^utilization\|checks:" $(REPORTS)/check_floorplan.log
+
+# The router draws no pictures, so openroad renders the DEF.
+picture: $(BUILD)/3_3_placed.odb
+	@mkdir -p runs
+	@rm -f runs/gfe_placed.png
+	PICTURE_DEF=$(BUILD)/3_3_placed.def PICTURE_PNG=runs/gfe_placed.png PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+	@test -s runs/gfe_placed.png || { tail -5 $(BUILD)/picture.log; exit 1; }
+
+# Each bad case in tests/cases/ changes the design, a setting or the constraints, and must be rejected
+# with the failure that it expects. Cases named check_* go to the floorplan and scan check on the placed
+# design, and flow_* cases to the flow's own checks on the floorplan.
+test_checks: $(BUILD)/3_3_placed.odb
+	@for bad in tests/cases/check_*.tcl tests/cases/flow_*.tcl; do \
+	  name=$$(basename $$bad .tcl); log=$(REPORTS)/case_$$name.log; \
+	  expected=$$(sed -n 's/^set expected {\(.*\)}$$/\1/p' $$bad); \
+	  case $$name in check_*) script=scripts/check_floorplan.tcl;; *) script=scripts/flow_case.tcl;; esac; \
+	  if CHECK_DEF=$(BUILD)/3_3_placed.def CHECK_CASE=$$bad FLOW_CASE=$$bad $(call pnr_run,$$script,$$log); then \
+	    echo "$$name: a bad case passed"; exit 1; \
+	  fi; \
+	  grep -q "$$expected" $$log || { echo "$$name: no failure '$$expected'"; tail -5 $$log; exit 1; }; \
+	  echo "$$name: $$(grep -m1 "$$expected" $$log)"; \
+	done
+
+# EQUIVALENCE AND SIGN-OFF
+equiv: $(BUILD)/3_3_placed.odb
+	$(call equiv_run,$(BUILD)/3_3_placed.v,$(BUILD)/synth/stages,$(BUILD)/equiv)
+
+early: $(BUILD)/3_3_placed.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/3_3_placed.def --out build/signoff/early
+
+signoff_quick:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/quick
+
+# CI
+# Sign-off's quick groups, the flow to the placed design with its fatal checks, the floorplan and scan
+# check with its bad cases, the equivalence of the placed netlist, and sign-off's early checks on it.
+ci: signoff_quick global_place place check test_checks equiv early
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# LATER STAGES AND OWN CHECKS
+include flow/backend.mk
+include tests/checks.mk

@@ -1,0 +1,295 @@
+source flow/settings.tcl
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+
+set failures {}
+set passed 0
+
+proc expect {condition message} {
+  if {[uplevel 1 [list expr $condition]]} {
+    incr ::passed
+  } else {
+    lappend ::failures $message
+  }
+}
+
+# Follows a net through buffers to the scan inputs and scan outputs it reaches.
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# A bad case from tests/cases changes the design or the settings here.
+if {[info exists ::env(CHECK_CASE)]} {
+  source $::env(CHECK_CASE)
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+
+# UTILIZATION
+set utilization [utilization]
+puts [format "utilization %.3f" $utilization]
+expect {abs($utilization - $target_utilization) <= 0.02} \
+  [format "utilization %.3f is not within 0.02 of %.2f" $utilization $target_utilization]
+
+# MACROS
+set buffers [macros_of $buffer_master]
+set fifos [macros_of $fifo_master]
+set descriptors [macros_of $descriptor_master]
+expect {[llength $buffers] == 16 && [llength $fifos] == 6 && [llength $descriptors] == 1} \
+  "macro count: [llength $buffers] buffer, [llength $fifos] FIFO, [llength $descriptors] descriptor"
+
+# Word group g is buffer macros 4g to 4g+3 by name: groups 0 and 1 on the south edge, 2 and 3 on
+# the north edge, each pair MY west of R0 with the pin edges facing across the channel.
+set index 0
+foreach inst $buffers {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  set south [expr {$index < 8}]
+  if {$south} {
+    expect {[$box yMin] == [$core yMin]} "$name is not flush with the south core edge"
+  } else {
+    expect {[$box yMax] == [$core yMax]} "$name is not flush with the north core edge"
+  }
+  expect {[um [$box xMin]] >= $core_x0 + ($core_x1 - $core_x0) / 3.0 - $site_width} \
+    "$name lies west of the east two thirds"
+  set orientation [expr {$index % 2 ? "R0" : "MY"}]
+  expect {[$inst getOrient] eq $orientation} "$name is [$inst getOrient], planned $orientation"
+  if {$index % 2} {
+    set partner [[lindex $buffers [expr {$index - 1}]] getBBox]
+    set channel [um [expr {[$box xMin] - [$partner xMax]}]]
+    expect {abs($channel - $buffer_channel) < 0.5} "$name faces its partner across $channel um"
+  }
+  if {$index % 8 > 0} {
+    set previous [[lindex $buffers [expr {$index - 1}]] getBBox]
+    expect {[$box xMin] >= [$previous xMax] && [$box yMin] == [$previous yMin]} \
+      "$name does not follow [[lindex $buffers [expr {$index - 1}]] getName] in its row"
+  }
+  incr index
+}
+
+set column_x {}
+foreach inst $fifos {
+  lappend column_x [[$inst getBBox] xMin]
+  expect {[$inst getOrient] eq "MY"} "[$inst getName] is [$inst getOrient], planned MY with pins east"
+}
+expect {[llength [lsort -unique $column_x]] == 1} "the FIFO macros do not stand in one column"
+expect {[um [lindex $column_x 0]] < $core_x0 + ($core_x1 - $core_x0) / 4.0} "the FIFO column is not near the west edge"
+
+foreach inst $descriptors {
+  set x [um [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]]
+  set field_middle [expr {([um [[[lindex $buffers 0] getBBox] xMin]] + [um [[[lindex $buffers 7] getBBox] xMax]]) / 2}]
+  expect {$x > $field_middle && $x < $core_x1} "[$inst getName] is not between the buffer controller and the encoder"
+  expect {[um [[$inst getBBox] yMin]] > $core_y0 + [um [[[lindex $buffers 0] getMaster] getHeight]]} \
+    "[$inst getName] is not in the central band"
+}
+
+# KEEP-OUTS
+# No row, and so no cell, comes within the halo of a macro.
+set macros [concat $buffers $fifos $descriptors]
+set halo [dbu $macro_halo]
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$row_box xMin] < [$box xMax] + $halo && [$box xMin] - $halo < [$row_box xMax] &&
+        [$row_box yMin] < [$box yMax] + $halo && [$box yMin] - $halo < [$row_box yMax]} {
+      lappend failures "row [$row getName] enters the keep-out of [$inst getName]"
+    }
+  }
+}
+set hard 0
+set soft 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    incr soft
+  } else {
+    incr hard
+  }
+}
+expect {$hard >= 8 && $soft >= 8} "channel blockages: $hard hard and $soft soft, 8 of each planned"
+
+# PINS
+set field_x0 [um [[[lindex $buffers 0] getBBox] xMin]]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name in {VDD VSS}} {
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set layer [$box getTechLayer]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  if {[$box xMin] == [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] == [$die xMax]} {
+    set side east
+  } elseif {[$box yMin] == [$die yMin]} {
+    set side south
+  } else {
+    set side north
+  }
+  switch -glob $name {
+    odu_*   { set planned west }
+    shim_*  { set planned east }
+    default { set planned south }
+  }
+  expect {$side eq $planned} "pin $name is on the $side edge, planned $planned"
+  expect {[$layer getRoutingLevel] <= [[[[ord::get_db] getTech] findLayer $max_signal_layer] getRoutingLevel]} \
+    "pin $name is on [$layer getName], above $max_signal_layer"
+  if {[string match reg_* $name]} {
+    expect {$x < $field_x0} "pin $name lies east of the west end of the south macro row"
+  }
+}
+set clock_core [lindex [[$block findBTerm clk_core] getBPins] 0]
+expect {abs([um [[$clock_core getBBox] xMin]] - $field_x0) < 5.0} "clk_core is not at the west end of the south macro row"
+set column [[lindex $fifos 0] getBBox]
+set clock_otn [[lindex [[$block findBTerm clk_otn] getBPins] 0] getBBox]
+expect {[$clock_otn xMin] >= [$column xMin] - $halo && [$clock_otn xMax] <= [$column xMax] + $halo} \
+  "clk_otn is not under the input stage"
+
+# ROUTING LAYERS
+set tech [[ord::get_db] getTech]
+expect {$min_signal_layer eq "M2" && $max_signal_layer eq "M7"} "signal layers are $min_signal_layer to $max_signal_layer"
+foreach layer {M8 M9} {
+  expect {[[$tech findLayer $layer] getRoutingLevel] > [[$tech findLayer $max_signal_layer] getRoutingLevel]} \
+    "$layer is open to signals"
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {[[$shape getTechLayer] getName] in {M8 M9}} {
+        lappend failures "signal net [$net getName] has wire on [[$shape getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+
+# SCAN CHAINS
+# Each chain is traced from scan_in[k] through SI and QN pins, past buffers, to scan_out[k].
+set scan_masters [dict values $scan_flop_map]
+set on_chain {}
+set index 0
+dict for {port count} $scan_domains {
+  for {set k 0} {$k < $count} {incr k} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set flops {}
+    set end ""
+    while {1} {
+      set loads [scan_loads $net]
+      if {[llength $loads] != 1} {
+        lappend failures "chain $index forks or breaks after [llength $flops] flops ([llength $loads] scan loads)"
+        break
+      }
+      set load [lindex $loads 0]
+      if {[string match *BTerm* $load]} {
+        set end [$load getName]
+        break
+      }
+      set flop [$load getInst]
+      if {[dict exists $on_chain [$flop getName]]} {
+        lappend failures "chain $index loops at [$flop getName]"
+        break
+      }
+      dict set on_chain [$flop getName] $index
+      lappend flops $flop
+      set net [[$flop findITerm QN] getNet]
+    }
+    expect {$end eq "scan_out\[$index\]"} "chain $index ends at '$end'"
+    set domains {}
+    foreach flop $flops {
+      dict incr domains [clock_port [$flop findITerm CLK]]
+    }
+    expect {[dict keys $domains] eq [list $port]} "chain $index is planned on $port and holds flops of [dict keys $domains]"
+    if {[llength $flops] > 0} {
+      expect {![regexp $sync_first_stage [[lindex $flops end] getName]]} \
+        "chain $index ends on the synchronizer first stage [[lindex $flops end] getName]"
+    }
+    puts "chain $index: $port, [llength $flops] flops"
+    incr index
+  }
+}
+set missing 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_masters && ![dict exists $on_chain [$inst getName]]} {
+    incr missing
+  }
+}
+expect {$missing == 0} "$missing scan flops are on no chain"
+
+# SCAN ENABLE
+# Every scan flop and clock gate takes scan_en through buffers only, none driving more than the limit.
+set enable_loads 0
+set widest 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  set fanout 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr fanout
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+      incr enable_loads
+    }
+  }
+  set widest [expr {max($widest, $fanout)}]
+}
+set enable_pins 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SE] ne "NULL"} {
+    incr enable_pins
+  }
+}
+expect {$enable_loads == $enable_pins} "scan_en reaches $enable_loads of $enable_pins enable pins through buffers"
+expect {$widest <= 2 * $scan_enable_fanout} "a scan_en buffer drives $widest pins"
+
+# RESULT
+foreach failure $failures {
+  puts "FAIL: $failure"
+}
+puts "floorplan and scan checks: $passed passed, [llength $failures] failed"
+if {[llength $failures] > 0} {
+  exit 1
+}
