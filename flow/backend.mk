@@ -1,0 +1,98 @@
+# LIBRARIES
+# Hold is repaired and timed at the fast corner too.
+FAST_CELL_LIBS = $(BUILD)/lib/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib \
+                 $(BUILD)/lib/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib \
+                 $(BUILD)/lib/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib \
+                 $(BUILD)/lib/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib \
+                 $(BUILD)/lib/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib \
+                 $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+export FAST_LIBS = $(FAST_CELL_LIBS) $(MACRO_LIBS)
+export CLOCK_OFFSETS = flow/clock_offsets.csv
+# A sign-off run's parasitics folder, for an ECO on its extraction; empty takes the router's own.
+export ECO_PARASITICS ?=
+
+BACKEND_COMMON = $(FLOW_COMMON) $(CONSTRAINTS) flow/backend.tcl
+BACKEND_SETTINGS = $(FLOW_SETTINGS) $(FAST_LIBS)
+
+# CONTENT STAMPS
+$(STAMPS)/cts: FORCE $(BUILD)/3_3_placed.odb
+	$(call stamp,$(BUILD)/3_3_placed.odb $(BACKEND_COMMON) flow/cts.tcl,$(BACKEND_SETTINGS))
+$(STAMPS)/offsets: FORCE $(BUILD)/4_1_cts.odb
+	$(call stamp,$(BUILD)/4_1_cts.odb $(BACKEND_COMMON) flow/clock_offsets.tcl $(CLOCK_OFFSETS),$(BACKEND_SETTINGS))
+$(STAMPS)/repair: FORCE $(BUILD)/4_2_offsets.odb
+	$(call stamp,$(BUILD)/4_2_offsets.odb $(BACKEND_COMMON) flow/repair.tcl,$(BACKEND_SETTINGS))
+$(STAMPS)/route: FORCE $(BUILD)/4_3_repair.odb
+	$(call stamp,$(BUILD)/4_3_repair.odb $(BACKEND_COMMON) flow/route.tcl,$(BACKEND_SETTINGS))
+$(STAMPS)/eco: FORCE $(BUILD)/5_2_route.odb
+	$(call stamp,$(BUILD)/5_2_route.odb $(BACKEND_COMMON) flow/eco.tcl $(wildcard $(ECO_PARASITICS)/*.spef),$(BACKEND_SETTINGS))
+$(STAMPS)/finish: FORCE $(BUILD)/5_3_eco.odb
+	$(call stamp,$(BUILD)/5_3_eco.odb $(BACKEND_COMMON) flow/finish.tcl,$(BACKEND_SETTINGS))
+
+# CLOCK TREE AND REPAIR
+$(BUILD)/4_1_cts.odb: $(STAMPS)/cts | $(SS_LIBS) $(FAST_CELL_LIBS)
+	$(call pnr_run,flow/cts.tcl,$(BUILD)/4_1_cts.log)
+
+$(BUILD)/4_2_offsets.odb: $(STAMPS)/offsets | $(SS_LIBS) $(FAST_CELL_LIBS)
+	$(call pnr_run,flow/clock_offsets.tcl,$(BUILD)/4_2_offsets.log)
+
+$(BUILD)/4_3_repair.odb: $(STAMPS)/repair | $(SS_LIBS) $(FAST_CELL_LIBS)
+	$(call pnr_run,flow/repair.tcl,$(BUILD)/4_3_repair.log)
+
+# ROUTING AND ECO
+$(BUILD)/5_2_route.odb: $(STAMPS)/route | $(SS_LIBS) $(FAST_CELL_LIBS)
+	$(call pnr_run,flow/route.tcl,$(BUILD)/5_2_route.log)
+
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco | $(SS_LIBS) $(FAST_CELL_LIBS)
+	$(call pnr_run,flow/eco.tcl,$(BUILD)/5_3_eco.log)
+
+# FINISHING
+$(BUILD)/6_final.odb: $(STAMPS)/finish | $(SS_LIBS) $(FAST_CELL_LIBS)
+	$(call pnr_run,flow/finish.tcl,$(BUILD)/6_final.log)
+
+# The kit has no layout for its SRAMs and register files, so they stay empty cells in the GDS.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py
+	python3 flow/gds.py --def $(BUILD)/6_final.def --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(LEFS) \
+	  --gds $(CELL_GDS) --allow-empty 'fake.*' --out $@ > $(BUILD)/6_final_gds.log 2>&1 \
+	  || { tail -5 $(BUILD)/6_final_gds.log; exit 1; }
+	@tail -1 $(BUILD)/6_final_gds.log
+
+# The router draws no pictures, so openroad renders the final DEF.
+final_picture: $(BUILD)/6_final.odb
+	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=runs/gfe_final.png PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/final_picture.log 2>&1
+
+# OWN CHECKS
+check_clock_tree: $(BUILD)/6_final.odb
+	python3 scripts/check_clock_tree.py --netlist $(BUILD)/6_final.v --spef $(BUILD)/6_final.spef --sdc $(SDC) \
+	  --libs $(LIBS) --offsets $(CLOCK_OFFSETS) --write-table $(REPORTS)/6_final_clock_tree.csv
+
+check_cell_share: $(BUILD)/6_final.odb
+	python3 scripts/check_cell_share.py --def $(BUILD)/6_final.def --lef $(LEFS)
+
+# Each bad input listed in tests/cases/backend_checks.tsv must be rejected by its check with the
+# failure that the list names.
+CASE_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+test_backend_checks:
+	@mkdir -p $(REPORTS)
+	@while IFS='	' read -r input expected; do \
+	  case $$input in \
+	    clock_tree_*) command="scripts/check_clock_tree.py --table tests/cases/$$input --offsets tests/cases/clock_tree_offsets.csv";; \
+	    cell_share_*) command="scripts/check_cell_share.py --def tests/cases/$$input --lef $(CASE_LEFS)";; \
+	  esac; \
+	  log=$(REPORTS)/case_$${input%.*}.log; \
+	  if python3 $$command > $$log 2>&1; then echo "$$input: a bad case passed"; exit 1; fi; \
+	  grep -q "$$expected" $$log || { echo "$$input: no failure '$$expected'"; tail -5 $$log; exit 1; }; \
+	  echo "$$input: $$(grep -m1 "$$expected" $$log)"; \
+	done < tests/cases/backend_checks.tsv
+
+.PHONY: cts offsets repair route eco finish gds final_picture check_clock_tree check_cell_share test_backend_checks
+cts: $(BUILD)/4_1_cts.odb
+offsets: $(BUILD)/4_2_offsets.odb
+repair: $(BUILD)/4_3_repair.odb
+route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
+finish: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds

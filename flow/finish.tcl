@@ -1,0 +1,33 @@
+source flow/settings.tcl
+source flow/backend.tcl
+open_backend_stage 5_3_eco 1
+
+# FILL
+# Plain fillers only: decaps placed after routing can break spacing to the wires on M1. The taps stay
+# where the floorplan put them, since filling only closes the gaps between placed cells.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement $fill_cells
+global_connect
+check_placement
+check_supplies
+
+# ROUTING CHECKS
+set opens [check_wiring]
+puts "finish: $opens wiring faults"
+set antennas [check_antennas -report_file $reports/6_final_antenna.rpt]
+puts "finish: $antennas antenna violations"
+
+# FINAL VIEWS
+# The database and DEF are written before extraction, which drops the router's patches.
+save_stage 6_final
+# The timing netlist leaves out the cells that have no Liberty view.
+write_verilog -remove_cells [list {*}$fill_cells $tap_cell] $build/6_final.v
+
+# PARASITICS AND REPORTS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
+report_latencies $tree_clocks
+report_clock_skew > $reports/6_final_skew.rpt
+report_scenes 6_final
+report_design_area

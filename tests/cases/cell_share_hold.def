@@ -1,0 +1,19 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN cell_share_hold ;
+UNITS DISTANCE MICRONS 4000 ;
+COMPONENTS 11 ;
+    - _0_ NAND2xp5_ASAP7_75t_L + PLACED ( 0 0 ) N ;
+    - _1_ NAND2xp5_ASAP7_75t_L + PLACED ( 0 0 ) N ;
+    - _2_ NAND2xp5_ASAP7_75t_L + PLACED ( 0 0 ) N ;
+    - _3_ NAND2xp5_ASAP7_75t_L + PLACED ( 0 0 ) N ;
+    - _4_ NAND2xp5_ASAP7_75t_L + PLACED ( 0 0 ) N ;
+    - _5_ NAND2xp5_ASAP7_75t_L + PLACED ( 0 0 ) N ;
+    - u_core.r0 DFFHQNx1_ASAP7_75t_L + PLACED ( 0 0 ) N ;
+    - TAP_0 TAPCELL_ASAP7_75t_L + PLACED ( 0 0 ) N ;
+    - FILLER_0 FILLER_ASAP7_75t_L + PLACED ( 0 0 ) N ;
+    - hold1 BUFx2_ASAP7_75t_L + PLACED ( 0 0 ) N ;
+    - hold2 BUFx2_ASAP7_75t_L + PLACED ( 0 0 ) N ;
+END COMPONENTS
+END DESIGN
