@@ -110,6 +110,41 @@ The descriptor store holds 256 lengths of 14 bits in FIFO order: 128 in the
 follows from the lengths before it, because committed frames lie back to back,
 and every committed frame is good.
 
+Frame buffer and encoder
+------------------------
+
+The write side keeps one pending word for each word group. Consecutive words go
+to different groups, and a word held for a rewrite is simply replaced, so each
+even slot writes whatever is pending and a word reaches the macros at the
+second or third edge after it leaves extraction. One count covers the
+committed words and the open frame's words, so the room check is a single
+compare, and a dropped frame gives its words back by rewinding the write
+pointer to its first word. A frame is committed at its end when it passed every
+check and a descriptor is free.
+
+The descriptor store keeps 256 lengths in order. Slots 0 to 127 are the
+64 x 28 macro, two to a row, and slots 128 to 255 are registers. Two output
+registers let a length be popped every second cycle. The encoder takes up to
+four descriptors ahead.
+
+The encoder reads one line (two words, eight data blocks) in each odd cycle
+that the skid queue can take it. Its queue holds ``SKID_DEPTH`` entries of four
+64-bit data blocks, and the sync headers, start, terminate and idle blocks are
+added at the output, so no byte is ever shifted. The shim's request in cycle N
+chooses among five next states worked out beforehand, one for each count of
+blocks leaving, and the blocks appear in cycle N+1.
+
+The floor on ``SKID_DEPTH`` follows from the read round trip. A line read in a
+slot is in the queue three cycles later (the macro edge, the capture, the
+queue write). At four blocks a cycle the queue gives up one entry a cycle, and
+slots come every second cycle, so each slot must fetch two entries. The request
+can drop to zero in any cycle, so a slot reads only when the queue can take the
+line still in flight and its own on top of the level it sees, and that level
+must be at least two entries, because four lanes span two entries whenever a
+frame does not start on an entry boundary. The floor is therefore 2 + 2 + 2 = 6
+entries. A start block goes out only when the frame's first two entries are
+queued, so a frame that has started never waits for data.
+
 Unit interfaces
 ---------------
 
@@ -284,3 +319,83 @@ There are ten scan chains: eight on clk_core, one on clk_otn and one on
 clk_reg. They are stitched by location within their domain after the first
 global placement. No chain crosses a domain or ends on a synchronizer's first
 stage. The clock gates are ``ICGx1`` cells whose test enable is ``scan_en``.
+
+Floorplan and clocking
+----------------------
+
+The outline is 2:1, long east to west, and is sized from the synthesized
+area for 52% utilization with the scan flops in. Data flow west to east.
+
+- The six FIFO macros stand in one column near the west edge, their pins
+  toward the delineation, on the M4 track pitch. The clk_otn write logic
+  routes over them on M5 and M6.
+- Delineation and extraction fill the west and the centre.
+- The sixteen buffer macros stand in two rows of eight along the north and
+  south edges of the east two thirds, flush with the core edge. Their pins are
+  all on one vertical edge on M4, so they are placed in facing pairs (MY
+  beside R0) across 8 um channels, with soft blockages over the channel
+  mouths. Each word group is four neighbouring macros of one row.
+- The descriptor macro sits in the central band between the buffer
+  controller and the encoder, and the encoder at the east edge beside the
+  shim pins.
+- The register port and its pins are on the south edge west of the south
+  macro row. The clock pins are on the south edge, clk_otn under the input
+  stage and clk_core at the west end of the south macro row.
+- Every macro has a 2 um keep-out.
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid has M1
+and M2 rails, M5 and M6 straps over the logic and denser ones over every
+macro (their supply stripes are on M4), and an M7 to M9 mesh. The block is fed
+from the chip's bumps, one for each rail every 50 um, each modelled by the
+points where the M9 straps cross under its 16 um pad.
+
+The clock trees are built from the south-edge pins with a nominal insertion
+delay of 310 ps for clk_core and clk_otn. Every sink is at most 350 ps, port
+registers sit between 270 and 350 ps, and sinks without an offset are within
+80 ps of one another. The tree wires use M5 and above. The SRAM clock pins are
+taken off the macro tree and hung on the register tree. Scheduled offsets stay
+within 100 ps of nominal, are applied by script after the tree, and are listed
+with the sink, the offset and the path served in ``flow/clock_offsets.csv``.
+
+Sizes and margins
+-----------------
+
+The plan was about 50,000 instances. The first synthesis of the whole RTL
+gave 86,868 cells, and the build we use gives 67,365 cells with 13,569
+registers after synthesis and 76,784 instances after placement (run r06). The
+delineation alone takes about 28,000 cells and the extraction about 20,000,
+against 22,000 and 17,000 planned. ``SKID_DEPTH`` cannot bring this near
+50,000: its floor is 6, and the encoder takes about 8,000, 8,700, 9,500 and
+10,300 cells at depths 4 to 7. We therefore set ``SKID_DEPTH`` to its floor, 6,
+and correct the planned size to about 67,000 cells after synthesis and 77,000
+instances placed.
+
+=============================  ==================================  ========
+figure                         value                               run
+=============================  ==================================  ========
+standard cells, scan flops in  10,599 um2                          r06
+macros                         11,937 um2                          r06
+core at 52%                    296.24 x 149.04 um (44,152 um2)     r06
+die                            300.56 x 153.36 um                  r06
+utilization after placement    52.3%                               r06
+``SKID_DEPTH``                 6 (floor 6)                         r06
+descriptors                    256, plus up to 4 held ahead
+static IR estimate             2.26% VDD, 1.96% VSS of 0.70 V      r06
+=============================  ==================================  ========
+
+The descriptor count follows from the longest wait. A 9,600-byte frame takes
+(9,600 + 20) / 22.2 = 433 cycles to send at the 200GE rate. GFP-F carries no
+preamble or gap, so a 64-byte Ethernet frame takes 72 bytes of GFP, and the ODU
+port delivers at most 32 bytes every clk_otn cycle, 28.4 bytes a clk_core
+cycle. About 433 x 28.4 / 72 = 171 frames arrive while the long one is sent,
+and about 200 at the peak, after the far mapper's queue of short frames. 256
+descriptors leave about 28% of margin, and 256 two-word frames with a jumbo
+frame (812 words) still fit the 1,024-word buffer.
+
+The IR estimate uses the typical corner, as sign-off does, the stated macro
+powers (2.0 mW per 256 x 64, 0.8 mW per 32 x 46 and 0.3 mW per 64 x 28, 37.1 mW
+in all) and 83.2 mW of cells from the typical Liberty with every net toggling
+in 10% of cycles. The worst drop lies beside the FIFO column, not over the
+buffer rows, so the strap pitch over the rows was left as planned. At the
+0.63 V slow supply the same 15.8 mV would be 2.5%.
+

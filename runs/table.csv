@@ -2,7 +2,7 @@ run,commit-or-date,stage,WNS,TNS,hold,overflow,DRC,area,utilization,cells,note
 r01,2026-12-22 work tree,synthesis,,,,,,,,58482,flow bring-up before the frame buffer and encoder existed; both were scratch stand-ins in build/ so no figure of this run describes the design
 r01,2026-12-22 work tree,global placement,-126.9,-1205.1,-9.8,,,,0.520,,placement_growth 1.03 measured here
 r01,2026-12-22 work tree,detailed placement,9.6,0.0,10.3,,,,0.523,,all floorplan and scan checks passed; equivalence of the placed netlist passed
-r02,1a4b1b8,synthesis,,,,,,11443.9,,86868,first synthesis of the whole RTL at SKID_DEPTH 6; 13370 registers; plan was about 50000 instances
+r02,1a4b1b8,synthesis,,,,,,11443.9,,86868,first synthesis of the whole RTL at SKID_DEPTH 7 (first build of the frame buffer and encoder); 13370 registers; plan was about 50000 instances
 r02,1a4b1b8,global placement,-203.8,-376201.3,-9.7,,,,0.526,,
 r02,1a4b1b8,detailed placement,-216.5,-214511.1,10.3,,,,0.530,,1848 failing endpoints in the encoder skid queue fed by shim_request; see r02_first_full_rtl.rst
 r02,1a4b1b8,IR estimate,,,,,,,,,VDD 2.50% and VSS 2.21% of 0.70 V at TT
@@ -14,3 +14,6 @@ r05,0fe46d0,floorplan,,,,,,11924.5,0.513,83384,core 303.43 x 153.36 um; IR estim
 r05,0fe46d0,global placement,-126.6,-1365.4,-9.9,,,12247.5,0.520,87494,density overflow 0.0995
 r05,0fe46d0,detailed placement,-45.8,-137.6,10.3,,,12417.5,0.523,89494,6 failing endpoints all in the encoder from shim_request; target -44; see r05_placed.rst
 r05,0fe46d0,checks,,,,,,,,,floorplan and scan check 1470 items passed; 13 bad cases rejected; placed netlist equivalent to the RTL; sign-off early run passed placement (taps) constrained exceptions and sdc
+r06,b05702f,synthesis,,,,,,,,67365,13569 registers; second build of the frame buffer and encoder at SKID_DEPTH 6
+r06,b05702f,floorplan,,,,,,12151.4,0.513,67365,core 296.24 x 149.04 um; die 300.56 x 153.36 um; IR estimate VDD 2.26% and VSS 1.96% of 0.70 V at TT
+r06,b05702f,detailed placement,23.1,0.0,10.3,,,10959.5,0.523,76784,setup met at SS with ideal clocks; all floorplan and scan checks passed; see r06_placed.rst
