@@ -17,3 +17,7 @@ r05,0fe46d0,checks,,,,,,,,,floorplan and scan check 1470 items passed; 13 bad ca
 r06,b05702f,synthesis,,,,,,,,67365,13569 registers; second build of the frame buffer and encoder at SKID_DEPTH 6
 r06,b05702f,floorplan,,,,,,12151.4,0.513,67365,core 296.24 x 149.04 um; die 300.56 x 153.36 um; IR estimate VDD 2.26% and VSS 1.96% of 0.70 V at TT
 r06,b05702f,detailed placement,23.1,0.0,10.3,,,10959.5,0.523,76784,setup met at SS with ideal clocks; all floorplan and scan checks passed; see r06_placed.rst
+r07,611a97d,clock tree,,,,,,,,,clk_core 279.7 to 327.1 ps and clk_otn 293.7 to 309.3 ps at SS after the tree; no offsets listed
+r07,611a97d,post-tree repair,18.6,0.0,8.0,,,,,,hold at FF; 8774 hold buffers; shift mode met
+r07,611a97d,detailed route,38.9,0.0,3.6,0,0,,,,router's own extraction; global route converged to no overflow; 0 antenna violations
+r07,611a97d,final,38.9,0.0,3.6,0,0,12099.0,,83993,hold buffers 7.24% of cell area; SLVT 0%; clock-tree check passed; see r07_routed.rst
