@@ -17,6 +17,11 @@ pnr_run = $(PNR) -exit $(1) > $(2) 2>&1
 # SIMULATION AND EQUIVALENCE
 SIM           = poppy
 SIM_VERSION   := $(shell $(SIM) --version 2>/dev/null | head -1)
+
+# Simulator calls of the bench, the four-state reset check and the scan shift; each takes a file list last.
+BENCH_SIM     = $(SIM) sim -f
+XCHECK_SIM    = $(SIM) sim --top xcheck_tb -f
+SCAN_SIM      = $(SIM) sim -nospecify --top scan_tb -f
 EQUIV         = eqcheck
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null | head -1)
 
