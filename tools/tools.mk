@@ -19,7 +19,7 @@ SIM           = poppy
 SIM_VERSION   := $(shell $(SIM) --version 2>/dev/null | head -1)
 
 # Simulator calls of the bench, the four-state reset check and the scan shift; each takes a file list last.
-BENCH_SIM     = $(SIM) sim -f
+BENCH_SIM     = $(SIM) sim --top gfe_tb --timescale 1ns/1ps -f
 XCHECK_SIM    = $(SIM) sim --top xcheck_tb -f
 SCAN_SIM      = $(SIM) sim -nospecify --top scan_tb -f
 EQUIV         = eqcheck
