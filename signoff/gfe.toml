@@ -69,6 +69,12 @@ from = ["rst_core_n", "rst_otn_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "in shift mode the reset pins still reach only their synchronizers, which shift through their own scan inputs"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the only writable register, CONFIG, holds 14 bits; the register map ignores the other write data bits"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
