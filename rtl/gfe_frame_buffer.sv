@@ -251,13 +251,14 @@ module gfe_frame_buffer (
   );
 
   // CHECKS
-  // Every even cycle writes what is pending, so these two bound a word's wait to one odd cycle
+  // Every even cycle writes what is pending, so these two bound a word's wait to one odd cycle. The
+  // disable condition is seen at its current value, so the last cycle of a reset is left out by hand.
   for (genvar g = 0; g < 4; g++) begin : g_check
     taken_word_is_pending: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      group_load[g] |=> group_pending[g]);
+      (group_load[g] && !rst) |=> group_pending[g]);
 
     pending_word_meets_next_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-      (group_pending[g] && phase) |=> (group_pending[g] && !phase));
+      (group_pending[g] && phase && !rst) |=> (group_pending[g] && !phase));
   end
 
   committed_words_match_length: assert property (@(posedge clk) disable iff (rst !== 1'b0)
