@@ -126,10 +126,13 @@ leaves no trace at the shim. Frames are sent in the order they arrived.
 
 The block keeps up with a full 200GE client, 22.2 bytes of Ethernet frame,
 preamble and minimum gap a ``clk_core`` cycle. The ODU port can carry more
-than that, up to 28.4 bytes of GFP a ``clk_core`` cycle. Frames are stored at
-one 32-byte word a cycle and each frame starts on a new word, so a long run of
-frames of 65 to 96 bytes at that full rate can exceed the store's rate. Frames
-that do are dropped whole and counted in ``DROP_FULL``.
+than that, up to 32 bytes of GFP every ``clk_otn`` cycle. Each frame is stored
+from a new 32-byte word, and the store takes about one word for each ODU word
+received. Back-to-back frames at that full rate are therefore stored without
+loss only when the padding of each frame's last word is at most the 8 bytes of
+GFP overhead it replaces, that is when the length modulo 32 is 0 or 24 to 31.
+A long run of other lengths at the full ODU rate is stored in part, and the
+frames that do not fit are dropped whole and counted in ``DROP_FULL``.
 
 The buffer holds 1,024 words of 32 bytes, and each stored frame takes
 ceil(length / 32) words. The descriptor store holds 256 frames, and the

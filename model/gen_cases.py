@@ -687,10 +687,10 @@ def case_store(seed):
     for _ in range(150):
         case.tx.frame(64)
 
-    # lengths outside 65 to 96 bytes, offered within one store word a clk_core cycle
+    # lengths of every padding, offered within the store's rate of about one word an ODU word
     case.idle_words(200)
-    case.tx.store_ns = CORE_NS
-    case.tx.store_backlog = 2.0
+    case.tx.store_ns = 1.0
+    case.tx.store_backlog = 1.0
     for length in list(range(161, 182)) + list(range(193, 214)) * 2:
         case.tx.frame(length)
     return case
