@@ -14,7 +14,10 @@ estimate_parasitics -global_routing
 report_scenes 5_1_before
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8
+
+# Sign-off's extraction read FF hold 4.4 ps worse than the router's on r07 (a buffer macro's data pin),
+# so hold keeps 12 ps here.
+repair_timing -hold -hold_margin 12
 detailed_placement
 global_route -end_incremental
 check_placement
