@@ -1,10 +1,5 @@
 CHECKS = build/checks
 
-# SIMULATOR CALLS
-# Each takes a file list as its last word. These stand in until the tools include defines them.
-XCHECK_SIM ?= $(SIM) sim --top xcheck_tb -f
-SCAN_SIM   ?= $(SIM) sim -nospecify --top scan_tb -f
-
 .PHONY: xcheck xcheck-bad scan-check scan-check-bad
 
 # FOUR-STATE RESET CHECK
