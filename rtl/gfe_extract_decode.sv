@@ -9,6 +9,7 @@ module gfe_extract_decode (
   input  logic [31:0]  pack_end,
   input  logic         pack_abort,
   input  logic         pack_sync_entry,
+  input  logic [31:0]  pack_ahead,           // payload byte ahead of the SYNC entry point
   output logic         word_valid,
   output logic [255:0] word_data,
   output logic [5:0]   word_count,
@@ -103,19 +104,29 @@ module gfe_extract_decode (
   /* verilator lint_on UNUSEDSIGNAL */
 
   // DESCRAMBLER
-  // The history holds the last 43 received payload bits, oldest first.
+  // The history holds the last 43 received payload bits, oldest first. The
+  // word that enters SYNC may still end a frame from before. Its bytes ahead
+  // of the first start keep the old history, and the bytes from there on see
+  // zeros in place of that history and those bytes.
   logic [42:0]  history;
-  logic [42:0]  history_used;
+  logic [255:0] ahead_bits;
+  logic [298:0] cut;              // stream bits ahead of the SYNC entry point
   logic [298:0] stream;
   logic [255:0] plain;
   logic [42:0]  stream_tail;
   logic [8:0]   tail_shift;
 
-  assign history_used = pack_sync_entry ? 43'd0 : history;
-  assign stream = {history_used, pack_data};
-  assign plain = pack_data ^ stream[298:43];
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      ahead_bits[255 - 8 * k -: 8] = {8{pack_ahead[k]}};
+    end
+  end
+
+  assign cut = {{43{pack_sync_entry}}, ahead_bits};
+  assign stream = {history, pack_data};
+  assign plain = pack_data ^ (stream[298:43] & ~(cut[298:43] & ~ahead_bits));
   assign tail_shift = {6'd32 - pack_count, 3'd0};
-  assign stream_tail = 43'(stream >> tail_shift);
+  assign stream_tail = 43'((stream & ~cut) >> tail_shift);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -128,6 +139,7 @@ module gfe_extract_decode (
   end
 
   // WINDOW OF THE LAST THREE BYTES AND THIS WORD
+  // SYNC entry leaves the carry alone, since a frame begun in SYNC always ends.
   logic [7:0] carry_byte [3];
   logic [2:0] carry_start;
   logic [2:0] carry_end;
@@ -138,8 +150,8 @@ module gfe_extract_decode (
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       window_byte[k] = carry_byte[k];
-      window_start[k] = carry_start[k] & ~pack_sync_entry;
-      window_end[k] = carry_end[k] & ~pack_sync_entry;
+      window_start[k] = carry_start[k];
+      window_end[k] = carry_end[k];
     end
     for (int k = 3; k < 35; k++) begin
       window_byte[k] = plain[255 - 8 * (k - 3) -: 8];
@@ -179,7 +191,7 @@ module gfe_extract_decode (
     if (rst) begin
       carry_start <= 3'd0;
       carry_end <= 3'd0;
-    end else if (pack_abort || pack_sync_entry) begin
+    end else if (pack_abort) begin
       carry_start <= 3'd0;
       carry_end <= 3'd0;
     end else if (pack_valid) begin
