@@ -159,12 +159,12 @@ early: $(BUILD)/3_3_placed.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/3_3_placed.def --out build/signoff/early
 
 signoff_quick:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff/quick
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage --out build/signoff/quick
 
 # CI
 # Sign-off's quick groups, the flow to the placed design with its fatal checks, the floorplan and scan
 # check with its bad cases, the equivalence of the placed netlist, and sign-off's early checks on it.
-ci: signoff_quick global_place place check test_checks equiv early
+ci: cases model_test bench signoff_quick global_place place check test_checks equiv early xcheck xcheck-bad scan-check scan-check-bad test_backend_checks
 
 clean:
 	rm -rf $(BUILD)

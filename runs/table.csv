@@ -21,3 +21,4 @@ r07,611a97d,clock tree,,,,,,,,,clk_core 279.7 to 327.1 ps and clk_otn 293.7 to 3
 r07,611a97d,post-tree repair,18.6,0.0,8.0,,,,,,hold at FF; 8774 hold buffers; shift mode met
 r07,611a97d,detailed route,38.9,0.0,3.6,0,0,,,,router's own extraction; global route converged to no overflow; 0 antenna violations
 r07,611a97d,final,38.9,0.0,3.6,0,0,12099.0,,83993,hold buffers 7.24% of cell area; SLVT 0%; clock-tree check passed; see r07_routed.rst
+r08,b05702f,sign-off,-0.8 (hold FF),,,,0,,,,SIGNOFF FAIL: hold 0.8 ps at FF; VDD drop 6.24%; mutants 70%; see r08_signoff.rst
