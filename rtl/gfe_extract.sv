@@ -29,6 +29,7 @@ module gfe_extract (
   logic [31:0]  pack_end;
   logic         pack_abort;
   logic         pack_sync_entry;
+  logic [31:0]  pack_ahead;
 
   gfe_extract_pack u_pack (
     .clk             (clk),
@@ -46,7 +47,8 @@ module gfe_extract (
     .pack_start      (pack_start),
     .pack_end        (pack_end),
     .pack_abort      (pack_abort),
-    .pack_sync_entry (pack_sync_entry)
+    .pack_sync_entry (pack_sync_entry),
+    .pack_ahead      (pack_ahead)
   );
 
   // DESCRAMBLING AND TYPE HEADERS
@@ -77,6 +79,7 @@ module gfe_extract (
     .pack_end            (pack_end),
     .pack_abort          (pack_abort),
     .pack_sync_entry     (pack_sync_entry),
+    .pack_ahead          (pack_ahead),
     .word_valid          (word_valid),
     .word_data           (word_data),
     .word_count          (word_count),

@@ -15,7 +15,8 @@ module gfe_extract_pack (
   output logic [31:0]  pack_start,
   output logic [31:0]  pack_end,
   output logic         pack_abort,
-  output logic         pack_sync_entry
+  output logic         pack_sync_entry,
+  output logic [31:0]  pack_ahead          // payload byte ahead of the SYNC entry point
 );
 
   logic [31:0] keep;
@@ -28,6 +29,7 @@ module gfe_extract_pack (
   logic        move [5][32];
   logic [5:0]  dropped;
   logic [5:0]  count;
+  logic [31:0] ahead [6];
 
   assign keep = dl_payload & {32{dl_valid}};
 
@@ -49,6 +51,23 @@ module gfe_extract_pack (
 
   assign dropped = skipped[5][31] + {5'd0, ~keep[31]};
   assign count = 6'd32 - dropped;
+
+  // BYTES AHEAD OF THE SYNC ENTRY POINT
+  // Payload ahead of the first start in the word that enters SYNC can only
+  // be the end of a frame from before, a run from byte 0 that packing leaves
+  // in place.
+  always_comb begin
+    ahead[0] = {32{dl_sync_entry}} & dl_payload & ~dl_start;
+    for (int k = 1; k < 6; k++) begin
+      for (int i = 0; i < 32; i++) begin
+        if (i >= (1 << (k - 1))) begin
+          ahead[k][i] = ahead[k - 1][i] & ahead[k - 1][i - (1 << (k - 1))];
+        end else begin
+          ahead[k][i] = ahead[k - 1][i];
+        end
+      end
+    end
+  end
 
   // COMPACTION
   // Each byte moves toward byte 0 by its dropped count, one binary digit per
@@ -102,6 +121,7 @@ module gfe_extract_pack (
       pack_data[255 - 8 * i -: 8] <= lane_byte[5][i];
       pack_start[i] <= lane_start[5][i];
       pack_end[i] <= lane_end[5][i];
+      pack_ahead[i] <= ahead[5][i];
     end
   end
 
