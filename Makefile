@@ -162,8 +162,10 @@ signoff_quick:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage --out build/signoff/quick
 
 # CI
-# Sign-off's quick groups, the flow to the placed design with its fatal checks, the floorplan and scan
-# check with its bad cases, the equivalence of the placed netlist, and sign-off's early checks on it.
+# The generated cases and model tests, the bench in both simulators, sign-off's quick groups with
+# coverage, the flow to the placed design with its fatal checks, the floorplan and scan check with its
+# bad cases, the equivalence of the placed netlist, sign-off's early checks on it, and the reset, scan
+# and back-end checks with their bad inputs.
 ci: cases model_test bench signoff_quick global_place place check test_checks equiv early xcheck xcheck-bad scan-check scan-check-bad test_backend_checks
 
 clean:
