@@ -112,6 +112,9 @@ module gfe_extract_decode (
   logic [255:0] ahead_bits;
   logic [298:0] cut;              // stream bits ahead of the SYNC entry point
   logic [298:0] stream;
+  logic [255:0] tap;              // each data bit's scrambler tap, the stream bit 43 before it
+  logic [255:0] tap_cut;          // taps that lie ahead of the SYNC entry point
+  logic [255:0] tap_cleared;      // bits from the entry point on whose tap lies ahead of it
   logic [255:0] plain;
   logic [42:0]  stream_tail;
   logic [8:0]   tail_shift;
@@ -124,7 +127,10 @@ module gfe_extract_decode (
 
   assign cut = {{43{pack_sync_entry}}, ahead_bits};
   assign stream = {history, pack_data};
-  assign plain = pack_data ^ (stream[298:43] & ~(cut[298:43] & ~ahead_bits));
+  assign tap = stream[298:43];
+  assign tap_cut = cut[298:43];
+  assign tap_cleared = tap_cut & ~ahead_bits;
+  assign plain = pack_data ^ (tap & ~tap_cleared);
   assign tail_shift = {6'd32 - pack_count, 3'd0};
   assign stream_tail = 43'((stream & ~cut) >> tail_shift);
 
