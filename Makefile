@@ -38,9 +38,12 @@ $(BUILD)/lib/%.lib: $(LIB_DIR)/%.lib.gz
 	@mkdir -p $(@D)
 	gunzip -c $< > $@
 
-# Layout scripts read their inputs from the environment.
+# Layout scripts read their inputs from the environment. The slow libraries go out as SLOW_LIBS, not
+# LIBS: a LIBS in the environment is linked by every generated makefile below (the bench's and the
+# sign-off's simulator builds among them).
+LIBS = $(SS_LIBS) $(MACRO_LIBS)
 export FLOW_HOME PLATFORM TOP THREADS BUILD REPORTS DONT_USE_CELLS
-export LIBS = $(SS_LIBS) $(MACRO_LIBS)
+export SLOW_LIBS = $(LIBS)
 export TYPICAL_LIBS = $(TT_LIBS) $(MACRO_LIBS)
 export LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(MACRO_LEFS)
 export SDC_FILE = $(SDC)
@@ -146,10 +149,9 @@ cases:
 model_test:
 	python3 -m unittest discover -s model
 
-# Every run of the bench in Verilator and in the simulator. Verilator's own makefile would link the
-# exported LIBS, so the bench runs without it.
+# Every run of the bench in Verilator and in the simulator.
 bench:
-	env -u LIBS BENCH_SIM='$(BENCH_SIM)' tests/run_bench.sh build/bench
+	BENCH_SIM='$(BENCH_SIM)' tests/run_bench.sh build/bench
 
 # EQUIVALENCE AND SIGN-OFF
 equiv: $(BUILD)/3_3_placed.odb

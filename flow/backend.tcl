@@ -31,7 +31,7 @@ proc read_modes {} {
       error "constraints: $line"
     }
     if {!$first} {
-      define_scene ${mode}_slow -mode $mode -liberty $::env(LIBS)
+      define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS)
       define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBS)
     }
     set first 0
@@ -47,7 +47,7 @@ proc open_backend_stage {name {tree_built 0}} {
   foreach lef $::env(LEFS) {
     read_lef $lef
   }
-  foreach lib $::env(LIBS) {
+  foreach lib $::env(SLOW_LIBS) {
     read_liberty -corner slow $lib
   }
   foreach lib $::env(FAST_LIBS) {

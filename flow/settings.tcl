@@ -83,7 +83,7 @@ proc read_libraries {} {
   foreach lef $::env(LEFS) {
     read_lef $lef
   }
-  foreach lib $::env(LIBS) {
+  foreach lib $::env(SLOW_LIBS) {
     read_liberty $lib
   }
 }
