@@ -44,12 +44,12 @@ set min_clock_layer    M4
 set rail_pitch         0.54
 set strap_m5           {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
 set strap_m6           {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
-set strap_m7           {width 0.544 spacing 0.128 pitch 10.8 offset 2.0}
-set strap_m8           {width 1.6   spacing 1.0   pitch 5.4  offset 2.0}  ;# 1.0 um at this width and run length
-set strap_m9           {width 1.6   spacing 1.0   pitch 5.4  offset 2.0}  ;# halved after r07 read 6.2% VDD drop 50 um from the nearest bump
+set strap_m7           {width 0.544 spacing 0.128 pitch 5.4  offset 2.0}  ;# at least one pair over every FIFO macro
+set strap_m8           {width 1.7   spacing 1.0   pitch 5.4  offset 2.0}  ;# 1.0 um at this width and run length
+set strap_m9           {width 1.7   spacing 1.0   pitch 5.4  offset 2.0}  ;# halved after r07 read 6.2% VDD drop 50 um from the nearest bump
 set macro_grid_halo    1.0    ;# inside the row halo, so the rails at the halo edge reach a strap
-set macro_strap_m5     {width 0.12  spacing 0.072 pitch 2.7  offset 0.6}  ;# every strap lands inside the M4 stripes
-set macro_strap_m6     {width 0.288 spacing 0.096 pitch 2.7  offset 0.3}
+set macro_strap_m5     {width 0.216 spacing 0.072 pitch 2.7  offset 0.6}  ;# every strap lands inside the M4 stripes
+set macro_strap_m6     {width 0.416 spacing 0.096 pitch 2.7  offset 0.3}
 # Stock via arrays from M6 to M7 and from M8 to M9 break the kit's cut spacing rules.
 set cut_pitch_m6_m7    0.078
 set cut_pitch_m8_m9    0.114
