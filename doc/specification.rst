@@ -186,13 +186,20 @@ signal             width  meaning
 ``dl_abort``       1      the frame in progress ends here without its last byte
 ``dl_state``       2      0 HUNT, 1 PRESYNC, 2 SYNC
 ``dl_sync_entry``  1      SYNC entered; the descrambler history is cleared
+``dl_entry_ahead`` 32     with ``dl_sync_entry``, payload bytes ahead of the
+                          header that entered SYNC
 ``ev_corrected``   4      core headers corrected in this word
-``ev_sync_loss``   1      SYNC to HUNT
+``ev_sync_loss``   4      returns from SYNC to HUNT in this word
 ``ev_idle``        4      idle frames in this word, in SYNC
 =================  =====  =======================================================
 
 Only frames whose core header was accepted in SYNC get payload marks, and the
-frame whose header entered SYNC is the first. ``dl_abort`` follows
+frame whose header entered SYNC is the first. A word can hold a loss of SYNC
+and a new entry, with payload of a frame from before the loss ahead of the
+entry header. Those bytes, marked in ``dl_entry_ahead``, are descrambled
+against the old history, and the bytes after the entry header against a
+cleared one. Two entries in one word are not separated, so bytes between
+them see the old history. ``dl_abort`` follows
 ``fifo_restart`` when a payload area was open. Loss of SYNC never cuts a frame,
 because the failing header lies after the end that the previous PLI gave.
 

@@ -542,7 +542,62 @@ def case_chec(seed):
         tx.frame(length)
         for _ in range(4):
             tx.frame(rng.randrange(64, 300))
+
+    # every single-bit error at every byte position, on runs of idles in SYNC
+    for bit in range(32):
+        for residue in range(4):
+            tx.frame_to(rng.randrange(64, 120), residue)
+            tx.idle(8, error=1 << (31 - bit))
+    tx.frame(rng.randrange(64, 300))
+
+    # SYNC lost at every byte position, then found again on idles, some after junk
+    case.hunt_regions = []
+    for position in rng.sample(range(32), 32):
+        tx.frame_to(rng.randrange(64, 120), position)
+        if rng.random() < 0.5:
+            tx.idle(error=double_error(rng))
+        else:
+            tx.frame(rng.randrange(64, 100), error=double_error(rng))["intent"] = "LOST"
+        if rng.random() < 0.5:
+            begin = tx.offset
+            tx.junk(rng.randrange(1, 40))
+            case.hunt_regions.append((begin - 3, tx.offset))
+        tx.idle(rng.randrange(2, 10))
+        tx.frame(rng.randrange(64, 100))["free"] = True
+        for _ in range(2):
+            tx.frame(rng.randrange(64, 300))
+
+    # a single-bit error on the header that PRESYNC waits for, at every byte position
+    for position in rng.sample(range(32), 32):
+        tx.frame_to(rng.randrange(64, 120), (position - 8) % WORD_BYTES)
+        tx.idle(error=double_error(rng))
+        tx.idle()
+        tx.idle(error=1 << rng.randrange(32))
+        tx.idle(rng.randrange(2, 6))
+        tx.frame(rng.randrange(64, 100))["free"] = True
+        tx.frame(rng.randrange(64, 300))
+
+    # random mix of idles, short and client frames at every alignment, with header errors and junk
+    for _ in range(1500):
+        roll = rng.random()
+        error = 1 << rng.randrange(32) if roll < 0.06 else double_error(rng) if roll < 0.09 else 0
+        pick = rng.random()
+        if pick < 0.45:
+            tx.idle(error=error)
+        elif pick < 0.55:
+            tx.control(rng.randrange(4, 8), error=error)
+        elif pick < 0.57:
+            tx.control(rng.randrange(1, 4), error=error)
+        else:
+            tx.frame(rng.randrange(64, 130), error=error)["free"] = True
+        if rng.random() < 0.02:
+            tx.junk(rng.randrange(1, 24))
     return case
+
+
+def double_error(rng):
+    first, second = rng.sample(range(32), 2)
+    return (1 << first) | (1 << second)
 
 
 def case_types(seed):

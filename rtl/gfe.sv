@@ -85,6 +85,7 @@ module gfe #(
   logic         dl_abort;
   logic [1:0]   dl_state;
   logic         dl_sync_entry;
+  logic [31:0]  dl_entry_ahead;
   logic         dl_frame;
   logic [3:0]   ev_corrected;
   logic [3:0]   ev_sync_loss;
@@ -106,6 +107,7 @@ module gfe #(
     .dl_abort      (dl_abort),
     .dl_state      (dl_state),
     .dl_sync_entry (dl_sync_entry),
+    .dl_entry_ahead (dl_entry_ahead),
     .dl_frame      (dl_frame),
     .ev_corrected  (ev_corrected),
     .ev_sync_loss  (ev_sync_loss),
@@ -134,6 +136,7 @@ module gfe #(
     .dl_end         (dl_end),
     .dl_abort       (dl_abort),
     .dl_sync_entry  (dl_sync_entry),
+    .dl_entry_ahead (dl_entry_ahead),
     .cfg_max_length (cfg_max_length),
     .ex_valid       (ex_valid),
     .ex_data        (ex_data),

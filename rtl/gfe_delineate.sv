@@ -16,6 +16,7 @@ module gfe_delineate (
   output logic         dl_abort,
   output logic [1:0]   dl_state,
   output logic         dl_sync_entry,
+  output logic [31:0]  dl_entry_ahead,   // payload bytes ahead of the header that enters SYNC
   output logic [3:0]   ev_corrected,
   output logic [3:0]   ev_sync_loss,
   output logic [3:0]   ev_idle
@@ -637,7 +638,7 @@ module gfe_delineate (
   logic [7:0]        corrected_group_7;
   logic [7:0]        idle_group_7;
   logic [7:0]        loss_group_7;
-  logic              sync_entry_7;
+  logic [31:0]       entry_7;
   logic              exit_zero_7;
   logic [1:0]        state_7;
   logic              carry_sync_7;
@@ -666,7 +667,7 @@ module gfe_delineate (
     corrected_group_7 <= corrected_group_6;
     idle_group_7 <= idle_group_6;
     loss_group_7 <= loss_group_6;
-    sync_entry_7 <= |(visit_presync & clean_6);
+    entry_7 <= visit_presync & clean_6;
     exit_zero_7 <= loop_state == SYNC && loop_header == 17'd32;
     carry_sync_7 <= lower_first_6[5];   // the entry check is of the carried state
     carry_pending_7 <= carry_pending_6;
@@ -691,6 +692,17 @@ module gfe_delineate (
     .start         (start_7),
     .stop          (end_7)
   );
+
+  // Payload ahead of the SYNC entry header belongs to frames from before a
+  // loss in the same word, which keep the old descrambler history.
+  logic [31:0] entry_ahead_7;
+
+  always_comb begin
+    entry_ahead_7[31] = 1'b0;
+    for (int i = 30; i >= 0; i--) begin
+      entry_ahead_7[i] = entry_ahead_7[i + 1] | entry_7[i + 1];
+    end
+  end
 
   logic [3:0] corrected_count;
   logic [3:0] idle_count;
@@ -718,6 +730,7 @@ module gfe_delineate (
       dl_abort <= 1'b0;
       dl_state <= HUNT;
       dl_sync_entry <= 1'b0;
+      dl_entry_ahead <= 32'd0;
       ev_corrected <= 4'd0;
       ev_sync_loss <= 4'd0;
       ev_idle <= 4'd0;
@@ -729,7 +742,8 @@ module gfe_delineate (
       dl_end <= {32{valid_7}} & end_7;
       dl_abort <= abort_7;
       dl_state <= state_7;
-      dl_sync_entry <= valid_7 & sync_entry_7;
+      dl_sync_entry <= valid_7 & (|entry_7);
+      dl_entry_ahead <= {32{valid_7}} & entry_ahead_7 & payload_7;
       ev_corrected <= {4{valid_7}} & corrected_count;
       ev_sync_loss <= {4{valid_7}} & loss_count;
       ev_idle <= {4{valid_7}} & idle_count;

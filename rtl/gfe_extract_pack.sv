@@ -9,6 +9,7 @@ module gfe_extract_pack (
   input  logic [31:0]  dl_end,
   input  logic         dl_abort,
   input  logic         dl_sync_entry,
+  input  logic [31:0]  dl_entry_ahead,
   output logic         pack_valid,
   output logic [255:0] pack_data,
   output logic [5:0]   pack_count,
@@ -25,11 +26,11 @@ module gfe_extract_pack (
   logic [7:0]  lane_byte [6][32];
   logic        lane_start [6][32];
   logic        lane_end [6][32];
+  logic        lane_ahead [6][32];
   logic [4:0]  lane_shift [6][32];
   logic        move [5][32];
   logic [5:0]  dropped;
   logic [5:0]  count;
-  logic [31:0] ahead [6];
 
   assign keep = dl_payload & {32{dl_valid}};
 
@@ -52,23 +53,6 @@ module gfe_extract_pack (
   assign dropped = skipped[5][31] + {5'd0, ~keep[31]};
   assign count = 6'd32 - dropped;
 
-  // BYTES AHEAD OF THE SYNC ENTRY POINT
-  // Payload ahead of the first start in the word that enters SYNC can only
-  // be the end of a frame from before, a run from byte 0 that packing leaves
-  // in place.
-  always_comb begin
-    ahead[0] = {32{dl_sync_entry}} & dl_payload & ~dl_start;
-    for (int k = 1; k < 6; k++) begin
-      for (int i = 0; i < 32; i++) begin
-        if (i >= (1 << (k - 1))) begin
-          ahead[k][i] = ahead[k - 1][i] & ahead[k - 1][i - (1 << (k - 1))];
-        end else begin
-          ahead[k][i] = ahead[k - 1][i];
-        end
-      end
-    end
-  end
-
   // COMPACTION
   // Each byte moves toward byte 0 by its dropped count, one binary digit per
   // level, lowest digit first. Kept bytes never collide in this order. Bytes
@@ -79,6 +63,7 @@ module gfe_extract_pack (
       lane_byte[0][i] = dl_data[255 - 8 * i -: 8];
       lane_start[0][i] = dl_start[i] & keep[i];
       lane_end[0][i] = dl_end[i] & keep[i];
+      lane_ahead[0][i] = dl_entry_ahead[i] & keep[i];
       lane_shift[0][i] = skipped[5][i][4:0];
     end
     for (int k = 0; k < 5; k++) begin
@@ -89,12 +74,14 @@ module gfe_extract_pack (
           lane_byte[k + 1][i] = lane_byte[k][(i + (1 << k)) % 32];
           lane_start[k + 1][i] = lane_start[k][(i + (1 << k)) % 32];
           lane_end[k + 1][i] = lane_end[k][(i + (1 << k)) % 32];
+          lane_ahead[k + 1][i] = lane_ahead[k][(i + (1 << k)) % 32];
           lane_shift[k + 1][i] = lane_shift[k][(i + (1 << k)) % 32];
         end else begin
           lane_valid[k + 1][i] = lane_valid[k][i] && !lane_shift[k][i][k];
           lane_byte[k + 1][i] = lane_byte[k][i];
           lane_start[k + 1][i] = lane_start[k][i] && !lane_shift[k][i][k];
           lane_end[k + 1][i] = lane_end[k][i] && !lane_shift[k][i][k];
+          lane_ahead[k + 1][i] = lane_ahead[k][i] && !lane_shift[k][i][k];
           lane_shift[k + 1][i] = lane_shift[k][i];
         end
       end
@@ -121,7 +108,7 @@ module gfe_extract_pack (
       pack_data[255 - 8 * i -: 8] <= lane_byte[5][i];
       pack_start[i] <= lane_start[5][i];
       pack_end[i] <= lane_end[5][i];
-      pack_ahead[i] <= ahead[5][i];
+      pack_ahead[i] <= lane_ahead[5][i];
     end
   end
 
