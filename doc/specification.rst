@@ -175,23 +175,23 @@ the clearing handshake ends, before any word of the new stream.
 
 Delineation to extraction (``gfe_delineate``)
 
-=================  =====  =======================================================
-signal             width  meaning
-=================  =====  =======================================================
-``dl_valid``       1      a word
-``dl_data``        256    the word as received, payload still scrambled
-``dl_payload``     32     byte belongs to the payload area of a frame in SYNC
-``dl_start``       32     first payload byte of a frame
-``dl_end``         32     last payload byte of a frame
-``dl_abort``       1      the frame in progress ends here without its last byte
-``dl_state``       2      0 HUNT, 1 PRESYNC, 2 SYNC
-``dl_sync_entry``  1      SYNC entered; the descrambler history is cleared
-``dl_entry_ahead`` 32     with ``dl_sync_entry``, payload bytes ahead of the
-                          header that entered SYNC
-``ev_corrected``   4      core headers corrected in this word
-``ev_sync_loss``   4      returns from SYNC to HUNT in this word
-``ev_idle``        4      idle frames in this word, in SYNC
-=================  =====  =======================================================
+==================  =====  =======================================================
+signal              width  meaning
+==================  =====  =======================================================
+``dl_valid``        1      a word
+``dl_data``         256    the word as received, payload still scrambled
+``dl_payload``      32     byte belongs to the payload area of a frame in SYNC
+``dl_start``        32     first payload byte of a frame
+``dl_end``          32     last payload byte of a frame
+``dl_abort``        1      the frame in progress ends here without its last byte
+``dl_state``        2      0 HUNT, 1 PRESYNC, 2 SYNC
+``dl_sync_entry``   1      SYNC entered; the descrambler history is cleared
+``dl_entry_ahead``  32     with ``dl_sync_entry``, payload bytes ahead of the
+                           header that entered SYNC
+``ev_corrected``    4      core headers corrected in this word
+``ev_sync_loss``    4      returns from SYNC to HUNT in this word
+``ev_idle``         4      idle frames in this word, in SYNC
+==================  =====  =======================================================
 
 Only frames whose core header was accepted in SYNC get payload marks, and the
 frame whose header entered SYNC is the first. A word can hold a loss of SYNC
