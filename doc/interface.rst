@@ -14,9 +14,9 @@ Ports
 All inputs are sampled and all outputs are launched on the rising edge of the
 clock named in the table. Resets are active low and asynchronous at the pin.
 
-========================  =====  ===  ==========  =================================================
+========================  =====  ===  ==========  ==================================================
 port                      width  dir  clock       function
-========================  =====  ===  ==========  =================================================
+========================  =====  ===  ==========  ==================================================
 ``clk_core``              1      in               1,125 MHz, Ethernet PLL, shared with the shim
 ``clk_otn``               1      in               1,000 MHz, OTN PLL, shared with the demapper
 ``clk_reg``               1      in               250 MHz, asynchronous to both
@@ -38,7 +38,7 @@ port                      width  dir  clock       function
 ``scan_en``               1      in   per chain   scan shift enable, 0 in functional operation
 ``scan_in``               10     in   per chain   chain inputs
 ``scan_out``              10     out  per chain   chain outputs
-========================  =====  ===  ==========  =================================================
+========================  =====  ===  ==========  ==================================================
 
 Scan chains 0 to 7 are clocked by ``clk_core``, chain 8 by ``clk_otn`` and
 chain 9 by ``clk_reg``. In functional operation ``scan_en`` must be 0 and
@@ -108,7 +108,7 @@ condition                                              counter
 FIFO cleared by a reset before the frame ended         ``DROP_ABORT``
 PLI 1 to 3, or PLI 4 to 7 (no room for a type header)  ``DROP_UNKNOWN``
 tHEC does not check (no correction is attempted)       ``DROP_THEC``
-PTI = 100 (client management frame)                   ``CMF_FRAMES``
+PTI = 100 (client management frame)                    ``CMF_FRAMES``
 not PTI = 000, PFI = 0, EXI = 0000, UPI = 0x01         ``DROP_UNKNOWN``
 Ethernet frame shorter than 64 bytes                   ``DROP_RUNT``
 Ethernet frame longer than ``CONFIG.max_length``       ``DROP_OVERSIZE``
@@ -185,9 +185,9 @@ Addresses are 32-bit word addresses. An address that is not in the map reads 0
 and ignores writes, and is acknowledged like any other. A write to a read-only
 register is ignored.
 
-=======  ==================  ====  ===========  ====================================
+=======  ==================  ====  ===========  =====================================
 address  name                type  reset        content
-=======  ==================  ====  ===========  ====================================
+=======  ==================  ====  ===========  =====================================
 0x000    ``ID``              RO    0x47464531   block identifier
 0x001    ``CONFIG``          RW    0x00002580   bits 13:0 ``max_length``, others 0
 0x002    ``STATUS``          RO    0x00000000   see below
@@ -206,7 +206,7 @@ address  name                type  reset        content
 0x01C    ``CHEC_CORRECTED``  RO    0            core headers corrected in SYNC
 0x01D    ``SYNC_LOSS``       RO    0            returns from SYNC to HUNT
 0x01E    ``ODU_FRAMES``      RO    0            accepted words with ``odu_frame``
-=======  ==================  ====  ===========  ====================================
+=======  ==================  ====  ===========  =====================================
 
 ``STATUS`` holds the delineation state in bits 1:0 (0 HUNT, 1 PRESYNC, 2
 SYNC), the UPI of the last client management frame in bits 15:8 and, in bit

@@ -205,22 +205,22 @@ because the failing header lies after the end that the previous PLI gave.
 
 Extraction to frame buffer (``gfe_extract``)
 
-=================  =====  =======================================================
-signal             width  meaning
-=================  =====  =======================================================
-``ex_valid``       1      a 32-byte word of the current Ethernet frame
-``ex_data``        256    the word, byte 0 of the frame in byte 0 of its first word
-``ex_first``       1      the first word of a frame
-``ex_hold``        1      the word is partly filled; the next word rewrites it
-``ex_end``         1      the frame has ended
-``ex_good``        1      with ``ex_end``, the frame passed every check
-``ex_length``      14     with ``ex_end`` and ``ex_good``, the frame's length in bytes
-``ev_drop``        8      one bit a reason: FCS, runt, oversize, tHEC, unknown,
-                          abort, 6 a client management frame, 7 a frame
-                          that met a full output queue (counted as full)
-``cmf_upi``        8      with ``ev_drop[6]``, the frame's UPI
-``cfg_max_length`` 14     input from the register file
-=================  =====  =======================================================
+==================  =====  =======================================================
+signal              width  meaning
+==================  =====  =======================================================
+``ex_valid``        1      a 32-byte word of the current Ethernet frame
+``ex_data``         256    the word, byte 0 of the frame in byte 0 of its first word
+``ex_first``        1      the first word of a frame
+``ex_hold``         1      the word is partly filled; the next word rewrites it
+``ex_end``          1      the frame has ended
+``ex_good``         1      with ``ex_end``, the frame passed every check
+``ex_length``       14     with ``ex_end`` and ``ex_good``, the frame's length in bytes
+``ev_drop``         8      one bit a reason: FCS, runt, oversize, tHEC, unknown,
+                           abort, 6 a client management frame, 7 a frame
+                           that met a full output queue (counted as full)
+``cmf_upi``         8      with ``ev_drop[6]``, the frame's UPI
+``cfg_max_length``  14     input from the register file
+==================  =====  =======================================================
 
 A frame that is dropped before its first word has no ``ex_first`` and no
 ``ex_end``. Every frame with ``ex_first`` has exactly one ``ex_end``, in the

@@ -36,16 +36,16 @@ the setup uncertainty. Six endpoints fail, all in the encoder, all from
     ...        888.31   data arrival time
               -45.78   slack (VIOLATED)
 
-=========================  ============  ==========
-figure                     after place   target
-=========================  ============  ==========
-WNS clk_core               -45.8 ps      -44 ps
+=========================  =========================  ==========
+figure                     after place                target
+=========================  =========================  ==========
+WNS clk_core               -45.8 ps                   -44 ps
 TNS                        -137.6 ps
 failing endpoints          6
 worst hold (ideal clocks)  +10.3 ps
 clk_otn, clk_reg           met, over 400 ps to spare
 slew, capacitance, fanout  no violation
-=========================  ============  ==========
+=========================  =========================  ==========
 
 The path from the request into the read pointer has 14 levels. It is 1.8 ps
 short of the target and goes back to the encoder's author. The 20 worst

@@ -24,17 +24,17 @@ offset, so the offset list is empty.
 Timing and routing
 ------------------
 
-=======================  ===========  ===========  =========
-figure                   after repair after route  final
-=======================  ===========  ===========  =========
-setup, func, SS          +18.6 ps     +38.9 ps     +38.9 ps
-hold, func, SS           +16.2 ps     +17.0 ps     +17.0 ps
-hold, func, FF           +8.0 ps      +3.6 ps      +3.6 ps
-setup / hold, shift      met          met          met
-global-route overflow                 0
-router violations                     0
-antenna violations                    0            0
-=======================  ===========  ===========  =========
+=======================  ============  ===========  =========
+figure                   after repair  after route  final
+=======================  ============  ===========  =========
+setup, func, SS          +18.6 ps      +38.9 ps     +38.9 ps
+hold, func, SS           +16.2 ps      +17.0 ps     +17.0 ps
+hold, func, FF           +8.0 ps       +3.6 ps      +3.6 ps
+setup / hold, shift      met           met          met
+global-route overflow                  0
+router violations                      0
+antenna violations                     0            0
+=======================  ============  ===========  =========
 
 These slacks are the router's own, on its own extraction. Global routing
 began with 19,598 tracks of overflow and converged to none in seven rounds.
