@@ -577,6 +577,44 @@ def case_chec(seed):
         tx.frame(rng.randrange(64, 100))["free"] = True
         tx.frame(rng.randrange(64, 300))
 
+    # PRESYNC entered on a header that is the first of its word, at every byte position: a
+    # single-bit cHEC error there returns to HUNT, a clean one leads into a chain of short headers
+    for position in rng.sample(range(32), 32):
+        for clean in (False, True, True):
+            tx.frame_to(rng.randrange(64, 120), rng.randrange(32))
+            tx.idle(error=double_error(rng))
+            tx.frame_to(rng.randrange(40, 100), position)["free"] = True
+            if clean:
+                for _ in range(rng.randrange(3, 9)):
+                    if rng.random() < 0.5:
+                        tx.idle()
+                    else:
+                        tx.control(rng.randrange(4, 12))
+            else:
+                tx.idle(error=1 << rng.randrange(16))
+            tx.idle(rng.randrange(2, 5))
+            tx.frame(rng.randrange(64, 100))["free"] = True
+            tx.frame(rng.randrange(64, 300))
+
+    # PRESYNC entered at byte 0, with the next header at every position of the upper half
+    for upper in range(16):
+        tx.frame_to(rng.randrange(64, 120), rng.randrange(32))
+        tx.idle(error=double_error(rng))
+        tx.frame_to(rng.randrange(40, 100), 0)["free"] = True
+        tx.control(12 + upper)
+        tx.idle(rng.randrange(2, 5))
+        tx.frame(rng.randrange(64, 100))["free"] = True
+        tx.frame(rng.randrange(64, 300))
+
+    # SYNC lost at every position up to 27, and the hunt resumed through up to seven junk bytes
+    for position in range(28):
+        for length in rng.sample(range(8), 4):
+            tx.frame_to(rng.randrange(64, 120), position)
+            tx.idle(error=double_error(rng))
+            tx.junk(length)
+            tx.idle(rng.randrange(2, 5))
+            tx.frame(rng.randrange(64, 100))["free"] = True
+
     # random mix of idles, short and client frames at every alignment, with header errors and junk
     for _ in range(1500):
         roll = rng.random()
