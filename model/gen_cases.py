@@ -578,12 +578,13 @@ def case_chec(seed):
         tx.frame(rng.randrange(64, 300))
 
     # PRESYNC entered on a header that is the first of its word, at every byte position: a
-    # single-bit cHEC error there returns to HUNT, a clean one leads into a chain of short headers
+    # single-bit cHEC error there returns to HUNT, a clean one leads into a chain of short headers.
+    # The hunt finds a control frame straight after the lost header.
     for position in rng.sample(range(32), 32):
         for clean in (False, True, True):
             tx.frame_to(rng.randrange(64, 120), rng.randrange(32))
             tx.idle(error=double_error(rng))
-            tx.frame_to(rng.randrange(40, 100), position)["free"] = True
+            tx.control(pli_to(tx, rng.randrange(36, 100), position))
             if clean:
                 for _ in range(rng.randrange(3, 9)):
                     if rng.random() < 0.5:
@@ -600,7 +601,7 @@ def case_chec(seed):
     for upper in range(16):
         tx.frame_to(rng.randrange(64, 120), rng.randrange(32))
         tx.idle(error=double_error(rng))
-        tx.frame_to(rng.randrange(40, 100), 0)["free"] = True
+        tx.control(pli_to(tx, rng.randrange(36, 100), 0))
         tx.control(12 + upper)
         tx.idle(rng.randrange(2, 5))
         tx.frame(rng.randrange(64, 100))["free"] = True
@@ -631,6 +632,12 @@ def case_chec(seed):
         if rng.random() < 0.02:
             tx.junk(rng.randrange(1, 24))
     return case
+
+
+def pli_to(tx, pli, position):
+    """Smallest PLI from `pli` up that puts the next header at byte `position` of a word. Control
+    frames are not paced, so no idle comes between them and the header before."""
+    return pli + (position - (tx.offset + 4 + pli)) % WORD_BYTES
 
 
 def double_error(rng):
