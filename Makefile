@@ -161,7 +161,7 @@ early: $(BUILD)/3_3_placed.odb
 	signoff run signoff/$(TOP).toml --early $(BUILD)/3_3_placed.def --out build/signoff/early
 
 signoff_quick:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage --out build/signoff/quick
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/quick
 
 # CI
 # The generated cases and model tests, the bench in both simulators, sign-off's quick groups with
