@@ -36,8 +36,9 @@ after the first fixes. No requirement was eased.
      - Lengths are packed two to a row of the 64 x 28 macro, start word and
        status are implied, and the store was then enlarged again (S2). A full
        store or buffer drops the arriving frame whole and counts it.
-     - bench run ``test=descriptors``: the pattern without loss, then a full
-       store with the drop count
+     - bench runs ``test=store`` (200 frames of 64 bytes behind a 9,600-byte
+       frame, without loss) and ``test=full`` (a full store, then a full
+       buffer, with the drop counts)
    * - R3
      - A 65-byte frame ending in the first half of a line, followed by idles,
        was never written. Rewriting a line after a rewind put a dropped
@@ -46,8 +47,9 @@ after the first fixes. No requirement was eased.
      - Four word groups with their own addresses and enables (word w in group
        w mod 4). An even slot writes up to two pending words, and a frame's
        last word goes at the next slot.
-     - bench run ``test=lines``: 65-byte frames then a long idle gap, and an FCS
-       failure rewound on an odd word before a good frame
+     - bench run ``test=idle_gap``: 65-byte frames then only idles, and
+       dropped frames of every start and end parity, each followed by a good
+       frame
    * - R4
      - A word waiting in stage 2 for the first bytes of its successor reached
        the buffer after 17 cycles when ``odu_valid`` had gaps.
@@ -120,15 +122,16 @@ after the first fixes. No requirement was eased.
      - Reading is separated from popping. In the cycle after a pop the
        successor is always read for its first bytes. It is popped only when
        its own successor is present, and read again then.
-     - bench run ``test=chec``: headers at bytes 29 to 31 with the FIFO
-       holding only W and W+1
+     - bench run ``test=chec``: headers at bytes 29 to 31, clean and with
+       single-bit errors, with the FIFO holding only W and W+1
    * - S2
      - 128 descriptors assumed 84 bytes a frame, but GFP-F carries no preamble
        or gap. With 72-byte GFP frames at the full input rate about 171 frames
        arrive while a 9,600-byte frame is sent, and about 200 at the peak.
      - high
      - The store holds 256 lengths: 128 in the macro and 128 in registers.
-     - bench run ``test=descriptors`` at the full input rate
+     - bench run ``test=store``: 200 frames of 64 bytes behind a 9,600-byte
+       frame, twice, none lost
    * - S3
      - A one-cycle reset of the clk_otn side was never seen with both pointers
        at zero, so the FIFO hung. A three-cycle reset of the clk_core side
