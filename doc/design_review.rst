@@ -82,7 +82,9 @@ after the first fixes. No requirement was eased.
      - Each bump is modelled by the strap points under its 16 um pad. The drop
        is checked at the floorplan with the macro powers, and the strap pitch
        over the rows is tightened if needed.
-     - IR estimate at the floorplan, and the sign-off ``ir`` check
+     - IR estimate at the floorplan (r06: 2.26%), and the sign-off ``ir``
+       check, which adds each macro's Liberty power to the stated one (r08:
+       6.24%; r11, with denser M7 and wider straps: 2.48%)
    * - R8
      - The unit estimates added up to 56,500 cells before scan, the tree and
        repair, above the planned size at any skid depth.
@@ -90,7 +92,8 @@ after the first fixes. No requirement was eased.
      - The per-pair read capture stage was dropped, because a direct read
        across the field fits the cycle. The count is taken at the first
        synthesis and the plan corrected with it.
-     - first synthesis count in runs/, and placed read timing at SS
+     - first synthesis count in runs/ (r02), the corrected size in the
+       specification (r11), and read timing at SS in sign-off (r11)
    * - R9
      - ``scan_out`` failed its 1.6 ns budget in functional mode, and a
        ``scan_en`` held in both modes left the inserted enable constant.
@@ -98,14 +101,15 @@ after the first fixes. No requirement was eased.
      - Scan ports are budgeted in shift only. In func ``scan_en`` is held at 0
        and ``scan_out`` has a false path with its reason. In shift ``scan_en``
        is timed as a port with a buffer tree.
-     - sign-off early run and the full run in both modes
+     - sign-off early run, and the full run r11 in both modes (setup, hold,
+       ports and clocks passed)
    * - R10
      - The read pointer crossing was bounded by the destination period
        (1,000 ps) against a source period of 888.9 ps, so clk_otn could
        sample a pointer that was neither old nor new.
      - medium
      - Both pointer crossings are bounded at 888.9 ps.
-     - the constraints, the sign-off early run and the crossings check
+     - the constraints, the sign-off early run and the crossings check (r11)
    * - R11
      - A reset of one FIFO side took its pointer to zero in one step, a jump
        of several Gray bits, while the far side still read.

@@ -368,26 +368,27 @@ Sizes and margins
 -----------------
 
 The plan was about 50,000 instances. The first synthesis of the whole RTL
-gave 86,868 cells, and the build we use gives 67,365 cells with 13,569
-registers after synthesis and 76,784 instances after placement (run r06). The
-delineation alone takes about 28,000 cells and the extraction about 20,000,
-against 22,000 and 17,000 planned. ``SKID_DEPTH`` cannot bring this near
-50,000: its floor is 6, and the encoder takes about 8,000, 8,700, 9,500 and
-10,300 cells at depths 4 to 7. We therefore set ``SKID_DEPTH`` to its floor, 6,
-and correct the planned size to about 67,000 cells after synthesis and 77,000
-instances placed.
+gave 86,868 cells, and the frozen RTL gives 68,088 cells with 13,664
+registers after synthesis and 77,406 instances after placement (run r11).
+The delineation alone takes about 28,000 cells and the extraction about
+20,000, against 22,000 and 17,000 planned. ``SKID_DEPTH`` cannot bring this
+near 50,000: its floor is 6, and the encoder takes about 8,000, 8,700, 9,500
+and 10,300 cells at depths 4 to 7. We therefore set ``SKID_DEPTH`` to its
+floor, 6, and correct the planned size to about 68,000 cells after synthesis
+and 77,000 instances placed.
 
 =============================  ==================================  ========
 figure                         value                               run
 =============================  ==================================  ========
-standard cells, scan flops in  10,599 um2                          r06
+standard cells after routing   12,394 um2                          r11
 macros                         11,937 um2                          r06
 core at 52%                    296.24 x 149.04 um (44,152 um2)     r06
 die                            300.56 x 153.36 um                  r06
-utilization after placement    52.3%                               r06
+utilization after placement    52.1%                               r11
 ``SKID_DEPTH``                 6 (floor 6)                         r06
 descriptors                    256, plus up to 4 held ahead
 static IR estimate             2.26% VDD, 1.96% VSS of 0.70 V      r06
+static IR drop at sign-off     2.48% VDD, 0.97% VSS of 0.70 V      r11
 =============================  ==================================  ========
 
 The descriptor count follows from the longest wait. A 9,600-byte frame takes
@@ -405,4 +406,21 @@ in all) and 83.2 mW of cells from the typical Liberty with every net toggling
 in 10% of cycles. The worst drop lies beside the FIFO column, not over the
 buffer rows, so the strap pitch over the rows was left as planned. At the
 0.63 V slow supply the same 15.8 mV would be 2.5%.
+
+Sign-off adds the stated macro powers to each macro's own Liberty power, which
+the workload makes large for the FIFO macros (5.9 mW each, 127 mW for all
+macros, 170 mW in all). With the first grid this read 6.2% on VDD at the FIFO
+column, which lies over a VSS bump column and 25 um from the nearest VDD one.
+The grid was therefore made denser than the estimate asked for: M7 straps at
+5.4 um, so that every FIFO macro has a pair above it, M8 and M9 straps of
+1.7 um at 5.4 um, and macro straps of 0.216 um on M5 and 0.416 um on M6.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e53a761, the last change that the sign-off runs
+called for (payload ahead of the SYNC entry header, found by the chec run).
+The full sign-off run r11 was made on the layout of that RTL. A later change
+to the RTL needs a reason from a report, a review finding or a failing test,
+named in its commit message.
 

@@ -22,3 +22,11 @@ r07,611a97d,post-tree repair,18.6,0.0,8.0,,,,,,hold at FF; 8774 hold buffers; sh
 r07,611a97d,detailed route,38.9,0.0,3.6,0,0,,,,router's own extraction; global route converged to no overflow; 0 antenna violations
 r07,611a97d,final,38.9,0.0,3.6,0,0,12099.0,,83993,hold buffers 7.24% of cell area; SLVT 0%; clock-tree check passed; see r07_routed.rst
 r08,b05702f,sign-off,-0.8 (hold FF),,,,0,,,,SIGNOFF FAIL: hold 0.8 ps at FF; VDD drop 6.24%; mutants 70%; see r08_signoff.rst
+r09,14c4bb7,synthesis,,,,,,,,67500,RTL 6fd6c57 with the SYNC entry fix in extraction
+r09,14c4bb7,detailed placement,2.2,0.0,10.5,,,,0.522,,
+r09,14c4bb7,final,33.0,0.0,9.6,0,0,12425.9,,87564,router's extraction; hold buffers 8.95% of cell area; sign-off power and ir alone read VDD 3.39% and VSS 1.80%; see r09_routed.rst
+r10,45c045f,final,22.8,0.0,9.7,0,0,,,,denser M7 and wider straps; sign-off power and ir alone read VDD 2.47% and VSS 1.13%; see r10_grid.rst
+r11,e53a761,synthesis,,,,,,21302.8,,68088,13664 registers; frozen RTL
+r11,e53a761,detailed placement,19.1,0.0,10.3,,,,0.521,77406,
+r11,e53a761,final,38.5,0.0,9.6,0,0,12393.7,,87114,router's extraction; hold buffers 7.99%; SLVT 0%; clock-tree and scan checks passed
+r11,e53a761,sign-off,48.8,0.0,4.8,,0,12394,,,SIGNOFF OPEN: 28 passed; only the record open; VDD drop 2.48%; mutants 30 of 30; see r11_signoff.rst
