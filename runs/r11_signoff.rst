@@ -78,4 +78,7 @@ What the run left out
   - 91, the packed-count test on a type header that starts in the last three
     bytes of a word: it differs only when the next word holds one or three
     payload bytes, which a frame with a type header (PLI 8 or more) cannot
-    leave.
+    leave. A trial chec run with PLI 4 frames whose type header crossed a
+    word boundary, followed only by idles (one and three payload bytes in
+    the next word), left it alive, since frames under PLI 8 are counted as
+    unknown whatever their type header holds. That trial was not kept.

@@ -9,62 +9,82 @@ macros, built for 1.125 GHz at SS, 0.63 V, 100 C.
 
 ![routed layout](runs/gfe_final.png)
 
-**Status: not signed off.** The first full sign-off run (r08) failed on hold
-at FF by 0.8 ps, static VDD drop and mutants; fixes for the first two are in
-the flow but the layout has not been signed off again. Figures below come from
-runs r06 to r08 (RTL b05702f); later commits changed the extraction (a
-SYNC-entry fix), the routing hold margin and the M8/M9 pitch, which no sign-off
-run has judged yet.
+**Status: signed off.** Run r12 ended in SIGNOFF PASS, with its figures in
+`runs/signoff.csv`. The RTL is frozen at e53a761. The figures below
+come from the layout of that RTL: the flow runs r11 (commit e53a761, grid of
+45c045f) and the sign-off runs r11 and r12 (commit d31025d), unless a row names
+another run.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, placed, ideal clocks | WNS at least -44 ps | +23.1 ps | r06 |
-| setup at SS, sign-off | met | met | r08 |
-| hold at SS and FF, sign-off | met | SS met, FF -0.8 ps (one pin) | r08 |
-| insertion delay clk_core, every sink | at most 350 ps | 284.3 to 326.7 ps | r07 |
-| insertion delay clk_otn, every sink | at most 350 ps | 293.0 to 309.5 ps | r07 |
-| port registers | 270 to 350 ps | 295.4 to 306.3 (core), 293.2 to 309.5 (otn) | r07 |
-| skew among sinks without offset | at most 80 ps | 42.4 ps (core), 16.4 ps (otn) | r07 |
-| scheduled offsets | within 100 ps of nominal | none needed | r07 |
-| hold buffers | under 10% of cell area | 7.24% | r07 |
-| SLVT cells | at most 35% | 0% | r07 |
-| static IR drop | at most 3% per rail | VDD 6.24%, VSS 2.77% (sign-off); 2.26% estimate at the floorplan | r08, r06 |
-| throughput, workload run | at least 22.2 bytes a cycle | 28.64 | bench |
-| router violations, antennas, DRC, LVS | none | none | r07, r08 |
-| instances | about 50,000 planned | 67,365 after synthesis, 76,784 placed | r06 |
+| setup at SS, sign-off, both modes | met | +48.8 ps (func), +713.6 ps (shift) | r11 |
+| hold at SS and FF, sign-off, both modes | met | +7.4 ps func FF, +4.8 ps shift FF, +25.5 ps func SS | r11 |
+| setup at SS, placed, ideal clocks | WNS at least -44 ps | +19.1 ps | r11 |
+| insertion delay clk_core, every sink | at most 350 ps | 291.2 to 332.9 ps | r11 |
+| insertion delay clk_otn, every sink | at most 350 ps | 304.2 to 321.4 ps | r11 |
+| port registers | 270 to 350 ps | 303.1 to 324.0 (core), 304.2 to 321.4 (otn) | r11 |
+| skew among sinks without offset | at most 80 ps | 41.7 ps (core), 17.3 ps (otn) | r11 |
+| scheduled offsets | within 100 ps of nominal | none needed | r11 |
+| hold buffers | under 10% of cell area | 7.99% | r11 |
+| SLVT cells | at most 35% | 0% | r11 |
+| static IR drop, stated macro powers added | at most 3% per rail | VDD 2.48%, VSS 0.97% | r11 |
+| throughput, workload run | at least 22.2 bytes a cycle | 28.64 | r11 (bench, test=workload) |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | r11 |
+| coverage | 90% of lines and branches | 99.6% lines, 97.3% branches | r11 |
+| router violations, DRC, LVS | none | none | r11 |
+| instances | about 50,000 planned | 68,088 after synthesis, 77,406 placed | r11 |
 | `SKID_DEPTH` | 4 to 7, at or above its floor | 6 (floor 6) | r06 |
-| utilization | 52% | 52.3% | r06 |
+| utilization | 52% | 52.1% placed | r11 |
 | outline | 2:1 | core 296.24 x 149.04 um, die 300.56 x 153.36 um | r06 |
 
 The planned size could not be reached with any legal skid depth; the
-specification corrects it with the measured figure.
+specification corrects it with the measured figure. The clock-tree,
+cell-share and scan figures come from the project's own checks on the final
+netlist of r11; the rest are sign-off's.
 
 ## Closed and open
 
-Closed: the RTL of all six units at full size, the reference model and the
-twelve-run bench (all pass in Verilator and in the simulator), constraints for
-`func` and `shift`, the flow from synthesis to GDS, the floorplan and scan
-check, the four-state reset check, the scan shift through all ten chains, the
-clock-tree and cell-share checks, and 24 of the sign-off checks in r08.
+Closed: the RTL of all six units at full size, frozen at e53a761; the
+reference model and the twelve-run bench, passing in Verilator and in the
+simulator; constraints for `func` and `shift`; the flow from synthesis to
+GDS; the full sign-off, which passed every check in r11 but the record of
+figures and then ended in SIGNOFF PASS in r12 (`runs/r12_signoff.rst`); the
+floorplan and scan
+check, the four-state reset check, the scan shift through all ten chains, and
+the clock-tree and cell-share checks, each seen to fail on its bad inputs.
 
-Open, each with its figure in `signoff/pending`: VDD static drop, hold at FF,
-mutants (70% with one bench run listed at the time), and the record of
-sign-off figures. The RTL is not frozen yet.
+Open and left out:
+
+- Four control mutants survive (93, 100, 103 and 91 of the draw). We found
+  no legal input that reaches them; `runs/r11_signoff.rst` gives the reason
+  for each. They are reasons, not proofs.
+- Sign-off's DRC deck ran on a sample of 100 of the 496 windows, its RTL
+  comparison rests on random cycles for 391 of 43,166 points, equivalence
+  is compared with `scan_en` at 0, and the SRAM timing views are typical only.
+- Two SYNC entries in one word are not separated by the descrambler; bytes
+  between them see the old history (specification, delineation interface).
+- The RTL assertions can fire under a simulator's random two-state start
+  before reset; the bench starts from reset and passes.
+- The instance count is 68,088 after synthesis against 50,000 planned.
 
 ## Use
 
 The project needs the sign-off command `signoff` on the machine, and the
 tools listed in `tools/README.rst` (synthesis, place and route, simulation,
-equivalence), with the ASAP7 platform in `$FLOW_HOME`.
+equivalence), with the ASAP7 platform in `$FLOW_HOME`. Make `build/` a link
+to a scratch folder before a run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: generated cases, model tests, the bench in both simulators, sign-off lock, design, bench and coverage, the flow to the placed design with its checks and bad cases, equivalence, the early sign-off run, the reset and scan checks |
+| `make ci` | the test command: generated cases, model tests, the bench in both simulators, sign-off's lock, design, bench, coverage and mutant groups, the flow to the placed design with its checks and bad cases, equivalence, the early sign-off run, the reset and scan checks and the back-end checks' bad inputs |
 | `make place`, `make gds` | the flow to the placed design, or to the merged GDS |
-| `signoff run signoff/gfe.toml` | the full sign-off |
+| `make check_clock_tree check_cell_share` | the clock-tree and cell-share checks on the final netlist |
+| `make scan-check SCAN_DEF=build/gfe/6_final.def` | the scan shift through every chain of the final netlist |
+| `signoff run signoff/gfe.toml` | the full sign-off (about 25 minutes on eight cores) |
 
-Documents: `doc/specification.rst` (the plan), `doc/interface.rst` (ports,
-registers, protocols, resets), `doc/design_review.rst` (review findings).
-Runs and their records are in `runs/`.
+Documents: `doc/specification.rst` (the plan, sizes and margins, RTL freeze),
+`doc/interface.rst` (ports, registers, protocols, resets),
+`doc/design_review.rst` (review findings and what covers them). Runs and their
+records are in `runs/`, with the table of runs in `runs/table.csv`.
