@@ -147,14 +147,15 @@ class Transmitter:
             self.idle()
         raise ValueError(f"no room for a frame of {follow} bytes straight after a placed header")
 
-    def control(self, pli, error=0):
+    def control(self, pli, error=0, flush=True):
         """A frame too short for a type header; a PLI 7 frame follows a control frame so that
-        the next client frame does not depend on whether control payload feeds the history."""
+        the next client frame does not depend on whether control payload feeds the history. A loss
+        of SYNC straight after it serves as well, so the caller may leave the flush out."""
         self.items.append({"kind": "short", "offset": self.offset, "pli": pli, "error": error,
                            "intent": "DROP_UNKNOWN"})
         self.line += self._header(pli, error)
         self.line += self.scrambler.scramble(bytes(self.rng.randrange(256) for _ in range(pli)))
-        if pli < 4:
+        if pli < 4 and flush:
             self.flush()
 
     def flush(self, error=0):
@@ -628,6 +629,40 @@ def case_chec(seed):
         tx.idle(rng.randrange(2, 5))
         tx.frame(rng.randrange(64, 100))["free"] = True
 
+    # every pair of header positions in one word, the first entered in SYNC or in PRESYNC
+    for state in ("sync", "presync"):
+        for entry in range(28):
+            for target in range(entry + 4, 32):
+                # the first client frame after a SYNC entry meets a cleared descrambler history
+                lead = tx.frame_to(rng.randrange(64, 120), rng.randrange(32) if state == "presync" else entry)
+                lead["free"] = state == "presync"
+                if state == "presync":
+                    tx.idle(error=double_error(rng))
+                    tx.control(pli_to(tx, rng.randrange(36, 100), entry))
+                gap = target - entry - 4
+                if gap:
+                    tx.control(gap)
+                else:
+                    tx.idle()
+                tx.idle(rng.randrange(1, 3))
+            tx.frame(rng.randrange(64, 100))["free"] = True
+
+    # a short hop in SYNC onto a lost header in the lower half, and the hunt that follows it
+    # finds a header in the upper half whose successor lies in a later word
+    for entry in range(12):
+        for lost in range(max(entry + 4, 12), 16):
+            tx.frame_to(rng.randrange(64, 120), entry)
+            gap = lost - entry - 4
+            if gap:
+                tx.control(gap, flush=False)
+            else:
+                tx.idle()
+            tx.idle(error=double_error(rng))
+            tx.control(pli_to(tx, rng.randrange(36, 100), rng.randrange(32)))
+            tx.idle(rng.randrange(2, 4))
+            tx.frame(rng.randrange(64, 100))["free"] = True
+            tx.frame(rng.randrange(64, 100))["free"] = True
+
     # random mix of idles, short and client frames at every alignment, with header errors and junk
     for _ in range(1500):
         roll = rng.random()
@@ -836,6 +871,20 @@ def case_full(seed):
     tx.frame(9000, fcs_error=True, intent="DROP_FCS")
     tx.frame(64, intent="DROP_FULL")
     drain(case)
+
+    # exact fills that end on a three-word frame of every fill of its last word
+    for last in (65, 72, 80, 88, 95, 96):
+        case.event(SHIM, SHIM_ZERO)
+        for _ in range(3):
+            tx.frame(9600)
+        for _ in range(2):
+            tx.frame(64)
+        for _ in range(39):
+            tx.frame(case.rng.randrange(65, 97))
+        tx.frame(last)
+        tx.idle(case.rng.randrange(0, 8))
+        tx.frame(64, intent="DROP_FULL")
+        drain(case)
 
     for _ in range(20):
         tx.frame(case.rng.randrange(64, 1000))
