@@ -31,3 +31,4 @@ r11,e53a761,detailed placement,19.1,0.0,10.3,,,,0.521,77406,
 r11,e53a761,final,38.5,0.0,9.6,0,0,12393.7,,87114,router's extraction; hold buffers 7.99%; SLVT 0%; clock-tree and scan checks passed
 r11,e53a761,sign-off,48.8,0.0,4.8,,0,12394,,,SIGNOFF OPEN: 28 passed; only the record open; VDD drop 2.48%; mutants 30 of 30; see r11_signoff.rst
 r12,d31025d,sign-off,48.8,0.0,4.8,,0,12393.7,,,SIGNOFF PASS: 28 passed; figures in runs/signoff.csv; see r12_signoff.rst
+r13,2c550eb,sign-off,48.8,0.0,4.8,,0,12393.7,,,SIGNOFF PASS at the final commit with the larger bench; mutants 30 of 30 and 16 of 20; second draw 29 of 30 and 18 of 20; see r13_signoff.rst

@@ -9,11 +9,12 @@ macros, built for 1.125 GHz at SS, 0.63 V, 100 C.
 
 ![routed layout](runs/gfe_final.png)
 
-**Status: signed off.** Run r12 ended in SIGNOFF PASS, with its figures in
-`runs/signoff.csv`. The RTL is frozen at e53a761. The figures below
-come from the layout of that RTL: the flow runs r11 (commit e53a761, grid of
-45c045f) and the sign-off runs r11 and r12 (commit d31025d), unless a row names
-another run.
+**Status: signed off.** The full sign-off ended in SIGNOFF PASS in run r13,
+at commit 2c550eb, with its figures in `runs/signoff.csv`. The RTL is frozen
+at e53a761. The figures below come from the layout of that RTL: the flow run
+r11 (commit e53a761, grid of 45c045f) and the sign-off runs r11 to r13, which
+read the same figures, unless a row names another run. Later commits change
+only documents.
 
 ## Targets and results
 
@@ -31,8 +32,8 @@ another run.
 | SLVT cells | at most 35% | 0% | r11 |
 | static IR drop, stated macro powers added | at most 3% per rail | VDD 2.48%, VSS 0.97% | r11 |
 | throughput, workload run | at least 22.2 bytes a cycle | 28.64 | r11 (bench, test=workload) |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | r11 |
-| coverage | 90% of lines and branches | 99.6% lines, 97.3% branches | r11 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | r13 |
+| coverage | 90% of lines and branches | 99.6% lines, 97.3% branches | r13 |
 | router violations, DRC, LVS | none | none | r11 |
 | instances | about 50,000 planned | 68,088 after synthesis, 77,406 placed | r11 |
 | `SKID_DEPTH` | 4 to 7, at or above its floor | 6 (floor 6) | r06 |
@@ -50,17 +51,20 @@ Closed: the RTL of all six units at full size, frozen at e53a761; the
 reference model and the twelve-run bench, passing in Verilator and in the
 simulator; constraints for `func` and `shift`; the flow from synthesis to
 GDS; the full sign-off, which passed every check in r11 but the record of
-figures and then ended in SIGNOFF PASS in r12 (`runs/r12_signoff.rst`); the
-floorplan and scan
+figures, ended in SIGNOFF PASS in r12, and again in r13 with the final bench
+(`runs/r13_signoff.rst`); the floorplan and scan
 check, the four-state reset check, the scan shift through all ten chains, and
 the clock-tree and cell-share checks, each seen to fail on its bad inputs.
 
 Open and left out:
 
-- Four control mutants survive (93, 100, 103 and 91 of the draw). We found
-  no legal input that reaches them; `runs/r11_signoff.rst` gives the reason
-  for each. They are reasons, not proofs.
-- Sign-off's DRC deck ran on a sample of 100 of the 496 windows, its RTL
+- Four control mutants of sign-off's draw survive (91, 93, 100 and 103), and
+  three of a second draw (31, 94 and 99). We found no legal input that
+  reaches them; `runs/r11_signoff.rst` and `runs/r13_signoff.rst` give the
+  reason for each, or say where we found none. They are reasons, not proofs.
+- The smallest margins are hold at FF: 4.8 ps in shift and 7.4 ps in func.
+- Sign-off's DRC deck ran on a sample of 100 of the 496 windows (a second
+  sample of 100 passed too, r13), its RTL
   comparison rests on random cycles for 391 of 43,166 points, equivalence
   is compared with `scan_en` at 0, and the SRAM timing views are typical only.
 - Two SYNC entries in one word are not separated by the descrambler; bytes
