@@ -420,7 +420,8 @@ RTL freeze
 
 The RTL is frozen at commit e53a761, the last change that the sign-off runs
 called for (payload ahead of the SYNC entry header, found by the chec run).
-The full sign-off run r11 was made on the layout of that RTL. A later change
-to the RTL needs a reason from a report, a review finding or a failing test,
-named in its commit message.
+The full sign-off runs r11 to r13 were made on the layout of that RTL, and
+r12 and r13 ended in SIGNOFF PASS. A later change to the RTL needs a reason
+from a report, a review finding or a failing test, named in its commit
+message.
 
