@@ -50,27 +50,27 @@ netlist of r11; the rest are sign-off's.
 Closed: the RTL of all six units at full size, frozen at e53a761; the
 reference model and the twelve-run bench, passing in Verilator and in the
 simulator; constraints for `func` and `shift`; the flow from synthesis to
-GDS; the full sign-off, which passed every check in r11 but the record of
-figures, ended in SIGNOFF PASS in r12, and again in r13 with the final bench
-(`runs/r13_signoff.rst`); the floorplan and scan
-check, the four-state reset check, the scan shift through all ten chains, and
-the clock-tree and cell-share checks, each seen to fail on its bad inputs.
+GDS; the full sign-off, which passed every check but the record of figures
+in r11 and ended in SIGNOFF PASS in r12 and, with the final bench, in r13;
+the floorplan and scan check, the four-state reset check, the scan shift
+through all ten chains, and the clock-tree and cell-share checks, each seen
+to fail on its bad inputs.
 
 Open and left out:
 
 - Four control mutants of sign-off's draw survive (91, 93, 100 and 103), and
-  three of a second draw (31, 94 and 99). We found no legal input that
-  reaches them; `runs/r11_signoff.rst` and `runs/r13_signoff.rst` give the
-  reason for each, or say where we found none. They are reasons, not proofs.
+  three mutants of a second draw (31, 94 and 99). We found no legal input
+  that reaches them. The records of runs r11 and r13 give the reason for
+  each, or say where we found none. They are reasons, not proofs.
 - The smallest margins are hold at FF: 4.8 ps in shift and 7.4 ps in func.
 - Sign-off's DRC deck ran on a sample of 100 of the 496 windows (a second
-  sample of 100 passed too, r13), its RTL
-  comparison rests on random cycles for 391 of 43,166 points, equivalence
-  is compared with `scan_en` at 0, and the SRAM timing views are typical only.
-- Two SYNC entries in one word are not separated by the descrambler; bytes
-  between them see the old history (specification, delineation interface).
+  sample of 100 passed too, r13). Its RTL comparison rests on random cycles
+  for 391 of 43,166 points, equivalence is compared with `scan_en` at 0, and
+  the SRAM timing views are typical only.
+- Two SYNC entries in one word are not separated by the descrambler, so
+  bytes between them see the old history (specification, Unit interfaces).
 - The RTL assertions can fire under a simulator's random two-state start
-  before reset; the bench starts from reset and passes.
+  before reset. The bench starts from reset and passes.
 - The instance count is 68,088 after synthesis against 50,000 planned.
 
 ## Use
