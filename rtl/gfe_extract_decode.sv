@@ -105,9 +105,9 @@ module gfe_extract_decode (
 
   // DESCRAMBLER
   // The history holds the last 43 received payload bits, oldest first. The
-  // word that enters SYNC may still end a frame from before. Its bytes ahead
-  // of the first start keep the old history, and the bytes from there on see
-  // zeros in place of that history and those bytes.
+  // word that enters SYNC may still hold payload of frames from before. Those
+  // bytes, ahead of the entry header, keep the old history, and the bytes
+  // after it see zeros in place of that history and those bytes.
   logic [42:0]  history;
   logic [255:0] ahead_bits;
   logic [298:0] cut;              // stream bits ahead of the SYNC entry point

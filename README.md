@@ -14,7 +14,8 @@ at commit 2c550eb, with its figures in `runs/signoff.csv`. The RTL is frozen
 at e53a761. The figures below come from the layout of that RTL: the flow run
 r11 (commit e53a761, grid of 45c045f) and the sign-off runs r11 to r13, which
 read the same figures, unless a row names another run. Later commits change
-only documents.
+only documents and one RTL comment, after which synthesis gives the same
+netlist, byte for byte.
 
 ## Targets and results
 
