@@ -51,6 +51,8 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco | $(SS_LIBS) $(FAST_CELL_LIBS)
 $(BUILD)/6_final.odb: $(STAMPS)/finish | $(SS_LIBS) $(FAST_CELL_LIBS)
 	$(call pnr_run,flow/finish.tcl,$(BUILD)/6_final.log)
 
+$(BUILD)/6_final.def: $(BUILD)/6_final.odb ;
+
 # The kit has no layout for its SRAMs and register files, so they stay empty cells in the GDS.
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py
 	python3 flow/gds.py --def $(BUILD)/6_final.def --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(LEFS) \
@@ -64,9 +66,12 @@ final_picture: $(BUILD)/6_final.odb
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/final_picture.log 2>&1
 
 # OWN CHECKS
+# On the router's own extraction, which has one RC set for both corners; sign-off's extraction is judged
+# by the full sign-off target.
 check_clock_tree: $(BUILD)/6_final.odb
-	python3 scripts/check_clock_tree.py --netlist $(BUILD)/6_final.v --spef $(BUILD)/6_final.spef --sdc $(SDC) \
-	  --libs $(LIBS) --offsets $(CLOCK_OFFSETS) --write-table $(REPORTS)/6_final_clock_tree.csv
+	python3 scripts/check_clock_tree.py --netlist $(BUILD)/6_final.v --sdc $(SDC) --offsets $(CLOCK_OFFSETS) \
+	  --slow-libs $(LIBS) --slow-spef $(BUILD)/6_final.spef --fast-libs $(FAST_LIBS) --fast-spef $(BUILD)/6_final.spef \
+	  --write-table $(REPORTS)/6_final_clock_tree.csv
 
 check_cell_share: $(BUILD)/6_final.odb
 	python3 scripts/check_cell_share.py --def $(BUILD)/6_final.def --lef $(LEFS)
