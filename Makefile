@@ -1,5 +1,6 @@
 TOP       = gfe
-THREADS   = 8
+# The placer and the router repeat a layout exactly only at the same thread count.
+override THREADS = 8
 BUILD     = build/$(TOP)
 STAMPS    = $(BUILD)/stamps
 REPORTS   = $(BUILD)/reports
@@ -163,6 +164,54 @@ early: $(BUILD)/3_3_placed.odb
 signoff_quick:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/quick
 
+# FULL SIGN-OFF
+# From a clean checkout: synthesis and every layout stage to the merged GDS, the hand-off views, the sign-off
+# command, and then the project's own checks of the targets that the command does not measure. Every step runs
+# even when an earlier one fails (unless the layout is missing), and the last lines give one verdict a step.
+SIGNOFF_OUT   = build/signoff/$(TOP)
+SIGNOFF_STEPS = layout views command clock_tree cell_share scan reset
+SIGNOFF_FLAGS ?=
+.PHONY: signoff $(SIGNOFF_STEPS:%=signoff_%)
+
+signoff:
+	@mkdir -p $(REPORTS)
+	@rm -f $(REPORTS)/signoff_steps.txt
+	@for step in $(SIGNOFF_STEPS); do \
+	  log=$(REPORTS)/signoff_$$step.log; echo "signoff: $$step, log in $$log"; \
+	  if [ $$step != layout ] && [ ! -s $(BUILD)/6_final.gds ]; then \
+	    echo "FAIL  $$step  not run, the layout is missing" >> $(REPORTS)/signoff_steps.txt; continue; \
+	  fi; \
+	  if $(MAKE) --no-print-directory signoff_$$step > $$log 2>&1; then verdict=PASS; else verdict=FAIL; tail -20 $$log; fi; \
+	  echo "$$verdict  $$step  $$(grep -v '^make' $$log | tail -1)" >> $(REPORTS)/signoff_steps.txt; \
+	done
+	@echo; cat $(REPORTS)/signoff_steps.txt
+	@! grep -q '^FAIL' $(REPORTS)/signoff_steps.txt
+
+signoff_layout: $(BUILD)/6_final.gds
+
+signoff_views: handoff check_views check_views_bad
+
+# The command's exit status is 0 for an open or partial run too, so its last line is read.
+signoff_command:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(REPORTS)/signoff_command.out 2>&1 \
+	  || { tail -40 $(REPORTS)/signoff_command.out; exit 1; }
+	@grep -v "^PASS\|^N/A\|^ *note:" $(REPORTS)/signoff_command.out | tail -20
+	@tail -1 $(REPORTS)/signoff_command.out | grep "^SIGNOFF PASS"
+
+# The clock trees are judged on the netlist and parasitics that sign-off extracted, at both corners.
+signoff_clock_tree:
+	python3 scripts/check_clock_tree.py --netlist $(SIGNOFF_OUT)/layout/final.v --sdc $(SDC) --offsets $(CLOCK_OFFSETS) \
+	  --slow-libs $(LIBS) --slow-spef $(SIGNOFF_OUT)/parasitics/SS.spef \
+	  --fast-libs $(FAST_LIBS) --fast-spef $(SIGNOFF_OUT)/parasitics/FF.spef \
+	  --write-table $(REPORTS)/signoff_clock_tree.csv
+
+signoff_cell_share: check_cell_share
+
+signoff_scan:
+	$(MAKE) --no-print-directory scan-check SCAN_DEF=$(BUILD)/6_final.def SCAN_STITCH_LOG=$(BUILD)/3_2_stitched.log
+
+signoff_reset: xcheck
+
 # CI
 # The generated cases and model tests, the bench in both simulators, sign-off's quick groups with
 # coverage, the flow to the placed design with its fatal checks, the floorplan and scan check with its
@@ -177,4 +226,5 @@ FORCE:
 
 # LATER STAGES AND OWN CHECKS
 include flow/backend.mk
+include flow/handoff.mk
 include tests/checks.mk

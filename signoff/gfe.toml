@@ -6,6 +6,16 @@ synth = "build/gfe/synth/gfe.v"
 def = "build/gfe/6_final.def"
 gds = "build/gfe/6_final.gds"
 
+# HAND-OFF VIEWS
+# make handoff writes them from the final layout, and make views copies them into views/.
+[[rebuilt]]
+committed = "views/gfe.lef"
+built = "build/handoff/gfe.lef"
+
+[[rebuilt]]
+committed = "views/gfe_*.lib"
+built = "build/handoff/gfe_*.lib"
+
 # MACROS
 # The kit ships no model for the 64x28 SRAM and a faulty one for the register file, so all three use our own.
 [[macro]]
