@@ -678,7 +678,36 @@ def case_chec(seed):
             tx.frame(rng.randrange(64, 130), error=error)["free"] = True
         if rng.random() < 0.02:
             tx.junk(rng.randrange(1, 24))
+
+    # every first check of the upper half reached from an entry in the lower half, with the word left
+    # from byte 31 so that every position bit of the joined exit is set
+    tx.idle(4)
+    tx.frame(rng.randrange(64, 100))["free"] = True
+    for state in ("sync", "presync"):
+        for entry in range(16):
+            for first in range(max(entry + 4, 16), 28):
+                lead = tx.frame_to(rng.randrange(64, 120), rng.randrange(32) if state == "presync" else entry)
+                lead["free"] = state == "presync"
+                if state == "presync":
+                    tx.idle(error=double_error(rng))
+                    tx.control(pli_to(tx, rng.randrange(36, 100), entry))
+                hop(tx, first - entry)
+                if first < 20:
+                    tx.idle()
+                hop(tx, 31 - tx.offset % WORD_BYTES)
+                tx.flush()
+                tx.idle(rng.randrange(1, 3))
+            tx.frame(rng.randrange(64, 100))["free"] = True
     return case
+
+
+def hop(tx, distance):
+    """A header whose successor lies `distance` bytes on. A control frame of PLI 1 to 3 is not flushed
+    here, so the caller must flush before the next frame with a type header."""
+    if distance == 4:
+        tx.idle()
+    else:
+        tx.control(distance - 4, flush=False)
 
 
 def pli_to(tx, pli, position):
