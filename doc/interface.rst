@@ -265,3 +265,50 @@ last reset ends, the first ODU word is accepted at most 24 ``clk_otn`` cycles
 later, and the first access on the register port may start in the first
 ``clk_reg`` cycle after ``rst_reg_n`` rises. It is acknowledged once the
 ``clk_core`` logic is out of reset.
+
+Port timing
+-----------
+
+Every port budget counts from the mean clock arrival at the block's port
+registers, because the neighbours' trees are balanced to the same window. That
+window is 270 to 350 ps of insertion delay at the slow corner (SS, 0.63 V,
+100 C), with each latency taken midway between its early and late arrival
+under the 5% derates. The nominal latency is 310 ps for ``clk_core`` and
+``clk_otn``. At the fast corner the same registers sit at 179.0 to 199.8 ps
+(``clk_core``) and 179.9 to 190.2 ps (``clk_otn``), and the neighbours' trees
+are expected to scale alike. No clock offset is scheduled.
+
+The table gives each group's budget, the hold that it needs from outside and
+the smallest hold slack of sign-off (run r14, both modes, SS and FF). An
+input's minimum delay is how long after the mean clock arrival the neighbour
+must hold the previous value at our pin, and the slack is what the block has
+on top of it. An output's minimum delay of 0 means that the neighbour may ask
+for up to the slack as its own hold time.
+
+===================================  ========  ==========  ==========  ===========  ==================
+group                                clock     max delay   min delay   hold slack   worst at
+===================================  ========  ==========  ==========  ===========  ==================
+``odu_data``, ``odu_valid``,         clk_otn   450 ps      40 ps       45.6 ps      func, FF
+``odu_frame``
+``shim_request``                     clk_core  480 ps      0 ps        7.4 ps       func, FF
+``shim_block``, ``shim_valid``       clk_core  400 ps      0 ps        51.5 ps      func, FF
+``reg_req``, ``reg_write``,          clk_reg   1,600 ps    0 ps        11.9 ps      func, FF
+``reg_addr``, ``reg_wdata``
+``reg_ack``, ``reg_rdata``           clk_reg   1,600 ps    0 ps        42.9 ps      func, FF
+``scan_in`` (shift)                  per chain 1,600 ps    0 ps        4.8 ps       shift, FF
+``scan_out`` (shift)                 per chain 1,600 ps    0 ps        50.5 ps      shift, FF
+``scan_en`` (shift)                  all three 1,600 ps    0 ps        36.2 ps      shift, FF
+===================================  ========  ==========  ==========  ===========  ==================
+
+In shift mode every other port takes 1,600 ps and 0 ps of the 4 ns scan cycle,
+and the ODU inputs then have 5.6 ps of hold slack at FF. The two smallest
+slacks are both port paths: ``scan_in[0]`` into the first flop of chain 0 and
+``shim_request[0]`` into the encoder's frame count. They hold only while the
+neighbour keeps its minimum delay, so the top level must time them with its
+own launch registers.
+
+A top-level timer reads these holds from the hand-off views. The Liberty
+models carry them as hold arcs on each input pin against its clock pin, with
+the block's tree inside the arc, and the hand-off constraints carry the
+minimum input delays as plain values together with the latency that they
+assume.

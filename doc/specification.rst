@@ -364,6 +364,23 @@ taken off the macro tree and hung on the register tree. Scheduled offsets stay
 within 100 ps of nominal, are applied by script after the tree, and are listed
 with the sink, the offset and the path served in ``flow/clock_offsets.csv``.
 
+The window and the insertion limit hold at the slow corner, where the
+neighbours' trees are balanced too. Every latency is taken midway between
+its early and late arrival under the 5% derates. Every sink counts, the
+clock pins of all 23 macros included. A clock gate is a cell of the tree
+rather than a sink, and arrives ahead of its flops by design, so its clock pin
+is held to the 350 ps limit and left out of the skew.
+
+No offset was needed, so the list is empty. The plan's first candidates were
+the buffer macros' clocks, to give the read data more time, and the
+registers that feed the boundary loop. On the routed block at SS (run r14)
+the read from a buffer macro to the capture registers has 383 ps of setup
+slack, the paths into the macros' inputs 126 ps, and the boundary loop
+(``loop_header``) 69 ps, while the worst path of the block has 49 ps. The
+50 ps input hold of the macros is met at FF with hold buffers (12.5 ps of
+slack at the worst address pin), so an early macro clock would only have
+added hold exposure.
+
 Sizes and margins
 -----------------
 
@@ -382,8 +399,8 @@ figure                         value                               run
 =============================  ==================================  ========
 standard cells after routing   12,394 um2                          r11
 macros                         11,937 um2                          r06
-core at 52%                    296.24 x 149.04 um (44,152 um2)     r06
-die                            300.56 x 153.36 um                  r06
+core at 52%                    297.92 x 149.04 um (44,402 um2)     r11
+die                            302.24 x 153.36 um (46,351 um2)     r11
 utilization after placement    52.1%                               r11
 ``SKID_DEPTH``                 6 (floor 6)                         r06
 descriptors                    256, plus up to 4 held ahead
@@ -421,7 +438,10 @@ RTL freeze
 The RTL is frozen at commit e53a761, the last change that the sign-off runs
 called for (payload ahead of the SYNC entry header, found by the chec run).
 The full sign-off runs r11 to r13 were made on the layout of that RTL, and
-r12 and r13 ended in SIGNOFF PASS. A later change to the RTL needs a reason
-from a report, a review finding or a failing test, named in its commit
-message.
+r12 and r13 ended in SIGNOFF PASS. ``make signoff`` rebuilt that layout from
+a clean checkout in r14, with the same figures. The outline is frozen with the
+RTL. It is a die of 302.24 x 153.36 um (46,351.2 um2 as sign-off measures it),
+the 2:1 outline that 52% utilization gives this RTL, and sign-off holds it to
+at most 46,400 um2. A later change to the RTL needs a reason from a report, a review
+finding or a failing test, named in its commit message.
 

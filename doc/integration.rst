@@ -1,0 +1,173 @@
+Dupnitsa-GFE integration notes
+==============================
+
+``gfe`` is one flat hard block. The gateway places eight of them, each beside
+its ODU demapper on the west and its FlexE shim on the east. These notes give
+what the top level needs to place, clock, time, power and test the block. The
+figures come from the routed block of run r14 and its sign-off.
+
+Hand-off
+--------
+
+``make handoff`` writes the views into ``build/handoff`` from the final
+layout. The abstract and the four timing models are also kept in ``views/``,
+and sign-off checks that they equal a fresh build.
+
+=======================  ===========================================================
+file                     contents
+=======================  ===========================================================
+``gfe.gds``              the merged GDS that sign-off reads
+``gfe.lef``              abstract with pins, supply straps and obstructions
+``gfe_MODE_CORNER.lib``  timing model of ``func`` or ``shift`` at ``ss`` or ``ff``
+``gfe_MODE_CORNER.sdc``  plain constraints of the mode, port delays as values
+``gfe.v``                final netlist
+``gfe.spef``             parasitics of the final layout
+``clock_offsets.csv``    scheduled clock offsets (sink, offset, path served)
+``cell_share.txt``       hold-buffer and SLVT share of the cell area
+=======================  ===========================================================
+
+ASAP7 has one set of extraction rules, so one SPEF serves both corners. Each
+model was written in a session with only its own corner loaded.
+
+Outline and pins
+----------------
+
+The die is 302.24 x 153.36 um (46,351 um2), long east to west, with the core
+2.16 um inside it on every side. The block may be placed in R0 or MX. MX keeps
+the ODU pins on the west and the shim pins on the east and moves the south
+pins to the north edge. Orientations that swap east and west put the ODU input
+on the shim's side and are not expected.
+
+=========  =====  =======================================================  ===============
+edge       layer  pins                                                     span (um)
+=========  =====  =======================================================  ===============
+west       M4     ``odu_data[255:0]``, ``odu_valid``, ``odu_frame``        y 20.8 to 127.6
+east       M4     ``shim_block[263:0]``, ``shim_valid[3:0]``,              y 57.7 to 100.6
+                  ``shim_request[2:0]``
+south      M5     ``clk_otn``, ``rst_otn_n``                               x 25.2 to 26.9
+south      M5     ``scan_in[9:0]``                                         x 6.0 to 6.8
+south      M5     ``scan_out[9:0]``                                        x 30.7 to 32.2
+south      M5     ``reg_wdata[31:0]``                                      x 4.2 to 95.0
+south      M5     ``clk_reg``, ``clk_core``, resets, ``scan_en`` and the   x 93.2 to 101.5
+                  rest of the register port
+=========  =====  =======================================================  ===============
+
+Signals use M1 to M7 inside the block, and the abstract obstructs M1 to M7
+over the whole outline, so the top routes no signal across it. M8 and M9 carry
+the block's supply mesh (1.7 um straps at a 5.4 um pitch on both), and the top
+reaches the block only there. The macro keep-outs lie inside the outline, so
+the block needs no halo of its own. The abstract (``views/gfe.lef``) gives
+every signal pin at its place in the layout, VDD and VSS as their M8 and M9
+straps, and one obstruction over the outline on each of M1 to M7. The pins
+lie at the outline's edge, so the top reaches them from outside.
+
+Clocks
+------
+
+``clk_core`` (888.9 ps) and ``clk_otn`` (1,000 ps) each have a tree from
+their south pin with a nominal insertion delay of 310 ps at SS. ``clk_reg``
+(4 ns) has a small tree with no window. Every latency below is taken midway
+between early and late arrival under the 5% derates, from the project's
+clock-tree check on sign-off's extraction (run r14).
+
+========  ======  =====  ======  =====  ===============  ===============  =====  ======
+clock     corner  flops  macros  gates  port registers   all sinks        mean   spread
+========  ======  =====  ======  =====  ===============  ===============  =====  ======
+clk_core  SS      13,309  23     142    302.2 to 323.4   291.3 to 331.7   305.9  40.3
+clk_core  FF      13,309  23     142    179.0 to 199.8   176.9 to 204.9   186.8  28.0
+clk_otn   SS      287     6      0      303.2 to 320.7   303.2 to 328.5   311.2  25.3
+clk_otn   FF      287     6      0      179.9 to 190.2   179.9 to 195.3   184.9  15.4
+========  ======  =====  ======  =====  ===============  ===============  =====  ======
+
+All times are in ps. The macros of ``clk_otn`` are the write clocks of the six
+register files. The all-sinks range and the spread count flops and macros. A
+clock gate arrives ahead of its flops by design, and its clock pin is held only
+to the 350 ps limit (206.6 to 297.2 ps at SS).
+
+No clock offset is scheduled, so ``flow/clock_offsets.csv`` holds no entry.
+The window of 270 to 350 ps at the port registers holds at SS, and the
+neighbours' trees are balanced to the same window at the same corner.
+
+Port timing
+-----------
+
+The port budgets, the hold that each input group needs from outside and the
+block's hold slack are given in the interface note (Port timing). The budgets
+count from the mean clock arrival at our port registers. The hand-off
+constraints write each delay out as a plain value, the budget plus the mean
+latency that it assumes at that corner.
+
+The Liberty models were checked against the flat block by placing each in a
+small top with a register outside every port group, clocked at the nominal
+310 ps and given the specification's budgets, and the same top was timed with
+the flat netlist and its SPEF in place of the model (``make check_views``). In
+both modes at SS and FF, no model gave a setup or hold slack more than 1.5 ps
+better than the flat netlist at any port group (52 figures, run r14).
+
+A model is written for each mode, so the scan ports have arcs only in the
+shift models. The setup and hold arcs of the inputs hold the block's 5%
+derates, but the clock-to-output arcs hold nominal delays. The top must
+therefore apply its cell-delay derates (0.95 early, 1.05 late) to the model as
+to any cell. Without them the outputs read up to 30 ps optimistic at SS.
+
+Resets
+------
+
+Each reset pin is asynchronous and is synchronized in its own domain, so the
+top needs no order of assertion or release, and any length of reset has the
+full effect. The clock of a domain must run while its reset is low, because
+the reset takes effect through two or three clock cycles of its synchronizer.
+
+- ``rst_otn_n`` alone clears the input FIFO on both sides and drops the frame
+  in progress. Stored frames are still sent.
+- ``rst_core_n`` alone clears every ``clk_core`` register, stored frames,
+  counters and ``CONFIG`` included. ``shim_valid`` is 0 and ``shim_request``
+  is ignored while it lasts.
+- ``rst_reg_n`` alone holds ``reg_ack`` at 0 and abandons an access in
+  progress.
+
+After the last reset ends, the first ODU word is accepted within 24 ``clk_otn``
+cycles, and the register port takes an access in the first ``clk_reg`` cycle.
+
+Scan
+----
+
+Ten chains of scan flops shift at 250 MHz, each on its own domain's clock pin.
+``scan_en`` is timed as a port in shift mode against all three clocks, with
+1.6 ns of the 4 ns cycle outside the block (0 ps minimum), and must be held at
+0 in functional operation. Every chain starts and ends on a south pin and
+inverts its data, since the scan flops have only an inverted output.
+
+=======  ========  ======  ========================
+chain    clock     flops   ports
+=======  ========  ======  ========================
+0 to 6   clk_core  1,664   ``scan_in[n]``, ``scan_out[n]``
+7        clk_core  1,661   ``scan_in[7]``, ``scan_out[7]``
+8        clk_otn   287     ``scan_in[8]``, ``scan_out[8]``
+9        clk_reg   68      ``scan_in[9]``, ``scan_out[9]``
+=======  ========  ======  ========================
+
+Power
+-----
+
+The block has one supply, VDD, and ground, VSS. At the workload's activity it
+draws 170 mW at the typical corner (0.70 V), about 243 mA on each rail, of
+which 127 mW are the macros. The static IR analysis fed each rail from a bump
+every 50 um, modelled by the points where the M9 straps cross under a 16 um
+pad, and read 2.48% on VDD and 0.97% on VSS. Drops of the two levels add, so
+the top's grid may use at most 0.52% on VDD and 2.03% on VSS to keep the 3%
+limit at the block's cells, with bumps at the same pitch over the block.
+
+Estimates
+---------
+
+- The SRAM and register file views are typical only. Their arcs carry a 10%
+  derate either way at every corner, so the macro paths at SS and FF are
+  estimates.
+- The macro powers for IR are the specification's stated figures added to
+  each macro's own Liberty power, which the workload makes large for the
+  register files (5.9 mW each). The drop above rests on both.
+- The Liberty models leave out paths inside the block. Hold inside the block
+  can read 4 to 6 ps worse in flat timing at the top than alone. The
+  smallest internal hold slack is 8.8 ps (a scan shift path at FF), so a
+  flat run at the top should still meet hold, but has not been made.
