@@ -171,7 +171,7 @@ signoff_quick:
 SIGNOFF_OUT   = build/signoff/$(TOP)
 SIGNOFF_STEPS = layout views command clock_tree cell_share scan reset
 SIGNOFF_FLAGS ?=
-.PHONY: signoff $(SIGNOFF_STEPS:%=signoff_%)
+.PHONY: signoff signoff_layout signoff_views signoff_command signoff_clock_tree signoff_cell_share signoff_scan signoff_reset
 
 signoff:
 	@mkdir -p $(REPORTS)
@@ -182,7 +182,7 @@ signoff:
 	    echo "FAIL  $$step  not run, the layout is missing" >> $(REPORTS)/signoff_steps.txt; continue; \
 	  fi; \
 	  if $(MAKE) --no-print-directory signoff_$$step > $$log 2>&1; then verdict=PASS; else verdict=FAIL; tail -20 $$log; fi; \
-	  echo "$$verdict  $$step  $$(grep -v '^make' $$log | tail -1)" >> $(REPORTS)/signoff_steps.txt; \
+	  echo "$$verdict  $$step  $$(grep -v 'Nothing to be done\|: PASS$$\|: [0-9]* s$$' $$log | tail -1)" >> $(REPORTS)/signoff_steps.txt; \
 	done
 	@echo; cat $(REPORTS)/signoff_steps.txt
 	@! grep -q '^FAIL' $(REPORTS)/signoff_steps.txt
@@ -190,6 +190,7 @@ signoff:
 signoff_layout: $(BUILD)/6_final.gds
 
 signoff_views: handoff check_views check_views_bad
+	@echo "views: $$(($$(wc -l < $(HANDOFF)/check/comparison.csv) - 1)) figures of the models within 2 ps of the flat netlist, and both bad inputs failed"
 
 # The command's exit status is 0 for an open or partial run too, so its last line is read.
 signoff_command:
