@@ -33,3 +33,5 @@ r11,e53a761,sign-off,48.8,0.0,4.8,,0,12394,,,SIGNOFF OPEN: 28 passed; only the r
 r12,d31025d,sign-off,48.8,0.0,4.8,,0,12393.7,,,SIGNOFF PASS: 28 passed; figures in runs/signoff.csv; see r12_signoff.rst
 r13,2c550eb,sign-off,48.8,0.0,4.8,,0,12393.7,,,SIGNOFF PASS at the final commit with the larger bench; mutants 30 of 30 and 16 of 20; second draw 29 of 30 and 18 of 20; see r13_signoff.rst
 r14,fcf43ee,sign-off,48.8,0.0,4.8,,0,12393.7,,,make signoff from a fresh clone: SIGNOFF PASS (30 passed) and every own check passed; layout as r11; views within 1.5 ps of flat; see r14_signoff.rst
+r15,3e50890,sign-off,48.8,0.0,4.8,,0,12393.7,,,release 1.0: make signoff from a fresh clone; every step passed; see r15_release.rst
+r16,3e50890,sign-off,48.8,0.0,4.8,,0,12393.7,,,release 1.0: signoff run --release; SIGNOFF PASS with nothing open; see r15_release.rst

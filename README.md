@@ -9,11 +9,27 @@ macros, built for 1.125 GHz at SS, 0.63 V, 100 C.
 
 ![routed layout](runs/gfe_final.png)
 
-**Status: signed off.** `make signoff` from a fresh clone of commit fcf43ee
-rebuilt the layout, the hand-off views and every check, and ended in SIGNOFF
-PASS with every own check passing (run r14). The figures below come from r14
-unless a row names another run. The layout is that of r11, so r11 to r14 read
-the same figures. The RTL is frozen at e53a761, and the outline with it.
+**Status: released as 1.0** (commit 3e50890, runs r15 and r16, below).
+`make signoff` from a fresh clone of commit fcf43ee rebuilt the layout, the
+hand-off views and every check, and ended in SIGNOFF PASS with every own
+check passing (run r14). The figures below come from r14 unless a row names
+another run. The layout is that of r11, so r11 to r16 read the same
+figures. The RTL is frozen at e53a761, and the outline with it.
+
+## Release 1.0
+
+Release 1.0 is commit 3e50890, tagged `v1.0`. In a fresh clone of it,
+`make signoff` passed every step (run r15), and `signoff run
+signoff/gfe.toml --release` ended in SIGNOFF PASS with nothing open (run
+r16). Both are recorded in `runs/r15_release.rst`.
+
+The hand-off is built by `make handoff` into `build/handoff`: the merged GDS,
+the LEF abstract, a Liberty model and plain SDC for each mode (`func`,
+`shift`) at SS and FF, the final netlist, its SPEF, the clock offset list
+(empty) and the hold-buffer share (7.99%). The LEF and the Liberty models are
+also kept in `views/`. `doc/integration.rst` gives the notes for the top
+level. The open items below stand for the release, each with its figure and
+reason.
 
 ## Targets and results
 
