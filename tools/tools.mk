@@ -14,6 +14,9 @@ PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | head -1)
 # Runs one layout script in a fresh session and keeps its log beside the results.
 pnr_run = $(PNR) -exit $(1) > $(2) 2>&1
 
+# The timer of the clock-tree and view checks, which add the usual session options and a script.
+TIMER       = $(PNR)
+
 # SIMULATION AND EQUIVALENCE
 SIM           = poppy
 SIM_VERSION   := $(shell $(SIM) --version 2>/dev/null | head -1)
