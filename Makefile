@@ -201,7 +201,7 @@ signoff_command:
 
 # The clock trees are judged on the netlist and parasitics that sign-off extracted, at both corners.
 signoff_clock_tree:
-	python3 scripts/check_clock_tree.py --netlist $(SIGNOFF_OUT)/layout/final.v --sdc $(SDC) --offsets $(CLOCK_OFFSETS) \
+	python3 scripts/check_clock_tree.py --timer $(TIMER) --netlist $(SIGNOFF_OUT)/layout/final.v --sdc $(SDC) --offsets $(CLOCK_OFFSETS) \
 	  --slow-libs $(LIBS) --slow-spef $(SIGNOFF_OUT)/parasitics/SS.spef \
 	  --fast-libs $(FAST_LIBS) --fast-spef $(SIGNOFF_OUT)/parasitics/FF.spef \
 	  --write-table $(REPORTS)/signoff_clock_tree.csv

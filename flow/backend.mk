@@ -69,7 +69,7 @@ final_picture: $(BUILD)/6_final.odb
 # On the router's own extraction, which has one RC set for both corners; sign-off's extraction is judged
 # by the full sign-off target.
 check_clock_tree: $(BUILD)/6_final.odb
-	python3 scripts/check_clock_tree.py --netlist $(BUILD)/6_final.v --sdc $(SDC) --offsets $(CLOCK_OFFSETS) \
+	python3 scripts/check_clock_tree.py --timer $(TIMER) --netlist $(BUILD)/6_final.v --sdc $(SDC) --offsets $(CLOCK_OFFSETS) \
 	  --slow-libs $(LIBS) --slow-spef $(BUILD)/6_final.spef --fast-libs $(FAST_LIBS) --fast-spef $(BUILD)/6_final.spef \
 	  --write-table $(REPORTS)/6_final_clock_tree.csv
 

@@ -62,7 +62,7 @@ views/%: $(HANDOFF)/%
 # VIEW CHECK
 # The models in a small top against the flat netlist with its parasitics, one session for each mode and
 # corner. Each bad input must fail with the message that it expects.
-HANDOFF_CHECK = python3 scripts/check_views.py --netlist $(HANDOFF)/gfe.v --spef $(HANDOFF)/gfe.spef \
+HANDOFF_CHECK = python3 scripts/check_views.py --timer $(TIMER) --netlist $(HANDOFF)/gfe.v --spef $(HANDOFF)/gfe.spef \
   --constraints $(HANDOFF) --slow-libs $(LIBS) --fast-libs $(FAST_LIBS) --jobs $(HANDOFF_JOBS)
 
 check_views: $(HANDOFF_MODELS) $(HANDOFF_SDCS) $(HANDOFF)/gfe.v $(HANDOFF)/gfe.spef

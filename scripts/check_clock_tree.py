@@ -300,7 +300,7 @@ def main():
     parser.add_argument("--fast-libs", nargs="+")
     parser.add_argument("--fast-spef")
     parser.add_argument("--top", default="gfe")
-    parser.add_argument("--timer", default="sta")
+    parser.add_argument("--timer", help="the timer's command, which takes the usual session options and a script")
     parser.add_argument("--threads", type=int, default=2, help="per corner")
     parser.add_argument("--write-table", help="keep the latencies in this CSV, with the corner added to the name")
     args = parser.parse_args()
@@ -309,7 +309,7 @@ def main():
     if args.table:
         summary, notes, failures = check(read_table(args.table), offsets, "slow", True)
     else:
-        for name in ("netlist", "sdc", "slow_libs", "slow_spef"):
+        for name in ("netlist", "sdc", "slow_libs", "slow_spef", "timer"):
             if not getattr(args, name):
                 parser.error(f"--{name.replace('_', '-')} is needed unless --table is given")
         if bool(args.fast_libs) != bool(args.fast_spef):

@@ -188,15 +188,16 @@ def nominal_voltage(library):
 def session(work, libs, model, args):
     environment = {"VIEW_WORK": str(work), "VIEW_LIBS": " ".join(libs), "VIEW_MODEL": model or "",
                    "VIEW_NETLIST": args.netlist, "VIEW_SPEF": args.spef}
-    log = work / "sta.log"
+    log = work / "timer.log"
     try:
         with open(log, "w") as handle:
-            result = subprocess.run(["sta", "-no_splash", "-exit", str(TCL)], stdout=handle, stderr=subprocess.STDOUT,
-                                    env={**os.environ, **environment}, timeout=SESSION_TIMEOUT_S)
+            result = subprocess.run([args.timer, "-no_init", "-no_splash", "-exit", str(TCL)], stdout=handle,
+                                    stderr=subprocess.STDOUT, env={**os.environ, **environment},
+                                    timeout=SESSION_TIMEOUT_S)
     except subprocess.TimeoutExpired:
         return f"{work}: timed out after {SESSION_TIMEOUT_S} s"
     if result.returncode != 0:
-        return f"{work}: sta exited with {result.returncode}, see {log}"
+        return f"{work}: the timer exited with {result.returncode}, see {log}"
     text = log.read_text()
     errors = [line for line in text.splitlines() if re.match(r"^(Error|\[ERROR)", line)]
     if errors:
@@ -224,12 +225,13 @@ def main():
     parser.add_argument("--fast-libs", nargs="+", required=True)
     parser.add_argument("--model", nargs=3, action="append", required=True, metavar=("MODE", "CORNER", "LIB"))
     parser.add_argument("--work", required=True)
+    parser.add_argument("--timer", required=True, help="the timer's command, which takes the usual session options and a script")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--model-clock-driver", help="a bad input: drive the model's clock ports through this cell")
     args = parser.parse_args()
 
-    if shutil.which("sta") is None:
-        fail("sta is not on the PATH")
+    if shutil.which(args.timer) is None:
+        fail(f"the timer {args.timer} is not on the PATH")
     for path in [args.netlist, args.spef] + [model for _, _, model in args.model]:
         if not Path(path).is_file():
             fail(f"{path} is missing")
