@@ -70,14 +70,14 @@ their south pin with a nominal insertion delay of 310 ps at SS. ``clk_reg``
 between early and late arrival under the 5% derates, from the project's
 clock-tree check on sign-off's extraction (run r14).
 
-========  ======  =====  ======  =====  ===============  ===============  =====  ======
-clock     corner  flops  macros  gates  port registers   all sinks        mean   spread
-========  ======  =====  ======  =====  ===============  ===============  =====  ======
-clk_core  SS      13,309  23     142    302.2 to 323.4   291.3 to 331.7   305.9  40.3
-clk_core  FF      13,309  23     142    179.0 to 199.8   176.9 to 204.9   186.8  28.0
-clk_otn   SS      287     6      0      303.2 to 320.7   303.2 to 328.5   311.2  25.3
-clk_otn   FF      287     6      0      179.9 to 190.2   179.9 to 195.3   184.9  15.4
-========  ======  =====  ======  =====  ===============  ===============  =====  ======
+========  ======  ======  ======  =====  ==============  ==============  =====  ======
+clock     corner  flops   macros  gates  port registers  all sinks       mean   spread
+========  ======  ======  ======  =====  ==============  ==============  =====  ======
+clk_core  SS      13,309  23      142    302.2 to 323.4  291.3 to 331.7  305.9  40.3
+clk_core  FF      13,309  23      142    179.0 to 199.8  176.9 to 204.9  186.8  28.0
+clk_otn   SS      287     6       0      303.2 to 320.7  303.2 to 328.5  311.2  25.3
+clk_otn   FF      287     6       0      179.9 to 190.2  179.9 to 195.3  184.9  15.4
+========  ======  ======  ======  =====  ==============  ==============  =====  ======
 
 All times are in ps. The macros of ``clk_otn`` are the write clocks of the six
 register files. The all-sinks range and the spread count flops and macros. A

@@ -285,20 +285,20 @@ must hold the previous value at our pin, and the slack is what the block has
 on top of it. An output's minimum delay of 0 means that the neighbour may ask
 for up to the slack as its own hold time.
 
-===================================  ========  ==========  ==========  ===========  ==================
-group                                clock     max delay   min delay   hold slack   worst at
-===================================  ========  ==========  ==========  ===========  ==================
-``odu_data``, ``odu_valid``,         clk_otn   450 ps      40 ps       45.6 ps      func, FF
+===================================  ==========  ==========  ==========  ===========  ==================
+group                                clock       max delay   min delay   hold slack   worst at
+===================================  ==========  ==========  ==========  ===========  ==================
+``odu_data``, ``odu_valid``,         clk_otn     450 ps      40 ps       45.6 ps      func, FF
 ``odu_frame``
-``shim_request``                     clk_core  480 ps      0 ps        7.4 ps       func, FF
-``shim_block``, ``shim_valid``       clk_core  400 ps      0 ps        51.5 ps      func, FF
-``reg_req``, ``reg_write``,          clk_reg   1,600 ps    0 ps        11.9 ps      func, FF
+``shim_request``                     clk_core    480 ps      0 ps        7.4 ps       func, FF
+``shim_block``, ``shim_valid``       clk_core    400 ps      0 ps        51.5 ps      func, FF
+``reg_req``, ``reg_write``,          clk_reg     1,600 ps    0 ps        11.9 ps      func, FF
 ``reg_addr``, ``reg_wdata``
-``reg_ack``, ``reg_rdata``           clk_reg   1,600 ps    0 ps        42.9 ps      func, FF
-``scan_in`` (shift)                  per chain 1,600 ps    0 ps        4.8 ps       shift, FF
-``scan_out`` (shift)                 per chain 1,600 ps    0 ps        50.5 ps      shift, FF
-``scan_en`` (shift)                  all three 1,600 ps    0 ps        36.2 ps      shift, FF
-===================================  ========  ==========  ==========  ===========  ==================
+``reg_ack``, ``reg_rdata``           clk_reg     1,600 ps    0 ps        42.9 ps      func, FF
+``scan_in`` (shift)                  per chain   1,600 ps    0 ps        4.8 ps       shift, FF
+``scan_out`` (shift)                 per chain   1,600 ps    0 ps        50.5 ps      shift, FF
+``scan_en`` (shift)                  all three   1,600 ps    0 ps        36.2 ps      shift, FF
+===================================  ==========  ==========  ==========  ===========  ==================
 
 In shift mode every other port takes 1,600 ps and 0 ps of the 4 ns scan cycle,
 and the ODU inputs then have 5.6 ps of hold slack at FF. The two smallest

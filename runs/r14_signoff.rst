@@ -42,7 +42,7 @@ cell area                  12,394 um2   12,394 um2   12,394 um2   12,394 um2
 die                        46,351 um2   46,351 um2   46,351 um2   46,351 um2
 VDD drop                   2.48%        2.48%        2.48%        2.48%
 power (TT, workload)       170.0 mW     170.0 mW     170.0 mW     170.0 mW
-mutants, control           30/30, 16/20 30/30, 16/20 30/30, 16/20 30/30, 16/20
+mutants, control           30/30 16/20  30/30 16/20  30/30 16/20  30/30 16/20
 hold buffers               7.99%        7.99%        7.99%        7.99%
 =========================  ===========  ===========  ===========  ===========
 
