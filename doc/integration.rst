@@ -101,7 +101,7 @@ The Liberty models were checked against the flat block by placing each in a
 small top with a register outside every port group, clocked at the nominal
 310 ps and given the specification's budgets, and the same top was timed with
 the flat netlist and its SPEF in place of the model (``make check_views``). In
-both modes at SS and FF, no model gave a setup or hold slack more than 1.5 ps
+both modes at SS and FF, no model gave a setup or hold slack more than 1.6 ps
 better than the flat netlist at any port group (52 figures, run r14).
 
 A model is written for each mode, so the scan ports have arcs only in the

@@ -103,7 +103,8 @@ The view check first failed on the outputs: the models read 20 to 30 ps
 optimistic at SS. The clock-to-output arcs of the models hold nominal
 delays, while the setup and hold arcs of the inputs hold the 5% derates. The
 small top now applies the block's cell-delay derates to the model, as a top
-does to any cell, and every group agrees within 1.5 ps. The integration notes
+does to any cell, and every group agrees within 1.6 ps (the worst is 1.54 ps
+optimistic, for ``scan_in`` hold in shift mode at FF). The integration notes
 say so. A model written with the port drivers kept came out byte for byte
 the same as the plain one, so the model writer here does not count a clock
 port's driver. The bad input therefore drives the model's clock ports in the

@@ -1,9 +1,13 @@
-r15 and r16: release 1.0
-========================
+r15 and r16: first release candidate
+====================================
 
-Release 1.0 is commit 3e50890, the head of main after r14, the directed
-chec case for mutant 31 and the summary lines of ``make signoff``. Two runs
-were made in a fresh clone of it, with an empty ``build/`` and eight threads.
+Commit 3e50890 was the first candidate for release 1.0, the head of main
+after r14, the directed chec case for mutant 31 and the summary lines of
+``make signoff``. Two runs were made in a fresh clone of it, with an empty
+``build/`` and eight threads. Both passed, but the candidate was then
+replaced. Its clock-tree and view checks still ran in the open timer, while
+every other step runs in the production tools, so the checks were moved to
+the production timer and the release was made again as r17 and r18.
 
 r15: make signoff
 -----------------
@@ -47,7 +51,7 @@ hold, worst (shift, FF)    4.8 ps           4.8 ps
 die                        46,351 um2       46,351 um2
 VDD drop                   2.48%            2.48%
 mutants, control           30/30, 16/20     30/30, 16/20
-views, worst optimism      1.5 ps           1.5 ps
+views, worst optimism      1.54 ps          1.54 ps
 =========================  ===============  ===============
 
 Not checked

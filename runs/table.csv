@@ -32,6 +32,8 @@ r11,e53a761,final,38.5,0.0,9.6,0,0,12393.7,,87114,router's extraction; hold buff
 r11,e53a761,sign-off,48.8,0.0,4.8,,0,12394,,,SIGNOFF OPEN: 28 passed; only the record open; VDD drop 2.48%; mutants 30 of 30; see r11_signoff.rst
 r12,d31025d,sign-off,48.8,0.0,4.8,,0,12393.7,,,SIGNOFF PASS: 28 passed; figures in runs/signoff.csv; see r12_signoff.rst
 r13,2c550eb,sign-off,48.8,0.0,4.8,,0,12393.7,,,SIGNOFF PASS at the final commit with the larger bench; mutants 30 of 30 and 16 of 20; second draw 29 of 30 and 18 of 20; see r13_signoff.rst
-r14,fcf43ee,sign-off,48.8,0.0,4.8,,0,12393.7,,,make signoff from a fresh clone: SIGNOFF PASS (30 passed) and every own check passed; layout as r11; views within 1.5 ps of flat; see r14_signoff.rst
-r15,3e50890,sign-off,48.8,0.0,4.8,,0,12393.7,,,release 1.0: make signoff from a fresh clone; every step passed; see r15_release.rst
-r16,3e50890,sign-off,48.8,0.0,4.8,,0,12393.7,,,release 1.0: signoff run --release; SIGNOFF PASS with nothing open; see r15_release.rst
+r14,fcf43ee,sign-off,48.8,0.0,4.8,,0,12393.7,,,make signoff from a fresh clone: SIGNOFF PASS (30 passed) and every own check passed; layout as r11; views within 1.6 ps of flat; see r14_signoff.rst
+r15,3e50890,sign-off,48.8,0.0,4.8,,0,12393.7,,,first release candidate: make signoff from a fresh clone; every step passed; see r15_release.rst
+r16,3e50890,sign-off,48.8,0.0,4.8,,0,12393.7,,,first release candidate: signoff run --release; SIGNOFF PASS with nothing open; see r15_release.rst
+r17,bde323c,sign-off,48.8,0.0,4.8,,0,12393.7,,,release 1.0: make signoff from a fresh clone; every step passed; checks in the production timer; see r17_release.rst
+r18,bde323c,sign-off,48.8,0.0,4.8,,0,12393.7,,,release 1.0: signoff run --release; SIGNOFF PASS with nothing open; see r17_release.rst

@@ -9,19 +9,21 @@ macros, built for 1.125 GHz at SS, 0.63 V, 100 C.
 
 ![routed layout](runs/gfe_final.png)
 
-**Status: released as 1.0** (commit 3e50890, runs r15 and r16, below).
+**Status: released as 1.0** (commit bde323c, runs r17 and r18, below).
 `make signoff` from a fresh clone of commit fcf43ee rebuilt the layout, the
 hand-off views and every check, and ended in SIGNOFF PASS with every own
 check passing (run r14). The figures below come from r14 unless a row names
-another run. The layout is that of r11, so r11 to r16 read the same
+another run. The layout is that of r11, so r11 to r18 read the same
 figures. The RTL is frozen at e53a761, and the outline with it.
 
 ## Release 1.0
 
-Release 1.0 is commit 3e50890, tagged `v1.0`. In a fresh clone of it,
-`make signoff` passed every step (run r15), and `signoff run
+Release 1.0 is commit bde323c, tagged `v1.0`. In a fresh clone of it,
+`make signoff` passed every step (run r17), and `signoff run
 signoff/gfe.toml --release` ended in SIGNOFF PASS with nothing open (run
-r16). Both are recorded in `runs/r15_release.rst`.
+r18). Both are recorded in `runs/r17_release.rst`. A first candidate,
+3e50890, passed the same two runs (r15 and r16) and was replaced so that the
+clock-tree and view checks run in the production timer.
 
 The hand-off is built by `make handoff` into `build/handoff`: the merged GDS,
 the LEF abstract, a Liberty model and plain SDC for each mode (`func`,
@@ -68,7 +70,7 @@ reference model and the twelve-run bench, passing in Verilator and in the
 simulator; constraints for `func` and `shift`; the flow from synthesis to
 GDS, which rebuilds the signed-off layout exactly from a clean checkout; the
 full sign-off (SIGNOFF PASS in r12, r13 and r14); the hand-off views, whose
-timing models agree with the flat netlist within 1.5 ps at every port group;
+timing models agree with the flat netlist within 1.6 ps at every port group;
 the floorplan and scan check, the four-state reset check, the scan shift
 through all ten chains, and the clock-tree, cell-share and view checks, each
 seen to fail on its bad inputs.
