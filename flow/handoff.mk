@@ -34,12 +34,12 @@ $(HANDOFF)/gfe.lef: $(FINAL).odb flow/handoff_abstract.tcl
 
 # CONSTRAINTS AND MODELS
 # One session for each mode and corner, with only that corner's Liberty loaded.
-$(HANDOFF)/gfe_%.sdc: $(FINAL).odb $(FINAL).spef $(CONSTRAINTS) flow/handoff_constraints.tcl | $(SS_LIBS) $(FAST_CELL_LIBS)
+$(HANDOFF)/gfe_%.sdc: $(FINAL).odb $(FINAL).spef $(CONSTRAINTS) flow/handoff_session.tcl flow/handoff_constraints.tcl | $(SS_LIBS) $(FAST_CELL_LIBS)
 	@mkdir -p $(@D)
 	HANDOFF_VIEW=$* $(call handoff_run,flow/handoff_constraints.tcl,$(HANDOFF)/gfe_$*_sdc.log) \
 	  || { tail -5 $(HANDOFF)/gfe_$*_sdc.log; exit 1; }
 
-$(HANDOFF)/gfe_%.lib: $(HANDOFF)/gfe_%.sdc $(FINAL).odb $(FINAL).spef flow/handoff_model.tcl | $(SS_LIBS) $(FAST_CELL_LIBS)
+$(HANDOFF)/gfe_%.lib: $(HANDOFF)/gfe_%.sdc $(FINAL).odb $(FINAL).spef flow/handoff_session.tcl flow/handoff_model.tcl | $(SS_LIBS) $(FAST_CELL_LIBS)
 	HANDOFF_VIEW=$* HANDOFF_MODEL=$@ $(call handoff_run,flow/handoff_model.tcl,$(HANDOFF)/gfe_$*_lib.log) \
 	  || { tail -5 $(HANDOFF)/gfe_$*_lib.log; exit 1; }
 	@grep -h "^model " $(HANDOFF)/gfe_$*_lib.log

@@ -1,19 +1,4 @@
-lassign [split $::env(HANDOFF_VIEW) _] mode corner
-set build $::env(BUILD)
-set out   $::env(HANDOFF_DIR)
-set corner_libs {ss SLOW_LIBS ff FAST_LIBS}
-
-# ONE CORNER
-# A session holds one corner, so that every latency below is that corner's alone.
-set_thread_count $::env(THREADS)
-foreach lef $::env(LEFS) {
-  read_lef $lef
-}
-foreach lib $::env([dict get $corner_libs $corner]) {
-  read_liberty $lib
-}
-read_db $build/6_final.odb
-read_spef $build/6_final.spef
+source [file join [file dirname [info script]] handoff_session.tcl]
 
 # PROJECT CONSTRAINTS
 set ::clock_tree_built 1

@@ -1,20 +1,5 @@
-lassign [split $::env(HANDOFF_VIEW) _] mode corner
-set build  $::env(BUILD)
-set out    $::env(HANDOFF_DIR)
-set model  $::env(HANDOFF_MODEL)
-set corner_libs {ss SLOW_LIBS ff FAST_LIBS}
-
-# ONE CORNER
-# With several corners loaded, the fast model takes the slow clock-to-output.
-set_thread_count $::env(THREADS)
-foreach lef $::env(LEFS) {
-  read_lef $lef
-}
-foreach lib $::env([dict get $corner_libs $corner]) {
-  read_liberty $lib
-}
-read_db $build/6_final.odb
-read_spef $build/6_final.spef
+source [file join [file dirname [info script]] handoff_session.tcl]
+set model $::env(HANDOFF_MODEL)
 
 # MODEL CONSTRAINTS
 # The plain constraints of this mode and corner, without the port drivers, because the top drives the
