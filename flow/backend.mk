@@ -101,3 +101,32 @@ route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
+
+# HOLD REPAIR BY CLASS
+# The failing hold endpoints before repair and the hold buffers after it, by the classes of the offset plan.
+HOLD_CLASSES = $(REPORTS)/hold_endpoints.csv $(REPORTS)/hold_buffers_repair.csv $(REPORTS)/hold_buffers_final.csv
+$(REPORTS)/hold_endpoints.csv: $(BUILD)/4_2_offsets.odb scripts/hold_classes.tcl
+	HOLD_ENDPOINTS_STAGE=4_2_offsets HOLD_OUT=$@ $(call pnr_run,scripts/hold_classes.tcl,$(REPORTS)/hold_endpoints.log)
+$(REPORTS)/hold_buffers_repair.csv: $(BUILD)/4_3_repair.odb scripts/hold_classes.tcl
+	HOLD_BUFFERS_STAGE=4_3_repair HOLD_OUT=$@ $(call pnr_run,scripts/hold_classes.tcl,$(REPORTS)/hold_buffers_repair.log)
+$(REPORTS)/hold_buffers_final.csv: $(BUILD)/6_final.odb scripts/hold_classes.tcl
+	HOLD_BUFFERS_STAGE=6_final HOLD_SPEF=$(BUILD)/6_final.spef HOLD_EARLIER=$(BUILD)/4_3_repair.v HOLD_OUT=$@ \
+	  $(call pnr_run,scripts/hold_classes.tcl,$(REPORTS)/hold_buffers_final.log)
+
+hold_classes: $(HOLD_CLASSES)
+	python3 scripts/hold_table.py $(HOLD_CLASSES)
+.PHONY: hold_classes
+
+# MACRO WINDOWS
+# Latency and the worst slack into and out of each macro clock pin: hold at FF before repair, and setup
+# at SS on the final layout.
+MACRO_WINDOWS = $(REPORTS)/macro_windows_offsets.csv $(REPORTS)/macro_windows_final.csv
+$(REPORTS)/macro_windows_offsets.csv: $(BUILD)/4_2_offsets.odb scripts/macro_windows.tcl
+	WINDOW_STAGE=4_2_offsets WINDOW_OUT=$@ $(call pnr_run,scripts/macro_windows.tcl,$(REPORTS)/macro_windows_offsets.log)
+$(REPORTS)/macro_windows_final.csv: $(BUILD)/6_final.odb scripts/macro_windows.tcl
+	WINDOW_STAGE=6_final WINDOW_SPEF=$(BUILD)/6_final.spef WINDOW_OUT=$@ \
+	  $(call pnr_run,scripts/macro_windows.tcl,$(REPORTS)/macro_windows_final.log)
+
+macro_windows: $(MACRO_WINDOWS)
+	@for file in $(MACRO_WINDOWS); do echo "$$file"; column -s, -t $$file | cut -c1-200; done
+.PHONY: macro_windows

@@ -37,3 +37,4 @@ r15,3e50890,sign-off,48.8,0.0,4.8,,0,12393.7,,,first release candidate: make sig
 r16,3e50890,sign-off,48.8,0.0,4.8,,0,12393.7,,,first release candidate: signoff run --release; SIGNOFF PASS with nothing open; see r15_release.rst
 r17,bde323c,sign-off,48.8,0.0,4.8,,0,12393.7,,,release 1.0: make signoff from a fresh clone; every step passed; checks in the production timer; see r17_release.rst
 r18,bde323c,sign-off,48.8,0.0,4.8,,0,12393.7,,,release 1.0: signoff run --release; SIGNOFF PASS with nothing open; see r17_release.rst
+r19,ad033b5,hold classes,,,,,,12393.7,,,release 1.0 layout counted by hold class: 12070 hold buffers (989.8 um2) of which 5156 at macro inputs and 5192 on scan hops; see r19_hold_classes.rst
