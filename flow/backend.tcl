@@ -4,10 +4,13 @@ set nominal_latency        310.0  ;# ps at the slow corner, mean of the sinks wi
 set clock_layers           M5-M7
 set sink_driver            BUFx12_ASAP7_75t_L  ;# at the tap, for the long wire to the sink
 set sink_buffer            BUFx4_ASAP7_75t_L   ;# padding at the sink
-set sink_reach             150.0  ;# um from a tree driver to a sink placed by hand
-set sink_repeater_distance 40.0   ;# um between repeaters on the way to a far sink
+set sink_reach             200.0  ;# um from a tree driver to a sink placed by hand
+set sink_repeater_distance 70.0   ;# um between repeaters on the way to a far sink
 set sink_tolerance         6.0    ;# ps either side of its target
 set sink_tries             12
+# Drive strengths that trim a sink's path, fastest last: the buffer at the sink and the one at the tap
+# each take the one that brings the sink nearest its target.
+set sink_trim_cells        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # CORNERS AND MODES
 # Both modes are loaded at both corners, so that repair sees the shift paths and the fast corner at once.
@@ -206,6 +209,45 @@ proc tree_drivers {clock} {
 # The sink's own buffer stands next to the tap, so that the wire to the sink does not load the trunk
 # and slow the sinks around it. A long way gets repeaters, since the macros' clock pins take 25 fF at
 # the end of it.
+# A spot for a sink's buffer: the point itself, or where it lies over a macro or its keep-out, the
+# nearest point of the core beside it. Buffers put over a macro were moved tens of microns by
+# legalization, which made their sinks 10 to 12 ps late after the offset stage had placed them.
+proc free_spot {x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+  set margin [expr {$::macro_halo + 1.0}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[um [$box xMin]] - $margin}]
+    set y0 [expr {[um [$box yMin]] - $margin}]
+    set x1 [expr {[um [$box xMax]] + $margin}]
+    set y1 [expr {[um [$box yMax]] + $margin}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+      continue
+    }
+    set best ""
+    foreach spot [list [list $x0 $y] [list $x1 $y] [list $x $y0] [list $x $y1]] {
+      lassign $spot sx sy
+      lassign $core_box cx0 cy0 cx1 cy1
+      if {$sx < $cx0 || $sx > $cx1 || $sy < $cy0 || $sy > $cy1} {
+        continue
+      }
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $sx $sy]
+      }
+    }
+    if {$best ne ""} {
+      return [lrange $best 1 2]
+    }
+  }
+  return [list $x $y]
+}
+
 proc hang {sink output pad_count} {
   set block [ord::get_db_block]
   set iterm [$block findITerm $sink]
@@ -220,21 +262,23 @@ proc hang {sink output pad_count} {
   for {set i 1} {$i <= $repeaters} {incr i} {
     set share [expr {double($i) / ($repeaters + 1)}]
     lappend buffers [insert_buffer -load_pins [list $pin] -buffer_cell $::sink_driver \
-      -location [list [expr {$tap_x + $share * ($x - $tap_x)}] [expr {$tap_y + $share * ($y - $tap_y)}]] \
+      -location [free_spot [expr {$tap_x + $share * ($x - $tap_x)}] [expr {$tap_y + $share * ($y - $tap_y)}]] \
       -buffer_name sink_buffer -net_name sink_clock]
   }
   for {set i 0} {$i < $pad_count} {incr i} {
     lappend buffers [insert_buffer -load_pins [list $pin] -buffer_cell $::sink_buffer \
-      -location [list $x $y] -buffer_name sink_buffer -net_name sink_clock]
+      -location [free_spot $x $y] -buffer_name sink_buffer -net_name sink_clock]
   }
   estimate_parasitics -placement
   return [lmap buffer $buffers {get_full_name $buffer}]
 }
 
-# The delay from a tap to the sink is taken as a fixed part and a part that grows with the distance. The
-# growth is learnt from each try, and the next tap is the one whose forecast comes closest to the target
-# from below, so that a far sink climbs the tree in a few tries.
-proc place_sink {sink target} {
+# The delay from a tap to the sink is taken as a fixed part and a part that grows with the distance. Each
+# try is legalized before it is measured. The growth is learnt from each try, and the next tap is the one whose forecast comes closest to the target
+# from below, so that a far sink climbs the tree in a few tries. Taps named in preferred (driver pins on
+# the clock path of the registers that launch into the sink) go first: the clock path that the sink
+# shares with them is credited back in hold, and a tap off their branch would lose that credit.
+proc place_sink {sink target {preferred {}}} {
   set pin [get_pins $sink]
   set clock [clock_of $pin]
   lassign [pin_location $pin] x y
@@ -243,7 +287,7 @@ proc place_sink {sink target} {
     lassign $driver output latency driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$latency < $target && $distance <= $::sink_reach} {
-      lappend candidates [list $output $latency $distance]
+      lappend candidates [list $output $latency $distance [expr {[get_full_name $output] in $preferred}]]
     }
   }
   if {[llength $candidates] == 0} {
@@ -253,39 +297,135 @@ proc place_sink {sink target} {
   set slope 0.8
   set best ""
   for {set tries 0} {$tries < $::sink_tries && [llength $candidates] > 0} {incr tries} {
-    set ranked [lsort -real -decreasing -index 3 [lmap candidate $candidates {
-      lassign $candidate output tap distance
+    set ranked [lsort -integer -decreasing -index 4 [lsort -real -decreasing -index 3 [lmap candidate $candidates {
+      lassign $candidate output tap distance own
       set forecast [expr {$tap + $fixed + $slope * $distance}]
       if {$forecast > $target + $::sink_tolerance} continue
-      list $output $tap $distance $forecast
-    }]]
+      list $output $tap $distance $forecast $own
+    }]]]
     if {[llength $ranked] == 0} {
       set ranked [lsort -real -increasing -index 3 [lmap candidate $candidates {
-        lassign $candidate output tap distance
-        list $output $tap $distance [expr {$tap + $fixed + $slope * $distance}]
+        lassign $candidate output tap distance own
+        list $output $tap $distance [expr {$tap + $fixed + $slope * $distance}] $own
       }]]
     }
     lassign [lindex $ranked 0] output tap distance
     set candidates [lsearch -all -inline -not -index 0 $candidates $output]
     set buffers [hang $sink $output 0]
     set hung [llength $buffers]
-    set slope [expr {max(0.05, ([pin_latency $clock $pin slow] - $tap - $fixed) / max($distance, 1.0))}]
-    while {[set latency [pin_latency $clock $pin slow]] < $target - $::sink_tolerance && [llength $buffers] < 12} {
-      lappend buffers [get_full_name [insert_buffer -load_pins [list $pin] -buffer_cell $::sink_buffer \
-        -location [list $x $y] -buffer_name sink_buffer -net_name sink_clock]]
-      estimate_parasitics -placement
-    }
+    detailed_placement
+    estimate_parasitics -placement
+    set latency [pin_latency $clock $pin slow]
+    set slope [expr {max(0.05, ($latency - $tap - $fixed) / max($distance, 1.0))}]
+    # Each pad is a step of 30 to 40 ps, so the try is judged with every pad count on the way, and the
+    # best of them is kept.
     set error [expr {abs($latency - $target)}]
-    puts [format "clock tree: %s tried on %s (%.1f ps, %.0f um), %.1f ps with %d buffers" \
-      $sink [get_full_name $output] $tap $distance $latency [llength $buffers]]
+    set pads 0
+    while {$latency < $target - $::sink_tolerance && [llength $buffers] < 12} {
+      lappend buffers [get_full_name [insert_buffer -load_pins [list $pin] -buffer_cell $::sink_buffer \
+        -location [free_spot $x $y] -buffer_name sink_buffer -net_name sink_clock]]
+      detailed_placement
+      estimate_parasitics -placement
+      set latency [pin_latency $clock $pin slow]
+      if {abs($latency - $target) < $error} {
+        set error [expr {abs($latency - $target)}]
+        set pads [expr {[llength $buffers] - $hung}]
+      }
+    }
+    puts [format "clock tree: %s tried on %s (%.1f ps, %.0f um%s), %.1f ps with %d buffers" \
+      $sink [get_full_name $output] $tap $distance [expr {[get_full_name $output] in $preferred ? ", launch branch" : ""}] \
+      $latency [llength $buffers]]
     if {$best eq "" || $error < [lindex $best 0]} {
-      set best [list $error $output [expr {[llength $buffers] - $hung}]]
+      set best [list $error $output $pads]
     }
     if {$error <= $::sink_tolerance} {
-      return $buffers
+      if {$pads == [llength $buffers] - $hung} {
+        return [trim_sink $sink $target $buffers]
+      }
+      remove_buffers $buffers
+      estimate_parasitics -placement
+      return [trim_sink $sink $target [hang $sink $output $pads]]
     }
     remove_buffers $buffers
     estimate_parasitics -placement
   }
-  return [hang $sink [lindex $best 1] [lindex $best 2]]
+  return [trim_sink $sink $target [hang $sink [lindex $best 1] [lindex $best 2]]]
+}
+
+# Driver pins on the clock path of the registers that launch into a sink's data pins, each kept when it
+# clocks at least half of those registers.
+proc launch_branch {sink data_pins} {
+  set block [ord::get_db_block]
+  set counts {}
+  set launchers 0
+  foreach start [get_fanin -to $data_pins -startpoints_only -flat] {
+    if {[$start is_top_level_port]} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [$start instance]]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm CLK]] eq "NULL"} {
+      continue
+    }
+    incr launchers
+    set seen {}
+    while {[set net [$iterm getNet]] ne "NULL" && [set driver [driver_of $net]] ne "" && ![string match *BTerm* $driver]} {
+      set name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+      if {[dict exists $seen $name]} {
+        break
+      }
+      dict set seen $name 1
+      dict incr counts $name
+      set iterm ""
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+          set iterm $input
+        }
+      }
+      if {$iterm eq ""} {
+        break
+      }
+    }
+  }
+  set branch {}
+  dict for {name count} $counts {
+    if {2 * $count >= $launchers} {
+      lappend branch $name
+    }
+  }
+  return $branch
+}
+
+# A tap and a count of pads reach a target in steps of 30 to 40 ps. The sink's buffers are legalized
+# first, since legalization alone moved a far sink by 12 ps, and the buffer that drives the sink and the
+# one at the tap are then sized, one after the other, to the drive strength that brings the sink nearest
+# its target.
+proc trim_sink {sink target buffers} {
+  set pin [get_pins $sink]
+  set clock [clock_of $pin]
+  detailed_placement
+  estimate_parasitics -placement
+  foreach name [lsort -unique [list [lindex $buffers end] [lindex $buffers 0]]] {
+    set inst [[ord::get_db_block] findInst $name]
+    set best_master [[$inst getMaster] getName]
+    set best_error [expr {abs([pin_latency $clock $pin slow] - $target)}]
+    foreach master $::sink_trim_cells {
+      if {$master eq [[$inst getMaster] getName]} {
+        continue
+      }
+      replace_cell $name $master
+      estimate_parasitics -placement
+      set error [expr {abs([pin_latency $clock $pin slow] - $target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best_master $master
+      }
+    }
+    if {[[$inst getMaster] getName] ne $best_master} {
+      replace_cell $name $best_master
+      detailed_placement
+      estimate_parasitics -placement
+    }
+  }
+  puts [format "clock tree: %s trimmed to %.1f ps for a target of %.1f" $sink [pin_latency $clock $pin slow] $target]
+  return $buffers
 }

@@ -65,7 +65,10 @@ estimate_parasitics -placement
 # ROOT DELAY
 # Each clock is brought up to the nominal insertion delay by a chain of buffers at its pin. clk_otn has
 # few sinks near its pin, so its own tree is far shorter than the window its port registers must meet.
-set root_delay_buffer  BUFx4_ASAP7_75t_L
+# The chain is the earliest part of the tree, where the offset stage hangs macros that must arrive
+# early. Its stages are BUFx12, so that such loads slow the clock's other sinks little: with BUFx4
+# stages a dozen macros on them moved the mean by 25 ps.
+set root_delay_buffer  BUFx12_ASAP7_75t_L
 set core [$block getCoreArea]
 foreach port $tree_clocks {
   set latencies [sink_latencies $port slow]

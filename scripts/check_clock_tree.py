@@ -251,7 +251,13 @@ def check(rows, offsets, corner, slow, masters=None):
                             f"from {first['kind']} {first['sink']} at {first['latency_ps']:.1f} ps "
                             f"to {last['kind']} {last['sink']} at {last['latency_ps']:.1f} ps")
 
+        # The listed offsets are slow-corner figures. At the fast corner the measured move is reported
+        # beside them, and held to nothing.
         if not slow:
+            for row in own:
+                if row["sink"] in offsets:
+                    notes.append(f"{row['sink']}: listed {offsets[row['sink']]:+.1f} ps at SS, "
+                                 f"measured {row['latency_ps'] - nominal:+.1f} ps at FF")
             continue
 
         # The port window is a slow-corner figure, so the fast corner is not held to it.
