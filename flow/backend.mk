@@ -18,7 +18,7 @@ BACKEND_SETTINGS = $(FLOW_SETTINGS) $(FAST_LIBS)
 
 # CONTENT STAMPS
 $(STAMPS)/cts: FORCE $(BUILD)/3_3_placed.odb
-	$(call stamp,$(BUILD)/3_3_placed.odb $(BACKEND_COMMON) flow/cts.tcl,$(BACKEND_SETTINGS))
+	$(call stamp,$(BUILD)/3_3_placed.odb $(BACKEND_COMMON) flow/cts.tcl flow/scan_restitch.tcl,$(BACKEND_SETTINGS))
 $(STAMPS)/offsets: FORCE $(BUILD)/4_1_cts.odb
 	$(call stamp,$(BUILD)/4_1_cts.odb $(BACKEND_COMMON) flow/clock_offsets.tcl $(CLOCK_OFFSETS),$(BACKEND_SETTINGS))
 $(STAMPS)/repair: FORCE $(BUILD)/4_2_offsets.odb

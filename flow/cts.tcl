@@ -29,6 +29,7 @@ set tree_skew          30
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none -max_skew $tree_skew
 report_cts -out_file $reports/4_1_cts_tree.rpt
 estimate_parasitics -placement
+source flow/scan_restitch.tcl
 
 # MACROS ON REGISTER LEAVES
 # Each macro goes on the leaf whose driver is nearest. Leaves behind a clock gate are not used.
