@@ -5,7 +5,7 @@
 # one leaf: each domain's leaves are taken west to east by their centre and cut into the same chain
 # lengths as the first stitch (so a leaf is split only where one chain ends). Each chain climbs the west
 # half of its leaves and comes back down the east half, and runs through each leaf from the flop nearest
-# to where it came in.
+# to where it came in. Each scan input gets a buffer at its pin.
 
 proc inst_center {inst} {
   set box [$inst getBBox]
@@ -119,12 +119,20 @@ dict for {port count} $scan_domains {
     }
     set path [concat [lsort -integer -index 2 $west] [lsort -integer -decreasing -index 2 $east]]
 
-    # Through each leaf from the nearest flop, starting at the scan input pin
-    set in_net [[$restitch_block findBTerm "scan_in\[$chain_index\]"] getNet]
-    set in_pin [lindex [[$restitch_block findBTerm "scan_in\[$chain_index\]"] getBPins] 0]
+    # The scan input is driven through a buffer at its pin, as the scan output is, so that the wire to
+    # the chain's first flop is the block's own and not the neighbour's. Its first flop moved with this
+    # stitch, and the wire left to the port made the timing model 2.9 ps optimistic in hold.
+    set in_port [$restitch_block findBTerm "scan_in\[$chain_index\]"]
+    set in_pin [lindex [$in_port getBPins] 0]
     set box [$in_pin getBBox]
     set x [$box xMin]
     set y [$box yMin]
+    set in_buffer [odb::dbInst_create $restitch_block [[ord::get_db] findMaster $scan_in_buffer] "scan_in_buffer_$chain_index"]
+    set in_net [odb::dbNet_create $restitch_block "scan_in_buffered_$chain_index"]
+    [$in_buffer findITerm A] connect [$in_port getNet]
+    [$in_buffer findITerm Y] connect $in_net
+    $in_buffer setLocation $x $y
+    $in_buffer setPlacementStatus PLACED
     set order {}
     foreach piece $path {
       set flops [walk_leaf [lindex $piece 3] $x $y]

@@ -72,6 +72,7 @@ set scan_domains       {clk_core 8 clk_otn 1 clk_reg 1}
 set scan_flop_map      {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
 set scan_band          10.0   ;# height of the serpentine bands inside a chain's slice
 set scan_out_buffer    BUFx2_ASAP7_75t_L
+set scan_in_buffer     BUFx4_ASAP7_75t_L
 # First stage of gfe_sync2, whose register is named meta in every instance.
 set sync_first_stage   {(^|\.)meta(\[[0-9]+\])?(\$.*)?$}
 set scan_enable_fanout 24
