@@ -1,15 +1,15 @@
 name,figure,value
 gfe,bench_client_bytes_per_cycle,28.64
-gfe,cell_area_um2,12393.7
+gfe,cell_area_um2,11538.9
 gfe,core_area_um2,44401.7
 gfe,die_area_um2,46351.2
 gfe,excepted_endpoints,326
 gfe,exceptions,25
-gfe,hold_slack_ns,0.004775
+gfe,hold_slack_ns,0.003821
 gfe,max_delays_ns,5.8889
 gfe,period_ns,0.8889
-gfe,power_mw,169.988
-gfe,setup_slack_ns,0.04879
+gfe,power_mw,169.118
+gfe,setup_slack_ns,0.038748
 gfe,synth_cells,68065
 gfe,timed_endpoints,72447
-gfe,wire_length_um,739485
+gfe,wire_length_um,719958
