@@ -5,7 +5,9 @@ The plan was read by reviewers who had no part in it, with only the
 requirements and the plan in hand. Each finding below is a failing case they
 worked through. The plan was then fixed, and each fix has a test or run that
 covers it. Findings S1 to S3 came from a second reading of the plan, made
-after the first fixes. No requirement was eased.
+after the first fixes. Findings H1 to H3 came from a reading of the clock
+offset plan of release 1.1 against the requirements. No requirement was
+eased.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +148,42 @@ after the first fixes. No requirement was eased.
        writes until both pointers are confirmed zero. Any reset length works.
      - bench runs ``test=reset_otn`` and ``test=reset_core`` with resets of one
        cycle and longer
+   * - H1
+     - The offset was counted from the nominal 310 ps, but every path into or
+       out of a macro pays the move from that pin's own 1.0 arrival (291 to
+       335 ps at SS). Hung too high, the write paths could fail setup at SS
+       while the hold gain at FF overshot what was needed.
+     - high
+     - Each offset is sized as a move from its pin's 1.0 arrival: hold
+       against the earliest launching register at FF, setup against the
+       latest at SS, with the macros' 10% derate in both. Each group's window
+       (least move for hold, most for setup) stands beside its offset in the
+       specification, and the FF share of each move is measured on the
+       macro's own branch by the clock-tree check. Taps on the launching
+       registers' branch come first, to keep the reconvergence credit.
+     - run r19 (windows of 1.0 by ``scripts/macro_windows.tcl``); run r20
+       (setup and hold at SS and FF after repair); run r23 (each group's
+       window and measured FF share, and ``make check_clock_tree`` with the
+       listed SS offset beside the measured FF one)
+   * - H2
+     - The 4% target may be out of reach of the macro offsets alone: at most
+       about 2,900 of the 5,605 failing func endpoints are macro inputs, and
+       shift adds the scan hops.
+     - medium
+     - The hold buffers and the failing endpoints were counted by class on
+       the 1.0 layout. The scan hops came out as large as the macro inputs,
+       so the chains are stitched again after the tree, keeping each hop on
+       one clock leaf.
+     - run r19 (count by class); runs r20 (offsets alone) and r21 (offsets
+       and restitched chains); ``make signoff`` step scan (shift through
+       every chain of the new order)
+   * - H3
+     - The read-hold rule "access less the offset" left out the capture
+       register's arrival and the uncertainty, about 43 ps.
+     - low
+     - Reads out of an early macro are checked at FF as a full hold slack,
+       with the capture register's own arrival, the uncertainty and the
+       register files' early access time from their view (218 ps, 196 ps
+       with the 10% early derate).
+     - run r19 (read hold of 1.0, 178 ps or more); run r23 (read hold after
+       the offsets, 130 ps or more at FF after routing)

@@ -4,7 +4,7 @@ Dupnitsa-GFE integration notes
 ``gfe`` is one flat hard block. The gateway places eight of them, each beside
 its ODU demapper on the west and its FlexE shim on the east. These notes give
 what the top level needs to place, clock, time, power and test the block. The
-figures come from the routed block of run r14 and its sign-off.
+figures come from the routed block of release 1.1 (run r23) and its sign-off.
 
 Hand-off
 --------
@@ -68,25 +68,47 @@ Clocks
 their south pin with a nominal insertion delay of 310 ps at SS. ``clk_reg``
 (4 ns) has a small tree with no window. Every latency below is taken midway
 between early and late arrival under the 5% derates, from the project's
-clock-tree check on sign-off's extraction (run r14).
+clock-tree check on sign-off's extraction (run r23).
 
-========  ======  ======  ======  =====  ==============  ==============  =====  ======
-clock     corner  flops   macros  gates  port registers  all sinks       mean   spread
-========  ======  ======  ======  =====  ==============  ==============  =====  ======
-clk_core  SS      13,309  23      142    302.2 to 323.4  291.3 to 331.7  305.9  40.3
-clk_core  FF      13,309  23      142    179.0 to 199.8  176.9 to 204.9  186.8  28.0
-clk_otn   SS      287     6       0      303.2 to 320.7  303.2 to 328.5  311.2  25.3
-clk_otn   FF      287     6       0      179.9 to 190.2  179.9 to 195.3  184.9  15.4
-========  ======  ======  ======  =====  ==============  ==============  =====  ======
+========  ======  ======  ======  =====  ==============  ==============  ==============  =====  ======
+clock     corner  flops   macros  gates  port registers  flops           macros          mean   spread
+========  ======  ======  ======  =====  ==============  ==============  ==============  =====  ======
+clk_core  SS      13,309  23      142    312.3 to 333.4  304.2 to 334.2  236.6 to 298.3  317.4  30.0
+clk_core  FF      13,309  23      142    187.6 to 207.7  185.4 to 208.0  139.7 to 179.5  195.4  22.6
+clk_otn   SS      287     6       0      313.5 to 317.8  313.5 to 317.8  244.7 to 260.6  315.6  4.4
+clk_otn   FF      287     6       0      190.4 to 195.0  190.4 to 195.0  141.0 to 159.9  192.7  4.7
+========  ======  ======  ======  =====  ==============  ==============  ==============  =====  ======
 
 All times are in ps. The macros of ``clk_otn`` are the write clocks of the six
-register files. The all-sinks range and the spread count flops and macros. A
-clock gate arrives ahead of its flops by design, and its clock pin is held only
-to the 350 ps limit (206.6 to 297.2 ps at SS).
+register files. The mean is that of the flops, and the spread counts the flops
+and any macro without an offset (since release 1.1, none). A clock gate arrives
+ahead of its flops by design, and its clock pin is held only to the 350 ps
+limit (221.9 to 306.3 ps at SS).
 
-No clock offset is scheduled, so ``flow/clock_offsets.csv`` holds no entry.
-The window of 270 to 350 ps at the port registers holds at SS, and the
-neighbours' trees are balanced to the same window at the same corner.
+Every macro clock pin has a scheduled early offset, listed in
+``flow/clock_offsets.csv`` (and in the hand-off as ``clock_offsets.csv``)
+against the nominal 310 ps at SS. The specification (Clock offsets) gives how
+each was sized. The check holds each within 15 ps of the extracted tree; the
+figures below are measured against the mean of the flops.
+
+=======================================  ==========  ============  ============
+sinks                                    listed, SS  built, SS     built, FF
+=======================================  ==========  ============  ============
+buffer macros, groups 0 to 2 and 3.0     -80         -80.9..-70.6  -55.6..-36.6
+buffer macro group 3, macro 1            -70         -66.4         -35.3
+buffer macro group 3, macro 2            -60         -50.0         -22.8
+buffer macro group 3, macro 3            -45         -48.6         -23.3
+descriptor macro                         -60         -50.4         -27.9
+register files 0 and 1, ``wclk``         -60         -55.5..-55.0  -36.5..-32.8
+register files 2 to 5, ``wclk``          -70         -70.9..-65.0  -51.7..-45.2
+register files 0 and 1, ``rclk``         -40         -43.9..-40.6  -37.7..-33.9
+register files 2 to 5, ``rclk``          -20         -21.0..-19.2  -19.6..-15.9
+=======================================  ==========  ============  ============
+
+None of the offsets is at a port register, so the port budgets and the window
+of 270 to 350 ps at the port registers are as in release 1.0. The window holds
+at SS, and the neighbours' trees are balanced to the same window at the same
+corner.
 
 Port timing
 -----------
@@ -101,8 +123,8 @@ The Liberty models were checked against the flat block by placing each in a
 small top with a register outside every port group, clocked at the nominal
 310 ps and given the specification's budgets, and the same top was timed with
 the flat netlist and its SPEF in place of the model (``make check_views``). In
-both modes at SS and FF, no model gave a setup or hold slack more than 1.6 ps
-better than the flat netlist at any port group (52 figures, run r14).
+both modes at SS and FF, no model gave a setup or hold slack more than 0.93 ps
+better than the flat netlist at any port group (52 figures, run r23).
 
 A model is written for each mode, so the scan ports have arcs only in the
 shift models. The setup and hold arcs of the inputs hold the block's 5%
@@ -136,7 +158,11 @@ Ten chains of scan flops shift at 250 MHz, each on its own domain's clock pin.
 ``scan_en`` is timed as a port in shift mode against all three clocks, with
 1.6 ns of the 4 ns cycle outside the block (0 ps minimum), and must be held at
 0 in functional operation. Every chain starts and ends on a south pin and
-inverts its data, since the scan flops have only an inverted output.
+inverts its data, since the scan flops have only an inverted output. Since
+release 1.1 the chains are stitched again after the clock tree, so that each
+hop stays on one clock leaf; the order of the flops changed, the chains'
+lengths and ports did not, and each ``scan_in`` now enters through a buffer at
+its pin.
 
 =======  ========  ======  ========================
 chain    clock     flops   ports
@@ -151,11 +177,11 @@ Power
 -----
 
 The block has one supply, VDD, and ground, VSS. At the workload's activity it
-draws 170 mW at the typical corner (0.70 V), about 243 mA on each rail, of
-which 127 mW are the macros. The static IR analysis fed each rail from a bump
-every 50 um, modelled by the points where the M9 straps cross under a 16 um
-pad, and read 2.48% on VDD and 0.97% on VSS. Drops of the two levels add, so
-the top's grid may use at most 0.52% on VDD and 2.03% on VSS to keep the 3%
+draws 169.1 mW at the typical corner (0.70 V), about 242 mA on each rail, of
+which 127 mW are the macros (run r23). The static IR analysis fed each rail
+from a bump every 50 um, modelled by the points where the M9 straps cross under
+a 16 um pad, and read 2.47% on VDD and 1.11% on VSS. Drops of the two levels
+add, so the top's grid may use at most 0.53% on VDD and 1.89% on VSS to keep the 3%
 limit at the block's cells, with bumps at the same pitch over the block.
 
 Estimates

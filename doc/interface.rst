@@ -274,12 +274,13 @@ registers, because the neighbours' trees are balanced to the same window. That
 window is 270 to 350 ps of insertion delay at the slow corner (SS, 0.63 V,
 100 C), with each latency taken midway between its early and late arrival
 under the 5% derates. The nominal latency is 310 ps for ``clk_core`` and
-``clk_otn``. At the fast corner the same registers sit at 179.0 to 199.8 ps
-(``clk_core``) and 179.9 to 190.2 ps (``clk_otn``), and the neighbours' trees
-are expected to scale alike. No clock offset is scheduled.
+``clk_otn``. At the fast corner the same registers sit at 187.6 to 207.7 ps
+(``clk_core``) and 190.4 to 195.0 ps (``clk_otn``), and the neighbours' trees
+are expected to scale alike. The block's clock offsets are all on macro clock
+pins inside it; no port register has one.
 
 The table gives each group's budget, the hold that it needs from outside and
-the smallest hold slack of sign-off (run r14, both modes, SS and FF). An
+the smallest hold slack of sign-off (run r23, both modes, SS and FF). An
 input's minimum delay is how long after the mean clock arrival the neighbour
 must hold the previous value at our pin, and the slack is what the block has
 on top of it. An output's minimum delay of 0 means that the neighbour may ask
@@ -288,22 +289,22 @@ for up to the slack as its own hold time.
 ===================================  ==========  ==========  ==========  ===========  ==================
 group                                clock       max delay   min delay   hold slack   worst at
 ===================================  ==========  ==========  ==========  ===========  ==================
-``odu_data``, ``odu_valid``,         clk_otn     450 ps      40 ps       45.6 ps      func, FF
+``odu_data``, ``odu_valid``,         clk_otn     450 ps      40 ps       49.0 ps      func, FF
 ``odu_frame``
-``shim_request``                     clk_core    480 ps      0 ps        7.4 ps       func, FF
-``shim_block``, ``shim_valid``       clk_core    400 ps      0 ps        51.5 ps      func, FF
-``reg_req``, ``reg_write``,          clk_reg     1,600 ps    0 ps        11.9 ps      func, FF
+``shim_request``                     clk_core    480 ps      0 ps        8.1 ps       func, FF
+``shim_block``, ``shim_valid``       clk_core    400 ps      0 ps        46.2 ps      func, FF
+``reg_req``, ``reg_write``,          clk_reg     1,600 ps    0 ps        10.8 ps      func, FF
 ``reg_addr``, ``reg_wdata``
-``reg_ack``, ``reg_rdata``           clk_reg     1,600 ps    0 ps        42.9 ps      func, FF
-``scan_in`` (shift)                  per chain   1,600 ps    0 ps        4.8 ps       shift, FF
-``scan_out`` (shift)                 per chain   1,600 ps    0 ps        50.5 ps      shift, FF
-``scan_en`` (shift)                  all three   1,600 ps    0 ps        36.2 ps      shift, FF
+``reg_ack``, ``reg_rdata``           clk_reg     1,600 ps    0 ps        44.3 ps      func, FF
+``scan_in`` (shift)                  per chain   1,600 ps    0 ps        3.8 ps       shift, FF
+``scan_out`` (shift)                 per chain   1,600 ps    0 ps        42.4 ps      shift, FF
+``scan_en`` (shift)                  all three   1,600 ps    0 ps        46.2 ps      shift, FF
 ===================================  ==========  ==========  ==========  ===========  ==================
 
 In shift mode every other port takes 1,600 ps and 0 ps of the 4 ns scan cycle,
-and the ODU inputs then have 5.6 ps of hold slack at FF. The two smallest
-slacks are both port paths: ``scan_in[0]`` into the first flop of chain 0 and
-``shim_request[0]`` into the encoder's frame count. They hold only while the
+and the ODU inputs then have 9.0 ps of hold slack at FF. The two smallest
+slacks are both port paths: ``scan_in[9]`` into the first flop of chain 9
+(clk_reg) and ``shim_request[0]`` into the encoder's ``ev_sent``. They hold only while the
 neighbour keeps its minimum delay, so the top level must time them with its
 own launch registers.
 

@@ -324,8 +324,17 @@ outputs have a false path, because they carry no meaning there.
 
 There are ten scan chains: eight on clk_core, one on clk_otn and one on
 clk_reg. They are stitched by location within their domain after the first
-global placement. No chain crosses a domain or ends on a synchronizer's first
-stage. The clock gates are ``ICGx1`` cells whose test enable is ``scan_en``.
+global placement, and stitched again once the clock tree is built
+(``flow/scan_restitch.tcl``), so that each shift hop joins two flops on one
+leaf of the tree. A hop on one leaf shares the whole clock path of its two
+flops, while a hop between two leaves carries their skew, which in release 1.0
+took 5,192 hold buffers over 7,689 such hops (run r19). Each domain's leaves
+are taken west to east and cut into chains of the first stitch's lengths, so a
+leaf is split only where a chain ends. Each chain climbs the west half of its
+leaves and comes back down the east half, and runs through each leaf from the
+flop nearest to where it came in. 637 of the 13,654 hops now join two leaves.
+No chain crosses a domain or ends on a synchronizer's first stage. The clock
+gates are ``ICGx1`` cells whose test enable is ``scan_en``.
 
 Floorplan and clocking
 ----------------------
@@ -361,8 +370,10 @@ delay of 310 ps for clk_core and clk_otn. Every sink is at most 350 ps, port
 registers sit between 270 and 350 ps, and sinks without an offset are within
 80 ps of one another. The tree wires use M5 and above. The SRAM clock pins are
 taken off the macro tree and hung on the register tree. Scheduled offsets stay
-within 100 ps of nominal, are applied by script after the tree, and are listed
-with the sink, the offset and the path served in ``flow/clock_offsets.csv``.
+within 100 ps of nominal and below 350 ps, are applied by script after the tree,
+and are listed with the sink, the offset at SS and the path served in
+``flow/clock_offsets.csv``. Each agrees with the extracted tree within 15 ps,
+and the sinks with an offset leave the 80 ps skew group.
 
 The window and the insertion limit hold at the slow corner, where the
 neighbours' trees are balanced too. Every latency is taken midway between
@@ -371,15 +382,85 @@ clock pins of all 23 macros included. A clock gate is a cell of the tree
 rather than a sink, and arrives ahead of its flops by design, so its clock pin
 is held to the 350 ps limit and left out of the skew.
 
-No offset was needed, so the list is empty. The plan's first candidates were
-the buffer macros' clocks, to give the read data more time, and the
-registers that feed the boundary loop. On the routed block at SS (run r14)
-the read from a buffer macro to the capture registers has 383 ps of setup
-slack, the paths into the macros' inputs 126 ps, and the boundary loop
-(``loop_header``) 69 ps, while the worst path of the block has 49 ps. The
-50 ps input hold of the macros is met at FF with hold buffers (12.5 ps of
-slack at the worst address pin), so an early macro clock would only have
-added hold exposure.
+Clock offsets
+-------------
+
+Release 1.0 scheduled no offset, on the reading that an early macro clock
+would only add hold exposure. For the macros' inputs that was wrong. The macro
+is the capturing end of the paths into it, so an earlier macro clock relaxes
+their hold check by the whole move and takes the same from their setup, while
+the reads out of it gain the move in setup and lose it in hold. In 1.0 the
+macro clock pins hung on the nearest register leaf and arrived at the late end
+of the tree (291 to 335 ps at SS), up to 40 ps after the registers that drive
+them, and hold repair made up for it with 5,156 buffers (run r19).
+
+From release 1.1 every macro clock pin has an early offset: the sixteen buffer
+macros and the descriptor macro on clk_core, and the six register files' read
+clocks on clk_core and write clocks on clk_otn. Each offset is sized as a move
+from that pin's own 1.0 arrival, since every path into the macro pays the whole
+move in setup and every path out of it gains it:
+
+- Hold is judged against the earliest register that drives the macro, at FF
+  in both modes, as the worst hold slack before repair. The least move is what
+  brings it to the 8 ps margin of hold repair.
+- Setup is judged against the latest register, at SS, as the worst setup slack
+  of the routed 1.0 block less the 15 ps margin of setup repair. That is the
+  most move.
+- The macros' views are typical only, so their setup, hold and clock-to-output
+  carry the 10% derate either way in both checks.
+- The FF share of each move is measured on the macro's own branch, not scaled:
+  it was 0.45 to 0.82 of the SS move (run r23). The least move is the FF need
+  divided by that share.
+- The reads out of an early macro are checked at FF as a full hold slack, with
+  the capture register's own arrival, the uncertainty and the macro's early
+  clock-to-output (the register files' 218 ps less the 10% early derate,
+  196 ps), rather than as the access time less the offset.
+
+Each group's window (ps at SS, the least move of its sinks for hold and the
+most for setup, from runs r19 and r23) stands beside its offsets:
+
+==================  =====  ============  =========  =========  ==============  =================  ========
+group               sinks  1.0 at SS     least      most       offset          move, SS (FF)      read hold
+==================  =====  ============  =========  =========  ==============  =================  ========
+buffer macros       16     291 to 333    75         107        -80, -70 (1),   28 to 90           130
+                                                               -60 (1),        (16 to 55)
+                                                               -45 (1)
+descriptor macro    1      325           53         250        -60             56 (25)            157
+register file wclk  6      325 to 329    73         569        -60 (2),        66 to 93           -
+                                                               -70 (4)         (40 to 61)
+register file rclk  6      322 to 329    25 (2)     72         -40 (2),        19 to 41           135
+                                                               -20 (4)         (13 to 28)
+==================  =====  ============  =========  =========  ==============  =================  ========
+
+The offset column is the listed figure against the nominal 310 ps, and the
+move is the change from the pin's 1.0 arrival at the placement estimate, and
+the read hold the least hold slack at FF of the reads out of the group after
+routing. Three
+buffer macros of group 3, at the east end of the south row, take smaller
+offsets (-70, -60 and -45), because no tap of the tree within reach arrives
+early enough for -80. Only two register files' read clocks need a move for
+hold; the other four take -20, well inside their setup window. Four sinks
+land short of their own least move (buffer macros 1.3, 3.2 and 3.3, and the
+write clock of register file 1), so their inputs keep only 4 to 8 ps of hold
+before repair, and the repair adds 86 buffers at the buffer and descriptor
+macros' inputs for the 8 ps margin. No macro input fails hold before repair
+(run r23).
+
+The offset stage (``flow/clock_offsets.tcl``) hangs each sink on a tap of the
+tree that arrives before its target, through a BUFx12 at the tap, repeaters
+every 70 um and pads at the sink, and then sizes the buffer at the sink and the
+one at the tap to the drive strength that lands it nearest. Taps on the clock
+path of the registers that launch into the sink come first, because a tap off
+their branch would lose the reconvergence credit that they share with the
+macro. The stage legalizes each try before it measures it, and places the sinks
+again after legalization where they drifted. The root delay chain, where the
+register files' write clocks hang, is built from BUFx12, so that their load moves the
+clock's other sinks little. The hung sinks still load the upper tree, which
+moves the mean of the other clk_core sinks by about 15 ps at the placement
+estimate; each target is set again after every pass. At the placement estimate
+the hung clk_core sinks read 7 ps later against the rest than once routed and
+extracted (run r21), so the stage aims each clk_core sink 7 ps later than its
+listed offset.
 
 Sizes and margins
 -----------------
@@ -397,7 +478,9 @@ and 77,000 instances placed.
 =============================  ==================================  ========
 figure                         value                               run
 =============================  ==================================  ========
-standard cells after routing   12,394 um2                          r11
+standard cells after routing   12,394 um2 (1.0), 11,539 um2 (1.1)  r11, r23
+hold buffers after routing     989.8 um2, 7.99% (1.0)              r14
+                               141.6 um2, 1.23% (1.1)              r23
 macros                         11,937 um2                          r06
 core at 52%                    297.92 x 149.04 um (44,402 um2)     r11
 die                            302.24 x 153.36 um (46,351 um2)     r11
@@ -405,7 +488,8 @@ utilization after placement    52.1%                               r11
 ``SKID_DEPTH``                 6 (floor 6)                         r06
 descriptors                    256, plus up to 4 held ahead
 static IR estimate             2.26% VDD, 1.96% VSS of 0.70 V      r06
-static IR drop at sign-off     2.48% VDD, 0.97% VSS of 0.70 V      r11
+static IR drop at sign-off     2.48% VDD, 0.97% VSS (1.0)          r11
+                               2.47% VDD, 1.11% VSS (1.1)          r23
 =============================  ==================================  ========
 
 The descriptor count follows from the longest wait. A 9,600-byte frame takes

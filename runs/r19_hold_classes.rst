@@ -107,14 +107,14 @@ latency and the worst slack of the paths into and out of the pins that it
 clocks: hold at FF (both modes) before repair, on ``4_2_offsets``, and setup
 at SS on the final layout with its extraction. Per group (ps):
 
-=====================  ==========  ============  ============  ============  ============
-group                  latency SS  hold in, FF   setup in, SS  setup out SS  hold out, FF
-=====================  ==========  ============  ============  ============  ============
-buffer macros (16)     295 - 333   -40.5..-14.3  121.8..181.8  373..540      178..227
-descriptor macro       324.6       -15.7         264.6         308.0         189.2
-reg. file wclk (6)     324.6-329   -32.6..-23.7  584..627      -             -
-reg. file rclk (6)     321.8-328.7 -11.5..41.0   86.9..145.4   126.7..528.2  188.8..200.0
-=====================  ==========  ============  ============  ============  ============
+=====================  ============  ============  ============  ============  ============
+group                  latency SS    hold in, FF   setup in, SS  setup out SS  hold out, FF
+=====================  ============  ============  ============  ============  ============
+buffer macros (16)     295 - 333     -40.5..-14.3  121.8..181.8  373..540      178..227
+descriptor macro       324.6         -15.7         264.6         308.0         189.2
+reg. file wclk (6)     324.6-329     -32.6..-23.7  584..627      -             -
+reg. file rclk (6)     321.8-328.7   -11.5..41.0   86.9..145.4   126.7..528.2  188.8..200.0
+=====================  ============  ============  ============  ============  ============
 
 The reads out of the macros have 178 ps or more of hold at FF, because the
 views' clock-to-output (218 ps for the register files, with the 10% early

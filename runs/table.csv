@@ -38,3 +38,7 @@ r16,3e50890,sign-off,48.8,0.0,4.8,,0,12393.7,,,first release candidate: signoff 
 r17,bde323c,sign-off,48.8,0.0,4.8,,0,12393.7,,,release 1.0: make signoff from a fresh clone; every step passed; checks in the production timer; see r17_release.rst
 r18,bde323c,sign-off,48.8,0.0,4.8,,0,12393.7,,,release 1.0: signoff run --release; SIGNOFF PASS with nothing open; see r17_release.rst
 r19,ad033b5,hold classes,,,,,,12393.7,,,release 1.0 layout counted by hold class: 12070 hold buffers (989.8 um2) of which 5156 at macro inputs and 5192 on scan hops; see r19_hold_classes.rst
+r20,1a0834f work tree,repair,,,,,,,,,levers judged after tree and hold repair: hold buffers 8559 (695.5 um2) in 1.0; 3545 (283.0) with offsets alone; 1168 (100.0) with offsets and restitch; see r20_levers.rst
+r21,a92beb8 work tree,sign-off,35.4,0.0,6.4,,0,11558.8,,,offsets and restitch routed; --only timing power ir placement passed (11); power 169.11 mW; hold buffers 1.26%; set the offset stage's routing allowance; see r21_routed.rst
+r22,a92beb8,sign-off,49.0,0.0,3.4,,0,11553.7,,,committed offset flow routed; --only timing power ir placement passed (11); view check failed on scan_in hold (2.2 ps optimistic); see r22_candidate.rst
+r23,20fda1b,sign-off,38.7,0.0,3.8,,0,11538.9,,,release 1.1 layout: signoff --record SIGNOFF PASS (29 passed); hold buffers 1607 (141.6 um2) 1.23%; power 169.12 mW; see r23_signoff.rst

@@ -9,53 +9,88 @@ macros, built for 1.125 GHz at SS, 0.63 V, 100 C.
 
 ![routed layout](runs/gfe_final.png)
 
-**Status: released as 1.0** (commit bde323c, runs r17 and r18, below).
-`make signoff` from a fresh clone of commit fcf43ee rebuilt the layout, the
-hand-off views and every check, and ended in SIGNOFF PASS with every own
-check passing (run r14). The figures below come from r14 unless a row names
-another run. The layout is that of r11, so r11 to r18 read the same
-figures. The RTL is frozen at e53a761, and the outline with it.
+**Status: release 1.1 candidate** (runs r23 to r25, below). Release 1.1 takes
+back the hold-buffer area of 1.0 with early clock offsets on every macro clock
+pin and scan chains stitched again by clock leaf: hold buffers fell from
+7.99% to 1.23% of the standard-cell area, and power from 169.99 to 169.12 mW.
+The figures below come from run r23 (work tree at commit 20fda1b, `signoff
+run --record`: SIGNOFF PASS, 29 passed) unless a row names another run. The
+RTL is frozen at e53a761, and the outline with it; the placement is that of
+1.0.
+
+## Release 1.1
+
+Release 1.1 changes the layout only; the RTL, the bench and its cases, the
+outline and the placement are those of 1.0.
+
+- **Clock offsets.** Every macro clock pin has a scheduled early offset
+  (`flow/clock_offsets.csv`): the sixteen buffer macros and the descriptor
+  macro, the register files' read clocks on `clk_core` and their write clocks
+  on `clk_otn`. Each is sized as a move from its pin's 1.0 arrival, between
+  the least move that input hold needs at FF and the most that setup allows at
+  SS (specification, Clock offsets). The offset stage places, legalizes and
+  trims each sink; every offset agrees with the extracted tree within 10 ps.
+- **Scan restitch.** The chains are stitched again after the tree so that
+  each hop stays on one clock leaf (637 of 13,654 hops cross leaves, 7,689 in
+  1.0), with the same lengths and ports; each `scan_in` enters through a
+  buffer at its pin.
+- **Gain.** Hold buffers 12,070 (989.8 um2, 7.99%) to 1,607 (141.6 um2,
+  1.23%); standard-cell area 12,394 to 11,539 um2; power 169.99 to 169.12 mW;
+  wire length 739,485 to 719,958 um (runs r19 to r23).
+- **Cost.** Setup at SS 48.8 to 38.7 ps (a `shim_request` input path, whose
+  budget counts from the mean clock arrival that the hung macros move), and
+  the worst hold 4.8 to 3.8 ps (`scan_in[9]` in shift at FF).
+
+The records of the job are `runs/r19_hold_classes.rst` (1.0 counted by
+class), `r20_levers.rst` (each lever judged after repair), `r21_routed.rst`,
+`r22_candidate.rst` and `r23_signoff.rst`.
 
 ## Release 1.0
 
-Release 1.0 is commit bde323c, tagged `v1.0`. In a fresh clone of it,
-`make signoff` passed every step (run r17), and `signoff run
+Release 1.0 is commit bde323c, tagged `v1.0`, from which 1.0 rebuilds. In a
+fresh clone of it, `make signoff` passed every step (run r17), and `signoff run
 signoff/gfe.toml --release` ended in SIGNOFF PASS with nothing open (run
 r18). Both are recorded in `runs/r17_release.rst`. A first candidate,
 3e50890, passed the same two runs (r15 and r16) and was replaced so that the
 clock-tree and view checks run in the production timer.
 
+In 1.0 the clock offset list was empty and hold buffers took 7.99% of the
+standard-cell area (12,070 buffers, 989.8 um2).
+
+## Hand-off
+
 The hand-off is built by `make handoff` into `build/handoff`: the merged GDS,
 the LEF abstract, a Liberty model and plain SDC for each mode (`func`,
-`shift`) at SS and FF, the final netlist, its SPEF, the clock offset list
-(empty) and the hold-buffer share (7.99%). The LEF and the Liberty models are
-also kept in `views/`. `doc/integration.rst` gives the notes for the top
-level. The open items below stand for the release, each with its figure and
-reason.
+`shift`) at SS and FF, the final netlist, its SPEF, the clock offset list and
+the hold-buffer share. The LEF and the Liberty models are also kept in
+`views/`. `doc/integration.rst` gives the notes for the top level. The open
+items below stand for the release, each with its figure and reason.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| setup at SS, sign-off, both modes | met | +48.8 ps (func), +713.6 ps (shift) | r14 |
-| hold at SS and FF, sign-off, both modes | met | +7.4 ps func FF, +4.8 ps shift FF, +25.5 ps func SS | r14 |
+| setup at SS, sign-off, both modes | met | +38.7 ps (func), +741.6 ps (shift) | r23 |
+| hold at SS and FF, sign-off, both modes | met | +8.1 ps func FF, +3.8 ps shift FF, +29.4 ps func SS | r23 |
 | setup at SS, placed, ideal clocks | WNS at least -44 ps | +19.1 ps | r11 |
-| insertion delay clk_core, every sink | at most 350 ps | 291.3 to 331.7 ps at SS (clock gates 206.6 to 297.2) | r14 |
-| insertion delay clk_otn, every sink | at most 350 ps | 303.2 to 328.5 ps at SS | r14 |
-| port registers | 270 to 350 ps at SS | 302.2 to 323.4 (core), 303.2 to 320.7 (otn) | r14 |
-| skew among sinks without offset | at most 80 ps | 40.3 ps (core), 25.3 ps (otn) at SS | r14 |
-| scheduled offsets | within 100 ps of nominal | none needed | r14 |
-| hold buffers | under 10% of cell area | 7.99% | r14 |
-| SLVT cells | at most 35% | 0% | r14 |
-| static IR drop, stated macro powers added | at most 3% per rail | VDD 2.48%, VSS 0.97% | r14 |
-| throughput, workload run | at least 22.2 bytes a cycle | 28.64 | r14 (bench, test=workload) |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | r14 |
-| coverage | 90% of lines and branches | 99.6% lines, 97.3% branches | r14 |
-| router violations, DRC, LVS | none | none | r14 |
+| insertion delay clk_core, every sink | at most 350 ps | 221.9 to 334.2 ps at SS (macros 236.6 to 298.3, clock gates 221.9 to 306.3) | r23 |
+| insertion delay clk_otn, every sink | at most 350 ps | 244.7 to 317.8 ps at SS | r23 |
+| port registers | 270 to 350 ps at SS | 312.3 to 333.4 (core), 313.5 to 317.8 (otn) | r23 |
+| skew among sinks without offset | at most 80 ps | 30.0 ps (core), 4.4 ps (otn) at SS | r23 |
+| scheduled offsets | within 100 ps of nominal, below 350 ps, within 15 ps of the tree | 29 sinks, -20 to -80 ps; within 10.0 ps of the extracted tree | r23 |
+| hold buffers (release 1.1) | at most 4% of cell area | 1.23% (1,607 buffers, 141.6 um2) | r23 |
+| power at the workload (release 1.1) | below 1.0's 169.99 mW | 169.12 mW | r23 |
+| standard-cell area | reported | 11,539 um2 (1.0: 12,394) | r23 |
+| SLVT cells | at most 35% | 0% | r23 |
+| static IR drop, stated macro powers added | at most 3% per rail | VDD 2.47%, VSS 1.11% | r23 |
+| throughput, workload run | at least 22.2 bytes a cycle | 28.64 | r23 (bench, test=workload) |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | r23 |
+| coverage | 90% of lines and branches | 99.6% lines, 97.3% branches | r23 |
+| router violations, DRC, LVS | none | none | r23 |
 | instances | about 50,000 planned | 68,088 after synthesis, 77,406 placed | r11 |
 | `SKID_DEPTH` | 4 to 7, at or above its floor | 6 (floor 6) | r06 |
 | utilization | 52% | 52.1% placed | r11 |
-| outline | 2:1, die at most 46,400 um2 | core 297.92 x 149.04 um, die 302.24 x 153.36 um (46,351 um2) | r14 |
+| outline | 2:1, die at most 46,400 um2 | core 297.92 x 149.04 um, die 302.24 x 153.36 um (46,351 um2) | r23 |
 
 The planned size could not be reached with any legal skid depth, and the
 specification corrects it with the measured figure. The clock-tree,
@@ -69,11 +104,12 @@ Closed: the RTL of all six units at full size, frozen at e53a761; the
 reference model and the twelve-run bench, passing in Verilator and in the
 simulator; constraints for `func` and `shift`; the flow from synthesis to
 GDS, which rebuilds the signed-off layout exactly from a clean checkout; the
-full sign-off (SIGNOFF PASS in r12, r13 and r14); the hand-off views, whose
-timing models agree with the flat netlist within 1.6 ps at every port group;
-the floorplan and scan check, the four-state reset check, the scan shift
-through all ten chains, and the clock-tree, cell-share and view checks, each
-seen to fail on its bad inputs.
+full sign-off (SIGNOFF PASS in r12 to r14 and r17 to r18 for 1.0, and in r23
+for 1.1); the hold-buffer recovery of release 1.1 (4% target met at 1.23%,
+power below 1.0's); the hand-off views, whose timing models agree with the
+flat netlist within 0.93 ps at every port group; the floorplan and scan check,
+the four-state reset check, the scan shift through all ten chains, and the
+clock-tree, cell-share and view checks, each seen to fail on its bad inputs.
 
 Open and left out:
 
@@ -81,17 +117,32 @@ Open and left out:
   two control mutants of a second draw (94 and 99). We found no legal input
   that reaches them. The records of runs r11 and r13 give the reason for
   each. They are reasons, not proofs.
-- The smallest margins are hold at FF on port paths: 4.8 ps in shift
-  (`scan_in[0]`) and 7.4 ps in func (`shim_request[0]`). Both hold only
-  while the neighbour keeps its minimum delay (interface note, Port timing).
+- The smallest margins are hold at FF on port paths: 3.8 ps in shift
+  (`scan_in[9]`, 4.8 ps in 1.0) and 8.1 ps in func (`shim_request[0]`).
+  Both hold only while the neighbour keeps its minimum delay (interface note,
+  Port timing). Setup at SS fell from 48.8 to 38.7 ps on a `shim_request`
+  input path, because the macros hung early on the upper clk_core tree move
+  the mean clock arrival, against which the input budget counts, later than
+  the encoder's registers.
+- The hold buffers left are mostly port paths (922 of 1,607), 794 of them
+  behind the `odu_data` inputs in shift mode, whose budget has a 0 ps
+  minimum delay (run r20). An offset on those port registers, the next
+  lever, was not tried.
+- Four macro clock pins land short of their own least move for hold (buffer
+  macros 1.3, 3.2 and 3.3, and register file 1's write clock); three buffer
+  macros of group 3 take -70, -60 and -45 ps because no tap within reach
+  arrives early enough for -80. The repair covers them with 86 buffers.
 - Sign-off's DRC deck ran on a sample of 100 of the 496 windows (a second
   sample of 100 passed too, r13). Its RTL comparison rests on random cycles
-  for 391 of 43,166 points, equivalence is compared with `scan_en` at 0, and
+  for 383 of 43,166 points (r23), equivalence is compared with `scan_en` at 0, and
   the SRAM timing views are typical only, with a 10% derate.
 - ASAP7 has one set of extraction rules, so the SS and FF parasitics are the
   same and differ only in the cells' Liberty.
 - Clock gates are held to the 350 ps insertion limit but left out of the
   80 ps skew, since each arrives ahead of its own flops.
+- The offset windows rest on slacks at the placement estimate before repair
+  (hold) and on the routed 1.0 block (setup); the FF share of each move was
+  measured, but the windows were not computed on sign-off's extraction.
 - No flat timing of several blocks at a top level has been made.
 - Two SYNC entries in one word are not separated by the descrambler, so
   bytes between them see the old history (specification, Unit interfaces).
@@ -113,6 +164,7 @@ to a scratch folder before a run.
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty and SDC for each mode at SS and FF, netlist, SPEF, offset list, cell share); `make views` copies the LEF and Liberty into `views/` |
 | `make place`, `make gds` | the flow to the placed design, or to the merged GDS |
 | `make check_clock_tree check_cell_share` | the clock-tree and cell-share checks on the final netlist |
+| `make hold_classes`, `make macro_windows` | the failing hold endpoints and hold buffers by path class, and the slack around each macro clock pin, for sizing offsets |
 | `make scan-check SCAN_DEF=build/gfe/6_final.def` | the scan shift through every chain of the final netlist |
 
 Documents: `doc/specification.rst` (the plan, sizes and margins, RTL freeze),
