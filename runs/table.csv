@@ -42,3 +42,5 @@ r20,1a0834f work tree,repair,,,,,,,,,levers judged after tree and hold repair: h
 r21,a92beb8 work tree,sign-off,35.4,0.0,6.4,,0,11558.8,,,offsets and restitch routed; --only timing power ir placement passed (11); power 169.11 mW; hold buffers 1.26%; set the offset stage's routing allowance; see r21_routed.rst
 r22,a92beb8,sign-off,49.0,0.0,3.4,,0,11553.7,,,committed offset flow routed; --only timing power ir placement passed (11); view check failed on scan_in hold (2.2 ps optimistic); see r22_candidate.rst
 r23,20fda1b,sign-off,38.7,0.0,3.8,,0,11538.9,,,release 1.1 layout: signoff --record SIGNOFF PASS (29 passed); hold buffers 1607 (141.6 um2) 1.23%; power 169.12 mW; see r23_signoff.rst
+r24,492d08c,sign-off,38.7,0.0,3.8,,0,11538.9,,,release 1.1: make signoff from a fresh clone; every step passed; layout as r23; see r24_release.rst
+r25,492d08c,sign-off,38.7,0.0,3.8,,0,11538.9,,,release 1.1: signoff run --release; SIGNOFF PASS with nothing open; see r24_release.rst

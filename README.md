@@ -9,19 +9,23 @@ macros, built for 1.125 GHz at SS, 0.63 V, 100 C.
 
 ![routed layout](runs/gfe_final.png)
 
-**Status: release 1.1 candidate** (runs r23 to r25, below). Release 1.1 takes
-back the hold-buffer area of 1.0 with early clock offsets on every macro clock
-pin and scan chains stitched again by clock leaf: hold buffers fell from
-7.99% to 1.23% of the standard-cell area, and power from 169.99 to 169.12 mW.
-The figures below come from run r23 (work tree at commit 20fda1b, `signoff
-run --record`: SIGNOFF PASS, 29 passed) unless a row names another run. The
-RTL is frozen at e53a761, and the outline with it; the placement is that of
-1.0.
+**Status: released as 1.1** (commit 492d08c, tagged `v1.1`, runs r24 and
+r25). Release 1.1 takes back the hold-buffer area of 1.0 with early clock
+offsets on every macro clock pin and scan chains stitched again by clock leaf:
+hold buffers fell from 7.99% to 1.23% of the standard-cell area, and power
+from 169.99 to 169.12 mW. The figures below come from run r23 (work tree at
+commit 20fda1b, `signoff run --record`: SIGNOFF PASS, 29 passed), whose
+layout the release run r24 rebuilt byte for byte from a fresh clone of
+492d08c, unless a row names another run. The RTL is frozen at e53a761, and the outline
+with it; the placement is that of 1.0.
 
 ## Release 1.1
 
-Release 1.1 changes the layout only; the RTL, the bench and its cases, the
-outline and the placement are those of 1.0.
+Release 1.1 is commit 492d08c, tagged `v1.1`. In a fresh clone of it, `make
+signoff` passed every step (run r24), and `signoff run signoff/gfe.toml
+--release` ended in SIGNOFF PASS with nothing open (run r25); both are recorded
+in `runs/r24_release.rst`. It changes the layout only; the RTL, the bench and
+its cases, the outline and the placement are those of 1.0.
 
 - **Clock offsets.** Every macro clock pin has a scheduled early offset
   (`flow/clock_offsets.csv`): the sixteen buffer macros and the descriptor
@@ -43,7 +47,7 @@ outline and the placement are those of 1.0.
 
 The records of the job are `runs/r19_hold_classes.rst` (1.0 counted by
 class), `r20_levers.rst` (each lever judged after repair), `r21_routed.rst`,
-`r22_candidate.rst` and `r23_signoff.rst`.
+`r22_candidate.rst`, `r23_signoff.rst` and `r24_release.rst`.
 
 ## Release 1.0
 
