@@ -206,9 +206,6 @@ proc tree_drivers {clock} {
 # It hangs on a tap of the tree that arrives before the target, with buffers at its pin for the rest.
 # The first try within the tolerance stays, else the closest one is made again.
 
-# The sink's own buffer stands next to the tap, so that the wire to the sink does not load the trunk
-# and slow the sinks around it. A long way gets repeaters, since the macros' clock pins take 25 fF at
-# the end of it.
 # A spot for a sink's buffer: the point itself, or where it lies over a macro or its keep-out, the
 # nearest point of the core beside it. Buffers put over a macro were moved tens of microns by
 # legalization, which made their sinks 10 to 12 ps late after the offset stage had placed them.
@@ -248,6 +245,9 @@ proc free_spot {x y} {
   return [list $x $y]
 }
 
+# The sink's own buffer stands next to the tap, so that the wire to the sink does not load the trunk
+# and slow the sinks around it. A long way gets repeaters, since the macros' clock pins take 25 fF at
+# the end of it.
 proc hang {sink output pad_count} {
   set block [ord::get_db_block]
   set iterm [$block findITerm $sink]
@@ -274,8 +274,8 @@ proc hang {sink output pad_count} {
 }
 
 # The delay from a tap to the sink is taken as a fixed part and a part that grows with the distance. Each
-# try is legalized before it is measured. The growth is learnt from each try, and the next tap is the one whose forecast comes closest to the target
-# from below, so that a far sink climbs the tree in a few tries. Taps named in preferred (driver pins on
+# try is legalized before it is measured. The growth is learnt from each try, and the next tap is the one
+# whose forecast comes closest to the target from below, so that a far sink climbs the tree in a few tries. Taps named in preferred (driver pins on
 # the clock path of the registers that launch into the sink) go first: the clock path that the sink
 # shares with them is credited back in hold, and a tap off their branch would lose that credit.
 proc place_sink {sink target {preferred {}}} {
@@ -354,7 +354,7 @@ proc place_sink {sink target {preferred {}}} {
 
 # Driver pins on the clock path of the registers that launch into a sink's data pins, each kept when it
 # clocks at least half of those registers.
-proc launch_branch {sink data_pins} {
+proc launch_branch {data_pins} {
   set block [ord::get_db_block]
   set counts {}
   set launchers 0

@@ -58,7 +58,7 @@ proc data_pins {sink} {
 }
 set branches {}
 dict for {sink offset} $offsets {
-  dict set branches $sink [launch_branch $sink [data_pins $sink]]
+  dict set branches $sink [launch_branch [data_pins $sink]]
   puts "offsets: $sink has [llength [dict get $branches $sink]] taps on its launch branch"
 }
 

@@ -7,11 +7,6 @@
 # half of its leaves and comes back down the east half, and runs through each leaf from the flop nearest
 # to where it came in. Each scan input gets a buffer at its pin.
 
-proc inst_center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Nearest-neighbour walk through a list of flops from a point; returns the flops in order.
 proc walk_leaf {flops x y} {
   set order {}
@@ -20,7 +15,7 @@ proc walk_leaf {flops x y} {
     set best_distance ""
     set index 0
     foreach flop $flops {
-      lassign [inst_center $flop] fx fy
+      lassign [center $flop] fx fy
       set distance [expr {abs($fx - $x) + abs($fy - $y)}]
       if {$best_distance eq "" || $distance < $best_distance} {
         set best $index
@@ -31,7 +26,7 @@ proc walk_leaf {flops x y} {
     set flop [lindex $flops $best]
     set flops [lreplace $flops $best $best]
     lappend order $flop
-    lassign [inst_center $flop] x y
+    lassign [center $flop] x y
   }
   return $order
 }
@@ -67,7 +62,7 @@ dict for {port count} $scan_domains {
     set sx 0
     set sy 0
     foreach flop $flops {
-      lassign [inst_center $flop] x y
+      lassign [center $flop] x y
       incr sx $x
       incr sy $y
     }
@@ -84,7 +79,7 @@ dict for {port count} $scan_domains {
   set room $size
   foreach leaf $restitch_leaves {
     lassign $leaf net x y flops
-    set flops [lsort -integer -index 1 [lmap flop $flops {list $flop {*}[inst_center $flop]}]]
+    set flops [lsort -integer -index 1 [lmap flop $flops {list $flop {*}[center $flop]}]]
     while {[llength $flops] > 0} {
       set take [expr {min($room, [llength $flops])}]
       lappend chain [list $net $x $y [lmap flop [lrange $flops 0 [expr {$take - 1}]] {lindex $flop 0}]]
@@ -137,18 +132,10 @@ dict for {port count} $scan_domains {
     foreach piece $path {
       set flops [walk_leaf [lindex $piece 3] $x $y]
       lappend order {*}$flops
-      lassign [inst_center [lindex $flops end]] x y
+      lassign [center [lindex $flops end]] x y
     }
 
-    # The last flop drives scan_out, so it must not be a synchronizer's first stage.
-    set last [expr {[llength $order] - 1}]
-    while {$last >= 0 && [regexp $sync_first_stage [[lindex $order $last] getName]]} {
-      incr last -1
-    }
-    if {$last < 0} {
-      error "scan restitch: chain $chain_index holds only synchronizer first stages"
-    }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    set order [end_chain_off_sync $order $chain_index]
 
     # Stitch
     set previous $in_net
@@ -184,15 +171,4 @@ dict for {port count} $scan_domains {
   }
 }
 
-# Nets left without a driver or a load by the new order go.
-set removed 0
-foreach net [$restitch_block getNets] {
-  if {[$net isSpecial] || [llength [$net getBTerms]] > 0} {
-    continue
-  }
-  if {[llength [$net getITerms]] <= 1 && [string match *_scan [$net getName]]} {
-    odb::dbNet_destroy $net
-    incr removed
-  }
-}
-puts "scan restitch: $hops hops, $leaf_hops between two leaves, $removed nets removed"
+puts "scan restitch: $hops hops, $leaf_hops between two leaves"

@@ -60,16 +60,7 @@ dict for {port count} $scan_domains {
       lappend order [lindex $flop 0]
     }
 
-    # The last flop drives scan_out, so it must not be a synchronizer's first stage.
-    set last [expr {[llength $order] - 1}]
-    while {$last >= 0 && [regexp $sync_first_stage [[lindex $order $last] getName]]} {
-      incr last -1
-    }
-    if {$last < 0} {
-      error "scan: chain on $port holds only synchronizer first stages"
-    }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
-    lappend chains $order
+    lappend chains [end_chain_off_sync $order "$k on $port"]
   }
 }
 

@@ -146,6 +146,19 @@ proc utilization {} {
   return [expr {$area / ([um [$core dx]] * [um [$core dy]])}]
 }
 
+# A chain's last flop drives scan_out, so it must not be a synchronizer's first stage: the last flop
+# that is not one is moved to the end. Both stitches use it.
+proc end_chain_off_sync {order chain} {
+  set last [expr {[llength $order] - 1}]
+  while {$last >= 0 && [regexp $::sync_first_stage [[lindex $order $last] getName]]} {
+    incr last -1
+  }
+  if {$last < 0} {
+    error "scan: chain $chain holds only synchronizer first stages"
+  }
+  return [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+}
+
 proc macros_of {master} {
   set block [ord::get_db_block]
   set names {}
