@@ -44,3 +44,4 @@ r22,a92beb8,sign-off,49.0,0.0,3.4,,0,11553.7,,,committed offset flow routed; --o
 r23,20fda1b,sign-off,38.7,0.0,3.8,,0,11538.9,,,release 1.1 layout: signoff --record SIGNOFF PASS (29 passed); hold buffers 1607 (141.6 um2) 1.23%; power 169.12 mW; see r23_signoff.rst
 r24,492d08c,sign-off,38.7,0.0,3.8,,0,11538.9,,,release 1.1: make signoff from a fresh clone; every step passed; layout as r23; see r24_release.rst
 r25,492d08c,sign-off,38.7,0.0,3.8,,0,11538.9,,,release 1.1: signoff run --release; SIGNOFF PASS with nothing open; see r24_release.rst
+r26,c22cbd7 work tree,layout,,,,,,11538.9,,,flow code folded (one chain-end rule; restitch reuses center); rebuild from the floorplan gave the final DEF of r23 byte for byte (85f9bb0d); CI passed in 7.5 min

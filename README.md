@@ -16,7 +16,9 @@ hold buffers fell from 7.99% to 1.23% of the standard-cell area, and power
 from 169.99 to 169.12 mW. The figures below come from run r23 (work tree at
 commit 20fda1b, `signoff run --record`: SIGNOFF PASS, 29 passed), whose
 layout the release run r24 rebuilt byte for byte from a fresh clone of
-492d08c, unless a row names another run. The RTL is frozen at e53a761, and the outline
+492d08c, unless a row names another run. The head after the release (c22cbd7)
+only folds duplicated flow code together; a rebuild from the floorplan gave
+the same final DEF (run r26). The RTL is frozen at e53a761, and the outline
 with it; the placement is that of 1.0.
 
 ## Release 1.1
