@@ -229,3 +229,4 @@ FORCE:
 include flow/backend.mk
 include flow/handoff.mk
 include tests/checks.mk
+include eco/eco1.mk

@@ -10,16 +10,19 @@ cd "$root"
 
 period=${PERIOD_NS:-0.8889}
 jobs=${JOBS:-6}
+# A patched copy of the design (an ECO's) is run by naming its design description.
+design=${BENCH_DESIGN:-design.json}
+export design
 
 # RUNS AND FILES
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
-  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+  mapfile -t runs < <(python3 -c 'import json, os; print("\n".join(json.load(open(os.environ["design"]))["bench"]["plusargs"]))')
 fi
 python3 - > "$build/files.f" <<'EOF'
-import glob, json
-design = json.load(open("design.json"))
+import glob, json, os
+design = json.load(open(os.environ["design"]))
 files = sorted(glob.glob("models/*.v")) + design["files"] + design["bench"]["files"]
 print("\n".join(files))
 EOF

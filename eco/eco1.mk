@@ -1,0 +1,81 @@
+# RELEASE 1.2 ECO
+# The 1.1 sources stay as they are. make copies them under build/, applies the patches of eco/eco1 to the
+# copy, synthesizes the patched RTL again, and runs the ECO stage on the 1.1 final database.
+ECO1         = build/gfe_eco1
+ECO1_SRC     = $(ECO1)/src
+ECO1_PATCHES = eco/eco1/rtl.patch eco/eco1/model.patch eco/eco1/bench.patch eco/eco1/cases.patch
+ECO1_SOURCES = design.json $(RTL) $(wildcard tb/*.sv model/*.py tests/cases/*.hex)
+
+.PHONY: eco1_src eco1_cases eco1_model_test eco1_bench
+
+# PATCHED SOURCES
+# The copy is made afresh whenever a source or a patch changes. Its design description names the copied
+# files from the project's root, as sign-off reads it.
+$(ECO1)/stamps/src: FORCE
+	$(call stamp,$(ECO1_SOURCES) $(wildcard $(ECO1_PATCHES)) eco/eco1.mk,)
+
+$(ECO1)/design.json: $(ECO1)/stamps/src
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp --parents $(ECO1_SOURCES) $(ECO1_SRC)/
+	for patch in $(wildcard $(ECO1_PATCHES)); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
+	python3 -c 'import json, sys; \
+	  design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
+	  design["files"] = [prefix + name for name in design["files"]]; \
+	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+	  design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]; \
+	  design["model"] = prefix + design["model"]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO1_SRC)/design.json $(ECO1_SRC) $@
+
+eco1_src: $(ECO1)/design.json
+
+# MODEL AND BENCH OF THE ECO
+eco1_cases: $(ECO1)/design.json
+	python3 $(ECO1_SRC)/model/gen_cases.py --check
+
+eco1_model_test: $(ECO1)/design.json
+	python3 -m unittest discover -s $(ECO1_SRC)/model
+
+eco1_bench: $(ECO1)/design.json
+	BENCH_DESIGN=$(ECO1)/design.json BENCH_SIM='$(BENCH_SIM)' tests/run_bench.sh $(ECO1)/bench
+
+# SYNTHESIS OF THE PATCHED RTL
+# The same script and settings as the 1.1 netlist. Sign-off proves the ECO netlist against this one.
+ECO1_RTL = $(RTL:%=$(ECO1_SRC)/%)
+
+$(ECO1)/stamps/synth: FORCE $(ECO1)/design.json
+	$(call stamp,$(ECO1_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk $(MACRO_LIBS),$(SYNTH_VERSION) $(THREADS) $(DONT_USE_CELLS) $(LIBS))
+
+$(ECO1)/synth/gfe.v: $(ECO1)/stamps/synth | $(SS_LIBS)
+	@mkdir -p $(ECO1)/synth
+	SYNTH_TOP=$(TOP) SYNTH_RTL='$(ECO1_RTL)' SYNTH_LIBS='$(LIBS)' SYNTH_SDC=$(SDC) SYNTH_OUT=$(ECO1)/synth \
+	  $(call synth_run,$(ECO1)/synth)
+
+.PHONY: eco1_synth
+eco1_synth: $(ECO1)/synth/gfe.v
+
+# ECO STAGE
+# On the 1.1 final database, which the unchanged flow rebuilds. The layout's outputs stand beside it
+# under the ECO's own names.
+ECO1_REPORTS = $(ECO1)/reports
+
+$(ECO1)/stamps/eco: FORCE $(BUILD)/6_final.odb
+	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BACKEND_COMMON) eco/eco1/eco.tcl,$(BACKEND_SETTINGS))
+
+$(ECO1)/7_eco.odb: $(ECO1)/stamps/eco | $(SS_LIBS) $(FAST_CELL_LIBS)
+	@mkdir -p $(ECO1_REPORTS)
+	ECO_OUT=$(ECO1) REPORTS=$(ECO1_REPORTS) $(call pnr_run,eco/eco1/eco.tcl,$(ECO1)/7_eco.log) \
+	  || { tail -20 $(ECO1)/7_eco.log; exit 1; }
+	@grep -h "^eco: cells\|^eco: fill\|^eco: nets\|^eco: .* violations\|^eco: .* faults" $(ECO1)/7_eco.log
+
+$(ECO1)/7_eco.def: $(ECO1)/7_eco.odb ;
+
+$(ECO1)/7_eco.gds: $(ECO1)/7_eco.odb flow/gds.py
+	python3 flow/gds.py --def $(ECO1)/7_eco.def --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(LEFS) \
+	  --gds $(CELL_GDS) --allow-empty 'fake.*' --out $@ > $(ECO1)/7_eco_gds.log 2>&1 \
+	  || { tail -5 $(ECO1)/7_eco_gds.log; exit 1; }
+	@tail -1 $(ECO1)/7_eco_gds.log
+
+.PHONY: eco1 eco1_gds
+eco1: $(ECO1)/7_eco.odb
+eco1_gds: $(ECO1)/7_eco.gds
