@@ -1,0 +1,482 @@
+source flow/settings.tcl
+source flow/backend.tcl
+
+# START DATABASE
+# The 1.1 final database and its extraction, from the unchanged flow. Everything new goes to ECO_OUT.
+set eco_out $::env(ECO_OUT)
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+open_backend_stage 6_final 1
+read_spef $build/6_final.spef
+report_scenes 7_eco_before
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# The start state, for the counts at the end: place and master of every cell but fill, and a summary of
+# every net's wiring.
+proc wiring_of {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set box [$wire getBBox]
+  return [list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set start_cells {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $fill_cells} {
+    dict set start_cells [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+set start_wiring {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_wiring [$net getName] [wiring_of $net]
+  }
+}
+
+# EXISTING NETS
+# Synthesis keeps a register's name and adds the flop type after a '$'; the database escapes the
+# brackets of a bus bit. The kit's scan flops have only an inverted output, so the net on QN carries the
+# register's complement.
+set registers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^((u_regs\.u_core|u_rst_core\.u_sync)\.[^$]+)\$} [$inst getName] -> name]} {
+    dict set registers [string map {\\ {}} $name] $inst
+  }
+}
+
+proc complement_of {name} {
+  if {![dict exists $::registers $name]} {
+    error "eco: no register $name in the start database"
+  }
+  set inst [dict get $::registers $name]
+  set output [$inst findITerm QN]
+  if {$output eq "NULL" || [$inst findITerm Q] ne "NULL" || [$output getNet] eq "NULL"} {
+    error "eco: $name does not drive a net from QN alone"
+  }
+  return [$output getNet]
+}
+
+set perform_n [complement_of u_regs.u_core.captured]
+set write_n [complement_of u_regs.u_core.write]
+set wdata2_n [complement_of {u_regs.u_core.wdata[2]}]
+for {set bit 0} {$bit < 12} {incr bit} {
+  set addr_n($bit) [complement_of "u_regs.u_core.addr\[$bit\]"]
+}
+for {set bit 0} {$bit < 4} {incr bit} {
+  set step_n($bit) [complement_of "u_regs.u_core.u_sync_loss.step_q\[$bit\]"]
+}
+
+# The read data flop of bit 2 takes the old read value through one more gate.
+set read_flop [dict get $registers {u_regs.u_core.access_rdata[2]}]
+set read_value [[$read_flop findITerm D] getNet]
+
+# The core reset leaves its synchronizer inverted (QN of the second stage is the reset itself) and
+# spreads through a buffer tree. Every net of the tree is listed with its polarity.
+set reset_nets [list [complement_of u_rst_core.u_sync.q] 1]
+set reset_tree {}
+while {[llength $reset_nets] > 0} {
+  set reset_nets [lassign $reset_nets net polarity]
+  dict set reset_tree $net $polarity
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend reset_nets $output [expr {[string match INV* $master] ? !$polarity : $polarity}]
+    }
+  }
+}
+
+# PLACES
+# The database is filled, so a new cell goes where a run of fill is wide enough, nearest its target.
+# Only that fill is removed; the gaps left over are filled again at the end.
+set fill_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    set box [$inst getBBox]
+    dict lappend fill_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+dict for {row cells} $fill_rows {
+  dict set fill_rows $row [lsort -integer -index 0 $cells]
+}
+set removed_fill 0
+
+proc take_fill {master x y} {
+  set width [$master getWidth]
+  set reach [dbu 30]
+  set best ""
+  dict for {row cells} $::fill_rows {
+    if {abs($row - $y) > $reach} {
+      continue
+    }
+    set count [llength $cells]
+    for {set first 0} {$first < $count} {incr first} {
+      set start [lindex $cells $first 0]
+      if {abs($start - $x) > $reach} {
+        continue
+      }
+      set end [lindex $cells $first 1]
+      set last $first
+      while {$end - $start < $width && $last + 1 < $count && [lindex $cells [expr {$last + 1}] 0] == $end} {
+        incr last
+        set end [lindex $cells $last 1]
+      }
+      if {$end - $start < $width} {
+        continue
+      }
+      set cost [expr {abs($start + $width / 2 - $x) + abs($row - $y)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $row $first $last]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no run of fill for [$master getName] within 30 um of ([um $x], [um $y])"
+  }
+  lassign $best cost row first last
+  set cells [dict get $::fill_rows $row]
+  set start [lindex $cells $first 0]
+  set orient [[lindex $cells $first 2] getOrient]
+  foreach cell [lrange $cells $first $last] {
+    odb::dbInst_destroy [lindex $cell 2]
+    incr ::removed_fill
+  }
+  dict set ::fill_rows $row [lreplace $cells $first $last]
+  return [list $start $row $orient]
+}
+
+# The target of a cell is the mean of the pins that it joins.
+proc target_of {nets} {
+  set xs {}
+  set ys {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getPlacementStatus] ne "NONE"} {
+        lassign [center [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  return [list [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
+}
+
+# The router follows the edits from here, and routes the nets that they touch at the end.
+global_route -start_incremental
+
+# CELLS
+# Each new cell is made by name, joined to its nets, and placed at the mean of the pins that those
+# nets already reach. A gate takes the name of the net that it drives, with _gate after it.
+set eco_cells {}
+set eco_nets {}
+set touched_nets {}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  lappend ::eco_nets $net
+  return $net
+}
+
+proc add_cell {name master_name pins {target ""}} {
+  set master [$::db findMaster $master_name]
+  set inst [odb::dbInst_create $::block $master $name]
+  set nets {}
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+    if {$net ni $::eco_nets && $net ni $::touched_nets} {
+      lappend ::touched_nets $net
+    }
+    lappend nets $net
+  }
+  if {$target eq ""} {
+    set target [target_of $nets]
+  }
+  lassign [take_fill $master {*}$target] px py orient
+  $inst setOrient $orient
+  $inst setLocation $px $py
+  $inst setPlacementStatus PLACED
+  lappend ::eco_cells $inst
+  puts [format "eco: %s %s at (%.3f, %.3f)" $name $master_name [um $px] [um $py]]
+  return $inst
+}
+
+set unit u_regs.u_core
+set decode_low [new_net $unit.sync_lost_decode_low]
+set decode_middle [new_net $unit.sync_lost_decode_middle]
+set decode_high [new_net $unit.sync_lost_decode_high]
+set decode [new_net $unit.sync_lost_decode]
+set clear_access [new_net $unit.sync_lost_clear_access]
+set clear_data [new_net $unit.sync_lost_clear_data]
+set clear [new_net $unit.sync_lost_clear]
+set no_step [new_net $unit.sync_lost_no_step]
+set kept_clear [new_net $unit.sync_lost_kept_clear]
+set next [new_net $unit.sync_lost_next]
+set lost_n [new_net $unit.sync_lost_n]
+set read_select [new_net $unit.sync_lost_read_select]
+set read_bit [new_net $unit.sync_lost_read_bit]
+
+# Address 0x002: bit 1 high, every other bit low
+add_cell $unit.sync_lost_decode_low_gate AND4x1_ASAP7_75t_L \
+  [list A $addr_n(0) B $addr_n(2) C $addr_n(3) D $addr_n(4) Y $decode_low]
+add_cell $unit.sync_lost_decode_middle_gate AND4x1_ASAP7_75t_L \
+  [list A $addr_n(5) B $addr_n(6) C $addr_n(7) D $addr_n(8) Y $decode_middle]
+add_cell $unit.sync_lost_decode_high_gate AND3x1_ASAP7_75t_L \
+  [list A $addr_n(9) B $addr_n(10) C $addr_n(11) Y $decode_high]
+add_cell $unit.sync_lost_decode_gate AND3x1_ASAP7_75t_L \
+  [list A $decode_low B $decode_middle C $decode_high Y $decode]
+
+# Clear: a performed write to STATUS with data bit 2 at 1
+add_cell $unit.sync_lost_clear_access_gate NOR2x1_ASAP7_75t_L [list A $perform_n B $write_n Y $clear_access]
+add_cell $unit.sync_lost_clear_data_gate NOR2x1_ASAP7_75t_L [list A $wdata2_n B $addr_n(1) Y $clear_data]
+add_cell $unit.sync_lost_clear_gate AND3x1_ASAP7_75t_L [list A $clear_access B $clear_data C $decode Y $clear]
+
+# Set: the loss counter's registered step is nonzero
+add_cell $unit.sync_lost_no_step_gate AND4x1_ASAP7_75t_L \
+  [list A $step_n(0) B $step_n(1) C $step_n(2) D $step_n(3) Y $no_step]
+
+# READ TERM
+# Bit 2 of the old read value is 0 at address 0x002, so the alarm is ORed in there.
+set read_d [$read_flop findITerm D]
+$read_d disconnect
+lappend touched_nets $read_value
+add_cell $unit.sync_lost_read_select_gate NOR2x1_ASAP7_75t_L [list A $addr_n(1) B $lost_n Y $read_select]
+add_cell $unit.sync_lost_read_bit_gate AO21x1_ASAP7_75t_L [list A1 $read_select A2 $decode B $read_value Y $read_bit]
+$read_d connect $read_bit
+
+# FLOP
+# The flop stands amid the terms that it joins. Its next state without reset is set | (lost & !clear),
+# whose complement, no_step & (!lost | clear), is one OA21; the NOR with the reset gives the next state.
+set terms [lmap name {read_select clear no_step} {center [$block findInst $unit.sync_lost_${name}_gate]}]
+set target [list [expr {round([mean [lmap term $terms {lindex $term 0}]])}] [expr {round([mean [lmap term $terms {lindex $term 1}]])}]]
+set flop [add_cell $unit.sync_lost SDFHx1_ASAP7_75t_L [list QN $lost_n] $target]
+lassign [center $flop] flop_x flop_y
+
+set best ""
+dict for {net polarity} $reset_tree {
+  if {!$polarity} {
+    continue
+  }
+  lassign [center [[driver_of $net] getInst]] x y
+  set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+  if {$best eq "" || $distance < [lindex $best 0]} {
+    set best [list $distance $net]
+  }
+}
+set reset [lindex $best 1]
+add_cell $unit.sync_lost_kept_clear_gate OA21x2_ASAP7_75t_L [list A1 $lost_n A2 $clear B $no_step Y $kept_clear]
+add_cell $unit.sync_lost_next_gate NOR2x1_ASAP7_75t_L [list A $reset B $kept_clear Y $next] [list $flop_x $flop_y]
+[$flop findITerm D] connect $next
+puts "eco: reset taken from [$reset getName]"
+
+# CLOCK
+# The flop hangs on the nearest leaf of the register unit's ungated clk_core tree.
+set best ""
+dict for {net kind} [tree_nets clk_core] {
+  if {$kind ne "leaf"} {
+    continue
+  }
+  set unit_leaf 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match $unit.* [[$iterm getInst] getName]]} {
+      set unit_leaf 1
+      break
+    }
+  }
+  if {!$unit_leaf} {
+    continue
+  }
+  lassign [center [[driver_of $net] getInst]] x y
+  set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+  if {$best eq "" || $distance < [lindex $best 0]} {
+    set best [list $distance $net]
+  }
+}
+set leaf [lindex $best 1]
+[$flop findITerm CLK] connect $leaf
+lappend touched_nets $leaf
+puts [format "eco: clock from leaf %s, driver %.1f um away" [$leaf getName] [um [lindex $best 0]]]
+
+# SCAN
+# The flop goes into its leaf's chain, between the two flops of that leaf whose hop it lengthens least.
+set scan_masters [dict values $scan_flop_map]
+set best ""
+foreach iterm [$leaf getITerms] {
+  set next_flop [$iterm getInst]
+  if {$next_flop eq $flop || [[$next_flop getMaster] getName] ni $scan_masters} {
+    continue
+  }
+  set hop [[$next_flop findITerm SI] getNet]
+  set driver [driver_of $hop]
+  if {$driver eq "" || [string match *BTerm* $driver]} {
+    continue
+  }
+  set previous [$driver getInst]
+  if {[[$previous getMaster] getName] ni $scan_masters || [[[$previous findITerm CLK] getNet] getName] ne [$leaf getName]} {
+    continue
+  }
+  lassign [center $previous] px py
+  lassign [center $next_flop] nx ny
+  set added [expr {abs($px - $flop_x) + abs($py - $flop_y) + abs($nx - $flop_x) + abs($ny - $flop_y) - abs($px - $nx) - abs($py - $ny)}]
+  if {$best eq "" || $added < [lindex $best 0]} {
+    set best [list $added $previous $next_flop $hop]
+  }
+}
+if {$best eq ""} {
+  error "eco: no hop between two flops of leaf [$leaf getName]"
+}
+lassign $best added previous next_flop hop
+set scan_enable [[$next_flop findITerm SE] getNet]
+[$next_flop findITerm SI] disconnect
+[$next_flop findITerm SI] connect $lost_n
+[$flop findITerm SI] connect $hop
+[$flop findITerm SE] connect $scan_enable
+lappend touched_nets $hop $scan_enable
+puts "eco: scan from [$previous getName] through the new flop to [$next_flop getName], [format %.1f [um $added]] um longer"
+
+# CHAINS
+# Every chain is walked back from its scan output and its length logged as the stitch logs it, with
+# the inversion from input to output, which one more flop flips.
+set chain_count 0
+while {[$block findBTerm "scan_out\[$chain_count\]"] ne "NULL"} {
+  incr chain_count
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set flops 0
+  set inversions 0
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      error "eco: chain $chain is broken at [$net getName]"
+    }
+    if {[string match *BTerm* $driver]} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master in $scan_masters} {
+      incr flops
+      incr inversions
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      if {[string match INV* $master]} {
+        incr inversions
+      }
+      set net [[$inst findITerm A] getNet]
+    } else {
+      error "eco: chain $chain passes through [$inst getName] ($master)"
+    }
+    if {$net eq "NULL"} {
+      error "eco: chain $chain has an open scan input at [$inst getName]"
+    }
+  }
+  if {[$driver getName] ne "scan_in\[$chain\]"} {
+    error "eco: chain $chain starts at [$driver getName]"
+  }
+  puts "scan: chain $chain has $flops flops, [expr {$inversions % 2 ? {inverted} : {not inverted}}] end to end"
+}
+
+# FILL, SUPPLIES AND PLACEMENT
+filler_placement -prefix ECO1_FILLER_ $fill_cells
+global_connect
+check_placement
+check_supplies
+
+# ROUTING
+# Only the new nets and the nets that the edit touched are routed. The two that lost a pin (the old
+# read value and the scan hop) lose their wires, which still end on that pin; the others keep theirs and
+# the router joins the new pins to them.
+foreach net [list $read_value $hop] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $reports/7_eco_drc.rpt -bottom_routing_layer $min_signal_layer \
+  -top_routing_layer $max_signal_layer -verbose 1
+set violations 0
+if {[file exists $reports/7_eco_drc.rpt]} {
+  set drc [open $reports/7_eco_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $drc]]
+  close $drc
+}
+puts "eco: $violations router violations"
+
+# ROUTING CHECKS
+# As the finish stage runs them.
+set opens [check_wiring]
+puts "eco: $opens wiring faults"
+set antennas [check_antennas -report_file $reports/7_eco_antenna.rpt]
+puts "eco: $antennas antenna violations"
+
+# COUNTS
+# Against the start state, fill apart, as the specification's goals count.
+set added 0
+set resized 0
+set moved 0
+set present {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $fill_cells} {
+    continue
+  }
+  set name [$inst getName]
+  dict set present $name 1
+  if {![dict exists $start_cells $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $start_cells $name] start_master x y orient
+  if {$master ne $start_master} {
+    incr resized
+  }
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+    incr moved
+  }
+}
+set removed [llength [lmap name [dict keys $start_cells] {expr {[dict exists $present $name] ? [continue] : $name}}]]
+set rerouted 0
+set rerouted_names {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $start_wiring $name] || [dict get $start_wiring $name] ne [wiring_of $net]} {
+    incr rerouted
+    lappend rerouted_names $name
+  }
+}
+set new_fill [llength [lmap inst [$block getInsts] {expr {[string match ECO1_FILLER_* [$inst getName]] ? $inst : [continue]}}]]
+puts "eco: cells added $added, removed $removed, moved $moved, resized $resized (fill apart)"
+puts "eco: fill removed $removed_fill, added $new_fill"
+puts "eco: nets rerouted $rerouted, of which [llength $eco_nets] new and [llength $touched_nets] touched by the edit"
+set out [open $reports/7_eco_rerouted.txt w]
+puts $out [join [lsort $rerouted_names] \n]
+close $out
+
+# FINAL VIEWS
+# The database and DEF are written before extraction, which drops the router's patches. The timing
+# netlist leaves out the cells that have no Liberty view.
+write_def $eco_out/7_eco.def
+write_db $eco_out/7_eco.odb
+write_verilog -remove_cells [list {*}$fill_cells $tap_cell] $eco_out/7_eco.v
+
+# PARASITICS AND REPORTS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco_out/7_eco.spef
+read_spef $eco_out/7_eco.spef
+report_latencies $tree_clocks
+report_scenes 7_eco
+report_checks -path_delay max -through [get_pins $unit.sync_lost*/*] -group_path_count 5 > $reports/7_eco_new_setup.rpt
+report_checks -path_delay min -through [get_pins $unit.sync_lost*/*] -group_path_count 5 > $reports/7_eco_new_hold.rpt
+report_design_area
