@@ -166,10 +166,11 @@ signoff_quick:
 
 # FULL SIGN-OFF
 # From a clean checkout: synthesis and every layout stage to the merged GDS, the hand-off views, the sign-off
-# command, and then the project's own checks of the targets that the command does not measure. Every step runs
-# even when an earlier one fails (unless the layout is missing), and the last lines give one verdict a step.
+# command, and then the project's own checks of the targets that the command does not measure; then the same
+# for each ECO on that layout. Every step runs even when an earlier one fails (unless its layout is missing),
+# and the last lines give one verdict a step.
 SIGNOFF_OUT   = build/signoff/$(TOP)
-SIGNOFF_STEPS = layout views command clock_tree cell_share scan reset
+SIGNOFF_STEPS = layout views command clock_tree cell_share scan reset $(ECO1_SIGNOFF_STEPS)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff_layout signoff_views signoff_command signoff_clock_tree signoff_cell_share signoff_scan signoff_reset
 
@@ -178,8 +179,9 @@ signoff:
 	@rm -f $(REPORTS)/signoff_steps.txt
 	@for step in $(SIGNOFF_STEPS); do \
 	  log=$(REPORTS)/signoff_$$step.log; echo "signoff: $$step, log in $$log"; \
-	  if [ $$step != layout ] && [ ! -s $(BUILD)/6_final.gds ]; then \
-	    echo "FAIL  $$step  not run, the layout is missing" >> $(REPORTS)/signoff_steps.txt; continue; \
+	  case $$step in layout) needs=;; eco1_layout) needs=$(BUILD)/6_final.gds;; eco1_*) needs=$(ECO1)/7_eco.gds;; *) needs=$(BUILD)/6_final.gds;; esac; \
+	  if [ -n "$$needs" ] && [ ! -s $$needs ]; then \
+	    echo "FAIL  $$step  not run, the layout $$needs is missing" >> $(REPORTS)/signoff_steps.txt; continue; \
 	  fi; \
 	  if $(MAKE) --no-print-directory signoff_$$step > $$log 2>&1; then verdict=PASS; else verdict=FAIL; tail -20 $$log; fi; \
 	  echo "$$verdict  $$step  $$(grep -v 'Nothing to be done\|: PASS$$\|: [0-9]* s$$' $$log | tail -1)" >> $(REPORTS)/signoff_steps.txt; \
@@ -216,9 +218,9 @@ signoff_reset: xcheck
 # CI
 # The generated cases and model tests, the bench in both simulators, sign-off's quick groups with
 # coverage, the flow to the placed design with its fatal checks, the floorplan and scan check with its
-# bad cases, the equivalence of the placed netlist, sign-off's early checks on it, and the reset, scan
-# and back-end checks with their bad inputs.
-ci: cases model_test bench signoff_quick global_place place check test_checks equiv early xcheck xcheck-bad scan-check scan-check-bad test_backend_checks
+# bad cases, the equivalence of the placed netlist, sign-off's early checks on it, the reset, scan and
+# back-end checks with their bad inputs, and the ECO's patched sources with its level's quick groups.
+ci: cases model_test bench signoff_quick global_place place check test_checks equiv early xcheck xcheck-bad scan-check scan-check-bad test_backend_checks eco1_ci
 
 clean:
 	rm -rf $(BUILD)

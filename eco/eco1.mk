@@ -79,3 +79,60 @@ $(ECO1)/7_eco.gds: $(ECO1)/7_eco.odb flow/gds.py
 .PHONY: eco1 eco1_gds
 eco1: $(ECO1)/7_eco.odb
 eco1_gds: $(ECO1)/7_eco.gds
+
+# SIGN-OFF OF THE ECO
+# The ECO's own configuration, its hand-off views and the project's checks, as for 1.1. make signoff runs
+# these steps after those of 1.1.
+ECO1_SIGNOFF_STEPS = eco1_layout eco1_views eco1_command eco1_clock_tree eco1_cell_share eco1_scan eco1_reset
+ECO1_SIGNOFF_OUT   = build/signoff/gfe_eco1
+ECO1_HANDOFF       = $(ECO1)/handoff
+ECO1_CHECKS        = $(ECO1)/checks
+.PHONY: $(ECO1_SIGNOFF_STEPS:%=signoff_%)
+
+signoff_eco1_layout: $(ECO1)/7_eco.gds
+
+signoff_eco1_views: $(ECO1)/7_eco.gds
+	$(MAKE) --no-print-directory signoff_views HANDOFF=$(ECO1_HANDOFF) FINAL=$(CURDIR)/$(ECO1)/7_eco
+
+signoff_eco1_command: $(ECO1)/design.json $(ECO1)/synth/gfe.v
+	@mkdir -p $(REPORTS)
+	signoff run signoff/gfe_eco1.toml -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(REPORTS)/signoff_eco1_command.out 2>&1 \
+	  || { tail -40 $(REPORTS)/signoff_eco1_command.out; exit 1; }
+	@grep -v "^PASS\|^N/A\|^ *note:" $(REPORTS)/signoff_eco1_command.out | tail -20
+	@tail -1 $(REPORTS)/signoff_eco1_command.out | grep "^SIGNOFF PASS"
+
+signoff_eco1_clock_tree:
+	python3 scripts/check_clock_tree.py --timer $(TIMER) --netlist $(ECO1_SIGNOFF_OUT)/layout/final.v --sdc $(SDC) --offsets $(CLOCK_OFFSETS) \
+	  --slow-libs $(LIBS) --slow-spef $(ECO1_SIGNOFF_OUT)/parasitics/SS.spef \
+	  --fast-libs $(FAST_LIBS) --fast-spef $(ECO1_SIGNOFF_OUT)/parasitics/FF.spef \
+	  --write-table $(ECO1_REPORTS)/signoff_clock_tree.csv
+
+signoff_eco1_cell_share: $(ECO1)/7_eco.def
+	python3 scripts/check_cell_share.py --def $(ECO1)/7_eco.def --lef $(LEFS)
+
+# The chain lengths come from the ECO's log, which has the one chain that the new flop joined.
+signoff_eco1_scan: $(ECO1)/7_eco.def
+	$(MAKE) --no-print-directory scan-check SCAN_DEF=$(ECO1)/7_eco.def SCAN_STITCH_LOG=$(ECO1)/7_eco.log CHECKS=$(ECO1_CHECKS)
+
+signoff_eco1_reset: $(ECO1)/design.json
+	XCHECK_DESIGN=$(ECO1)/design.json XCHECK_SIM='$(XCHECK_SIM)' tests/xcheck/run.sh $(ECO1_CHECKS)/xcheck
+
+# CI
+# The patched model, cases and bench, and sign-off's lock, design and bench groups of the ECO's level.
+.PHONY: eco1_ci
+eco1_ci: eco1_cases eco1_model_test eco1_bench
+	signoff run signoff/gfe_eco1.toml --only lock,design,bench --out build/signoff/eco1_ci > $(ECO1)/signoff_ci.out 2>&1 \
+	  || { tail -40 $(ECO1)/signoff_ci.out; exit 1; }
+	@grep -v "^ *note:" $(ECO1)/signoff_ci.out | tail -8
+	@tail -1 $(ECO1)/signoff_ci.out | grep -q "^SIGNOFF PARTIAL" \
+	  && ! grep -q "^FAIL\|^ERROR" $(ECO1)/signoff_ci.out
+
+# COMMITTED VIEWS
+# The models of release 1.2 stand in views/gfe_eco1/; its abstract is the one of 1.1 in views/.
+ECO1_VIEWS = $(HANDOFF_VIEWS:%=views/gfe_eco1/gfe_%.lib)
+.PHONY: eco1_views
+eco1_views: $(ECO1_VIEWS)
+
+views/gfe_eco1/%.lib: $(ECO1_HANDOFF)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@

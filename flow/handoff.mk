@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
 # The views are made from the final layout as it stands. It is named by its full path, so that no rule of
-# the flow runs from here and a hand-off never starts a new layout: make finish and gds come first.
+# the flow runs from here and a hand-off never starts a new layout: make finish and gds come first. An ECO
+# names its own layout and folder in FINAL and HANDOFF.
 HANDOFF         = build/handoff
 FINAL           = $(CURDIR)/$(BUILD)/6_final
 HANDOFF_VIEWS   = func_ss func_ff shift_ss shift_ff
@@ -11,7 +12,7 @@ HANDOFF_REPORTS = $(HANDOFF)/clock_offsets.csv $(HANDOFF)/cell_share.txt
 # Timing sessions of the view check that run side by side.
 HANDOFF_JOBS   ?= 4
 
-handoff_run = HANDOFF_DIR=$(HANDOFF) $(call pnr_run,$(1),$(2))
+handoff_run = HANDOFF_DIR=$(HANDOFF) HANDOFF_LAYOUT=$(FINAL) $(call pnr_run,$(1),$(2))
 
 # LAYOUT
 $(HANDOFF)/gfe.gds: $(FINAL).gds

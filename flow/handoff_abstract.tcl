@@ -1,10 +1,10 @@
-set build $::env(BUILD)
+set layout $::env(HANDOFF_LAYOUT)
 set out   $::env(HANDOFF_DIR)
 
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
-read_db $build/6_final.odb
+read_db $layout.odb
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 

@@ -1,5 +1,5 @@
 lassign [split $::env(HANDOFF_VIEW) _] mode corner
-set build $::env(BUILD)
+set layout $::env(HANDOFF_LAYOUT)
 set out   $::env(HANDOFF_DIR)
 set corner_libs {ss SLOW_LIBS ff FAST_LIBS}
 
@@ -13,5 +13,5 @@ foreach lef $::env(LEFS) {
 foreach lib $::env([dict get $corner_libs $corner]) {
   read_liberty $lib
 }
-read_db $build/6_final.odb
-read_spef $build/6_final.spef
+read_db $layout.odb
+read_spef $layout.spef

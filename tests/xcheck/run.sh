@@ -23,9 +23,11 @@ if [ -z "${XCHECK_SIM:-}" ]; then
 fi
 
 # FILES
+# A patched copy of the design (an ECO's) is checked by naming its design description.
+design=${XCHECK_DESIGN:-design.json}
 mapfile -t files < <(
   ls models/*.v
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design"
   echo tests/xcheck/xcheck_tb.sv
 )
 missing=0
