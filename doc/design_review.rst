@@ -6,8 +6,9 @@ requirements and the plan in hand. Each finding below is a failing case they
 worked through. The plan was then fixed, and each fix has a test or run that
 covers it. Findings S1 to S3 came from a second reading of the plan, made
 after the first fixes. Findings H1 to H3 came from a reading of the clock
-offset plan of release 1.1 against the requirements. No requirement was
-eased.
+offset plan of release 1.1 against the requirements. Findings E1 to E5 came
+from a reading of the release 1.2 ECO plan against the requirements and the
+released project. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +188,56 @@ eased.
        with the 10% early derate).
      - run r19 (read hold of 1.0, 178 ps or more); run r23 (read hold after
        the offsets, 130 ps or more at FF after routing)
+   * - E1
+     - A configuration includes the locked limits of its own name, so the
+       ECO's configuration could not pass the lock check.
+     - high
+     - ``signoff/gfe_eco1.limits.toml`` is locked and holds the bars of
+       ``gfe``.
+     - the lock group of ``gfe_eco1`` in CI
+   * - E2
+     - A set taken from ``ev_sync_loss`` raises the bit one cycle before
+       ``SYNC_LOSS`` moves. A clearing write in the next cycle then loses a
+       loss, and a read shows the bit without the count. The testbench cannot
+       place the cycle, because the loss and the write reach the core through
+       the input FIFO and a two-flop synchronizer.
+     - medium
+     - The bit is set from the loss counter's registered step. The rule is
+       stated at the ports, and the testbench accepts either value for a loss
+       between the rise of ``reg_req`` and that of ``reg_ack``. The exact edge
+       is held by assertions in ``gfe_regs_core``.
+     - the patched testbench on the RTL and on the ECO netlist, and the
+       assertions in every bench run
+   * - E3
+     - The 1.1 final database is filled and has no free site. New cells could
+       only go where fill is taken out, which a placement keep and a "no cell
+       removed" goal would count, or they would force legalization to move
+       cells. The finish stage's wiring and antenna checks would not run
+       again.
+     - medium
+     - Only the fill under the new cells is removed, and the gaps are filled
+       again. The goals count cells other than fill, and the wiring and
+       antenna checks run again on the ECO database. The fix first listed the
+       fill in the frozen ``except`` list, but sign-off's frozen check counts
+       no fill and fails an ``except`` name that matches no change, so fill is
+       not listed.
+     - the frozen check of ``gfe_eco1`` and the ECO run record (run r27)
+   * - E4
+     - One more flop breaks the scan check, which reads the chain lengths
+       from the stitch log (1,664 for the chain that the flop joins, against
+       1,665 in the ECO netlist), and flips that chain's inversion, while the
+       integration notes say that the lengths did not change.
+     - medium
+     - The ECO stage logs every chain's length, and the ECO's scan check
+       reads that log. The integration notes give the new length and
+       polarity.
+     - the scan shift check of the ECO netlist in ``make signoff``
+   * - E5
+     - The interface notes say that ``STATUS`` is read-only, that a write to a
+       read-only register is ignored and that a read after a write returns
+       the written value. After a write of 0x4 to ``STATUS``, bit 2 reads 0,
+       against all three.
+     - low
+     - Bit 2 is write 1 to clear from release 1.2 and reads 0 in 1.1. The
+       rule that a read returns the written value holds for ``CONFIG`` only.
+     - the register checks of the patched testbench

@@ -9,9 +9,14 @@ figures come from the routed block of release 1.1 (run r23) and its sign-off.
 Hand-off
 --------
 
-``make handoff`` writes the views into ``build/handoff`` from the final
-layout. The abstract and the four timing models are also kept in ``views/``,
-and sign-off checks that they equal a fresh build.
+``make handoff`` writes the views of release 1.1 into ``build/handoff`` from
+its final layout, and ``make signoff_eco1_views`` writes those of release 1.2
+into ``build/gfe_eco1/handoff`` from the ECO's layout. The abstract and the
+timing models are also kept in ``views/`` (1.1) and ``views/gfe_eco1/`` (the
+models of 1.2), and sign-off checks that each equals a fresh build. The ECO
+leaves the abstract as it was, so release 1.2 hands off the LEF of 1.1, and
+sign-off holds the rebuilt one to it. The models of 1.2 differ from those of
+1.1 only in the last digit of some figures.
 
 =======================  ===========================================================
 file                     contents
@@ -143,8 +148,8 @@ the reset takes effect through two or three clock cycles of its synchronizer.
 - ``rst_otn_n`` alone clears the input FIFO on both sides and drops the frame
   in progress. Stored frames are still sent.
 - ``rst_core_n`` alone clears every ``clk_core`` register, stored frames,
-  counters and ``CONFIG`` included. ``shim_valid`` is 0 and ``shim_request``
-  is ignored while it lasts.
+  counters, ``CONFIG`` and ``STATUS.sync_lost`` included. ``shim_valid`` is 0
+  and ``shim_request`` is ignored while it lasts.
 - ``rst_reg_n`` alone holds ``reg_ack`` at 0 and abandons an access in
   progress.
 
@@ -157,21 +162,31 @@ Scan
 Ten chains of scan flops shift at 250 MHz, each on its own domain's clock pin.
 ``scan_en`` is timed as a port in shift mode against all three clocks, with
 1.6 ns of the 4 ns cycle outside the block (0 ps minimum), and must be held at
-0 in functional operation. Every chain starts and ends on a south pin and
-inverts its data, since the scan flops have only an inverted output. Since
-release 1.1 the chains are stitched again after the clock tree, so that each
-hop stays on one clock leaf; the order of the flops changed, the chains'
-lengths and ports did not, and each ``scan_in`` now enters through a buffer at
-its pin.
+0 in functional operation. Every chain starts and ends on a south pin. The
+scan flops have only an inverted output, so each flop inverts the data and a
+chain with an odd number of flops inverts it from end to end. Since release
+1.1 the chains are stitched again after the clock tree, so that each hop
+stays on one clock leaf; the order of the flops changed from 1.0, the chains'
+lengths and ports did not, and each ``scan_in`` enters through a buffer at its
+pin.
 
-=======  ========  ======  ========================
-chain    clock     flops   ports
-=======  ========  ======  ========================
-0 to 6   clk_core  1,664   ``scan_in[n]``, ``scan_out[n]``
-7        clk_core  1,661   ``scan_in[7]``, ``scan_out[7]``
-8        clk_otn   287     ``scan_in[8]``, ``scan_out[8]``
-9        clk_reg   68      ``scan_in[9]``, ``scan_out[9]``
-=======  ========  ======  ========================
+Release 1.2 adds one flop (``u_regs.u_core.sync_lost``) to chain 3, between
+two flops of its clock leaf, so that chain is one flop longer and its
+end-to-end inversion flips. The other chains are as in 1.1.
+
+=======  ========  ===============  ===============  ========================
+chain    clock     flops, 1.1       flops, 1.2       ports
+=======  ========  ===============  ===============  ========================
+0 to 2   clk_core  1,664, even      1,664, even      ``scan_in[n]``, ``scan_out[n]``
+3        clk_core  1,664, even      1,665, inverts   ``scan_in[3]``, ``scan_out[3]``
+4 to 6   clk_core  1,664, even      1,664, even      ``scan_in[n]``, ``scan_out[n]``
+7        clk_core  1,661, inverts   1,661, inverts   ``scan_in[7]``, ``scan_out[7]``
+8        clk_otn   287, inverts     287, inverts     ``scan_in[8]``, ``scan_out[8]``
+9        clk_reg   68, even         68, even         ``scan_in[9]``, ``scan_out[9]``
+=======  ========  ===============  ===============  ========================
+
+A chain marked even gives out at ``scan_out`` what entered at ``scan_in``; one
+marked inverts gives out its complement.
 
 Power
 -----

@@ -183,34 +183,44 @@ request must wait until ``reg_ack`` is low. The access itself is done in the
 
 Addresses are 32-bit word addresses. An address that is not in the map reads 0
 and ignores writes, and is acknowledged like any other. A write to a read-only
-register is ignored.
+register, or to a read-only bit of ``STATUS``, is ignored.
 
-=======  ==================  ====  ===========  =====================================
-address  name                type  reset        content
-=======  ==================  ====  ===========  =====================================
-0x000    ``ID``              RO    0x47464531   block identifier
-0x001    ``CONFIG``          RW    0x00002580   bits 13:0 ``max_length``, others 0
-0x002    ``STATUS``          RO    0x00000000   see below
-0x010    ``RX_FRAMES_OK``    RO    0            frames stored
-0x011    ``RX_BYTES_OK``     RO    0            bytes of the frames stored
-0x012    ``TX_FRAMES``       RO    0            frames whose terminate block was sent
-0x013    ``DROP_FCS``        RO    0            see the classification
-0x014    ``DROP_RUNT``       RO    0
-0x015    ``DROP_OVERSIZE``   RO    0
-0x016    ``DROP_THEC``       RO    0
-0x017    ``DROP_UNKNOWN``    RO    0
-0x018    ``DROP_FULL``       RO    0
-0x019    ``DROP_ABORT``      RO    0
-0x01A    ``CMF_FRAMES``      RO    0
-0x01B    ``IDLE_FRAMES``     RO    0
-0x01C    ``CHEC_CORRECTED``  RO    0            core headers corrected in SYNC
-0x01D    ``SYNC_LOSS``       RO    0            returns from SYNC to HUNT
-0x01E    ``ODU_FRAMES``      RO    0            accepted words with ``odu_frame``
-=======  ==================  ====  ===========  =====================================
+=======  ==================  =============  ===========  =====================================
+address  name                type           reset        content
+=======  ==================  =============  ===========  =====================================
+0x000    ``ID``              RO             0x47464531   block identifier
+0x001    ``CONFIG``          RW             0x00002580   bits 13:0 ``max_length``, others 0
+0x002    ``STATUS``          RO, bit 2 W1C  0x00000000   see below
+0x010    ``RX_FRAMES_OK``    RO             0            frames stored
+0x011    ``RX_BYTES_OK``     RO             0            bytes of the frames stored
+0x012    ``TX_FRAMES``       RO             0            frames whose terminate block was sent
+0x013    ``DROP_FCS``        RO             0            see the classification
+0x014    ``DROP_RUNT``       RO             0
+0x015    ``DROP_OVERSIZE``   RO             0
+0x016    ``DROP_THEC``       RO             0
+0x017    ``DROP_UNKNOWN``    RO             0
+0x018    ``DROP_FULL``       RO             0
+0x019    ``DROP_ABORT``      RO             0
+0x01A    ``CMF_FRAMES``      RO             0
+0x01B    ``IDLE_FRAMES``     RO             0
+0x01C    ``CHEC_CORRECTED``  RO             0            core headers corrected in SYNC
+0x01D    ``SYNC_LOSS``       RO             0            returns from SYNC to HUNT
+0x01E    ``ODU_FRAMES``      RO             0            accepted words with ``odu_frame``
+=======  ==================  =============  ===========  =====================================
 
 ``STATUS`` holds the delineation state in bits 1:0 (0 HUNT, 1 PRESYNC, 2
-SYNC), the UPI of the last client management frame in bits 15:8 and, in bit
-16, a flag that is set by the first client management frame after reset.
+SYNC), ``sync_lost`` in bit 2, the UPI of the last client management frame in
+bits 15:8 and, in bit 16, a flag that is set by the first client management
+frame after reset.
+
+``STATUS.sync_lost`` latches the losses of SYNC, so that software polling
+``STATUS`` sees a loss between two polls without keeping the last value of
+``SYNC_LOSS``. It is set at the ``clk_core`` edge at which ``SYNC_LOSS`` counts
+a loss, and by nothing else. A write to ``STATUS`` with data bit 2 at 1 (a
+clearing write) clears it, and a write with bit 2 at 0 leaves it. Every other
+bit of ``STATUS`` is read-only. The bit resets to 0, so ``STATUS`` still resets
+to 0x00000000. This holds from release 1.2. In release 1.1 bit 2 reads 0 and
+a write to ``STATUS`` is ignored.
 
 The counters are 32 bits wide, count up, wrap at 2^32 and are not cleared by a
 read. ``max_length`` applies to frames whose length check is made after the
@@ -227,9 +237,21 @@ Where requests meet
 - A frame whose end meets a full descriptor store is dropped and counted in
   ``DROP_FULL``, even if a descriptor is freed in the same cycle.
 - A write and a read of one register are two accesses of the port, done in the
-  order of the handshake. The read returns the written value.
+  order of the handshake. For ``CONFIG`` the read returns the written value.
+  After a clearing write, a read of ``STATUS`` shows ``sync_lost`` at 0 unless
+  a loss was counted at the edge of the write's ``clk_core`` part or later.
 - A write to ``CONFIG`` in the cycle in which a frame's length is checked does
   not apply to that frame.
+- ``STATUS.sync_lost`` is set at the edge at which ``SYNC_LOSS`` counts the
+  loss. A read whose ``clk_core`` part is performed at that edge returns the
+  old value of the bit, as a counter read does, and the next read shows both.
+- A loss counted at the edge at which a clearing write's ``clk_core`` part is
+  performed wins, and ``sync_lost`` stays set, so no loss is missed. A loss
+  counted before that edge is cleared by the write.
+- As seen at the ports, a loss counted before the host raises ``reg_req`` for
+  a clearing write is cleared, and one counted after ``reg_ack`` rises stays
+  set. A loss between the rise of ``reg_req`` and that of ``reg_ack`` may read
+  either way.
 
 Resets
 ------
@@ -244,19 +266,24 @@ reset              effect
 ``rst_otn_n``      ODU words are discarded from the reset until the input FIFO
                    has been cleared on both sides. The ``clk_core`` side drops
                    the frame in progress (``DROP_ABORT``), returns delineation to
-                   HUNT and keeps everything stored, its counters and its
-                   configuration. Frames already stored are sent as usual.
+                   HUNT and keeps everything stored, its counters, its
+                   configuration and ``STATUS.sync_lost``. Frames already
+                   stored are sent as usual. This return to HUNT is not
+                   counted in ``SYNC_LOSS`` and does not set ``sync_lost``. As
+                   at any other time, the bit is set by a loss that
+                   ``SYNC_LOSS`` counts and by no other.
 ``rst_core_n``     Everything on ``clk_core`` returns to its reset state:
-                   stored frames are lost, counters and ``CONFIG`` are cleared
-                   to their reset values and delineation restarts in HUNT. While
-                   it lasts ``shim_valid`` is 0 and ``shim_request`` is
-                   ignored, ODU words are discarded, and ``reg_ack`` does not
-                   rise for an access whose ``clk_core`` part had not been
-                   done before the reset. The input FIFO is cleared on both
-                   sides.
+                   stored frames are lost, counters, ``CONFIG`` and
+                   ``STATUS.sync_lost`` are cleared to their reset values and
+                   delineation restarts in HUNT. While it lasts
+                   ``shim_valid`` is 0 and ``shim_request`` is ignored, ODU
+                   words are discarded, and ``reg_ack`` does not rise for an
+                   access whose ``clk_core`` part had not been done before the
+                   reset. The input FIFO is cleared on both sides.
 ``rst_reg_n``      ``reg_ack`` is 0 while it lasts. An access in progress is
                    abandoned. If its ``clk_core`` part had been done, a write
-                   has taken effect. Nothing else changes.
+                   has taken effect, and a clearing write to ``STATUS`` has
+                   cleared ``sync_lost``. Nothing else changes.
 =================  ==============================================================
 
 The input FIFO is cleared by a four-phase handshake between the two domains,

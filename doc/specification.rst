@@ -332,7 +332,9 @@ took 5,192 hold buffers over 7,689 such hops (run r19). Each domain's leaves
 are taken west to east and cut into chains of the first stitch's lengths, so a
 leaf is split only where a chain ends. Each chain climbs the west half of its
 leaves and comes back down the east half, and runs through each leaf from the
-flop nearest to where it came in. 637 of the 13,654 hops now join two leaves.
+flop nearest to where it came in. 637 of the 13,654 hops of release 1.1 join
+two leaves. The flop of release 1.2 splits a hop within one leaf (ECO), so
+637 of the 13,655 hops of release 1.2 do.
 No chain crosses a domain or ends on a synchronizer's first stage. The clock
 gates are ``ICGx1`` cells whose test enable is ``scan_en``.
 
@@ -461,6 +463,210 @@ estimate; each target is set again after every pass. At the placement estimate
 the hung clk_core sinks read 7 ps later against the rest than once routed and
 extracted (run r21), so the stage aims each clk_core sink 7 ps later than its
 listed offset.
+
+Latched loss of SYNC
+--------------------
+
+``SYNC_LOSS`` counts every return from SYNC to HUNT, but software that polls
+``STATUS`` cannot see a loss between two polls unless it keeps the counter's
+last value. From release 1.2, ``STATUS`` bit 2 (``sync_lost``) latches every
+loss that the counter counts, and a write of 1 to the bit clears it. The
+interface note (Register port, Where requests meet and Resets) gives the rules
+at the ports. In release 1.1 the bit reads 0.
+
+The function is one flop in ``gfe_regs_core``, ``u_regs.u_core.sync_lost``,
+on ``clk_core`` with the unit's synchronous reset:
+
+- Set. ``gfe_counter`` has a new output ``counting``, which is 1 when its
+  registered step is nonzero, so the count moves at the next edge. The flop
+  sets from the loss counter's ``counting`` and rises at the edge at which
+  ``SYNC_LOSS`` moves. ``ev_sync_loss`` comes one cycle earlier, and a set
+  taken from it would let a clearing write in the next cycle lose a loss that
+  the counter then counts.
+- Clear. A write performed at address 0x002 with data bit 2 at 1 (a clearing
+  write) clears the flop. The set takes priority, so a loss counted at the edge of a clearing
+  write leaves the bit set.
+- Read. The flop is bit 2 of the read value at 0x002, where the old read value
+  has a 0. A read samples it before the edge, as it samples the counters.
+- Reset. ``rst_core_n`` clears it to 0, so ``STATUS`` keeps its reset value.
+  ``rst_otn_n`` and ``rst_reg_n`` do not reach it.
+
+The testbench cannot place a loss and a write in a chosen ``clk_core`` cycle,
+because both reach the core through the input FIFO and a two-flop
+synchronizer. It checks the rule as seen at the ports and accepts either value
+for a loss between the rise of ``reg_req`` and that of ``reg_ack`` of a
+clearing write. Five assertions in ``gfe_regs_core`` hold the exact edge in
+every bench run:
+
+===================================  ===============================================
+assertion                            property
+===================================  ===============================================
+``core_sync_lost_set``               the bit is set after every edge at which
+                                     ``SYNC_LOSS`` moves
+``core_sync_lost_rises_with_count``  it rises only with ``SYNC_LOSS``
+``core_sync_lost_loss_wins``         a loss and a clearing write at one edge leave
+                                     it set
+``core_sync_lost_clear``             a clearing write without a loss clears it
+``core_sync_lost_falls_on_clear``    it falls only after a reset or a clearing
+                                     write
+===================================  ===============================================
+
+Sign-off allows twelve bench runs and the design description already holds
+twelve, so the checks of the bit were added to existing runs. They cover
+register accesses, a loss of delineation, each reset alone in mid-traffic and
+an access in the first cycle after each reset.
+
+The new logic lies in the register unit. It is a 12-bit decode of address
+0x002, a clear of three gates, a test of the loss counter's four step bits,
+two gates of next state and two of read term. Its paths are short against the
+888.9 ps cycle, and the edit left the block's worst slacks where they were.
+The figures are from the router's extraction (run r27):
+
+=======================================  ===============  ==============
+figure                                   before the edit  after the edit
+=======================================  ===============  ==============
+setup, func, SS                          31.37 ps         31.36 ps
+hold, func, FF                           9.62 ps          9.62 ps
+hold, shift, FF                          4.08 ps          4.08 ps
+setup through the new cells, SS          -                214.6 ps
+hold through the new cells, FF           -                17.6 ps
+=======================================  ===============  ==============
+
+The worst new setup path runs from the captured address to
+``access_rdata[2]``, and the worst new hold path is the scan hop out of the
+new flop.
+
+ECO
+---
+
+Release 1.2 is made as an ECO on the routed database of release 1.1, not by a
+new implementation. The released sources stay as they are (RTL freeze), and
+the change is kept as patches that are applied to a copy of them.
+
+- The base is release 1.1's final database (``build/gfe/6_final.odb``) with
+  its extraction. ``make`` rebuilds it with the unchanged flow from the
+  unchanged RTL, testbench, cases, constraints and scripts, and
+  ``signoff/gfe.toml`` keeps signing off release 1.1 from the same checkout.
+- ``eco/eco1/`` holds ``rtl.patch`` (the flop with its set, clear and read
+  term in ``gfe_regs_core.sv``, and the output ``counting`` of
+  ``gfe_counter.sv``), ``model.patch`` (reference model), ``bench.patch``
+  (testbench) and ``cases.patch`` (the cases that the patched model
+  regenerates).
+- ``make eco1_src`` (``eco/eco1.mk``) copies the released sources to
+  ``build/gfe_eco1/src`` and applies the patches. The copy's design
+  description, ``build/gfe_eco1/design.json``, names the copied files from the
+  project's root.
+- The patched RTL is synthesized again with the unchanged script and settings
+  (``build/gfe_eco1/synth/gfe.v``). Sign-off proves the ECO netlist against
+  that netlist (equiv) and against the patched RTL (rtl).
+
+The ECO stage, ``eco/eco1/eco.tcl`` (``make eco1``), is named ``7_eco`` and
+writes ``build/gfe_eco1/7_eco.{odb,def,v,spef,gds}``. It opens the 1.1 final
+database and its extraction and takes these steps:
+
+1. The existing nets are found by query. Registers are found by their RTL
+   names, which synthesis keeps. Each scan flop has only an inverted output
+   (QN), so the edit takes every register as its complement. The core reset
+   net is found by walking the reset synchronizer's buffer tree with polarity,
+   and the nearest net of the right polarity is taken.
+2. Thirteen cells are added by name (table below). Each gate is named after
+   the net that it drives, with ``_gate`` after it.
+3. The database is filled, so each new cell takes the nearest run of fill wide
+   enough for it, near the mean of the pins that it joins. Only that fill is
+   removed, and the gaps left over are filled again. No other cell of the start
+   database is moved or removed.
+4. The flop hangs on the nearest leaf of the register unit's ungated
+   ``clk_core`` tree.
+5. The flop joins that leaf's scan chain, between the two flops of the leaf
+   whose hop it lengthens least. One more flop flips the chain's inversion
+   from end to end, since the scan flops have only an inverted output. The
+   stage then walks every chain back from its scan output and logs each
+   chain's length as the stitch does, and the scan shift check of the ECO
+   netlist reads that log.
+6. The router follows the edits incrementally, and only the new nets and those
+   touched by the edit are routed. The two nets that lost a pin (the old read
+   value and the scan hop) lose their wires first. The others keep theirs, and
+   the router joins the new pins to them.
+7. Timing repair, where it is needed, touches only the ECO's cells and nets.
+8. The finish stage's wiring and antenna checks run again on the ECO
+   database, and the GDS is written from it.
+
+==================================  ========  ==================================================
+cell in ``u_regs.u_core``           type      function
+==================================  ========  ==================================================
+``sync_lost``                       SDFHx1    the flop
+``sync_lost_decode_low_gate``       AND4x1    address bits 0 and 2 to 4 at 0
+``sync_lost_decode_middle_gate``    AND4x1    address bits 5 to 8 at 0
+``sync_lost_decode_high_gate``      AND3x1    address bits 9 to 11 at 0
+``sync_lost_decode_gate``           AND3x1    the three above
+``sync_lost_clear_access_gate``     NOR2x1    perform and write
+``sync_lost_clear_data_gate``       NOR2x1    data bit 2 and address bit 1
+``sync_lost_clear_gate``            AND3x1    the clear, a performed write to 0x002 with data
+                                              bit 2 at 1
+``sync_lost_no_step_gate``          AND4x1    no step, the loss counter's four registered step
+                                              bits at 0
+``sync_lost_kept_clear_gate``       OA21x2    the flop's complement or the clear, with no step
+``sync_lost_next_gate``             NOR2x1    the next state, with the core reset
+``sync_lost_read_select_gate``      NOR2x1    address bit 1 and the flop
+``sync_lost_read_bit_gate``         AO21x1    the read term ANDed with the decode and ORed into
+                                              the old bit-2 read value ahead of
+                                              ``access_rdata[2]``
+==================================  ========  ==================================================
+
+The registers are read from their inverted outputs, so a NOR2 of two of them
+gives the AND of their true values. The OA21 forms the complement of the next
+state without reset, and the NOR2 with the core reset turns it back.
+
+In ECO 1 the flop hangs on ``clknet_leaf_262_clk_core``, whose driver is
+1.9 um away, and lengthens a hop of that leaf by 0.5 um. That hop is in chain
+3 (``clk_core``), which grows from 1,664 to 1,665 flops and is inverted from
+end to end in 1.2 but not in 1.1. The stage took out 53 fill cells under the
+new cells and added 5 in the gaps, and no timing repair was needed (run r27).
+
+The ECO has its own sign-off configuration, ``signoff/gfe_eco1.toml`` at
+level ``gfe_eco1``. It includes the bump sources and
+``signoff/gfe_eco1.limits.toml``, which is locked and holds exactly the bars
+of ``gfe``. It names the patched design description, the resynthesized
+netlist and the ECO's DEF and GDS. Its ``[frozen]`` table compares the layout
+with the 1.1 final DEF and keeps ports, pins, pin order, outline, placement
+and the clock tree, with the new flop in ``except`` as the one new sink of the
+``clk_core`` tree. Logic and the netlist change by design and are not kept.
+Sign-off's frozen check counts no fill cell, in placement or in its figures,
+and fails an ``except`` name that matches no change, so the fill is not
+listed. The stage's own log counts it instead.
+
+The goals count cells other than fill, and every target of release 1.1 is
+kept. The table gives them beside the figures of the first sign-off of the
+ECO layout (run r27). In that run the frozen check passed once the fill entry
+had been taken out of ``except``, and the equiv and rtl checks passed.
+
+==================  ===========  =========================================
+figure              goal         r27
+==================  ===========  =========================================
+``cells_moved``     0            0
+``cells_removed``   0            0
+``cells_added``     at most 60   13
+``cells_resized``   -            0
+``nets_rerouted``   at most 300  38 (13 new, 24 touched, 1 neighbour)
+router violations   -            0
+wiring faults       -            0
+antenna violations  -            0
+==================  ===========  =========================================
+
+``make signoff`` rebuilds release 1.1 and then the ECO from a clean checkout.
+It runs both configurations and the project's own checks (clock tree, cell
+share, scan shift, four-state reset and views) on both. The hand-off views of
+1.2 come from the ECO database, and the LEF must not change. CI applies the
+patches, runs the ECO's model, cases and testbench, and runs
+``signoff run signoff/gfe_eco1.toml --only lock,design,bench``.
+
+A later ECO is made in the same way. It has a new folder ``eco/ecoN/`` with
+its patches and script, its ``eco/ecoN.mk``, and its own configuration
+``signoff/gfe_ecoN.toml`` with locked limits ``signoff/gfe_ecoN.limits.toml``.
+Its start database is named in ``[frozen]``, and its steps are added to
+``make signoff``. The RTL, testbench, cases, constraints and scripts of the
+released base stay as they are, so that ``make`` still rebuilds that
+database.
 
 Sizes and margins
 -----------------
