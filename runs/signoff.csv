@@ -13,3 +13,17 @@ gfe,setup_slack_ns,0.038748
 gfe,synth_cells,68065
 gfe,timed_endpoints,72447
 gfe,wire_length_um,719958
+gfe_eco1,bench_client_bytes_per_cycle,28.64
+gfe_eco1,cell_area_um2,11540.4
+gfe_eco1,core_area_um2,44401.7
+gfe_eco1,die_area_um2,46351.2
+gfe_eco1,excepted_endpoints,326
+gfe_eco1,exceptions,25
+gfe_eco1,hold_slack_ns,0.00382
+gfe_eco1,max_delays_ns,5.8889
+gfe_eco1,period_ns,0.8889
+gfe_eco1,power_mw,169.119
+gfe_eco1,setup_slack_ns,0.038121
+gfe_eco1,synth_cells,68265
+gfe_eco1,timed_endpoints,72452
+gfe_eco1,wire_length_um,720201
