@@ -4,7 +4,9 @@ Dupnitsa-GFE integration notes
 ``gfe`` is one flat hard block. The gateway places eight of them, each beside
 its ODU demapper on the west and its FlexE shim on the east. These notes give
 what the top level needs to place, clock, time, power and test the block. The
-figures come from the routed block of release 1.1 (run r23) and its sign-off.
+figures come from the routed block of release 1.2, the ECO on the 1.1 layout
+(runs r27 and r28), and its sign-off. Where release 1.1 differs, the text
+says so.
 
 Hand-off
 --------
@@ -73,13 +75,15 @@ Clocks
 their south pin with a nominal insertion delay of 310 ps at SS. ``clk_reg``
 (4 ns) has a small tree with no window. Every latency below is taken midway
 between early and late arrival under the 5% derates, from the project's
-clock-tree check on sign-off's extraction (run r23).
+clock-tree check on sign-off's extraction (run r28). Release 1.2 adds one
+clk_core flop to 1.1's 13,309 and leaves every other figure of the table as
+it was (run r23).
 
 ========  ======  ======  ======  =====  ==============  ==============  ==============  =====  ======
 clock     corner  flops   macros  gates  port registers  flops           macros          mean   spread
 ========  ======  ======  ======  =====  ==============  ==============  ==============  =====  ======
-clk_core  SS      13,309  23      142    312.3 to 333.4  304.2 to 334.2  236.6 to 298.3  317.4  30.0
-clk_core  FF      13,309  23      142    187.6 to 207.7  185.4 to 208.0  139.7 to 179.5  195.4  22.6
+clk_core  SS      13,310  23      142    312.3 to 333.4  304.2 to 334.2  236.6 to 298.3  317.4  30.0
+clk_core  FF      13,310  23      142    187.6 to 207.7  185.4 to 208.0  139.7 to 179.5  195.4  22.6
 clk_otn   SS      287     6       0      313.5 to 317.8  313.5 to 317.8  244.7 to 260.6  315.6  4.4
 clk_otn   FF      287     6       0      190.4 to 195.0  190.4 to 195.0  141.0 to 159.9  192.7  4.7
 ========  ======  ======  ======  =====  ==============  ==============  ==============  =====  ======
@@ -129,7 +133,8 @@ small top with a register outside every port group, clocked at the nominal
 310 ps and given the specification's budgets, and the same top was timed with
 the flat netlist and its SPEF in place of the model (``make check_views``). In
 both modes at SS and FF, no model gave a setup or hold slack more than 0.93 ps
-better than the flat netlist at any port group (52 figures, run r23).
+better than the flat netlist at any port group (52 figures, run r23 for 1.1
+and run r27 for 1.2).
 
 A model is written for each mode, so the scan ports have arcs only in the
 shift models. The setup and hold arcs of the inputs hold the block's 5%
@@ -193,7 +198,7 @@ Power
 
 The block has one supply, VDD, and ground, VSS. At the workload's activity it
 draws 169.1 mW at the typical corner (0.70 V), about 242 mA on each rail, of
-which 127 mW are the macros (run r23). The static IR analysis fed each rail
+which 127 mW are the macros (run r23, and the same in 1.2, run r28). The static IR analysis fed each rail
 from a bump every 50 um, modelled by the points where the M9 straps cross under
 a 16 um pad, and read 2.47% on VDD and 1.11% on VSS. Drops of the two levels
 add, so the top's grid may use at most 0.53% on VDD and 1.89% on VSS to keep the 3%

@@ -685,8 +685,9 @@ and 77,000 instances placed.
 figure                         value                               run
 =============================  ==================================  ========
 standard cells after routing   12,394 um2 (1.0), 11,539 um2 (1.1)  r11, r23
+                               11,540 um2 (1.2)                    r28
 hold buffers after routing     989.8 um2, 7.99% (1.0)              r14
-                               141.6 um2, 1.23% (1.1)              r23
+                               141.6 um2, 1.23% (1.1 and 1.2)      r23, r27
 macros                         11,937 um2                          r06
 core at 52%                    297.92 x 149.04 um (44,402 um2)     r11
 die                            302.24 x 153.36 um (46,351 um2)     r11
@@ -695,7 +696,7 @@ utilization after placement    52.1%                               r11
 descriptors                    256, plus up to 4 held ahead
 static IR estimate             2.26% VDD, 1.96% VSS of 0.70 V      r06
 static IR drop at sign-off     2.48% VDD, 0.97% VSS (1.0)          r11
-                               2.47% VDD, 1.11% VSS (1.1)          r23
+                               2.47% VDD, 1.11% VSS (1.1 and 1.2)  r23, r28
 =============================  ==================================  ========
 
 The descriptor count follows from the longest wait. A 9,600-byte frame takes
