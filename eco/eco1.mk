@@ -136,3 +136,10 @@ eco1_views: $(ECO1_VIEWS)
 views/gfe_eco1/%.lib: $(ECO1_HANDOFF)/%.lib
 	@mkdir -p $(@D)
 	cp $< $@
+
+# PICTURE
+# The router draws no pictures, so openroad renders the ECO's DEF.
+.PHONY: eco1_picture
+eco1_picture: $(ECO1)/7_eco.def
+	PICTURE_DEF=$(ECO1)/7_eco.def PICTURE_PNG=runs/gfe_final.png PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(ECO1)/picture.log 2>&1
