@@ -47,3 +47,6 @@ r25,492d08c,sign-off,38.7,0.0,3.8,,0,11538.9,,,release 1.1: signoff run --releas
 r26,c22cbd7 work tree,layout,,,,,,11538.9,,,flow code folded (one chain-end rule; restitch reuses center); rebuild from the floorplan gave the final DEF of r23 byte for byte (85f9bb0d); CI passed in 7.5 min
 r27,3d13619,eco,31.4,0.0,4.1,,0,11540.4,,,ECO 1 stage on the 1.1 final database: 13 cells added (0 moved/removed/resized); 38 nets rerouted; router extraction; layout groups of gfe_eco1 passed; see r27_eco1.rst
 r28,85623be,sign-off,38.1,0.0,3.8,,0,11540.4,,,ECO level gfe_eco1: signoff --record SIGNOFF PASS (30 passed); frozen and goals pass (13 added, 0 moved/removed, 38 nets rerouted); see r28_eco1_signoff.rst
+r29,ded64fa,sign-off,38.1,0.0,3.8,,0,11540.4,,,release 1.2: make signoff from a fresh clone; every step of 1.1 and of the ECO passed; layouts as r23 and r28; see r29_release.rst
+r30,ded64fa,sign-off,38.7,0.0,3.8,,0,11538.9,,,release 1.2: signoff run signoff/gfe.toml --release; SIGNOFF PASS with nothing open; see r29_release.rst
+r31,ded64fa,sign-off,38.1,0.0,3.8,,0,11540.4,,,release 1.2: signoff run signoff/gfe_eco1.toml --release; SIGNOFF PASS with nothing open; see r29_release.rst

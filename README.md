@@ -9,21 +9,29 @@ macros, built for 1.125 GHz at SS, 0.63 V, 100 C.
 
 ![routed layout](runs/gfe_final.png)
 
-**Status: release 1.2 candidate at commit ded64fa; its release runs are in
-progress.** Release 1.2 adds one function, a latched loss of SYNC in `STATUS`
-bit 2, as an ECO on the routed database of release 1.1: thirteen cells added,
-no cell moved or removed, 38 nets rerouted. Both sign-off configurations pass:
-`gfe` signs off release 1.1 as before, and `gfe_eco1` signs off the ECO (run
-r28, `signoff run --record`: SIGNOFF PASS, 30 passed, at commit 85623be). The
-figures below come from run r28 unless a row names another run. The RTL of
-`rtl/` is frozen at e53a761, and the outline with it; the ECO's changes to RTL,
-model, bench and cases are patches in `eco/eco1/`.
+**Status: released as 1.2** (commit ded64fa, tagged `v1.2`, runs r29 to
+r31). Release 1.2 adds one function, a latched loss of SYNC in `STATUS` bit 2,
+as an ECO on the routed database of release 1.1: thirteen cells added, no cell
+moved or removed, 38 nets rerouted. Both sign-off configurations pass: `gfe`
+signs off release 1.1 as before, and `gfe_eco1` signs off the ECO. The
+figures below come from run r28 (work tree at commit 85623be, `signoff run
+signoff/gfe_eco1.toml --record`: SIGNOFF PASS, 30 passed), whose layout the
+release run r29 rebuilt byte for byte from a fresh clone of ded64fa, unless a
+row names another run. Later commits change documents, the picture and the
+make rule that draws it.
+The RTL of `rtl/` is frozen at e53a761, and the outline with it; the ECO's
+changes to RTL, model, bench and cases are patches in `eco/eco1/`.
 
 ## Release 1.2
 
-Release 1.2 is made on the 1.1 final database, which `make` rebuilds with the
-unchanged flow; the specification (Latched loss of SYNC, and ECO) and the
-interface note (Register port) give the function and the rules.
+Release 1.2 is commit ded64fa, tagged `v1.2`. In a fresh clone of it, `make
+signoff` rebuilt release 1.1 and the ECO and passed every step of both (run
+r29), and `signoff run --release` ended in SIGNOFF PASS with nothing open for
+`gfe` (run r30) and for `gfe_eco1` (run r31); the three are recorded in
+`runs/r29_release.rst`. It is made on the 1.1 final database, which `make`
+rebuilds with the unchanged flow; the specification (Latched loss of SYNC,
+and ECO) and the interface note (Register port) give the function and the
+rules.
 
 - **Function.** `STATUS.sync_lost` (bit 2) is set at the edge at which
   `SYNC_LOSS` counts a loss and cleared by a write of 1; a loss at the edge of
@@ -46,8 +54,8 @@ interface note (Register port) give the function and the rules.
   hold, power, IR and the clock trees as in 1.1. The LEF is unchanged; the
   models differ from 1.1's in the last digit of some figures.
 
-The records are `runs/r27_eco1.rst` (the ECO stage and its layout checks) and
-`runs/r28_eco1_signoff.rst`.
+The records are `runs/r27_eco1.rst` (the ECO stage and its layout checks),
+`runs/r28_eco1_signoff.rst` and `runs/r29_release.rst`.
 
 ## Release 1.1
 
@@ -107,7 +115,7 @@ level.
 
 | target | required | measured (1.2) | run |
 |---|---|---|---|
-| SIGNOFF PASS | `gfe` and `gfe_eco1` | `gfe_eco1` 30 passed; `gfe` 29 passed (1.1) | r28; r23 |
+| SIGNOFF PASS | `gfe` and `gfe_eco1` | `gfe_eco1` 30 passed (r28, r31 with `--release`); `gfe` 29 passed (r30 with `--release`) | r28, r30, r31 |
 | setup at SS, sign-off, both modes | met | +38.1 ps (func), +741.7 ps (shift) | r28 |
 | hold at SS and FF, sign-off, both modes | met | +8.1 ps func FF, +3.8 ps shift FF, +29.4 ps func SS | r28 |
 | ECO: start cells moved, removed | 0 | 0 moved, 0 removed, 0 resized | r28 |
@@ -153,7 +161,7 @@ flat netlist within 0.93 ps at every port group; the floorplan and scan check,
 the four-state reset check, the scan shift through all ten chains, and the
 clock-tree, cell-share and view checks, each seen to fail on its bad inputs;
 the ECO of release 1.2 with its patches, stage, own configuration and goals
-(SIGNOFF PASS in r28), the scan shift of the ECO netlist against the ECO's
+(SIGNOFF PASS in r28, r29 and r31), the scan shift of the ECO netlist against the ECO's
 chain log (the 1.1 log fails it, r27) and the reset check on the patched RTL.
 
 Open and left out:
