@@ -119,12 +119,14 @@ check: $(BUILD)/3_3_placed.odb
 	  || { grep -h "^FAIL\|checks:\|rror" $(REPORTS)/check_floorplan.log; exit 1; }
 	@grep -h "^chain\|^utilization\|checks:" $(REPORTS)/check_floorplan.log
 
-# The router draws no pictures, so openroad renders the DEF.
+# The router draws no pictures, so openroad renders a DEF: $(1) into $(2), $(3) pixels wide, logging to $(4).
+picture_run = PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(3) QT_QPA_PLATFORM=offscreen \
+  openroad -exit -no_init scripts/layout_picture.tcl > $(4) 2>&1
+
 picture: $(BUILD)/3_3_placed.odb
 	@mkdir -p runs
 	@rm -f runs/gfe_placed.png
-	PICTURE_DEF=$(BUILD)/3_3_placed.def PICTURE_PNG=runs/gfe_placed.png PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+	$(call picture_run,$(BUILD)/3_3_placed.def,runs/gfe_placed.png,1600,$(BUILD)/picture.log)
 	@test -s runs/gfe_placed.png || { tail -5 $(BUILD)/picture.log; exit 1; }
 
 # Each bad case in tests/cases/ changes the design, a setting or the constraints, and must be rejected
@@ -194,19 +196,20 @@ signoff_layout: $(BUILD)/6_final.gds
 signoff_views: handoff check_views check_views_bad
 	@echo "views: $$(($$(wc -l < $(HANDOFF)/check/comparison.csv) - 1)) figures of the models within 2 ps of the flat netlist, and both bad inputs failed"
 
-# The command's exit status is 0 for an open or partial run too, so its last line is read.
+# Sign-off of configuration $(1) into folder $(2), its output kept in $(3). The command's exit status is 0
+# for an open or partial run too, so its last line is read.
+define signoff_command_run
+	signoff run $(1) -j $(THREADS) --out $(2) $(SIGNOFF_FLAGS) > $(3) 2>&1 || { tail -40 $(3); exit 1; }
+	@grep -v "^PASS\|^N/A\|^ *note:" $(3) | tail -20
+	@tail -1 $(3) | grep "^SIGNOFF PASS"
+endef
+
 signoff_command:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(REPORTS)/signoff_command.out 2>&1 \
-	  || { tail -40 $(REPORTS)/signoff_command.out; exit 1; }
-	@grep -v "^PASS\|^N/A\|^ *note:" $(REPORTS)/signoff_command.out | tail -20
-	@tail -1 $(REPORTS)/signoff_command.out | grep "^SIGNOFF PASS"
+	$(call signoff_command_run,signoff/$(TOP).toml,$(SIGNOFF_OUT),$(REPORTS)/signoff_command.out)
 
 # The clock trees are judged on the netlist and parasitics that sign-off extracted, at both corners.
 signoff_clock_tree:
-	python3 scripts/check_clock_tree.py --timer $(TIMER) --netlist $(SIGNOFF_OUT)/layout/final.v --sdc $(SDC) --offsets $(CLOCK_OFFSETS) \
-	  --slow-libs $(LIBS) --slow-spef $(SIGNOFF_OUT)/parasitics/SS.spef \
-	  --fast-libs $(FAST_LIBS) --fast-spef $(SIGNOFF_OUT)/parasitics/FF.spef \
-	  --write-table $(REPORTS)/signoff_clock_tree.csv
+	$(call clock_tree_check,$(SIGNOFF_OUT)/layout/final.v,$(SIGNOFF_OUT)/parasitics/SS.spef,$(SIGNOFF_OUT)/parasitics/FF.spef,$(REPORTS)/signoff_clock_tree.csv)
 
 signoff_cell_share: check_cell_share
 

@@ -71,9 +71,7 @@ $(ECO1)/7_eco.odb: $(ECO1)/stamps/eco | $(SS_LIBS) $(FAST_CELL_LIBS)
 $(ECO1)/7_eco.def: $(ECO1)/7_eco.odb ;
 
 $(ECO1)/7_eco.gds: $(ECO1)/7_eco.odb flow/gds.py
-	python3 flow/gds.py --def $(ECO1)/7_eco.def --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(LEFS) \
-	  --gds $(CELL_GDS) --allow-empty 'fake.*' --out $@ > $(ECO1)/7_eco_gds.log 2>&1 \
-	  || { tail -5 $(ECO1)/7_eco_gds.log; exit 1; }
+	$(call gds_merge,$(ECO1)/7_eco.def,$@,$(ECO1)/7_eco_gds.log)
 	@tail -1 $(ECO1)/7_eco_gds.log
 
 .PHONY: eco1 eco1_gds
@@ -96,16 +94,10 @@ signoff_eco1_views: $(ECO1)/7_eco.gds
 
 signoff_eco1_command: $(ECO1)/design.json $(ECO1)/synth/gfe.v
 	@mkdir -p $(REPORTS)
-	signoff run signoff/gfe_eco1.toml -j $(THREADS) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_FLAGS) > $(REPORTS)/signoff_eco1_command.out 2>&1 \
-	  || { tail -40 $(REPORTS)/signoff_eco1_command.out; exit 1; }
-	@grep -v "^PASS\|^N/A\|^ *note:" $(REPORTS)/signoff_eco1_command.out | tail -20
-	@tail -1 $(REPORTS)/signoff_eco1_command.out | grep "^SIGNOFF PASS"
+	$(call signoff_command_run,signoff/gfe_eco1.toml,$(ECO1_SIGNOFF_OUT),$(REPORTS)/signoff_eco1_command.out)
 
 signoff_eco1_clock_tree:
-	python3 scripts/check_clock_tree.py --timer $(TIMER) --netlist $(ECO1_SIGNOFF_OUT)/layout/final.v --sdc $(SDC) --offsets $(CLOCK_OFFSETS) \
-	  --slow-libs $(LIBS) --slow-spef $(ECO1_SIGNOFF_OUT)/parasitics/SS.spef \
-	  --fast-libs $(FAST_LIBS) --fast-spef $(ECO1_SIGNOFF_OUT)/parasitics/FF.spef \
-	  --write-table $(ECO1_REPORTS)/signoff_clock_tree.csv
+	$(call clock_tree_check,$(ECO1_SIGNOFF_OUT)/layout/final.v,$(ECO1_SIGNOFF_OUT)/parasitics/SS.spef,$(ECO1_SIGNOFF_OUT)/parasitics/FF.spef,$(ECO1_REPORTS)/signoff_clock_tree.csv)
 
 signoff_eco1_cell_share: $(ECO1)/7_eco.def
 	python3 scripts/check_cell_share.py --def $(ECO1)/7_eco.def --lef $(LEFS)
@@ -138,8 +130,6 @@ views/gfe_eco1/%.lib: $(ECO1_HANDOFF)/%.lib
 	cp $< $@
 
 # PICTURE
-# The router draws no pictures, so openroad renders the ECO's DEF.
 .PHONY: eco1_picture
 eco1_picture: $(ECO1)/7_eco.def
-	PICTURE_DEF=$(ECO1)/7_eco.def PICTURE_PNG=runs/gfe_final.png PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init scripts/layout_picture.tcl > $(ECO1)/picture.log 2>&1
+	$(call picture_run,$(ECO1)/7_eco.def,runs/gfe_final.png,1200,$(ECO1)/picture.log)

@@ -53,25 +53,27 @@ $(BUILD)/6_final.odb: $(STAMPS)/finish | $(SS_LIBS) $(FAST_CELL_LIBS)
 
 $(BUILD)/6_final.def: $(BUILD)/6_final.odb ;
 
-# The kit has no layout for its SRAMs and register files, so they stay empty cells in the GDS.
+# The DEF $(1) merged with the cells' GDS into $(2), logging to $(3). The kit has no layout for its SRAMs
+# and register files, so they stay empty cells in the GDS.
+gds_merge = python3 flow/gds.py --def $(1) --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(LEFS) \
+  --gds $(CELL_GDS) --allow-empty 'fake.*' --out $(2) > $(3) 2>&1 || { tail -5 $(3); exit 1; }
+
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/gds.py
-	python3 flow/gds.py --def $(BUILD)/6_final.def --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(LEFS) \
-	  --gds $(CELL_GDS) --allow-empty 'fake.*' --out $@ > $(BUILD)/6_final_gds.log 2>&1 \
-	  || { tail -5 $(BUILD)/6_final_gds.log; exit 1; }
+	$(call gds_merge,$(BUILD)/6_final.def,$@,$(BUILD)/6_final_gds.log)
 	@tail -1 $(BUILD)/6_final_gds.log
 
-# The router draws no pictures, so openroad renders the final DEF.
 final_picture: $(BUILD)/6_final.odb
-	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=runs/gfe_final.png PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init scripts/layout_picture.tcl > $(BUILD)/final_picture.log 2>&1
+	$(call picture_run,$(BUILD)/6_final.def,runs/gfe_final.png,1200,$(BUILD)/final_picture.log)
 
 # OWN CHECKS
 # On the router's own extraction, which has one RC set for both corners; sign-off's extraction is judged
 # by the full sign-off target.
+# Clock-tree check of netlist $(1) with slow and fast parasitics $(2) and $(3), writing its table to $(4).
+clock_tree_check = python3 scripts/check_clock_tree.py --timer $(TIMER) --netlist $(1) --sdc $(SDC) --offsets $(CLOCK_OFFSETS) \
+  --slow-libs $(LIBS) --slow-spef $(2) --fast-libs $(FAST_LIBS) --fast-spef $(3) --write-table $(4)
+
 check_clock_tree: $(BUILD)/6_final.odb
-	python3 scripts/check_clock_tree.py --timer $(TIMER) --netlist $(BUILD)/6_final.v --sdc $(SDC) --offsets $(CLOCK_OFFSETS) \
-	  --slow-libs $(LIBS) --slow-spef $(BUILD)/6_final.spef --fast-libs $(FAST_LIBS) --fast-spef $(BUILD)/6_final.spef \
-	  --write-table $(REPORTS)/6_final_clock_tree.csv
+	$(call clock_tree_check,$(BUILD)/6_final.v,$(BUILD)/6_final.spef,$(BUILD)/6_final.spef,$(REPORTS)/6_final_clock_tree.csv)
 
 check_cell_share: $(BUILD)/6_final.odb
 	python3 scripts/check_cell_share.py --def $(BUILD)/6_final.def --lef $(LEFS)

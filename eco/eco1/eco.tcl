@@ -260,18 +260,26 @@ set target [list [expr {round([mean [lmap term $terms {lindex $term 0}]])}] [exp
 set flop [add_cell $unit.sync_lost SDFHx1_ASAP7_75t_L [list QN $lost_n] $target]
 lassign [center $flop] flop_x flop_y
 
-set best ""
-dict for {net polarity} $reset_tree {
-  if {!$polarity} {
-    continue
+# The net among these whose driver stands nearest a point, with that distance.
+proc nearest_net {nets x y} {
+  set best ""
+  foreach net $nets {
+    lassign [center [[driver_of $net] getInst]] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
   }
-  lassign [center [[driver_of $net] getInst]] x y
-  set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-  if {$best eq "" || $distance < [lindex $best 0]} {
-    set best [list $distance $net]
+  return $best
+}
+
+set reset_high {}
+dict for {net polarity} $reset_tree {
+  if {$polarity} {
+    lappend reset_high $net
   }
 }
-set reset [lindex $best 1]
+set reset [lindex [nearest_net $reset_high $flop_x $flop_y] 1]
 add_cell $unit.sync_lost_kept_clear_gate OA21x2_ASAP7_75t_L [list A1 $lost_n A2 $clear B $no_step Y $kept_clear]
 add_cell $unit.sync_lost_next_gate NOR2x1_ASAP7_75t_L [list A $reset B $kept_clear Y $next] [list $flop_x $flop_y]
 [$flop findITerm D] connect $next
@@ -279,27 +287,19 @@ puts "eco: reset taken from [$reset getName]"
 
 # CLOCK
 # The flop hangs on the nearest leaf of the register unit's ungated clk_core tree.
-set best ""
+set unit_leaves {}
 dict for {net kind} [tree_nets clk_core] {
   if {$kind ne "leaf"} {
     continue
   }
-  set unit_leaf 0
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "CLK" && [string match $unit.* [[$iterm getInst] getName]]} {
-      set unit_leaf 1
+      lappend unit_leaves $net
       break
     }
   }
-  if {!$unit_leaf} {
-    continue
-  }
-  lassign [center [[driver_of $net] getInst]] x y
-  set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-  if {$best eq "" || $distance < [lindex $best 0]} {
-    set best [list $distance $net]
-  }
 }
+set best [nearest_net $unit_leaves $flop_x $flop_y]
 set leaf [lindex $best 1]
 [$flop findITerm CLK] connect $leaf
 lappend touched_nets $leaf
