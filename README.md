@@ -17,8 +17,9 @@ signs off release 1.1 as before, and `gfe_eco1` signs off the ECO. The
 figures below come from run r28 (work tree at commit 85623be, `signoff run
 signoff/gfe_eco1.toml --record`: SIGNOFF PASS, 30 passed), whose layout the
 release run r29 rebuilt byte for byte from a fresh clone of ded64fa, unless a
-row names another run. Later commits change documents, the picture and the
-make rule that draws it.
+row names another run. Later commits change documents and the picture, and
+c7f8eb4 folds repeated make recipes and one search of the ECO stage together;
+the ECO stage then rebuilt the same DEF, and CI passed at c7f8eb4.
 The RTL of `rtl/` is frozen at e53a761, and the outline with it; the ECO's
 changes to RTL, model, bench and cases are patches in `eco/eco1/`.
 
