@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] gfe_period.sdc]
+
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -17,24 +19,24 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # Each Gray pointer is bounded by the shorter period (clk_core), so that the skew between its bits
 # stays under one cycle of either source and the far side never samples two increments at once.
 set wr_pointer_sync [get_pins u_input_fifo.u_wr_sync.meta*/D]
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_otn] -to $wr_pointer_sync
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_otn] -to $wr_pointer_sync
 set_false_path -hold -from [get_clocks clk_otn] -to $wr_pointer_sync
 
 # Same bound for the read pointer on its way back to clk_otn.
 set rd_pointer_sync [get_pins u_input_fifo.u_rd_sync.meta*/D]
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to $rd_pointer_sync
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_core] -to $rd_pointer_sync
 set_false_path -hold -from [get_clocks clk_core] -to $rd_pointer_sync
 
 # INPUT FIFO CLEARING
 # reset_pending and clear_ack are levels held until the far side answers, so only their latency
 # matters. One clk_core period keeps the clearing time within the 24 clk_otn cycles of the interface.
 set clear_to_core [get_pins {u_input_fifo.u_clear.u_pending_sync.meta*/D u_input_fifo.u_clear.u_ack_sync.meta*/D}]
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_otn] -to $clear_to_core
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_otn] -to $clear_to_core
 set_false_path -hold -from [get_clocks clk_otn] -to $clear_to_core
 
 # clear_req is held the same way until clear_ack answers it.
 set clear_to_otn [get_pins u_input_fifo.u_clear.u_req_sync.meta*/D]
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to $clear_to_otn
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_core] -to $clear_to_otn
 set_false_path -hold -from [get_clocks clk_core] -to $clear_to_otn
 
 # REGISTER PORT HANDSHAKE
@@ -42,19 +44,19 @@ set_false_path -hold -from [get_clocks clk_core] -to $clear_to_otn
 # (LDL and other synchronizers for GALS and MCD, standard 4-phase synchronizer). One clk_core period keeps
 # an access near its six clk_reg cycles.
 set request_sync [get_pins u_regs.u_core.u_req_sync.meta*/D]
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_reg] -to $request_sync
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_reg] -to $request_sync
 set_false_path -hold -from [get_clocks clk_reg] -to $request_sync
 
 # The acknowledge takes the same bound on its way back to clk_reg.
 set acknowledge_sync [get_pins u_regs.u_ack_sync.meta*/D]
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_core] -to $acknowledge_sync
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_clocks clk_core] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks clk_core] -to $acknowledge_sync
 
 # REGISTER PORT DATA
 # Address, write flag and write data are held from the request to the acknowledge. clk_core captures them
 # two cycles after the synchronized request at the earliest, so one clk_core period is a safe bound.
 set held_request [get_cells {u_regs.access_write* u_regs.access_addr* u_regs.access_wdata*}]
-set_max_delay 888.9 -ignore_clock_latency -from $held_request -to [get_clocks clk_core]
+set_max_delay $clk_core_period -ignore_clock_latency -from $held_request -to [get_clocks clk_core]
 set_false_path -hold -from $held_request -to [get_clocks clk_core]
 
 # Read data are held from the acknowledge until the request falls, and clk_reg takes them only after the
@@ -68,7 +70,7 @@ set_false_path -hold -from $held_read_data -to [get_clocks clk_reg]
 # by its domain's period, to keep the release within the stated two or three cycles. The zero input delay
 # on the same clock only lets the timer count the pin as constrained, and the bound replaces it.
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_rst_core.u_sync.meta*/D]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_rst_core.u_sync.meta*/D]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # rst_otn_n, as above, into its clk_otn synchronizer.

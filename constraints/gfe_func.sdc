@@ -1,6 +1,8 @@
 # CLOCKS
-create_clock -name clk_core -period 888.9 [get_ports clk_core]
-set_clock_uncertainty -setup 22.2 [get_clocks clk_core]
+source [file join [file dirname [info script]] gfe_period.sdc]
+
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
+set_clock_uncertainty -setup $clk_core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
 create_clock -name clk_otn -period 1000 [get_ports clk_otn]

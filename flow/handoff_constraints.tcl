@@ -3,6 +3,8 @@ source [file join [file dirname [info script]] handoff_session.tcl]
 # PROJECT CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc constraints/gfe_$mode.sdc
+# The clk_core period of this grade, as the constraints take it, for the plain form.
+source constraints/gfe_period.sdc
 
 # REFERENCE LATENCIES
 # The port delays count from the register nearest the mean clock arrival. The timer takes that pin's late
@@ -67,6 +69,11 @@ proc plain {path} {
       set skip_blank 1
       continue
     }
+    if {[regexp {^source \[file join \[file dirname \[info script\]\] gfe_period.sdc\]$} $line]} {
+      lappend result [format "# clk_core: period %s ps, setup uncertainty %s ps." $::clk_core_period $::clk_core_setup_uncertainty]
+      continue
+    }
+    set line [string map [list {$clk_core_period} $::clk_core_period {$clk_core_setup_uncertainty} $::clk_core_setup_uncertainty] $line]
     if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> name]} {
       lappend result {*}[plain [file join [file dirname $path] $name]]
       continue
