@@ -12,10 +12,27 @@ check_placement
 check_supplies
 
 # ROUTING CHECKS
+# An open or a broken wire stops the stage.
 set opens [check_wiring]
 puts "finish: $opens wiring faults"
-set antennas [check_antennas -report_file $reports/6_final_antenna.rpt]
-puts "finish: $antennas antenna violations"
+if {$opens != 0} {
+  error "finish: $opens wiring faults"
+}
+
+# ANTENNAS
+# No LEF of the kit gives a layer an antenna ratio or a pin an antenna area, so an antenna check has
+# nothing to judge here, and sign-off reports its antenna group as not applicable. The stage stops if a
+# rule ever appears, so that the check is brought back.
+set antenna_layers 0
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer hasDefaultAntennaRule] || [$layer hasOxide2AntennaRule]} {
+    incr antenna_layers
+  }
+}
+if {$antenna_layers != 0} {
+  error "finish: $antenna_layers layers have antenna rules, and no antenna check runs"
+}
+puts "finish: antenna check not applicable, no layer of the kit has an antenna rule"
 
 # FINAL VIEWS
 # The database and DEF are written before extraction, which drops the router's patches.

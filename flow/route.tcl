@@ -13,7 +13,9 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_scenes 5_1_before
 global_route -start_incremental
+flow_hook before_setup_repair
 repair_timing -setup -setup_margin 10
+flow_hook after_setup_repair
 
 # Sign-off's extraction read FF hold 4.4 ps worse than the router's on r07 (a buffer macro's data pin),
 # so hold keeps 12 ps here.
@@ -44,7 +46,7 @@ if {[file exists $reports/5_2_route_drc.rpt]} {
   close $drc
 }
 puts "route: $violations router violations"
-check_antennas -report_file $reports/5_2_route_antenna.rpt
+# The kit has no antenna rules: the finish stage says so and stops if one appears.
 
 # The database is written before extraction, which drops the router's patches.
 save_stage 5_2_route

@@ -412,11 +412,13 @@ if {[file exists $reports/7_eco_drc.rpt]} {
 puts "eco: $violations router violations"
 
 # ROUTING CHECKS
-# As the finish stage runs them.
+# As the finish stage runs them. A router violation or a wiring fault stops the stage before anything is
+# written. The kit has no antenna rules, as the finish stage checks, so no antenna check runs.
 set opens [check_wiring]
 puts "eco: $opens wiring faults"
-set antennas [check_antennas -report_file $reports/7_eco_antenna.rpt]
-puts "eco: $antennas antenna violations"
+if {$violations != 0 || $opens != 0} {
+  error "eco: $violations router violations and $opens wiring faults"
+}
 
 # COUNTS
 # Against the start state, fill apart, as the specification's goals count.
