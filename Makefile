@@ -31,6 +31,12 @@ TT_LIBS = $(BUILD)/lib/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib \
           $(BUILD)/lib/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib \
           $(BUILD)/lib/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib \
           $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
+# A speed grade may name a faster flavour (FAST_VT = SL) that repair swaps in on late paths, at both
+# corners. Synthesis maps to the flavours above alone, and the 1.125 GHz grade names none.
+FAST_VT ?=
+FAST_VT_SS_LIBS = $(if $(FAST_VT),$(foreach kind,AO_$(FAST_VT)VT_SS_nldm_211120 INVBUF_$(FAST_VT)VT_SS_nldm_220122 \
+  OA_$(FAST_VT)VT_SS_nldm_211120 SIMPLE_$(FAST_VT)VT_SS_nldm_211120,$(BUILD)/lib/asap7sc7p5t_$(kind).lib))
+FAST_VT_LEF = $(if $(FAST_VT),$(PLATFORM)/lef/asap7sc7p5t_28_$(FAST_VT)_1x_220121a.lef)
 MACROS     = fakeram_256x64 fakeregfile_32x46 fakeram7_64x28
 MACRO_LIBS = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 MACRO_LEFS = $(foreach m,$(MACROS),$(PLATFORM)/lef/$(m).lef)
@@ -42,11 +48,19 @@ $(BUILD)/lib/%.lib: $(LIB_DIR)/%.lib.gz
 # Layout scripts read their inputs from the environment. The slow libraries go out as SLOW_LIBS, not
 # LIBS: a LIBS in the environment is linked by every generated makefile below (the bench's and the
 # sign-off's simulator builds among them).
-LIBS = $(SS_LIBS) $(MACRO_LIBS)
-export FLOW_HOME PLATFORM TOP THREADS BUILD REPORTS DONT_USE_CELLS
+SYNTH_LIBS = $(SS_LIBS) $(MACRO_LIBS)
+LIBS = $(SS_LIBS) $(FAST_VT_SS_LIBS) $(MACRO_LIBS)
+# A speed grade's period of clk_core in ps, which the constraints read (empty: the 1.125 GHz grade's), and
+# its overlay of the layout settings.
+CLK_CORE_PERIOD ?=
+FLOW_GRADE ?=
+export FLOW_HOME PLATFORM TOP THREADS BUILD REPORTS DONT_USE_CELLS FLOW_GRADE
+ifneq ($(CLK_CORE_PERIOD),)
+export CLK_CORE_PERIOD
+endif
 export SLOW_LIBS = $(LIBS)
 export TYPICAL_LIBS = $(TT_LIBS) $(MACRO_LIBS)
-export LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(MACRO_LEFS)
+export LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FAST_VT_LEF) $(MACRO_LEFS)
 export SDC_FILE = $(SDC)
 export NETLIST = $(BUILD)/synth/$(TOP).v
 
@@ -59,11 +73,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
 endef
 
-FLOW_COMMON = flow/settings.tcl tools/tools.mk
-FLOW_SETTINGS = $(PNR_VERSION) $(THREADS) $(DONT_USE_CELLS) $(LIBS) $(LEFS)
+FLOW_COMMON = flow/settings.tcl tools/tools.mk $(FLOW_GRADE)
+FLOW_SETTINGS = $(PNR_VERSION) $(THREADS) $(DONT_USE_CELLS) $(LIBS) $(LEFS) $(CLK_CORE_PERIOD)
 
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk $(SS_LIBS:$(BUILD)/lib/%.lib=$(LIB_DIR)/%.lib.gz) $(MACRO_LIBS),$(SYNTH_VERSION) $(THREADS) $(DONT_USE_CELLS))
+	$(call stamp,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk $(SS_LIBS:$(BUILD)/lib/%.lib=$(LIB_DIR)/%.lib.gz) $(MACRO_LIBS),$(SYNTH_VERSION) $(THREADS) $(DONT_USE_CELLS) $(CLK_CORE_PERIOD))
 $(STAMPS)/floorplan: FORCE $(NETLIST)
 	$(call stamp,$(NETLIST) $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl,$(FLOW_SETTINGS))
 $(STAMPS)/global_place: FORCE $(BUILD)/2_floorplan.odb
@@ -78,23 +92,23 @@ $(STAMPS)/ir: FORCE $(BUILD)/2_floorplan.odb
 # SYNTHESIS
 $(NETLIST): $(STAMPS)/synth | $(SS_LIBS)
 	@mkdir -p $(BUILD)/synth
-	SYNTH_TOP=$(TOP) SYNTH_RTL='$(RTL)' SYNTH_LIBS='$(LIBS)' SYNTH_SDC=$(SDC) SYNTH_OUT=$(BUILD)/synth \
+	SYNTH_TOP=$(TOP) SYNTH_RTL='$(RTL)' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_SDC=$(SDC) SYNTH_OUT=$(BUILD)/synth \
 	  $(call synth_run,$(BUILD)/synth)
 	@grep -h "FLOW-040" $(BUILD)/synth/synth.log || true
 
 # LAYOUT
 # Each stage is a fresh session that writes a database for the next one and a DEF for checks and pictures.
-$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan | $(SS_LIBS)
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan | $(SS_LIBS) $(FAST_VT_SS_LIBS)
 	@mkdir -p $(REPORTS)
 	$(call pnr_run,flow/floorplan.tcl,$(BUILD)/2_floorplan.log)
 
-$(BUILD)/3_1_global.odb: $(STAMPS)/global_place | $(SS_LIBS)
+$(BUILD)/3_1_global.odb: $(STAMPS)/global_place | $(SS_LIBS) $(FAST_VT_SS_LIBS)
 	$(call pnr_run,flow/global_place.tcl,$(BUILD)/3_1_global.log)
 
-$(BUILD)/3_2_stitched.odb: $(STAMPS)/scan_stitch | $(SS_LIBS)
+$(BUILD)/3_2_stitched.odb: $(STAMPS)/scan_stitch | $(SS_LIBS) $(FAST_VT_SS_LIBS)
 	$(call pnr_run,flow/scan_stitch.tcl,$(BUILD)/3_2_stitched.log)
 
-$(BUILD)/3_3_placed.odb: $(STAMPS)/detail_place | $(SS_LIBS)
+$(BUILD)/3_3_placed.odb: $(STAMPS)/detail_place | $(SS_LIBS) $(FAST_VT_SS_LIBS)
 	$(call pnr_run,flow/detail_place.tcl,$(BUILD)/3_3_placed.log)
 
 $(REPORTS)/ir_floorplan.rpt: $(STAMPS)/ir | $(SS_LIBS) $(TT_LIBS)
@@ -235,3 +249,4 @@ include flow/backend.mk
 include flow/handoff.mk
 include tests/checks.mk
 include eco/eco1.mk
+include grades/gfe_1g25.mk

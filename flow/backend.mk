@@ -5,7 +5,8 @@ FAST_CELL_LIBS = $(BUILD)/lib/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib \
                  $(BUILD)/lib/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib \
                  $(BUILD)/lib/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib \
                  $(BUILD)/lib/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib \
-                 $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib
+                 $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib \
+                 $(subst _SS_nldm_,_FF_nldm_,$(FAST_VT_SS_LIBS))
 CELL_GDS = $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 export FAST_LIBS = $(FAST_CELL_LIBS) $(MACRO_LIBS)
@@ -118,6 +119,20 @@ $(REPORTS)/hold_buffers_final.csv: $(BUILD)/6_final.odb scripts/hold_classes.tcl
 hold_classes: $(HOLD_CLASSES)
 	python3 scripts/hold_table.py $(HOLD_CLASSES)
 .PHONY: hold_classes
+
+# SETUP BY PATH CLASS
+# Failing setup endpoints by class at placement (ideal clocks) and behind the tree, before repair: the
+# trial of a speed grade and the judge of each lever.
+SETUP_CLASSES = $(REPORTS)/setup_classes_placed.csv $(REPORTS)/setup_classes_cts.csv
+setup_classes_run = $(call pnr_run,scripts/setup_classes.tcl,$(1)) || { tail -5 $(1); exit 1; }
+$(REPORTS)/setup_classes_placed.csv: $(BUILD)/3_3_placed.odb scripts/setup_classes.tcl | $(SS_LIBS) $(FAST_CELL_LIBS)
+	SETUP_STAGE=3_3_placed SETUP_OUT=$@ $(call setup_classes_run,$(REPORTS)/setup_classes_placed.log)
+$(REPORTS)/setup_classes_cts.csv: $(BUILD)/4_1_cts.odb scripts/setup_classes.tcl | $(SS_LIBS) $(FAST_CELL_LIBS)
+	SETUP_STAGE=4_1_cts SETUP_TREE=1 SETUP_OUT=$@ $(call setup_classes_run,$(REPORTS)/setup_classes_cts.log)
+
+setup_classes: $(SETUP_CLASSES)
+	@for file in $(SETUP_CLASSES); do echo "$$file"; column -s, -t $$file | cut -c1-200; done
+.PHONY: setup_classes
 
 # MACRO WINDOWS
 # Latency and the worst slack into and out of each macro clock pin: hold at FF before repair, and setup

@@ -429,3 +429,6 @@ proc trim_sink {sink target buffers} {
   puts [format "clock tree: %s trimmed to %.1f ps for a target of %.1f" $sink [pin_latency $clock $pin slow] $target]
   return $buffers
 }
+
+# A speed grade may set the settings above anew.
+flow_hook backend

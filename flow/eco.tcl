@@ -11,6 +11,7 @@ if {[info exists env(ECO_PARASITICS)] && $env(ECO_PARASITICS) ne ""} {
 } else {
   read_spef $build/5_2_route.spef
 }
+flow_hook eco_start
 report_scenes 5_3_before
 
 # REPAIR ON THE ROUTED DESIGN
@@ -39,7 +40,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design
+flow_hook before_setup_repair
 repair_timing -setup -setup_margin 5
+flow_hook after_setup_repair
 repair_timing -hold -hold_margin 5
 set locked {}
 dict for {name master} $masters {

@@ -29,8 +29,13 @@ set core_area [expr {($cell_area * $placement_growth + $macro_area) / $target_ut
 
 # The height is rounded to 2.16 um so the north macro row also sits on the M4 tracks. The width then
 # takes up the rounding, so the area stays on target and the outline stays within a few percent of 2:1.
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $core_margin) * $core_margin}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+# A speed grade that keeps another grade's outline gives it in core_size.
+if {[llength $core_size] == 2} {
+  lassign $core_size core_width core_height
+} else {
+  set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $core_margin) * $core_margin}]
+  set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+}
 puts [format "core: cells %.1f um2 with %d scan flops, macros %.1f um2, core %.2f x %.2f um" \
   $cell_area $flops $macro_area $core_width $core_height]
 

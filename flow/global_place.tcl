@@ -7,6 +7,7 @@ check_constraints
 # GLOBAL PLACEMENT
 # The scan enable stays one flat net here, and the stitch stage builds its tree by location.
 set_dont_touch [get_nets scan_en]
+flow_hook global_place
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # CHECKS

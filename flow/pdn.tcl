@@ -38,4 +38,5 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
+flow_hook pdn
 pdngen

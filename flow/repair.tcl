@@ -24,7 +24,9 @@ repair_design
 # SETUP AT SS
 # The margin is what global and detailed routing took from the placed slack on earlier runs.
 set setup_margin 15
+flow_hook before_setup_repair
 repair_timing -setup -setup_margin $setup_margin
+flow_hook after_setup_repair
 
 # HOLD AT SS AND FF
 # Hold is repaired in both modes at both corners at once. The margin covers the few picoseconds that flat

@@ -7,6 +7,7 @@ set platform $::env(PLATFORM)
 set site               asap7sc7p5t
 set site_width         0.054
 set target_utilization 0.52   ;# cells, taps and macros over the core, after global placement
+set core_size          {}     ;# core width and height in um; empty takes them from the netlist
 set aspect_ratio       2.0    ;# core width over core height
 set core_margin        2.16   ;# die edge to core edge, on the row, site and M4 track grids together
 set macro_grid         0.048  ;# M4 track pitch, so macro pins land on tracks
@@ -77,6 +78,18 @@ set scan_in_buffer     BUFx4_ASAP7_75t_L
 set sync_first_stage   {(^|\.)meta(\[[0-9]+\])?(\$.*)?$}
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
+
+# SPEED GRADE
+# A speed grade's overlay (FLOW_GRADE) may set the settings above anew and define a procedure grade_NAME,
+# which flow_hook NAME runs at that step of a stage. Without an overlay the hooks do nothing.
+proc flow_hook {name} {
+  if {[llength [info procs ::grade_$name]] > 0} {
+    uplevel #0 ::grade_$name
+  }
+}
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
+  source $::env(FLOW_GRADE)
+}
 
 # SHARED STEPS
 
