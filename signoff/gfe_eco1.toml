@@ -116,7 +116,7 @@ reason = "in shift mode the reset pins still reach only their synchronizers, whi
 [[allow]]
 what = "unread_input"
 names = ["reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "the only writable register, CONFIG, holds 14 bits; the register map ignores the other write data bits"
+reason = "CONFIG holds 14 bits and STATUS takes only bit 2 (write 1 to clear); the register map ignores write data bits 14 to 31"
 
 # SCAN
 [[inserted]]
@@ -129,3 +129,19 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # The bump sources are written from the layout into gfe.bumps.toml by signoff/bumps.py.
 [power]
 workload = "test=workload"
+
+# FAULTS
+# The two faults of the latched loss of SYNC that differ at the ports only inside the window where a
+# read may take either value. The register unit's assertions catch them in the bench. The copy of the
+# project that a fault runs in takes built files over 1 MB only when named, so the large case files of
+# the patched bench are listed.
+[[fault]]
+patch = "tests/cases/eco1_fault_early_set.patch"
+fails = "bench"
+needs = ["build/gfe_eco1/src/tests/cases/chec_odu.hex", "build/gfe_eco1/src/tests/cases/workload_frames.hex", "build/gfe_eco1/src/tests/cases/workload_odu.hex"]
+
+[[fault]]
+patch = "tests/cases/eco1_fault_clear_wins.patch"
+fails = "bench"
+needs = ["build/gfe_eco1/src/tests/cases/chec_odu.hex", "build/gfe_eco1/src/tests/cases/workload_frames.hex", "build/gfe_eco1/src/tests/cases/workload_odu.hex"]
+
