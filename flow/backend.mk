@@ -76,8 +76,10 @@ clock_tree_check = python3 scripts/check_clock_tree.py --timer $(TIMER) --netlis
 check_clock_tree: $(BUILD)/6_final.odb
 	$(call clock_tree_check,$(BUILD)/6_final.v,$(BUILD)/6_final.spef,$(BUILD)/6_final.spef,$(REPORTS)/6_final_clock_tree.csv)
 
+# A speed grade may hold the hold buffers to a lower share than the check's own 10%.
+CELL_SHARE_FLAGS ?=
 check_cell_share: $(BUILD)/6_final.odb
-	python3 scripts/check_cell_share.py --def $(BUILD)/6_final.def --lef $(LEFS)
+	python3 scripts/check_cell_share.py --def $(BUILD)/6_final.def --lef $(LEFS) $(CELL_SHARE_FLAGS)
 
 # Each bad input listed in tests/cases/backend_checks.tsv must be rejected by its check with the
 # failure that the list names.

@@ -6,6 +6,7 @@ open_backend_stage 5_3_eco 1
 # Plain fillers only: decaps placed after routing can break spacing to the wires on M1. The taps stay
 # where the floorplan put them, since filling only closes the gaps between placed cells.
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+flow_hook fill
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -52,7 +52,7 @@ $(HANDOFF)/clock_offsets.csv: $(CLOCK_OFFSETS)
 
 $(HANDOFF)/cell_share.txt: $(FINAL).def scripts/check_cell_share.py
 	@mkdir -p $(@D)
-	python3 scripts/check_cell_share.py --def $(FINAL).def --lef $(LEFS) > $@.new && mv $@.new $@
+	python3 scripts/check_cell_share.py --def $(FINAL).def --lef $(LEFS) $(CELL_SHARE_FLAGS) > $@.new && mv $@.new $@
 	@cat $@
 
 # COMMITTED VIEWS

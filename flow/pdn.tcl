@@ -24,10 +24,32 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # MACRO GRID
 # The macros' supply stripes are on M4. Their own M5 and M6 straps are denser than the core's,
-# because the buffer rows draw about 2 W/mm2.
-define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells [list $buffer_master $fifo_master $descriptor_master] \
-  -halo [list $macro_grid_halo $macro_grid_halo $macro_grid_halo $macro_grid_halo]
+# because the buffer rows draw about 2 W/mm2. A speed grade may give some masters a grid of their own
+# (macro_grid_groups: a name, the masters, and their M5 and M6 straps); the rest share this one.
+if {![info exists macro_grid_groups]} {
+  set macro_grid_groups {}
+}
+set macro_halos [list $macro_grid_halo $macro_grid_halo $macro_grid_halo $macro_grid_halo]
+set grouped_masters {}
+foreach {grid_name masters group_m5 group_m6} $macro_grid_groups {
+  define_pdn_grid -name $grid_name -voltage_domains CORE -macro -cells $masters -halo $macro_halos
+  foreach layer {M5 M6} strap [list $group_m5 $group_m6] {
+    add_pdn_stripe -grid $grid_name -layer $layer \
+      -width [dict get $strap width] -spacing [dict get $strap spacing] \
+      -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+  }
+  add_pdn_connect -grid $grid_name -layers {M4 M5}
+  add_pdn_connect -grid $grid_name -layers {M5 M6}
+  add_pdn_connect -grid $grid_name -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+  lappend grouped_masters {*}$masters
+}
+set shared_masters {}
+foreach master [list $buffer_master $fifo_master $descriptor_master] {
+  if {$master ni $grouped_masters} {
+    lappend shared_masters $master
+  }
+}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $shared_masters -halo $macro_halos
 foreach layer {M5 M6} {
   set strap [set macro_strap_[string tolower $layer]]
   add_pdn_stripe -grid macros -layer $layer \

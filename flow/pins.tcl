@@ -29,3 +29,5 @@ set_io_pin_constraint -pin_names [ports_matching reg_* scan_* rst_* clk_reg] \
   -region bottom:[expr {$core_x0 + $pin_corner_space}]-[expr {$field_x0 - $macro_halo}]
 
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $pin_corner_space
+
+flow_hook pins

@@ -35,3 +35,59 @@ g25_%: $(G25)/design.json FORCE
 # The bench of release 1.2 at the grade's period, in both simulators.
 g25_bench: $(G25)/design.json
 	BENCH_DESIGN=$(G25)/design.json PERIOD_NS=0.8 BENCH_SIM='$(BENCH_SIM)' tests/run_bench.sh $(G25)/bench
+
+# SIGN-OFF OF THE GRADE
+# Its own configuration, its hand-off views and the project's checks, as for 1.1, each run by the make of
+# the grade. make signoff runs these steps after those of 1.1 and 1.2.
+G25_SIGNOFF_STEPS = g25_layout g25_views g25_command g25_clock_tree g25_cell_share g25_scan g25_reset
+G25_SIGNOFF_OUT   = build/signoff/gfe_1g25
+.PHONY: $(G25_SIGNOFF_STEPS:%=signoff_%)
+
+signoff_g25_layout: $(G25)/design.json
+	$(G25_MAKE) gds
+
+signoff_g25_views: $(G25)/design.json
+	$(G25_MAKE) signoff_views FINAL=$(CURDIR)/$(G25)/6_final
+
+signoff_g25_command: $(G25)/design.json
+	@mkdir -p $(REPORTS)
+	$(call signoff_command_run,signoff/gfe_1g25.toml,$(G25_SIGNOFF_OUT),$(REPORTS)/signoff_g25_command.out)
+
+signoff_g25_clock_tree: $(G25)/design.json
+	$(G25_MAKE) signoff_clock_tree SIGNOFF_OUT=$(G25_SIGNOFF_OUT)
+
+# Hold buffers at most 4% of cell area, and SLVT at most 35% of cells.
+signoff_g25_cell_share: $(G25)/design.json
+	$(G25_MAKE) check_cell_share CELL_SHARE_FLAGS='--hold-limit-pct 4'
+
+signoff_g25_scan: $(G25)/design.json
+	$(G25_MAKE) signoff_scan
+
+signoff_g25_reset: $(G25)/design.json
+	XCHECK_DESIGN=$(G25)/design.json XCHECK_SIM='$(XCHECK_SIM)' tests/xcheck/run.sh $(G25)/checks/xcheck
+
+# COMMITTED VIEWS
+# The models of release 1.3 stand in views/gfe_1g25/; its abstract is the one of 1.1 in views/.
+G25_VIEWS = $(HANDOFF_VIEWS:%=views/gfe_1g25/gfe_%.lib)
+.PHONY: g25_views
+g25_views: $(G25_VIEWS)
+
+views/gfe_1g25/%.lib: $(G25)/handoff/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# CI
+# The grade's design description and bench, and sign-off's lock, design and bench groups of its level.
+.PHONY: g25_ci
+g25_ci: $(G25)/design.json
+	signoff run signoff/gfe_1g25.toml --only lock,design,bench --out build/signoff/g25_ci > $(G25)/signoff_ci.out 2>&1 \
+	  || { tail -40 $(G25)/signoff_ci.out; exit 1; }
+	@grep -v "^ *note:" $(G25)/signoff_ci.out | tail -8
+	@tail -1 $(G25)/signoff_ci.out | grep -q "^SIGNOFF PARTIAL" \
+	  && ! grep -q "^FAIL\|^ERROR" $(G25)/signoff_ci.out
+
+# PICTURE
+.PHONY: g25_picture
+g25_picture: $(G25)/design.json
+	$(G25_MAKE) $(G25)/6_final.def
+	$(call picture_run,$(G25)/6_final.def,runs/gfe_1g25_final.png,1200,$(G25)/picture.log)

@@ -55,7 +55,10 @@ def main():
     parser = argparse.ArgumentParser(description="Check the hold-buffer share of cell area and the SLVT share of cells.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--hold-limit-pct", type=float, default=100 * HOLD_AREA_LIMIT,
+                        help="hold buffers must stay under this share of cell area (a speed grade's own bar)")
     args = parser.parse_args()
+    hold_limit = args.hold_limit_pct / 100
 
     sizes, classes = read_lef_sizes(args.lef)
     components = read_components(args.def_file)
@@ -82,10 +85,10 @@ def main():
     hold_share = hold_area / cell_area
     slvt_share = slvt / cells
     print(f"standard cells: {cells}, {cell_area:.1f} um2")
-    print(f"hold buffers: {holds}, {hold_area:.1f} um2, {100 * hold_share:.2f}% of cell area (limit under {100 * HOLD_AREA_LIMIT:.0f}%)")
+    print(f"hold buffers: {holds}, {hold_area:.1f} um2, {100 * hold_share:.2f}% of cell area (limit under {100 * hold_limit:g}%)")
     print(f"SLVT cells: {slvt}, {100 * slvt_share:.2f}% of cells (limit {100 * SLVT_COUNT_LIMIT:.0f}%)")
     failures = []
-    if hold_share >= HOLD_AREA_LIMIT:
+    if hold_share >= hold_limit:
         failures.append(f"hold buffers take {100 * hold_share:.2f}% of cell area")
     if slvt_share > SLVT_COUNT_LIMIT:
         failures.append(f"SLVT cells are {100 * slvt_share:.2f}% of cells")

@@ -6,6 +6,65 @@
 # the abstract are those of views/gfe.lef.
 set core_size [list [expr {5517 * $site_width}] [expr {69 * $core_margin}]]
 
+# PINS
+# Each signal pin stands where the abstract of 1.1 has it (layer and shape), placed again after the
+# stock pin placement, which follows the netlist.
+set pin_abstract views/gfe.lef
+
+proc grade_pins {} {
+  set lef [open $::pin_abstract]
+  set pin ""
+  set signal 0
+  set layer ""
+  set placed 0
+  foreach line [split [read $lef] \n] {
+    set words [regexp -inline -all {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN {
+        set pin [lindex $words 1]
+        set signal 0
+        set layer ""
+      }
+      USE {
+        set signal [expr {[lindex $words 1] eq "SIGNAL"}]
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        if {$pin ne "" && $signal && $layer ne ""} {
+          lassign [lrange $words 1 4] x0 y0 x1 y1
+          place_pin -pin_name $pin -layer $layer \
+            -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+          incr placed
+          set pin ""
+        }
+      }
+    }
+  }
+  close $lef
+  set signals 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL"} {
+      incr signals
+    }
+  }
+  if {$placed != $signals} {
+    error "pins: $placed of $signals signal pins placed from $::pin_abstract"
+  }
+  puts "pins: $placed signal pins placed as in $::pin_abstract"
+}
+
+# POWER GRID
+# The worst static drop lies on the input register files in the west column (2.59% on VDD with the grid
+# of 1.1 at 800 ps), which draw the most current of any macro. Their M5 and M6 straps are twice as dense
+# as the other macros', for twice the vias down to their M4 stripes; the M7 to M9 straps, which are the
+# abstract's pin shapes, stay as they are.
+set macro_grid_groups [list fifo_macros [list $fifo_master] \
+  {width 0.216 spacing 0.072 pitch 1.35 offset 0.6} \
+  {width 0.416 spacing 0.096 pitch 1.35 offset 0.3}]
+
 # FASTER FLAVOUR
 # The grade's dont-use list bars SLVT. Setup repair alone may swap SLVT logic cells in; flops, latches and
 # clock gates stay LVT, the tree's buffers are held by the stages, and hold repair pads with LVT.
@@ -19,4 +78,106 @@ proc grade_before_setup_repair {} {
 
 proc grade_after_setup_repair {} {
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# FILL
+# A gap beside an SLVT cell takes SLVT fill.
+proc grade_fill {} {
+  lappend ::fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+
+# VT RECOVERY
+# Once the routed design meets setup, the ECO stage first gives SLVT cells with slack back to LVT, whose
+# cells have the same footprint and pins, so no wire changes. Cells go back in bands of falling slack
+# at their outputs; after each band the cells of that band on every path under the floor are made SLVT
+# again, until no path is. The floor is 15 ps of setup on the router's extraction, or the slack at the
+# start where that is less.
+set vt_recovery_floor 15.0
+set vt_recovery_bands {120 90 70 55 45 38 32 27}
+
+proc fast_vt_cells {} {
+  return [llength [get_cells -quiet -filter "ref_name=~*_ASAP7_75t_SL"]]
+}
+
+proc setup_wns {} {
+  return [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
+}
+
+proc output_slack {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc swap_flavour {insts from to} {
+  foreach inst $insts {
+    set master [regsub "_ASAP7_75t_$from\$" [get_property $inst ref_name] "_ASAP7_75t_$to"]
+    replace_cell $inst [get_lib_cells */$master]
+  }
+}
+
+# The cells given back on a path under the floor: the recovered cells on it, or where there are none,
+# those that load its nets (an LVT input can load a net differently).
+proc recovered_on {end recovered} {
+  set found {}
+  set pins [[$end path] pins]
+  foreach pin $pins {
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $recovered $name]} {
+      dict set found $name [dict get $recovered $name]
+    }
+  }
+  if {[dict size $found] == 0} {
+    foreach pin $pins {
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==input"] {
+        set name [get_full_name [$load instance]]
+        if {[dict exists $recovered $name]} {
+          dict set found $name [dict get $recovered $name]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc grade_eco_start {} {
+  set before [fast_vt_cells]
+  set start [setup_wns]
+  set floor [expr {min($::vt_recovery_floor, $start)}]
+  set recovered {}
+  foreach band $::vt_recovery_bands {
+    set batch {}
+    foreach inst [get_cells -quiet -filter "ref_name=~*_ASAP7_75t_SL"] {
+      if {[output_slack $inst] > $band} {
+        dict set batch [get_full_name $inst] $inst
+      }
+    }
+    swap_flavour [dict values $batch] SL L
+    set recovered [dict merge $recovered $batch]
+    set taken_back 0
+    while {[setup_wns] < $floor} {
+      set back {}
+      foreach end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+          -slack_max $floor -scenes slow] {
+        set back [dict merge $back [recovered_on $end $recovered]]
+      }
+      if {[dict size $back] == 0} {
+        error [format "vt recovery: setup %.1f ps under the floor with no recovered cell on or beside the paths" [setup_wns]]
+      }
+      swap_flavour [dict values $back] L SL
+      foreach name [dict keys $back] {
+        dict unset recovered $name
+      }
+      incr taken_back [dict size $back]
+    }
+    puts [format "vt recovery: band %s ps, %d cells to LVT, %d taken back, setup %.1f ps" \
+      $band [dict size $batch] $taken_back [setup_wns]]
+  }
+  puts [format "vt recovery: SLVT cells %d before, %d after; setup %.1f ps before, %.1f ps after" \
+    $before [fast_vt_cells] $start [setup_wns]]
 }

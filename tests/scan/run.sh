@@ -38,15 +38,22 @@ platform=${PLATFORM:-$FLOW_HOME/platforms/asap7}
 
 # CELL MODELS
 # The kit models only its RVT cells, so run-time copies are renamed to the LVT names that the netlist
-# uses, and the clock gate comes from models/. Each flop gets 10 ps from clock to output, because
-# with zero delay a flop behind clock buffers can take its neighbour's new value (Icarus does so).
+# uses (and to the SLVT names too where a speed grade's netlist has SLVT cells), and the clock gate comes
+# from models/. Each flop gets 10 ps from clock to output, because with zero delay a flop behind clock
+# buffers can take its neighbour's new value (Icarus does so).
 cells="$build/cells"
 rm -rf "$cells"
 mkdir -p "$cells"
-for model in "$platform"/verilog/stdcell/asap7sc7p5t_*.v "$platform"/verilog/stdcell/empty.v; do
-  awk '/^module ICGx1_ASAP7_75t_R[ (]/ {skip = 1} !skip {print} skip && /^endmodule/ {skip = 0}' "$model" \
-    | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' -e 's/^\tbuf (\(QN\?\), /\tbuf #0.01 (\1, /' \
-    > "$cells/$(basename "$model" .v)_L.v"
+flavours=L
+if grep -q '_ASAP7_75t_SL\b' "$netlist"; then
+  flavours="L SL"
+fi
+for flavour in $flavours; do
+  for model in "$platform"/verilog/stdcell/asap7sc7p5t_*.v "$platform"/verilog/stdcell/empty.v; do
+    awk '/^module ICGx1_ASAP7_75t_R[ (]/ {skip = 1} !skip {print} skip && /^endmodule/ {skip = 0}' "$model" \
+      | sed -e "s/_ASAP7_75t_R\\b/_ASAP7_75t_$flavour/g" -e 's/^\tbuf (\(QN\?\), /\tbuf #0.01 (\1, /' \
+      > "$cells/$(basename "$model" .v)_$flavour.v"
+  done
 done
 grep -q 'buf #0.01 (QN' "$cells"/asap7sc7p5t_SEQ_*_L.v || { echo "scan: no flop model took the clock-to-output delay" >&2; exit 1; }
 
