@@ -65,6 +65,17 @@ set macro_grid_groups [list fifo_macros [list $fifo_master] \
   {width 0.216 spacing 0.072 pitch 1.35 offset 0.6} \
   {width 0.416 spacing 0.096 pitch 1.35 offset 0.3}]
 
+# With that, the worst VSS node is in the logic just east of the register files (x 20 to 40 um, 1.17%
+# on VSS). The core's M5 straps there get a second pair midway between the first, over the first eight
+# pitches of the core.
+set west_strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 3.0 count 8}
+
+proc grade_pdn {} {
+  set strap $::west_strap_m5
+  add_pdn_stripe -grid core -layer M5 -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset] -number_of_straps [dict get $strap count]
+}
+
 # FASTER FLAVOUR
 # The grade's dont-use list bars SLVT. Setup repair alone may swap SLVT logic cells in; flops, latches and
 # clock gates stay LVT, the tree's buffers are held by the stages, and hold repair pads with LVT.
@@ -90,9 +101,11 @@ proc grade_fill {} {
 # Once the routed design meets setup, the ECO stage first gives SLVT cells with slack back to LVT, whose
 # cells have the same footprint and pins, so no wire changes. Cells go back in bands of falling slack
 # at their outputs; after each band the cells of that band on every path under the floor are made SLVT
-# again, until no path is. The floor is 15 ps of setup on the router's extraction, or the slack at the
-# start where that is less.
+# again, until no path is; where none of the band stands on or beside such a path, the whole band goes
+# back and recovery ends. The floor is 15 ps of setup on the router's extraction, or 0.5 ps under the
+# slack at the start where that is less.
 set vt_recovery_floor 15.0
+set vt_recovery_rounding 0.5  ;# ps that a full update of the timer may read below an incremental one
 set vt_recovery_bands {120 90 70 55 45 38 32 27}
 
 proc fast_vt_cells {} {
@@ -148,9 +161,14 @@ proc recovered_on {end recovered} {
 proc grade_eco_start {} {
   set before [fast_vt_cells]
   set start [setup_wns]
-  set floor [expr {min($::vt_recovery_floor, $start)}]
+  set floor [expr {min($::vt_recovery_floor, $start - $::vt_recovery_rounding)}]
   set recovered {}
+  set stop 0
+  grade_before_setup_repair
   foreach band $::vt_recovery_bands {
+    if {$stop} {
+      break
+    }
     set batch {}
     foreach inst [get_cells -quiet -filter "ref_name=~*_ASAP7_75t_SL"] {
       if {[output_slack $inst] > $band} {
@@ -167,7 +185,16 @@ proc grade_eco_start {} {
         set back [dict merge $back [recovered_on $end $recovered]]
       }
       if {[dict size $back] == 0} {
-        error [format "vt recovery: setup %.1f ps under the floor with no recovered cell on or beside the paths" [setup_wns]]
+        # Nothing of the band stands on or beside the paths: the whole band goes back, which restores
+        # the timing before it, and recovery ends there.
+        swap_flavour [dict values $batch] L SL
+        foreach name [dict keys $batch] {
+          dict unset recovered $name
+        }
+        puts [format "vt recovery: band %s ps taken back whole, %d cells" $band [dict size $batch]]
+        set batch {}
+        set stop 1
+        break
       }
       swap_flavour [dict values $back] L SL
       foreach name [dict keys $back] {
@@ -177,6 +204,10 @@ proc grade_eco_start {} {
     }
     puts [format "vt recovery: band %s ps, %d cells to LVT, %d taken back, setup %.1f ps" \
       $band [dict size $batch] $taken_back [setup_wns]]
+  }
+  grade_after_setup_repair
+  if {[setup_wns] < $floor} {
+    error [format "vt recovery: setup %.1f ps, under the floor of %.1f ps" [setup_wns] $floor]
   }
   puts [format "vt recovery: SLVT cells %d before, %d after; setup %.1f ps before, %.1f ps after" \
     $before [fast_vt_cells] $start [setup_wns]]
