@@ -68,6 +68,19 @@ dict for {sink offset} $offsets {
 # sixteen buffer macros and 5.0 ps on the whole list in run r21, whose clk_otn sinks moved by +1.5 ps.
 # Each target at this stage is therefore the listed offset plus the clock's allowance.
 set route_allowance {clk_core 7.0 clk_otn 0.0}
+# A speed grade may give the sinks that match a pattern an allowance of their own, since its tree can
+# move them otherwise after routing (sink_route_allowance: pattern, then ps).
+if {![info exists sink_route_allowance]} {
+  set sink_route_allowance {}
+}
+proc allowance_of {sink clock} {
+  foreach {pattern value} $::sink_route_allowance {
+    if {[string match $pattern $sink]} {
+      return $value
+    }
+  }
+  return [dict get $::route_allowance $clock]
+}
 
 # SINKS BY HAND
 # Hanging sinks on the tree moves the mean a little, so the targets are set again after each pass and
@@ -83,7 +96,7 @@ proc place_pass {pass} {
   dict for {sink offset} $::offsets {
     set pin [get_pins $sink]
     set clock [clock_of $pin]
-    set target [expr {$::nominal($clock) + $offset + [dict get $::route_allowance $clock]}]
+    set target [expr {$::nominal($clock) + $offset + [allowance_of $sink $clock]}]
     if {[dict exists $::placed_buffers $sink]} {
       if {abs([pin_latency $clock $pin slow] - $target) <= $::sink_tolerance} {
         continue
@@ -126,7 +139,7 @@ dict for {sink offset} $offsets {
   set pin [get_pins $sink]
   set clock [clock_of $pin]
   set measured [expr {[pin_latency $clock $pin slow] - $nominal($clock)}]
-  set aim [expr {$offset + [dict get $route_allowance $clock]}]
+  set aim [expr {$offset + [allowance_of $sink $clock]}]
   puts $result [format "%s,%s,%.1f,%.1f" $sink $offset $aim $measured]
   if {abs($measured - $aim) > $offset_limit} {
     lappend missed $sink
