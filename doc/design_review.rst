@@ -8,7 +8,9 @@ covers it. Findings S1 to S3 came from a second reading of the plan, made
 after the first fixes. Findings H1 to H3 came from a reading of the clock
 offset plan of release 1.1 against the requirements. Findings E1 to E5 came
 from a reading of the release 1.2 ECO plan against the requirements and the
-released project. No requirement was eased.
+released project. Findings G1 to G4 came from a reading of the plan of the
+1.25 GHz speed grade (release 1.3), and findings P1 to P5 from a reading of
+release 1.2 as it was released. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +243,85 @@ released project. No requirement was eased.
      - Bit 2 is write 1 to clear from release 1.2 and reads 0 in 1.1. The
        rule that a read returns the written value holds for ``CONFIG`` only.
      - the register checks of the patched testbench
+   * - G1
+     - The macro clock offsets of 1.1 have no window at 800 ps: the most move
+       into the buffer macros falls from 107 ps to about 20 ps, below the
+       75 ps that their input hold needs, and the read side of the register
+       files keeps 0.2 ps with no move.
+     - high
+     - The paths into the macros and out of the register files' read side
+       are classes of their own in the trial, to be sped up first; the offsets
+       are sized again from the grade's tree, each with its window at 800 ps.
+     - the trial's class count (run r32: no macro class fails before repair);
+       the macro windows and offset list of the grade (specification, Speed
+       grade 1.25 GHz); sign-off's slack and macros groups and the cell-share
+       check of ``gfe_1g25``
+   * - G2
+     - At 800 ps the static drop rises by about 11%, to about 2.68% on VDD,
+       over the 2.47% that the integration notes leave room for at the top,
+       and the M8 and M9 straps cannot change while the LEF is held.
+     - high
+     - The grade is held to 2.47% on VDD and 1.11% on VSS. M5 and M6 straps
+       over the west region, where the worst node is, come first.
+     - sign-off's drop of ``gfe_1g25``, per rail in the run records and the
+       integration notes
+   * - G3
+     - A draft of the plan scaled the shim budgets with the period (0.432 and
+       0.360 ns) with no figure from the shim.
+     - medium
+     - The budgets stay 0.480 and 0.400 ns in the locked limits; the request
+       path starts about -48.6 ps short and is the first class planned.
+     - sign-off's sdc and slack checks of ``gfe_1g25``; the trial (run r32,
+       the request class -29.5 ps placed and -65.8 ps behind the tree)
+   * - G4
+     - The common constraints bound the crossings at a literal 888.9 ps,
+       longer than the new cycle, so the far side could sample a Gray pointer
+       with two increments in flight.
+     - low
+     - Every clk_core bound follows the period variable of the constraints.
+     - the grade's constraints as sign-off reads them (its sdc and
+       exceptions groups), and the byte-for-byte rebuild of 1.1 and 1.2
+       (run r32)
+   * - P1
+     - The README said that releases are tagged, but the repository holds no
+       tags.
+     - low
+     - Each release is named by its commit, and the README says that the
+       tags are not in the repository.
+     - the README's release sections
+   * - P2
+     - No LEF of the kit has an antenna rule, so ``check_antennas`` has
+       nothing to judge, while the finish and ECO stages, the ECO table and
+       the run records gave "0 antenna violations" as a result.
+     - low
+     - The check is gone from the route, finish and ECO stages. The finish
+       stage counts the layers with an antenna rule and stops if there is
+       one. The README gives each group that sign-off reports as not
+       applicable, with its reason.
+     - the finish stage in every build (0 of 30 layers; the same count is 11
+       on another platform's technology LEF, run r32); the README
+   * - P3
+     - The ECO stage printed router violations and wiring faults and wrote
+       its database all the same.
+     - medium
+     - The stage stops before anything is written when either count is not
+       zero, and so does the finish stage for wiring faults.
+     - a scratch copy of the ECO stage with the new flop's data wire taken
+       away, which stopped with one wiring fault and wrote nothing (run r32)
+   * - P4
+     - The ``unread_input`` reason of ``gfe_eco1`` said that ``CONFIG`` is
+       the only writable register, while ``STATUS`` bit 2 is write 1 to
+       clear from 1.2.
+     - low
+     - The reason names both.
+     - ``signoff/gfe_eco1.toml`` and its structure group
+   * - P5
+     - The two planted faults of the 1.2 function were caught only by the
+       register unit's assertions, and sign-off reported ``faults`` as not
+       applicable.
+     - medium
+     - Both are ``[[fault]]`` patches of ``gfe_eco1``, each failing sign-off's
+       bench through the assertions, with the large case files named so
+       that the fault's copy has them.
+     - the faults group of ``gfe_eco1`` (2 of 2, run r32, and every full run
+       after it)

@@ -335,6 +335,14 @@ slacks are both port paths: ``scan_in[9]`` into the first flop of chain 9
 neighbour keeps its minimum delay, so the top level must time them with its
 own launch registers.
 
+The 1.25 GHz speed grade (level ``gfe_1g25``, release 1.3) has the same ports,
+registers, protocols and resets as release 1.2, with ``clk_core`` at 800 ps
+(1,250 MHz) and 20 ps of setup uncertainty. Every budget of the table stays in
+picoseconds as it is, so at 800 ps the shim's request input leaves the block
+800 - 480 = 320 ps less the uncertainty and its setup, against 409 ps at
+888.9 ps. The grade's own hold slacks at the ports are in the integration
+notes (1.25 GHz grade); its views are those of ``views/gfe_1g25/``.
+
 A top-level timer reads these holds from the hand-off views. The Liberty
 models carry them as hold arcs on each input pin against its clock pin, with
 the block's tree inside the arc, and the hand-off constraints carry the

@@ -275,6 +275,12 @@ clock           period     setup / hold uncertainty     source
 ``clk_reg``     4,000 ps   100 / 10 ps                  asynchronous to both
 ==============  =========  ===========================  ==================================
 
+The 1.25 GHz speed grade (release 1.3) runs ``clk_core`` at 800 ps with 20 ps
+of setup uncertainty and keeps the rest of the table (Speed grade 1.25 GHz).
+The constraints take the ``clk_core`` period from the variable
+``CLK_CORE_PERIOD`` (888.9 ps when it is unset), the setup uncertainty is
+2.5% of it, and every ``clk_core`` bound of the crossings below is one period.
+
 The three clocks are asynchronous to one another. Signals cross only through
 the two-flop synchronizer ``gfe_sync2``, with no logic between its flops, and
 through the four-phase request and acknowledge handshake ("LDL and Other
@@ -282,8 +288,9 @@ Synchronizers for GALS and MCD", the standard 4-phase synchronizer).
 
 - The FIFO's Gray write and read pointers cross from registers into
   ``gfe_sync2``. FIFO words are qualified by the synchronized pointer. Each
-  pointer crossing is bounded at 888.9 ps, the smaller period, so that the
-  skew between its bits stays under the source period.
+  pointer crossing is bounded at one ``clk_core`` period (888.9 ps, or 800 ps
+  in the 1.25 GHz grade), the smaller period, so that the skew between its
+  bits stays under the source period.
 - The register access crosses from clk_reg to clk_core and back by the
   four-phase handshake. Address, write flag and write data are held from
   request to acknowledge, and read data from acknowledge until the request
@@ -588,8 +595,9 @@ database and its extraction and takes these steps:
    value and the scan hop) lose their wires first. The others keep theirs, and
    the router joins the new pins to them.
 7. Timing repair, where it is needed, touches only the ECO's cells and nets.
-8. The finish stage's wiring and antenna checks run again on the ECO
-   database, and the GDS is written from it.
+8. The finish stage's wiring check runs again on the ECO database, and the
+   GDS is written from it. The kit has no antenna rules, so no antenna check
+   runs (the finish stage checks that this stays so).
 
 ==================================  ========  ==================================================
 cell in ``u_regs.u_core``           type      function
@@ -650,8 +658,15 @@ figure              goal         r27
 ``nets_rerouted``   at most 300  38 (13 new, 24 touched, 1 neighbour)
 router violations   -            0
 wiring faults       -            0
-antenna violations  -            0
+antenna check       -            not applicable: no layer of the kit has
+                                 an antenna rule (the log of r27 printed a
+                                 count of 0 from a check with nothing to
+                                 judge)
 ==================  ===========  =========================================
+
+The ECO stage stops before it writes anything when the router leaves a
+violation or the wiring check finds a fault (run r32 shows it on a bad
+input).
 
 ``make signoff`` rebuilds release 1.1 and then the ECO from a clean checkout.
 It runs both configurations and the project's own checks (clock tree, cell

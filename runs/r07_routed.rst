@@ -36,6 +36,9 @@ router violations                      0
 antenna violations                     0            0
 =======================  ============  ===========  =========
 
+The antenna count of this table judged nothing: no layer of the kit has an
+antenna rule (run r32).
+
 These slacks are the router's own, on its own extraction. Global routing
 began with 19,598 tracks of overflow and converged to none in seven rounds.
 

@@ -17,6 +17,9 @@ hold buffers, share of cell area        8.95%           7.24%
 router violations, antennas             0, 0            0, 0
 ======================================  ==============  ===========
 
+The antenna count of this table judged nothing: no layer of the kit has an
+antenna rule (run r32).
+
 The clock-tree check passed (clk_core 293.2 to 329.8 ps, skew 36.6 ps;
 clk_otn 302.1 to 320.7 ps, skew 18.6 ps), and so did the scan shift through
 the ten chains of the final netlist.

@@ -26,6 +26,9 @@ fill. From its log::
     eco: fill removed 53, added 5
     eco: nets rerouted 38, of which 13 new and 24 touched by the edit
 
+The antenna line counts nothing: no layer of the kit has an antenna rule, so
+the check had nothing to judge (run r32), and the stage no longer runs it.
+
 The gates sit within 30 um of the registers that they join: the address
 decode and the clear beside the captured address (x 96 to 99 um, y 7 to
 44 um), the step test beside the loss counter's step flops (107.4, 59.4), and
