@@ -204,6 +204,73 @@ a 16 um pad, and read 2.47% on VDD and 1.11% on VSS. Drops of the two levels
 add, so the top's grid may use at most 0.53% on VDD and 1.89% on VSS to keep the 3%
 limit at the block's cells, with bumps at the same pitch over the block.
 
+1.25 GHz grade (release 1.3)
+----------------------------
+
+The speed grade ``gfe_1g25`` runs ``clk_core`` at 800 ps and has the
+function, ports and registers of release 1.2. It drops into the same slot as
+1.1 and 1.2: the outline, the pins, the supply straps on M8 and M9 and the
+obstructions are those of ``views/gfe.lef``, and sign-off holds the abstract
+built from the grade's layout equal to it. The figures below come from
+layout 5 (run r35), with the static drop from run r34 on layout 4, which
+differs from it only in four clock offsets.
+
+Views by grade:
+
+====================  =================  ============================
+release               abstract           timing models
+====================  =================  ============================
+1.1 (``gfe``)         ``views/gfe.lef``  ``views/gfe_*.lib``
+1.2 (``gfe_eco1``)    ``views/gfe.lef``  ``views/gfe_eco1/gfe_*.lib``
+1.3 (``gfe_1g25``)    ``views/gfe.lef``  ``views/gfe_1g25/gfe_*.lib``
+====================  =================  ============================
+
+``make signoff_g25_views`` writes the grade's whole hand-off (GDS, LEF,
+models, plain SDC at 800 ps, netlist, SPEF, offset list, cell share) into
+``build/gfe_1g25/handoff``. The models are not interchangeable between
+grades: the grade's cells include SLVT, and its tree differs.
+
+Clocks of the grade, from its clock-tree check on sign-off's extraction (ps):
+
+========  ======  ======  ======  =====  ==============  ==============  =====  ======
+clock     corner  flops   macros  gates  port registers  every sink      mean   spread
+========  ======  ======  ======  =====  ==============  ==============  =====  ======
+clk_core  SS      13,310  23      142    320.2 to 332.9  225.0 to 337.1  325.9  22.4
+clk_core  FF      13,310  23      142    194.3 to 205.1  138.1 to 207.2  199.6  15.2
+clk_otn   SS      287     6       0      302.4 to 309.3  235.5 to 309.3  306.0  6.9
+clk_otn   FF      287     6       0      183.7 to 191.0  138.9 to 191.0  187.6  7.3
+========  ======  ======  ======  =====  ==============  ==============  =====  ======
+
+The offset list of the grade, ``grades/gfe_1g25/clock_offsets.csv``, is that
+of 1.1 (29 macro clock pins, -20 to -80 ps); every offset lies within 10.6 ps
+of the extracted tree (register file 0's read clock, -50.6 ps for -40). Their
+windows at 800 ps are in the specification (Speed grade 1.25 GHz).
+
+Port timing of the grade: the budgets in nanoseconds are those of the
+interface note. Sign-off's smallest hold slacks are +1.3 ps at FF in shift
+mode (``scan_in[9]``, the same port path as in 1.1, where it was 3.8 ps) and
++9.3 ps at FF in func mode (a scan hop inside the block). The top must time
+``scan_in[9]`` with its own launch register, as for 1.1.
+
+Scan chains of the grade (the grade's netlist is stitched anew, so the order
+differs from 1.1 and 1.2):
+
+=======  ========  ===============
+chain    clock     flops
+=======  ========  ===============
+0 to 6   clk_core  1,664, even
+7        clk_core  1,662, even
+8        clk_otn   287, inverts
+9        clk_reg   68, even
+=======  ========  ===============
+
+Power and drop of the grade: 180.04 mW at the workload at TT (leakage
+3.09 mW), against 169.12 mW for 1.2. The static drop read 2.17% on VDD and
+1.22% on VSS (run r34). VDD keeps inside the block's 1.1 figure of 2.47%, so
+the top's 0.53% still holds on VDD; VSS exceeds the block's 1.11% by 0.11
+points, so with the grade the top's grid may use at most 1.78% on VSS, not
+1.89%, until the VSS drop of the grade is brought back.
+
 Estimates
 ---------
 

@@ -683,6 +683,141 @@ Its start database is named in ``[frozen]``, and its steps are added to
 released base stay as they are, so that ``make`` still rebuilds that
 database.
 
+Speed grade 1.25 GHz
+--------------------
+
+Release 1.3 adds a second speed grade of the block, level ``gfe_1g25``, for a
+gateway whose Ethernet PLL and FlexE shim run ``clk_core`` at 1,250 MHz. It
+carries the function of release 1.2 (with ``STATUS.sync_lost``) and keeps the
+outline, the pins and the abstract of release 1.1 (``views/gfe.lef``), so
+that it drops into the same slot of the top-level floorplan. Releases 1.1
+(``gfe``) and 1.2 (``gfe_eco1``) stay as they are and keep signing off.
+
+==========================  ==========================  ==========================
+figure                      1.1 and 1.2                 1.25 GHz grade
+==========================  ==========================  ==========================
+``clk_core``                888.9 ps, 22.2 / 10 ps      800 ps, 20 / 10 ps
+``clk_otn``, ``clk_reg``    1,000 ps, 4,000 ps          the same
+``shift``                   4,000 ps on every clock     the same
+``shim_request`` input      480 ps                      480 ps
+shim outputs                400 ps                      400 ps
+``odu_*`` input             40 / 450 ps                 40 / 450 ps
+register port               1,600 ps                    1,600 ps
+clock window                350 ps, port registers      the same
+                            270 to 350 ps, skew 80 ps,
+                            offsets within 100 ps of
+                            nominal and 15 ps of the
+                            tree
+throughput                  at least 22.2 bytes a       the same
+                            cycle
+static drop                 at most 3% a rail           at most 2.47% VDD and
+                                                        1.11% VSS (1.1's figures)
+SLVT cells                  at most 35%                 the same
+hold buffers                at most 4% of cell area     the same
+==========================  ==========================  ==========================
+
+The port budgets stay in nanoseconds, since the shim's calendar decode ahead
+of ``shim_request`` is logic delay, which does not shrink with the period.
+The static drop is held to the block's 1.1 figures because the integration
+notes leave the top level's grid the rest of the 3% on each rail (0.53% on
+VDD and 1.89% on VSS), and the drops add.
+
+How it is made:
+
+- The sources are the 1.1 sources with the 1.2 patches (``make eco1_src``).
+  The grade's design description, ``build/gfe_1g25/design.json``, is that of
+  1.2 with ``clk_core`` at 0.800 ns, so that sign-off runs the bench, gate
+  simulation, mutants and workload power at the grade's period. The function
+  is that of 1.2: the bench and cases of 1.2 pass at 800 ps unchanged.
+- ``grades/gfe_1g25.mk`` runs synthesis and every layout stage of 1.1 by a
+  make of its own in ``build/gfe_1g25``, with ``CLK_CORE_PERIOD=800``, the
+  grade's overlay of the layout settings (``grades/gfe_1g25/settings.tcl``),
+  its clock offset list (``grades/gfe_1g25/clock_offsets.csv``) and the SLVT
+  libraries for repair. ``make g25_finish`` builds the layout and
+  ``make g25_gds`` its GDS; any target of the 1.1 flow runs for the grade as
+  ``make g25_TARGET``.
+- The overlay keeps the 1.1 core (5,517 sites by 69 rows) and places every
+  signal pin where ``views/gfe.lef`` has it. The macro placement and the
+  M7 to M9 grid are those of 1.1; the abstract built from the grade's final
+  layout compares equal to ``views/gfe.lef``.
+- SLVT logic cells are free only in the three setup repairs (behind the tree,
+  on global routes, on the routed design). Flops, latches and clock gates stay
+  LVT, the tree's buffers are held by the stages, and hold repair pads with
+  LVT.
+- Once the routed design meets setup, the ECO stage gives SLVT cells with slack
+  back to LVT, in bands of falling output slack, taking back the cells of a
+  band that stand on a path under the floor (15 ps on the router's
+  extraction). LVT and SLVT cells share footprints and pins, so no wire
+  changes.
+- The input register files have a macro grid of their own, with M5 and M6
+  straps at 1.35 um (2.7 um for the other macros), and the core's M5 straps
+  over the first eight pitches of the core (x 2 to 46 um) get a second pair
+  midway between the first.
+
+The trial and each lever are in runs r32 and r33. Behind the tree and before
+any repair, LVT only, the request path missed by 65.8 ps, the extraction's
+frame-boundary recurrence by 34.7 ps and the delineation loop by 49.5 ps; no
+path into or out of a macro, and no scan path, failed. Synthesis at 800 ps,
+SLVT by swap in setup repair and the sizing and buffering of 1.1 closed all
+three, so placement of the encoder, new clock offsets and the RTL were not
+needed. The grade's RTL is that of 1.2 unchanged.
+
+The clock offsets of 1.1 are kept for the grade. Their windows at 800 ps, from
+the grade's routed layout (``make g25_macro_windows``: input hold at FF on
+the placement estimate before repair, the rest on the router's extraction
+after routing), in ps:
+
+==================  =====  ===========  ==============  ===========  ===========  ==========
+group               sinks  offset       input setup,    input hold,  read setup,  read hold,
+                                        SS              FF, before   SS           FF
+                                                        repair
+==================  =====  ===========  ==============  ===========  ===========  ==========
+buffer macros,      12     -80          45.1            20.6         411.5        120.6
+groups 0 to 2
+buffer macros,      4      -80, -70,    100.5           -6.9         413.6        133.2
+group 3                    -60, -45
+descriptor macro    1      -60          148.3           13.3         341.2        159.1
+register file wclk  6      -60, -70     506.3           20.9         -            -
+register file rclk  6      -40, -20     54.8            9.8          52.2         141.0
+==================  =====  ===========  ==============  ===========  ===========  ==========
+
+An offset may move earlier by the input setup less repair's margin, and later
+by the read setup, or by the input hold less the 8 ps hold margin over the
+FF share of the move (0.45 to 0.82, specification, Clock offsets). Setup
+repair at 800 ps sped the paths into the buffer macros and the read side of
+the register files up by what the windows lost to the period, so the offsets
+of 1.1 fit without a change; the one buffer macro whose input hold is short
+before repair (group 3, macro 3, -6.9 ps) is padded by hold repair, as in
+1.1.
+
+Results of the grade (layout 5, run r35, with the groups not run there from
+run r34 on layout 4, which differs only in four clock offsets):
+
+==============================  ==========================================
+figure                          1.25 GHz grade
+==============================  ==========================================
+setup at SS, func               +18.7 ps (``shim_request[2]`` into the
+                                encoder; 1.2: +38.1 ps at 888.9 ps)
+hold at SS and FF, both modes   +1.3 ps, ``scan_in[9]`` in shift at FF;
+                                +9.3 ps in func at FF
+clock window at SS              every sink 225.0 to 337.1 ps, port
+                                registers 320.2 to 332.9 ps, skew 22.4 ps
+offsets                         29 sinks as in 1.1, within 10.6 ps of the
+                                extracted tree
+SLVT cells                      2,747 of 77,567 (3.54%)
+hold buffers                    1.38% of cell area (1,818 buffers)
+static drop                     VDD 2.17%, VSS 1.22% (run r34): VSS misses
+                                the grade's 1.11%
+power at the workload           180.04 mW with 3.09 mW of leakage at TT
+                                (1.2: 169.12 mW)
+throughput                      25.83 bytes a cycle
+==============================  ==========================================
+
+The VSS drop stands open. Its worst node lies beside the ``clk_core`` root
+delay buffers at the south clock pin, whose current rises with the clock; a
+second M5 pair over that band moved the tree so that one buffer macro's
+offset could no longer be met, and was not carried further (run r34).
+
 Sizes and margins
 -----------------
 
@@ -701,8 +836,10 @@ figure                         value                               run
 =============================  ==================================  ========
 standard cells after routing   12,394 um2 (1.0), 11,539 um2 (1.1)  r11, r23
                                11,540 um2 (1.2)                    r28
+                               11,607 um2 (1.25 GHz grade)         r35
 hold buffers after routing     989.8 um2, 7.99% (1.0)              r14
                                141.6 um2, 1.23% (1.1 and 1.2)      r23, r27
+                               160.5 um2, 1.38% (1.25 GHz grade)   r35
 macros                         11,937 um2                          r06
 core at 52%                    297.92 x 149.04 um (44,402 um2)     r11
 die                            302.24 x 153.36 um (46,351 um2)     r11
@@ -712,6 +849,7 @@ descriptors                    256, plus up to 4 held ahead
 static IR estimate             2.26% VDD, 1.96% VSS of 0.70 V      r06
 static IR drop at sign-off     2.48% VDD, 0.97% VSS (1.0)          r11
                                2.47% VDD, 1.11% VSS (1.1 and 1.2)  r23, r28
+                               2.17% VDD, 1.22% VSS (1.25 GHz)     r34
 =============================  ==================================  ========
 
 The descriptor count follows from the longest wait. A 9,600-byte frame takes

@@ -90,4 +90,5 @@ g25_ci: $(G25)/design.json
 .PHONY: g25_picture
 g25_picture: $(G25)/design.json
 	$(G25_MAKE) $(G25)/6_final.def
-	$(call picture_run,$(G25)/6_final.def,runs/gfe_1g25_final.png,1200,$(G25)/picture.log)
+	LEFS='$(LEFS) $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef' \
+	  $(call picture_run,$(G25)/6_final.def,runs/gfe_1g25_final.png,1200,$(G25)/picture.log)

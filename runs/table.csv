@@ -46,7 +46,11 @@ r24,492d08c,sign-off,38.7,0.0,3.8,,0,11538.9,,,release 1.1: make signoff from a 
 r25,492d08c,sign-off,38.7,0.0,3.8,,0,11538.9,,,release 1.1: signoff run --release; SIGNOFF PASS with nothing open; see r24_release.rst
 r26,c22cbd7 work tree,layout,,,,,,11538.9,,,flow code folded (one chain-end rule; restitch reuses center); rebuild from the floorplan gave the final DEF of r23 byte for byte (85f9bb0d); CI passed in 7.5 min
 r27,3d13619,eco,31.4,0.0,4.1,,0,11540.4,,,ECO 1 stage on the 1.1 final database: 13 cells added (0 moved/removed/resized); 38 nets rerouted; router extraction; layout groups of gfe_eco1 passed; see r27_eco1.rst
-r28,85623be,sign-off,38.1,0.0,3.8,,0,11540.4,,,ECO level gfe_eco1: signoff --record SIGNOFF PASS (30 passed); frozen and goals pass (13 added, 0 moved/removed, 38 nets rerouted); see r28_eco1_signoff.rst
+r28,85623be,sign-off,38.1,0.0,3.8,,0,11540.4,,,"ECO level gfe_eco1: signoff --record SIGNOFF PASS (30 passed); frozen and goals pass (13 added, 0 moved/removed, 38 nets rerouted); see r28_eco1_signoff.rst"
 r29,ded64fa,sign-off,38.1,0.0,3.8,,0,11540.4,,,release 1.2: make signoff from a fresh clone; every step of 1.1 and of the ECO passed; layouts as r23 and r28; see r29_release.rst
 r30,ded64fa,sign-off,38.7,0.0,3.8,,0,11538.9,,,release 1.2: signoff run signoff/gfe.toml --release; SIGNOFF PASS with nothing open; see r29_release.rst
 r31,ded64fa,sign-off,38.1,0.0,3.8,,0,11540.4,,,release 1.2: signoff run signoff/gfe_eco1.toml --release; SIGNOFF PASS with nothing open; see r29_release.rst
+r32,c51f825..6c98571,trial,-65.8,-2371.8,,,,,,69824,1.25 GHz grade trial LVT at 800 ps behind the tree before repair: shim_request -65.8 (24 ends) extract -34.7 (151) delineate -49.5 (128); no macro or scan class fails; 1.1 and 1.2 DEFs rebuilt byte for byte; ECO stage stops on a bad input; faults of 1.2 2 of 2; see r32_grade_trial.rst
+r33,369c721,sign-off,20.5,0.0,10.4,,0,11686.2,,,1.25 GHz grade layout 1 (SLVT in setup repair): signoff 28 passed (rebuilt and record not yet possible); VDD 2.59% VSS 1.20%; SLVT 8.99%; see r33_grade_levers.rst
+r34,3ac3e19,sign-off,18.4,0.0,6.6,,0,11565.7,,,1.25 GHz grade layout 4: signoff --record SIGNOFF PASS (29 passed); VDD 2.17% VSS 1.22% (VSS over the grade's 1.11%); own clock-tree check failed one offset by 0.8 ps; see r34_grade_signoff.rst
+r35,f91a400,sign-off,18.7,0.0,1.3,,0,11606.8,0.533,77567,1.25 GHz grade layout 5 (release candidate f2e31b5): signoff --only slack clocks electrical placement routing size power --record passed; own checks passed; SLVT 3.54% hold buffers 1.38%; see r35_grade_layout5.rst

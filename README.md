@@ -7,25 +7,64 @@ frames (ITU-T G.7041), checks the Ethernet frames and stores the good ones in a
 blocks a `clk_core` cycle. It is one flat ASAP7 block, `gfe`, with 23 SRAM
 macros, built for 1.125 GHz at SS, 0.63 V, 100 C.
 
-![routed layout](runs/gfe_final.png)
+![routed layout of the 1.25 GHz grade](runs/gfe_1g25_final.png)
 
-**Status: released as 1.2** (commit ded64fa, tagged `v1.2`, runs r29 to
-r31). Release 1.2 adds one function, a latched loss of SYNC in `STATUS` bit 2,
-as an ECO on the routed database of release 1.1: thirteen cells added, no cell
-moved or removed, 38 nets rerouted. Both sign-off configurations pass: `gfe`
-signs off release 1.1 as before, and `gfe_eco1` signs off the ECO. The
-figures below come from run r28 (work tree at commit 85623be, `signoff run
-signoff/gfe_eco1.toml --record`: SIGNOFF PASS, 30 passed), whose layout the
-release run r29 rebuilt byte for byte from a fresh clone of ded64fa, unless a
-row names another run. Later commits change documents and the picture, and
-c7f8eb4 folds repeated make recipes and one search of the ECO stage together;
-the ECO stage then rebuilt the same DEF, and CI passed at c7f8eb4.
-The RTL of `rtl/` is frozen at e53a761, and the outline with it; the ECO's
-changes to RTL, model, bench and cases are patches in `eco/eco1/`.
+The routed layout of the 1.25 GHz grade (`make g25_picture`, layout 5 of run
+r35); that of releases 1.1 and 1.2 is `runs/gfe_final.png`.
+
+**Status: release 1.3 in its release runs** (candidate commit f2e31b5).
+Release 1.3 adds a second speed grade, `gfe_1g25`, with `clk_core` at
+1.25 GHz (800 ps) and the function of release 1.2, laid out anew on the
+outline, pins and abstract of release 1.1. Its sign-off figures below come
+from run r35 (layout 5, the candidate's layout, sign-off's slack, clocks,
+electrical, placement, routing, size and power groups and the project's own
+checks) and run r34 (the full sign-off of layout 4, SIGNOFF PASS, 29 passed;
+layout 4 differs only in four clock offsets). The release runs of 1.3 from a
+fresh clone of f2e31b5 (`make signoff SIGNOFF_FLAGS=--release` on all three
+configurations) had not ended when this README was written; their record
+will be `runs/r36_release.rst`. Releases 1.1 (`gfe`) and 1.2 (`gfe_eco1`)
+are unchanged: their final DEFs rebuild byte for byte (85f9bb0d and
+08231ca3, runs r32 and r35). The repository holds no release tags; each
+release is named by its commit.
+
+## Release 1.3
+
+Release 1.3 is the speed grade `gfe_1g25` (`signoff/gfe_1g25.toml`, with the
+locked limits `signoff/gfe_1g25.limits.toml`), built by `grades/gfe_1g25.mk`
+in `build/gfe_1g25`. The specification (Speed grade 1.25 GHz) gives the
+grade, its budgets, levers and offset windows.
+
+- **Sources.** The 1.1 sources with the 1.2 patches, synthesized at 800 ps
+  with the unchanged script. The design description is that of 1.2 with
+  `clk_core` at 0.800 ns, so sign-off runs the bench, gate simulation,
+  mutants and workload power at the grade's period; the 1.2 bench passes
+  unchanged (25.83 bytes a cycle). The RTL is not changed for timing.
+- **Constraints.** The `clk_core` period is one variable of the constraints
+  (`CLK_CORE_PERIOD`, default 888.9 ps), which sign-off's modes pass as
+  `vars`; the setup uncertainty and every `clk_core` bound of the crossings
+  follow it.
+- **Layout.** The 1.1 stages with the grade's overlay
+  (`grades/gfe_1g25/settings.tcl`): the 1.1 core and the pins of
+  `views/gfe.lef` (the abstract compares equal), SLVT logic cells only in
+  setup repair, Vt recovery after closure (13,297 SLVT cells to 2,747), a
+  macro grid of its own for the input register files and more M5 straps over
+  the west logic, and the register files' read clocks aimed with their own
+  allowance.
+- **Trial and levers.** Behind the tree, LVT only and before repair, the
+  request path missed by 65.8 ps, the extraction's recurrence by 34.7 ps and
+  the delineation loop by 49.5 ps, and no macro path failed (run r32).
+  Synthesis at 800 ps, SLVT in setup repair and the 1.1 sizing and
+  buffering closed them (runs r33 to r35).
+- **Open.** The VSS drop, 1.22% against the grade's 1.11% (run r34); see
+  Closed and open.
+
+The records are `runs/r32_grade_trial.rst` (the rebuild of 1.1 and 1.2, the
+ECO stage's stop, the faults of 1.2 and the trial), `r33_grade_levers.rst`,
+`r34_grade_signoff.rst` and `r35_grade_layout5.rst`.
 
 ## Release 1.2
 
-Release 1.2 is commit ded64fa, tagged `v1.2`. In a fresh clone of it, `make
+Release 1.2 is commit ded64fa. In a fresh clone of it, `make
 signoff` rebuilt release 1.1 and the ECO and passed every step of both (run
 r29), and `signoff run --release` ended in SIGNOFF PASS with nothing open for
 `gfe` (run r30) and for `gfe_eco1` (run r31); the three are recorded in
@@ -60,7 +99,7 @@ The records are `runs/r27_eco1.rst` (the ECO stage and its layout checks),
 
 ## Release 1.1
 
-Release 1.1 is commit 492d08c, tagged `v1.1`; `signoff/gfe.toml` still signs
+Release 1.1 is commit 492d08c; `signoff/gfe.toml` still signs
 it off from the current checkout. In a fresh clone of it, `make
 signoff` passed every step (run r24), and `signoff run signoff/gfe.toml
 --release` ended in SIGNOFF PASS with nothing open (run r25); both are recorded
@@ -91,7 +130,7 @@ class), `r20_levers.rst` (each lever judged after repair), `r21_routed.rst`,
 
 ## Release 1.0
 
-Release 1.0 is commit bde323c, tagged `v1.0`, from which 1.0 rebuilds. In a
+Release 1.0 is commit bde323c, from which 1.0 rebuilds. In a
 fresh clone of it, `make signoff` passed every step (run r17), and `signoff run
 signoff/gfe.toml --release` ended in SIGNOFF PASS with nothing open (run
 r18). Both are recorded in `runs/r17_release.rst`. A first candidate,
@@ -109,45 +148,63 @@ abstract, a Liberty model and plain SDC for each mode (`func`, `shift`) at SS
 and FF, the final netlist, its SPEF, the clock offset list and the hold-buffer
 share. `make handoff` builds that of release 1.1 into `build/handoff`. The
 LEF (the same for both) and the 1.1 models are kept in `views/`, the 1.2
-models in `views/gfe_eco1/`. `doc/integration.rst` gives the notes for the top
-level.
+models in `views/gfe_eco1/`. The hand-off of the 1.25 GHz grade is built
+from its final layout by `make signoff_g25_views` into
+`build/gfe_1g25/handoff`, with the same files (plain SDC at 800 ps, the
+cell share with the SLVT share); its models are in `views/gfe_1g25/`, and
+its abstract is `views/gfe.lef`. `doc/integration.rst` gives the notes for
+the top level, with which views belong to which grade.
 
 ## Targets and results
 
-| target | required | measured (1.2) | run |
-|---|---|---|---|
-| SIGNOFF PASS | `gfe` and `gfe_eco1` | `gfe_eco1` 30 passed (r28, r31 with `--release`); `gfe` 29 passed (r30 with `--release`) | r28, r30, r31 |
-| setup at SS, sign-off, both modes | met | +38.1 ps (func), +741.7 ps (shift) | r28 |
-| hold at SS and FF, sign-off, both modes | met | +8.1 ps func FF, +3.8 ps shift FF, +29.4 ps func SS | r28 |
-| ECO: start cells moved, removed | 0 | 0 moved, 0 removed, 0 resized | r28 |
-| ECO: cells added, fill apart | at most 60 | 13 (53 fill cells removed, 5 added) | r28, r27 |
-| ECO: nets rerouted | at most 300 | 38 (13 new, 24 touched, 1 neighbour) | r28, r27 |
-| LEF | unchanged | equal to 1.1's | r28 |
-| setup at SS, placed, ideal clocks | WNS at least -44 ps | +19.1 ps | r11 |
-| insertion delay clk_core, every sink | at most 350 ps | 221.9 to 334.2 ps at SS (macros 236.6 to 298.3, clock gates 221.9 to 306.3) | r28 |
-| insertion delay clk_otn, every sink | at most 350 ps | 244.7 to 317.8 ps at SS | r28 |
-| port registers | 270 to 350 ps at SS | 312.3 to 333.4 (core), 313.5 to 317.8 (otn) | r28 |
-| skew among sinks without offset | at most 80 ps | 30.0 ps (core), 4.4 ps (otn) at SS | r28 |
-| scheduled offsets | within 100 ps of nominal, below 350 ps, within 15 ps of the tree | 29 sinks, -20 to -80 ps; within 10.0 ps of the extracted tree | r28 |
-| hold buffers | at most 4% of cell area | 1.23% (1,607 buffers, 141.6 um2) | r27 |
-| power at the workload | reported | 169.12 mW (1.1: 169.12, 1.0: 169.99) | r28 |
-| standard-cell area | reported | 11,540 um2 (1.1: 11,539; 1.0: 12,394) | r28 |
-| SLVT cells | at most 35% | 0% | r27 |
-| static IR drop, stated macro powers added | at most 3% per rail | VDD 2.47%, VSS 1.11% | r28 |
-| throughput, workload run | at least 22.2 bytes a cycle | 28.64 | r28 (bench, test=workload) |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | r28 |
-| coverage | 90% of lines and branches | 99.6% lines, 97.3% branches | r28 |
-| router violations, DRC, LVS | none | none | r28 |
-| instances | about 50,000 planned | 68,088 after synthesis, 77,406 placed (1.1 flow) | r11 |
-| `SKID_DEPTH` | 4 to 7, at or above its floor | 6 (floor 6) | r06 |
-| utilization | 52% | 52.1% placed | r11 |
-| outline | 2:1, die at most 46,400 um2 | core 297.92 x 149.04 um, die 302.24 x 153.36 um (46,351 um2) | r28 |
+Targets of release 1.3, for the 1.25 GHz grade `gfe_1g25`, beside the figures
+of release 1.2 at 888.9 ps (run r28). Sign-off's figures of layout 5 come
+from run r35 where that run had the group, else from run r34 on layout 4.
 
-The planned size could not be reached with any legal skid depth, and the
-specification corrects it with the measured figure. The clock-tree,
-cell-share, scan and view figures come from the project's own checks (the
-clock trees on the netlist and parasitics that sign-off extracted), and the
-rest are sign-off's. The figures of release 1.1 stand in `runs/r24_release.rst`.
+| target | required | measured, 1.3 (`gfe_1g25`, 800 ps) | run | 1.2 (`gfe_eco1`, 888.9 ps, r28) |
+|---|---|---|---|---|
+| SIGNOFF PASS | `gfe`, `gfe_eco1` and `gfe_1g25` | `gfe_1g25` 29 passed (layout 4); layout 5's release run not yet ended; `gfe` and `gfe_eco1` unchanged, DEFs byte for byte | r34, r32, r35 | 30 passed |
+| setup at SS, both modes, OCV | met | +18.7 ps (func), +658.8 ps (shift) | r35 | +38.1 ps |
+| hold at SS and FF, both modes | met | +1.3 ps shift FF (`scan_in[9]`), +9.3 ps func FF, +12.1 ps shift SS | r35 | +3.8 ps |
+| port budgets | 0.480 / 0.400 / 0.040-0.450 / 1.6 ns | unchanged, sign-off's sdc group passed | r34 | the same |
+| insertion, every sink | at most 350 ps | 225.0 to 337.1 ps (clk_core), 235.5 to 309.3 ps (clk_otn) at SS | r35 | 221.9 to 334.2 ps |
+| port registers | 270 to 350 ps at SS | 320.2 to 332.9 (core), 302.4 to 309.3 (otn) | r35 | 312.3 to 333.4 |
+| skew among sinks without offset | at most 80 ps | 22.4 ps (core), 6.9 ps (otn) | r35 | 30.0 ps |
+| offsets | within 100 ps of nominal, within 15 ps of the tree, windows at 800 ps listed | 29 sinks, -20 to -80 ps, within 10.6 ps of the tree; windows in the specification | r35 | within 10.0 ps |
+| SLVT share of cells | at most 35% | 3.54% (2,747 of 77,567) | r35 | 0% |
+| hold buffers | at most 4% of cell area | 1.38% (1,818 buffers, 160.5 um2) | r35 | 1.23% |
+| static drop | at most 2.47% VDD, 1.11% VSS | VDD 2.17%, **VSS 1.22% (missed)** | r34 | 2.47%, 1.11% |
+| power at the workload | reported, with leakage | 180.04 mW, leakage 3.09 mW (TT) | r35 | 169.12 mW |
+| die and LEF | at most 46,400 um2, LEF equal | 46,351 um2; abstract equal to `views/gfe.lef` | r34, r35 | the same |
+| throughput | at least 22.2 bytes a cycle | 25.83 (bench at 800 ps) | r34 | 28.64 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | r34 | the same |
+| coverage | 90% of lines and branches | 99.6% lines, 97.3% branches | r34 | the same |
+| router violations, DRC, LVS | none | none | r34, r35 | none |
+| standard-cell area | reported | 11,607 um2 | r35 | 11,540 um2 |
+| utilization | reported | 53.3% | r35 | 52.1% placed |
+
+The clock-tree, cell-share, scan and view figures come from the project's
+own checks (the clock trees on the netlist and parasitics that sign-off
+extracted), and the rest are sign-off's. The figures of release 1.2 stand in
+`runs/r28_eco1_signoff.rst`, and those of release 1.1 in
+`runs/r24_release.rst`.
+
+### Groups that sign-off reports as not applicable
+
+- `antenna`: no layer of the kit's LEFs has an antenna rule, so there is
+  nothing to judge; the finish stage stops if a rule appears.
+- `levels`: no macro is a hardened block with a GDS and a netlist of its
+  own (the SRAMs and register files are the kit's abstracts), so there is no
+  lower level to compare.
+- `faults`: `gfe` and `gfe_1g25` list no fault of their own (the general
+  faults need no entry); `gfe_eco1` lists the two faults of the 1.2 function,
+  and its group runs.
+- `frozen`: `gfe` and `gfe_1g25` are new implementations with nothing
+  frozen; `gfe_eco1`'s frozen table runs.
+- `lock`, in a clone that has no locked files beside it (the release runs):
+  nothing to compare with. In the work tree `signoff lock` passes.
+- `record`, in a run with `--record`: the run writes its figures to
+  `runs/signoff.csv` instead of comparing them.
 
 ## Closed and open
 
@@ -163,16 +220,38 @@ the four-state reset check, the scan shift through all ten chains, and the
 clock-tree, cell-share and view checks, each seen to fail on its bad inputs;
 the ECO of release 1.2 with its patches, stage, own configuration and goals
 (SIGNOFF PASS in r28, r29 and r31), the scan shift of the ECO netlist against the ECO's
-chain log (the 1.1 log fails it, r27) and the reset check on the patched RTL.
+chain log (the 1.1 log fails it, r27) and the reset check on the patched RTL;
+the faults of the 1.2 function as sign-off faults (2 of 2, r32); the ECO and
+finish stages' stop on a wiring fault (seen on a bad input, r32); the 1.25 GHz
+grade at 800 ps with setup, hold, clock window, offsets, SLVT share, hold
+buffers, VDD drop, die and abstract at their targets (r34, r35).
 
 Open and left out:
 
-- Two of the planted faults of the ECO's function, the set taken a cycle
-  early and a clear that beats a simultaneous loss, differ from the design only
-  at one edge inside the window that may read either way at the ports. Only the
-  register unit's assertions catch them in the bench, and sign-off's mutants
-  run without assertions. No drawn mutant fell in the new logic; 44 mutants of
-  it written by hand were all caught.
+- **The VSS drop of the 1.25 GHz grade is 1.22%, over its 1.11% target**
+  (run r34; the locked limit of 3% passes). Its worst node lies beside the
+  `clk_core` root delay buffers at the south clock pin. Two levers (the
+  register files' own grid, then a second M5 pair over the west logic) moved
+  the worst VSS node from 1.20% at the top edge to 1.17% in the west logic
+  and then here; a third, more M5 straps over the root buffers, moved the
+  tree so that one buffer macro's offset failed its stage, and was not
+  carried further in this session. Until it is mended, the top's grid may use
+  1.78% on VSS over this grade, not 1.89% (integration notes).
+- The grade's smallest margin is hold at FF in shift mode on `scan_in[9]`,
+  +1.3 ps (3.8 ps in 1.1), a port path with a 0 ps minimum delay.
+- The release runs of 1.3 (`runs/r36_release.rst`) had not ended when this
+  was written. Layout 5, the release candidate's, has had sign-off's slack,
+  clocks, electrical, placement, routing, size and power groups and the own
+  checks (r35); its ir, drc, lvs, rebuilt and function groups come with the
+  release run, and layout 4 passed all of them (r34).
+- The grade's Vt recovery is the overlay's own procedure, because the
+  router's power recovery took its own swaps back (run r33); it keeps 15 ps
+  of setup on the router's extraction, which read 12.7 ps on layout 5 where
+  sign-off read 18.7 ps.
+- The offset windows of the grade are the slacks around each macro clock pin
+  on the grade's layout (input hold before repair at the placement estimate,
+  the rest on the router's extraction), not on sign-off's extraction.
+
 - The ECO's 0.6 ps setup loss on the `shim_request` path comes from a later
   mean clock arrival in the constraints; which sinks moved it was not traced.
 - CI runs the ECO's quick sign-off groups but no `--early` run of the ECO
@@ -223,19 +302,21 @@ to a scratch folder before a run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: generated cases, model tests, the bench in both simulators, sign-off's lock, design, bench, coverage and mutant groups, the flow to the placed design with its checks and bad cases, equivalence, the early sign-off run, the reset and scan checks and the back-end checks' bad inputs, and the ECO's patched cases, model tests and bench with sign-off's lock, design and bench groups of `gfe_eco1` |
-| `make signoff` | from a clean checkout: synthesis, every layout stage, the hand-off views and their check, `signoff run signoff/gfe.toml`, and the own checks of clock trees, cell share, scan and reset; then the same for the ECO (`signoff/gfe_eco1.toml`), with one verdict line a step |
+| `make ci` | the test command: generated cases, model tests, the bench in both simulators, sign-off's lock, design, bench, coverage and mutant groups, the flow to the placed design with its checks and bad cases, equivalence, the early sign-off run, the reset and scan checks and the back-end checks' bad inputs, and the ECO's patched cases, model tests and bench with sign-off's lock, design and bench groups of `gfe_eco1`, and the same groups of `gfe_1g25` |
+| `make signoff` | from a clean checkout: synthesis, every layout stage, the hand-off views and their check, `signoff run signoff/gfe.toml`, and the own checks of clock trees, cell share, scan and reset; then the same for the ECO (`signoff/gfe_eco1.toml`) and for the 1.25 GHz grade (`signoff/gfe_1g25.toml`), with one verdict line a step; `SIGNOFF_FLAGS=--release` passes the release bars to every sign-off run |
+| `make g25_synth`, `make g25_finish`, `make g25_gds`, `make g25_TARGET` | the 1.25 GHz grade's synthesis, layout and GDS in `build/gfe_1g25`, and any other target of the 1.1 flow for the grade (`g25_setup_classes`, `g25_macro_windows`, `g25_hold_classes`) |
+| `make signoff_g25_views`, `make g25_views`, `make g25_picture` | the grade's hand-off in `build/gfe_1g25/handoff`, its models copied into `views/gfe_1g25/`, and its layout picture |
 | `make eco1_src`, `make eco1_synth`, `make eco1`, `make eco1_gds` | the patched sources under `build/gfe_eco1/src`, their synthesis, the ECO stage on the 1.1 final database, and its GDS |
 | `make eco1_bench`, `make eco1_ci` | the patched bench in both simulators; with the ECO's cases and model tests and its level's quick sign-off groups |
 | `make signoff_eco1_views`, `make eco1_views` | the hand-off of release 1.2 from the ECO database, and its models copied into `views/gfe_eco1/` |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty and SDC for each mode at SS and FF, netlist, SPEF, offset list, cell share); `make views` copies the LEF and Liberty into `views/` |
 | `make place`, `make gds` | the flow to the placed design, or to the merged GDS |
 | `make check_clock_tree check_cell_share` | the clock-tree and cell-share checks on the final netlist |
-| `make hold_classes`, `make macro_windows` | the failing hold endpoints and hold buffers by path class, and the slack around each macro clock pin, for sizing offsets |
+| `make hold_classes`, `make macro_windows`, `make setup_classes` | the failing hold endpoints and hold buffers by path class, the slack around each macro clock pin for sizing offsets, and the failing setup endpoints by path class at placement and behind the tree |
 | `make scan-check SCAN_DEF=build/gfe/6_final.def` | the scan shift through every chain of the final netlist |
 
 Documents: `doc/specification.rst` (the plan, sizes and margins, RTL freeze,
-the ECO),
+the ECO, the 1.25 GHz grade),
 `doc/interface.rst` (ports, registers, protocols, resets, port timing),
 `doc/integration.rst` (notes for the top level), `doc/design_review.rst`
 (review findings and what covers them). Runs and their records are in
