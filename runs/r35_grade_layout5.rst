@@ -65,6 +65,31 @@ Own checks
   abstract equal to ``views/gfe.lef``; the models are committed in
   ``views/gfe_1g25/``.
 
+Hold by class (``make g25_hold_classes``): failing hold endpoints at FF on the
+placement estimate behind the offsets, before repair (worst in brackets, ps),
+and the hold buffers after the repair stage and in the final layout:
+
+==================  ============  ============  ===============  ===============
+class               func FF < 0   shift FF < 0  buffers, repair  buffers, final
+==================  ============  ============  ===============  ===============
+buffer macros       24 (-0.1)     24 (-0.1)     205              205
+descriptor macro    0             0             7                7
+register file in    0             0             5                5
+macro reads         0             0             0                0
+register to reg.    0             0             84               374
+scan hops           21 (-0.1)     21 (-0.1)     144              360
+ports               27 (-0.3)     290 (-7.0)    844              867
+total                                           1,289 (112.0     1,818 (160.4
+                                                um2)             um2)
+==================  ============  ============  ===============  ===============
+
+The buffer macros' inputs, which the trial plan feared would lose their hold
+window at 800 ps, take 205 buffers (4,032 in 1.0 with no offsets). The ports
+take the most, as in 1.1 (922 of 1,607), most of them behind the ODU inputs in
+shift mode. The buffers added after the repair stage (529, mostly between
+registers and on scan hops) come from the hold repair on global routes,
+which keeps 12 ps.
+
 Not run on this layout in the work tree: sign-off's ir, drc, lvs, rebuilt and
 function groups (the release run has them), and the four-state reset check,
 which reads the RTL alone and passed in run r34.
