@@ -213,7 +213,7 @@ function, ports and registers of release 1.2. It drops into the same slot as
 obstructions are those of ``views/gfe.lef``, and sign-off holds the abstract
 built from the grade's layout equal to it. The figures below come from
 layout 5 (run r35), with the static drop from run r34 on layout 4, which
-differs from it only in four clock offsets.
+differs from it in the aim of the six register files' read clocks.
 
 Views by grade:
 

@@ -791,7 +791,8 @@ before repair (group 3, macro 3, -6.9 ps) is padded by hold repair, as in
 1.1.
 
 Results of the grade (layout 5, run r35, with the groups not run there from
-run r34 on layout 4, which differs only in four clock offsets):
+run r34 on layout 4, which differs in the aim of the six register files' read
+clocks and in what repair and routing made of it):
 
 ==============================  ==========================================
 figure                          1.25 GHz grade

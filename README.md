@@ -19,7 +19,8 @@ outline, pins and abstract of release 1.1. Its sign-off figures below come
 from run r35 (layout 5, the candidate's layout, sign-off's slack, clocks,
 electrical, placement, routing, size and power groups and the project's own
 checks) and run r34 (the full sign-off of layout 4, SIGNOFF PASS, 29 passed;
-layout 4 differs only in four clock offsets). The release runs of 1.3 from a
+layout 4 differs in the aim of the six register files' read clocks and in
+what repair and routing made of it). The release runs of 1.3 from a
 fresh clone of f2e31b5 (`make signoff SIGNOFF_FLAGS=--release` on all three
 configurations) had not ended when this README was written; their record
 will be `runs/r36_release.rst`. Releases 1.1 (`gfe`) and 1.2 (`gfe_eco1`)
