@@ -212,8 +212,7 @@ function, ports and registers of release 1.2. It drops into the same slot as
 1.1 and 1.2: the outline, the pins, the supply straps on M8 and M9 and the
 obstructions are those of ``views/gfe.lef``, and sign-off holds the abstract
 built from the grade's layout equal to it. The figures below come from
-layout 5 (run r35), with the static drop from run r34 on layout 4, which
-differs from it in the aim of the six register files' read clocks.
+layout 5, the release's (runs r35 and r36).
 
 Views by grade:
 
@@ -266,9 +265,10 @@ chain    clock     flops
 
 Power and drop of the grade: 180.04 mW at the workload at TT (leakage
 3.09 mW), against 169.12 mW for 1.2. The static drop read 2.17% on VDD and
-1.22% on VSS (run r34). VDD keeps inside the block's 1.1 figure of 2.47%, so
-the top's 0.53% still holds on VDD; VSS exceeds the block's 1.11% by 0.11
-points, so with the grade the top's grid may use at most 1.78% on VSS, not
+1.17% on VSS (release run r36; 1.22% on layout 4, run r34). VDD keeps inside
+the block's 1.1 figure of 2.47%, so the top's 0.53% still holds on VDD; VSS
+exceeds the block's 1.11% by 0.06 points, so with the grade the top's grid may
+use at most 1.83% on VSS, not
 1.89%, until the VSS drop of the grade is brought back.
 
 Estimates

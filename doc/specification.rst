@@ -790,9 +790,8 @@ of 1.1 fit without a change; the one buffer macro whose input hold is short
 before repair (group 3, macro 3, -6.9 ps) is padded by hold repair, as in
 1.1.
 
-Results of the grade (layout 5, run r35, with the groups not run there from
-run r34 on layout 4, which differs in the aim of the six register files' read
-clocks and in what repair and routing made of it):
+Results of the grade (layout 5, the release's, in the work tree in run r35 and
+in the release run r36 from a fresh clone):
 
 ==============================  ==========================================
 figure                          1.25 GHz grade
@@ -807,7 +806,7 @@ offsets                         29 sinks as in 1.1, within 10.6 ps of the
                                 extracted tree
 SLVT cells                      2,747 of 77,567 (3.54%)
 hold buffers                    1.38% of cell area (1,818 buffers)
-static drop                     VDD 2.17%, VSS 1.22% (run r34): VSS misses
+static drop                     VDD 2.17%, VSS 1.17% (run r36): VSS misses
                                 the grade's 1.11%
 power at the workload           180.04 mW with 3.09 mW of leakage at TT
                                 (1.2: 169.12 mW)
@@ -850,7 +849,7 @@ descriptors                    256, plus up to 4 held ahead
 static IR estimate             2.26% VDD, 1.96% VSS of 0.70 V      r06
 static IR drop at sign-off     2.48% VDD, 0.97% VSS (1.0)          r11
                                2.47% VDD, 1.11% VSS (1.1 and 1.2)  r23, r28
-                               2.17% VDD, 1.22% VSS (1.25 GHz)     r34
+                               2.17% VDD, 1.17% VSS (1.25 GHz)     r36
 =============================  ==================================  ========
 
 The descriptor count follows from the longest wait. A 9,600-byte frame takes

@@ -54,3 +54,4 @@ r32,c51f825..6c98571,trial,-65.8,-2371.8,,,,,,69824,1.25 GHz grade trial LVT at 
 r33,369c721,sign-off,20.5,0.0,10.4,,0,11686.2,,,1.25 GHz grade layout 1 (SLVT in setup repair): signoff 28 passed (rebuilt and record not yet possible); VDD 2.59% VSS 1.20%; SLVT 8.99%; see r33_grade_levers.rst
 r34,3ac3e19,sign-off,18.4,0.0,6.6,,0,11565.7,,,1.25 GHz grade layout 4: signoff --record SIGNOFF PASS (29 passed); VDD 2.17% VSS 1.22% (VSS over the grade's 1.11%); own clock-tree check failed one offset by 0.8 ps; see r34_grade_signoff.rst
 r35,f91a400,sign-off,18.7,0.0,1.3,,0,11606.8,0.533,77567,1.25 GHz grade layout 5 (release candidate f2e31b5): signoff --only slack clocks electrical placement routing size power --record passed; own checks passed; SLVT 3.54% hold buffers 1.38%; see r35_grade_layout5.rst
+r36,f2e31b5,sign-off,18.7,0.0,1.3,,0,11606.8,0.533,77567,"release 1.3: make signoff --release from fresh clones split in two (1.1 and 1.2 steps; the grade steps); SIGNOFF PASS gfe (29), gfe_eco1 (31, rerun alone after an out-of-memory kill), gfe_1g25 (29); every own check passed; VSS 1.17%; see r36_release.rst"

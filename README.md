@@ -12,25 +12,25 @@ macros, built for 1.125 GHz at SS, 0.63 V, 100 C.
 The routed layout of the 1.25 GHz grade (`make g25_picture`, layout 5 of run
 r35); that of releases 1.1 and 1.2 is `runs/gfe_final.png`.
 
-**Status: release 1.3 in its release runs** (candidate commit f2e31b5).
-Release 1.3 adds a second speed grade, `gfe_1g25`, with `clk_core` at
-1.25 GHz (800 ps) and the function of release 1.2, laid out anew on the
-outline, pins and abstract of release 1.1. Its sign-off figures below come
-from run r35 (layout 5, the candidate's layout, sign-off's slack, clocks,
-electrical, placement, routing, size and power groups and the project's own
-checks) and run r34 (the full sign-off of layout 4, SIGNOFF PASS, 29 passed;
-layout 4 differs in the aim of the six register files' read clocks and in
-what repair and routing made of it). The release runs of 1.3 from a
-fresh clone of f2e31b5 (`make signoff SIGNOFF_FLAGS=--release` on all three
-configurations) had not ended when this README was written; their record
-will be `runs/r36_release.rst`. Releases 1.1 (`gfe`) and 1.2 (`gfe_eco1`)
-are unchanged: their final DEFs rebuild byte for byte (85f9bb0d and
-08231ca3, runs r32 and r35). The repository holds no release tags; each
-release is named by its commit.
+**Status: released as 1.3** (commit f2e31b5, runs r34 to r36). Release 1.3
+adds a second speed grade, `gfe_1g25`, with `clk_core` at 1.25 GHz (800 ps)
+and the function of release 1.2, laid out anew on the outline, pins and
+abstract of release 1.1. In fresh clones of f2e31b5, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt all three layouts byte for byte and passed
+every step of `gfe`, `gfe_eco1` and `gfe_1g25`, each sign-off ending in
+SIGNOFF PASS with the release bars (run r36; one step, the ECO's sign-off,
+was killed for memory while two sign-offs ran side by side, and passed when
+run again alone). The grade's figures below come from run r36 where it has
+them, else from run r35 on the same layout. One target of the grade is
+missed: its VSS drop, 1.17% against 1.11% (Closed and open). Later commits
+change documents, run records, the layout picture and the make rule that
+draws it (`make g25_picture`); CI passed at dfb339f (662 s). The repository
+holds no release tags; each release is named by its commit.
 
 ## Release 1.3
 
-Release 1.3 is the speed grade `gfe_1g25` (`signoff/gfe_1g25.toml`, with the
+Release 1.3 is commit f2e31b5: the speed grade `gfe_1g25`
+(`signoff/gfe_1g25.toml`, with the
 locked limits `signoff/gfe_1g25.limits.toml`), built by `grades/gfe_1g25.mk`
 in `build/gfe_1g25`. The specification (Speed grade 1.25 GHz) gives the
 grade, its budgets, levers and offset windows.
@@ -56,12 +56,13 @@ grade, its budgets, levers and offset windows.
   the delineation loop by 49.5 ps, and no macro path failed (run r32).
   Synthesis at 800 ps, SLVT in setup repair and the 1.1 sizing and
   buffering closed them (runs r33 to r35).
-- **Open.** The VSS drop, 1.22% against the grade's 1.11% (run r34); see
+- **Open.** The VSS drop, 1.17% against the grade's 1.11% (run r36); see
   Closed and open.
 
 The records are `runs/r32_grade_trial.rst` (the rebuild of 1.1 and 1.2, the
 ECO stage's stop, the faults of 1.2 and the trial), `r33_grade_levers.rst`,
-`r34_grade_signoff.rst` and `r35_grade_layout5.rst`.
+`r34_grade_signoff.rst`, `r35_grade_layout5.rst` and `r36_release.rst` (the
+release runs).
 
 ## Release 1.2
 
@@ -159,30 +160,31 @@ the top level, with which views belong to which grade.
 ## Targets and results
 
 Targets of release 1.3, for the 1.25 GHz grade `gfe_1g25`, beside the figures
-of release 1.2 at 888.9 ps (run r28). Sign-off's figures of layout 5 come
-from run r35 where that run had the group, else from run r34 on layout 4.
+of release 1.2 at 888.9 ps (run r28). The grade's figures are those of its
+release layout (layout 5) in the release run r36 and, equal to them, in the
+work tree in run r35.
 
 | target | required | measured, 1.3 (`gfe_1g25`, 800 ps) | run | 1.2 (`gfe_eco1`, 888.9 ps, r28) |
 |---|---|---|---|---|
-| SIGNOFF PASS | `gfe`, `gfe_eco1` and `gfe_1g25` | `gfe_1g25` 29 passed (layout 4); layout 5's release run not yet ended; `gfe` and `gfe_eco1` unchanged, DEFs byte for byte | r34, r32, r35 | 30 passed |
-| setup at SS, both modes, OCV | met | +18.7 ps (func), +658.8 ps (shift) | r35 | +38.1 ps |
-| hold at SS and FF, both modes | met | +1.3 ps shift FF (`scan_in[9]`), +9.3 ps func FF, +12.1 ps shift SS | r35 | +3.8 ps |
-| port budgets | 0.480 / 0.400 / 0.040-0.450 / 1.6 ns | unchanged, sign-off's sdc group passed | r34 | the same |
-| insertion, every sink | at most 350 ps | 225.0 to 337.1 ps (clk_core), 235.5 to 309.3 ps (clk_otn) at SS | r35 | 221.9 to 334.2 ps |
-| port registers | 270 to 350 ps at SS | 320.2 to 332.9 (core), 302.4 to 309.3 (otn) | r35 | 312.3 to 333.4 |
-| skew among sinks without offset | at most 80 ps | 22.4 ps (core), 6.9 ps (otn) | r35 | 30.0 ps |
-| offsets | within 100 ps of nominal, within 15 ps of the tree, windows at 800 ps listed | 29 sinks, -20 to -80 ps, within 10.6 ps of the tree; windows in the specification | r35 | within 10.0 ps |
-| SLVT share of cells | at most 35% | 3.54% (2,747 of 77,567) | r35 | 0% |
-| hold buffers | at most 4% of cell area | 1.38% (1,818 buffers, 160.5 um2) | r35 | 1.23% |
-| static drop | at most 2.47% VDD, 1.11% VSS | VDD 2.17%, **VSS 1.22% (missed)** | r34 | 2.47%, 1.11% |
-| power at the workload | reported, with leakage | 180.04 mW, leakage 3.09 mW (TT) | r35 | 169.12 mW |
-| die and LEF | at most 46,400 um2, LEF equal | 46,351 um2; abstract equal to `views/gfe.lef` | r34, r35 | the same |
-| throughput | at least 22.2 bytes a cycle | 25.83 (bench at 800 ps) | r34 | 28.64 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | r34 | the same |
-| coverage | 90% of lines and branches | 99.6% lines, 97.3% branches | r34 | the same |
-| router violations, DRC, LVS | none | none | r34, r35 | none |
-| standard-cell area | reported | 11,607 um2 | r35 | 11,540 um2 |
-| utilization | reported | 53.3% | r35 | 52.1% placed |
+| SIGNOFF PASS | `gfe`, `gfe_eco1` and `gfe_1g25` | all three with `--release`: `gfe_1g25` 29 passed, `gfe` 29 passed, `gfe_eco1` 31 passed; DEFs byte for byte | r36 | 30 passed |
+| setup at SS, both modes, OCV | met | +18.7 ps (func), +658.8 ps (shift) | r36, r35 | +38.1 ps |
+| hold at SS and FF, both modes | met | +1.3 ps shift FF (`scan_in[9]`), +9.3 ps func FF, +12.1 ps shift SS | r36, r35 | +3.8 ps |
+| port budgets | 0.480 / 0.400 / 0.040-0.450 / 1.6 ns | unchanged, sign-off's sdc group passed | r36 | the same |
+| insertion, every sink | at most 350 ps | 225.0 to 337.1 ps (clk_core), 235.5 to 309.3 ps (clk_otn) at SS | r36, r35 | 221.9 to 334.2 ps |
+| port registers | 270 to 350 ps at SS | 320.2 to 332.9 (core), 302.4 to 309.3 (otn) | r36, r35 | 312.3 to 333.4 |
+| skew among sinks without offset | at most 80 ps | 22.4 ps (core), 6.9 ps (otn) | r36, r35 | 30.0 ps |
+| offsets | within 100 ps of nominal, within 15 ps of the tree, windows at 800 ps listed | 29 sinks, -20 to -80 ps, within 10.6 ps of the tree; windows in the specification | r36, r35 | within 10.0 ps |
+| SLVT share of cells | at most 35% | 3.54% (2,747 of 77,567) | r36, r35 | 0% |
+| hold buffers | at most 4% of cell area | 1.38% (1,818 buffers, 160.5 um2) | r36, r35 | 1.23% |
+| static drop | at most 2.47% VDD, 1.11% VSS | VDD 2.17%, **VSS 1.17% (missed)** | r36 | 2.47%, 1.11% |
+| power at the workload | reported, with leakage | 180.04 mW, leakage 3.09 mW (TT) | r36, r35 | 169.12 mW |
+| die and LEF | at most 46,400 um2, LEF equal | 46,351 um2; abstract equal to `views/gfe.lef` | r36 | the same |
+| throughput | at least 22.2 bytes a cycle | 25.83 (bench at 800 ps) | r36 | 28.64 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | r36 | the same |
+| coverage | 90% of lines and branches | 99.6% lines, 97.3% branches | r36 | the same |
+| router violations, DRC, LVS | none | none | r36 | none |
+| standard-cell area | reported | 11,607 um2 | r36, r35 | 11,540 um2 |
+| utilization | reported | 53.3% | r36, r35 | 52.1% placed |
 
 The clock-tree, cell-share, scan and view figures come from the project's
 own checks (the clock trees on the netlist and parasitics that sign-off
@@ -225,26 +227,26 @@ chain log (the 1.1 log fails it, r27) and the reset check on the patched RTL;
 the faults of the 1.2 function as sign-off faults (2 of 2, r32); the ECO and
 finish stages' stop on a wiring fault (seen on a bad input, r32); the 1.25 GHz
 grade at 800 ps with setup, hold, clock window, offsets, SLVT share, hold
-buffers, VDD drop, die and abstract at their targets (r34, r35).
+buffers, VDD drop, die and abstract at their targets, and its release
+runs from a fresh clone (r34 to r36).
 
 Open and left out:
 
-- **The VSS drop of the 1.25 GHz grade is 1.22%, over its 1.11% target**
-  (run r34; the locked limit of 3% passes). Its worst node lies beside the
+- **The VSS drop of the 1.25 GHz grade is 1.17%, over its 1.11% target**
+  (run r36 on layout 5, 1.22% on layout 4 in run r34; the locked limit of 3%
+  passes). Its worst node lies beside the
   `clk_core` root delay buffers at the south clock pin. Two levers (the
   register files' own grid, then a second M5 pair over the west logic) moved
   the worst VSS node from 1.20% at the top edge to 1.17% in the west logic
   and then here; a third, more M5 straps over the root buffers, moved the
   tree so that one buffer macro's offset failed its stage, and was not
   carried further in this session. Until it is mended, the top's grid may use
-  1.78% on VSS over this grade, not 1.89% (integration notes).
+  1.83% on VSS over this grade, not 1.89% (integration notes).
 - The grade's smallest margin is hold at FF in shift mode on `scan_in[9]`,
   +1.3 ps (3.8 ps in 1.1), a port path with a 0 ps minimum delay.
-- The release runs of 1.3 (`runs/r36_release.rst`) had not ended when this
-  was written. Layout 5, the release candidate's, has had sign-off's slack,
-  clocks, electrical, placement, routing, size and power groups and the own
-  checks (r35); its ir, drc, lvs, rebuilt and function groups come with the
-  release run, and layout 4 passed all of them (r34).
+- The release runs were split between two clones run side by side, and the
+  ECO's sign-off step was run a second time after the first was killed for
+  memory (run r36); a whole `make signoff` in one clone was not run for 1.3.
 - The grade's Vt recovery is the overlay's own procedure, because the
   router's power recovery took its own swaps back (run r33); it keeps 15 ps
   of setup on the router's extraction, which read 12.7 ps on layout 5 where
