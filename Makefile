@@ -36,7 +36,8 @@ TT_LIBS = $(BUILD)/lib/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib \
 FAST_VT ?=
 FAST_VT_SS_LIBS = $(if $(FAST_VT),$(foreach kind,AO_$(FAST_VT)VT_SS_nldm_211120 INVBUF_$(FAST_VT)VT_SS_nldm_220122 \
   OA_$(FAST_VT)VT_SS_nldm_211120 SIMPLE_$(FAST_VT)VT_SS_nldm_211120,$(BUILD)/lib/asap7sc7p5t_$(kind).lib))
-FAST_VT_LEF = $(if $(FAST_VT),$(PLATFORM)/lef/asap7sc7p5t_28_$(FAST_VT)_1x_220121a.lef)
+fast_vt_lef = $(if $(1),$(PLATFORM)/lef/asap7sc7p5t_28_$(1)_1x_220121a.lef)
+FAST_VT_LEF = $(call fast_vt_lef,$(FAST_VT))
 MACROS     = fakeram_256x64 fakeregfile_32x46 fakeram7_64x28
 MACRO_LIBS = $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 MACRO_LEFS = $(foreach m,$(MACROS),$(PLATFORM)/lef/$(m).lef)

@@ -7,7 +7,8 @@ G25          = build/gfe_1g25
 G25_PERIOD   = 800
 G25_OVERLAY  = grades/gfe_1g25/settings.tcl
 G25_OFFSETS  = grades/gfe_1g25/clock_offsets.csv
-G25_SETTINGS = BUILD=$(G25) RTL='$(ECO1_RTL)' CLK_CORE_PERIOD=$(G25_PERIOD) FAST_VT=SL \
+G25_FAST_VT  = SL
+G25_SETTINGS = BUILD=$(G25) RTL='$(ECO1_RTL)' CLK_CORE_PERIOD=$(G25_PERIOD) FAST_VT=$(G25_FAST_VT) \
   FLOW_GRADE=$(G25_OVERLAY) CLOCK_OFFSETS=$(G25_OFFSETS) DONT_USE_CELLS='$(DONT_USE_CELLS) *_ASAP7_75t_SL' \
   HANDOFF=$(G25)/handoff CHECKS=$(G25)/checks
 G25_MAKE     = $(MAKE) --no-print-directory -f Makefile $(G25_SETTINGS)
@@ -90,5 +91,5 @@ g25_ci: $(G25)/design.json
 .PHONY: g25_picture
 g25_picture: $(G25)/design.json
 	$(G25_MAKE) $(G25)/6_final.def
-	LEFS='$(LEFS) $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef' \
+	LEFS='$(LEFS) $(call fast_vt_lef,$(G25_FAST_VT))' \
 	  $(call picture_run,$(G25)/6_final.def,runs/gfe_1g25_final.png,1200,$(G25)/picture.log)
