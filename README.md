@@ -23,8 +23,9 @@ was killed for memory while two sign-offs ran side by side, and passed when
 run again alone). The grade's figures below come from run r36 where it has
 them, else from run r35 on the same layout. One target of the grade is
 missed: its VSS drop, 1.17% against 1.11% (Closed and open). Later commits
-change documents, run records, the layout picture and the make rule that
-draws it (`make g25_picture`); CI passed at dfb339f (662 s). The repository
+change documents, run records, the layout picture and the make rules that
+draw it (`make g25_picture`; 8c2725b names the SLVT abstract once, with the
+dry runs of every layout target unchanged); CI passed at 8c2725b (532 s). The repository
 holds no release tags; each release is named by its commit.
 
 ## Release 1.3
