@@ -81,9 +81,17 @@ CELL_SHARE_FLAGS ?=
 check_cell_share: $(BUILD)/6_final.odb
 	python3 scripts/check_cell_share.py --def $(BUILD)/6_final.def --lef $(LEFS) $(CELL_SHARE_FLAGS)
 
+# After a metal-only ECO, SPARES_FLAGS names its log (--eco-log), whose used spares are then no longer
+# held to their ties.
+SPARES_FLAGS ?=
+check_spares: $(BUILD)/6_final.odb
+	python3 scripts/check_spares.py --def $(BUILD)/6_final.def --lef $(LEFS) --tight-cells $(BUILD)/3_1_tight_cells.csv $(SPARES_FLAGS)
+
 # Each bad input listed in tests/cases/backend_checks.tsv must be rejected by its check with the
 # failure that the list names.
 CASE_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+# A spares case named for a use of spares is judged in the ECO form, against the case log.
+SPARES_CASE = scripts/check_spares.py --lef $(CASE_LEFS) --tight-cells tests/cases/spares_tight_cells.csv
 
 test_backend_checks:
 	@mkdir -p $(REPORTS)
@@ -91,14 +99,19 @@ test_backend_checks:
 	  case $$input in \
 	    clock_tree_*) command="scripts/check_clock_tree.py --table tests/cases/$$input --offsets tests/cases/clock_tree_offsets.csv";; \
 	    cell_share_*) command="scripts/check_cell_share.py --def tests/cases/$$input --lef $(CASE_LEFS)";; \
+	    spares_*_use.def) command="$(SPARES_CASE) --def tests/cases/$$input --eco-log tests/cases/spares_eco.log";; \
+	    spares_*) command="$(SPARES_CASE) --def tests/cases/$$input";; \
 	  esac; \
 	  log=$(REPORTS)/case_$${input%.*}.log; \
 	  if python3 $$command > $$log 2>&1; then echo "$$input: a bad case passed"; exit 1; fi; \
 	  grep -q "$$expected" $$log || { echo "$$input: no failure '$$expected'"; tail -5 $$log; exit 1; }; \
 	  echo "$$input: $$(grep -m1 "$$expected" $$log)"; \
 	done < tests/cases/backend_checks.tsv
+	@python3 $(SPARES_CASE) --def tests/cases/spares_good.def > $(REPORTS)/case_spares_good.log 2>&1 \
+	  || { echo "spares_good.def: the good case failed"; tail -5 $(REPORTS)/case_spares_good.log; exit 1; }
+	@echo "spares_good.def: $$(tail -1 $(REPORTS)/case_spares_good.log)"
 
-.PHONY: cts offsets repair route eco finish gds final_picture check_clock_tree check_cell_share test_backend_checks
+.PHONY: cts offsets repair route eco finish gds final_picture check_clock_tree check_cell_share check_spares test_backend_checks
 cts: $(BUILD)/4_1_cts.odb
 offsets: $(BUILD)/4_2_offsets.odb
 repair: $(BUILD)/4_3_repair.odb

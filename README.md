@@ -316,6 +316,7 @@ to a scratch folder before a run.
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty and SDC for each mode at SS and FF, netlist, SPEF, offset list, cell share); `make views` copies the LEF and Liberty into `views/` |
 | `make place`, `make gds` | the flow to the placed design, or to the merged GDS |
 | `make check_clock_tree check_cell_share` | the clock-tree and cell-share checks on the final netlist |
+| `make check_spares` | the spare cells of the final layout: their share of cell area, the distance from every logic cell and tight-class cell to a complete cluster, and their ties and loads (`SPARES_FLAGS=--eco-log LOG` after a metal-only ECO) |
 | `make hold_classes`, `make macro_windows`, `make setup_classes` | the failing hold endpoints and hold buffers by path class, the slack around each macro clock pin for sizing offsets, and the failing setup endpoints by path class at placement and behind the tree |
 | `make scan-check SCAN_DEF=build/gfe/6_final.def` | the scan shift through every chain of the final netlist |
 
