@@ -36,8 +36,13 @@ set scan_masters [dict values $scan_flop_map]
 
 # Leaves of each domain, with their flops
 set leaf_flops {}
+set spare_flops 0
 foreach inst [$restitch_block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} {
+    continue
+  }
+  if {[spare_cell $inst]} {
+    incr spare_flops
     continue
   }
   set clock_iterm [$inst findITerm CLK]
@@ -46,6 +51,9 @@ foreach inst [$restitch_block getInsts] {
     error "scan restitch: [$inst getName] is clocked from '$port', which has no chain"
   }
   dict lappend leaf_flops $port [[$clock_iterm getNet] getName] $inst
+}
+if {$spare_flops > 0} {
+  puts "scan restitch: $spare_flops spare flops left out of the chains"
 }
 
 set chain_index 0

@@ -13,8 +13,13 @@ proc output_net {flop} {
 # DOMAINS
 set scan_masters [dict values $scan_flop_map]
 set domains {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} {
+    continue
+  }
+  if {[spare_cell $inst]} {
+    incr spare_flops
     continue
   }
   set port [clock_port [$inst findITerm CLK]]
@@ -23,6 +28,9 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   dict lappend domains $port [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {$spare_flops > 0} {
+  puts "scan: $spare_flops spare flops left out of the chains"
 }
 
 # ORDER

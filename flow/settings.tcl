@@ -78,6 +78,7 @@ set scan_in_buffer     BUFx4_ASAP7_75t_L
 set sync_first_stage   {(^|\.)meta(\[[0-9]+\])?(\$.*)?$}
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
+set spare_prefix       spare_  ;# spare cells' names start with it
 
 # SPEED GRADE
 # A speed grade's overlay (FLOW_GRADE) may set the settings above anew and define a procedure grade_NAME,
@@ -170,6 +171,11 @@ proc end_chain_off_sync {order chain} {
     error "scan: chain $chain holds only synchronizer first stages"
   }
   return [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+}
+
+# Spare flops are tied low and have no clock. Both stitches leave them off the chains.
+proc spare_cell {inst} {
+  return [string equal -length [string length $::spare_prefix] $::spare_prefix [$inst getName]]
 }
 
 proc macros_of {master} {
