@@ -1,6 +1,6 @@
 CHECKS = build/checks
 
-.PHONY: xcheck xcheck-bad scan-check scan-check-bad
+.PHONY: xcheck xcheck-bad scan-check scan-check-bad scan-check-bad-spare
 
 # FOUR-STATE RESET CHECK
 xcheck:
@@ -51,3 +51,22 @@ scan-check-bad: $(SCAN_DEF)
 	  grep -m2 "scan_out is" $$out || { cat $$out; echo "scan-check-bad: the shift missed a tied $$pin pin"; exit 1; }; \
 	done
 	@grep -q "is broken" $(CHECKS)/scan_bad_si.out || { echo "scan-check-bad: the trace missed a tied si pin"; exit 1; }
+
+# A chain's flop renamed as a spare, and a spare whose SI hangs on a chain's net, must each fail the
+# trace as a spare flop in a chain. The chains stay whole, so the shift must pass and the trace must
+# find no other fault.
+scan-check-bad-spare: $(SCAN_DEF)
+	$(scan_netlist)
+	@for bad in spare spare-si; do \
+	  out=$(CHECKS)/scan_bad_$$bad.out; \
+	  if SCAN_SIM='$(SCAN_SIM)' tests/scan/run.sh --build $(CHECKS)/scan_bad_$$bad --netlist $(CHECKS)/scan/gfe.v \
+	      $(if $(SCAN_STITCH_LOG),--stitch-log $(SCAN_STITCH_LOG)) --break $$bad > $$out 2>&1; then \
+	    cat $$out; echo "scan-check-bad-spare: a spare flop in a chain passed ($$bad)"; exit 1; \
+	  fi; \
+	  grep "bad input\|spare flop\|on no chain\|PASS\|FAIL" $$out; \
+	  grep -q "^scan: spare flop .* is in chain" $$out \
+	    || { cat $$out; echo "scan-check-bad-spare: no spare flop in a chain ($$bad)"; exit 1; }; \
+	  grep -q "^scan: PASS$$" $$out || { cat $$out; echo "scan-check-bad-spare: the shift failed too ($$bad)"; exit 1; }; \
+	  ! grep "is broken\|flops are on no chain\|stitching log" $$out \
+	    || { echo "scan-check-bad-spare: the trace found another fault ($$bad)"; exit 1; }; \
+	done

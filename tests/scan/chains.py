@@ -123,6 +123,8 @@ def parse(path):
                     take()
             take()
             take()
+            if name in instances:
+                raise ValueError(f"{name} is declared twice")
             instances[name] = (cell, pins)
     return inputs, instances, assigns
 
@@ -133,12 +135,14 @@ def is_constant(net):
     return "'" in net
 
 
-def trace(index, inputs, instances, assigns, drivers, scan_cells):
+def trace(index, inputs, instances, assigns, drivers, scan_cells, nets):
     net = f"scan_out[{index}]"
     flops = []
     inversions = 0
     seen = set()
     while True:
+        if not is_constant(net):
+            nets.add(net)
         if net in assigns:
             net = assigns[net]
             continue
@@ -191,7 +195,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--stitch-log", help="the stitching stage's log; its chain lengths must agree")
     parser.add_argument("--package", required=True, help="SystemVerilog package of lengths and polarities")
+    parser.add_argument("--spare-prefix", default="spare_", help="start of the names of spare flops, which are on no chain")
     args = parser.parse_args()
+    if not args.spare_prefix:
+        sys.exit("scan: the spare prefix is empty")
 
     outputs = read_outputs(args.lef)
     inputs, instances, assigns = parse(args.netlist)
@@ -203,6 +210,8 @@ def main():
             for net in pins.get(pin, []):
                 drivers[net] = (name, pin)
     scan_cells = {cell for cell, pins in instances.values() if "SI" in pins}
+    spares = {name for name, (cell, _) in instances.items()
+              if cell in scan_cells and name.lstrip("\\").startswith(args.spare_prefix)}
     count = sum(1 for name in inputs if name.startswith("scan_in["))
     if count == 0:
         sys.exit("scan: the netlist has no scan_in port")
@@ -217,15 +226,21 @@ def main():
     lengths = []
     inverts = []
     on_chain = set()
+    chain_nets = []
     print(f"{'chain':>5}  {'clock':<9} {'flops':>6}  {'inverts':<7}  first and last flop")
     for index in range(count):
-        flops, inversions, fault = trace(index, inputs, instances, assigns, drivers, scan_cells)
+        nets = set()
+        flops, inversions, fault = trace(index, inputs, instances, assigns, drivers, scan_cells, nets)
+        chain_nets.append(nets)
         clock = "?"
         if flops:
             clock = clock_port(instances[flops[-1]][1]["CLK"][0], inputs, instances, assigns, drivers)
         ends = f"{flops[0]} .. {flops[-1]}" if flops else "-"
         print(f"{index:>5}  {clock:<9} {len(flops):>6}  {'yes' if inversions % 2 else 'no':<7}  {ends}")
         on_chain.update(flops)
+        for name in flops:
+            if name in spares:
+                faults.append(f"spare flop {name} is in chain {index}")
         length = len(flops)
         if fault:
             faults.append(f"chain {index} is broken: walking back from scan_out[{index}], it {fault} after {len(flops)} flops")
@@ -241,11 +256,23 @@ def main():
 
     if args.stitch_log and sorted(planned) != list(range(count)):
         faults.append(f"the stitching log lists chains {sorted(planned)}, the netlist has {count}")
-    scan_flops = [name for name, (cell, _) in instances.items() if cell in scan_cells]
+    # A spare flop whose SI loads a chain's net is off the path of the trace but still in the chain.
+    spares_off_chain = 0
+    for name in sorted(spares - on_chain):
+        scan_input = instances[name][1].get("SI", [])
+        chains = [index for index, nets in enumerate(chain_nets) if scan_input and scan_input[0] in nets]
+        if chains:
+            faults.append(f"spare flop {name} is in chain {chains[0]} through its SI pin (net {scan_input[0]})")
+        else:
+            spares_off_chain += 1
+
+    scan_flops = [name for name, (cell, _) in instances.items() if cell in scan_cells and name not in spares]
     off_chain = [name for name in scan_flops if name not in on_chain]
     if off_chain:
         faults.append(f"{len(off_chain)} of {len(scan_flops)} scan flops are on no chain, such as {off_chain[0]}")
-    print(f"scan: {len(scan_flops)} scan flops, {len(on_chain)} on {count} chains, longest {max(lengths)}")
+    print(f"scan: {len(scan_flops)} scan flops, {len(on_chain - spares)} on {count} chains, longest {max(lengths)}")
+    if spares_off_chain:
+        print(f"scan: {spares_off_chain} spare flops on no chain")
 
     with open(args.package, "w") as stream:
         stream.write("package scan_chains;\n")

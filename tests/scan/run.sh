@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-usage="usage: tests/scan/run.sh --build DIR --netlist FILE [--stitch-log FILE] [--break si|se]"
+usage="usage: tests/scan/run.sh --build DIR --netlist FILE [--stitch-log FILE] [--break si|se|spare|spare-si]"
 build=""
 netlist=""
 stitch_log=""
@@ -16,7 +16,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 [ -n "$build" ] && [ -n "$netlist" ] || { echo "$usage" >&2; exit 2; }
-case $break_pin in ""|si|se) ;; *) echo "$usage" >&2; exit 2;; esac
+case $break_pin in ""|si|se|spare|spare-si) ;; *) echo "$usage" >&2; exit 2;; esac
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
@@ -35,6 +35,8 @@ for file in "$netlist" ${stitch_log:+"$stitch_log"}; do
   [ -f "$file" ] || { echo "scan: $file is missing" >&2; exit 1; }
 done
 platform=${PLATFORM:-$FLOW_HOME/platforms/asap7}
+spare_prefix=$(sed -n 's/^set spare_prefix  *\([^ ;]*\).*/\1/p' flow/settings.tcl)
+[ -n "$spare_prefix" ] || { echo "scan: flow/settings.tcl sets no spare_prefix" >&2; exit 1; }
 
 # CELL MODELS
 # The kit models only its RVT cells, so run-time copies are renamed to the LVT names that the netlist
@@ -58,22 +60,46 @@ done
 grep -q 'buf #0.01 (QN' "$cells"/asap7sc7p5t_SEQ_*_L.v || { echo "scan: no flop model took the clock-to-output delay" >&2; exit 1; }
 
 # BAD INPUT
-# The middle scan flop of the netlist, in file order, gets its SI or SE pin tied low in a copy.
+# The middle scan flop of the netlist that is not a spare, in file order, gets its SI or SE pin tied low
+# in a copy. With spare it is renamed as a spare flop, and with spare-si a spare flop is added whose SI
+# is on the net that drives that flop's SI.
 if [ -n "$break_pin" ]; then
   broken="$build/broken.v"
-  python3 - "$netlist" "$broken" "$break_pin" <<'EOF'
+  python3 - "$netlist" "$broken" "$break_pin" "$spare_prefix" <<'EOF'
+import bisect
 import re
 import sys
 
-source, target, pin = sys.argv[1], sys.argv[2], sys.argv[3].upper()
+source, target, mode, prefix = sys.argv[1:5]
+pin = "SE" if mode == "se" else "SI"
 text = open(source).read()
-pins = list(re.finditer(r"\." + pin + r"\(([^()]*)\)", text))
+flops = list(re.finditer(r"\n\s*(SDF\S+)\s+(\S+)\s*\(", text))
+starts = [flop.start() for flop in flops]
+pins = []
+for match in re.finditer(r"\." + pin + r"\(([^()]*)\)", text):
+    owner = bisect.bisect_left(starts, match.start()) - 1
+    if owner < 0:
+        sys.exit(f"scan: a {pin} pin comes before the first scan flop")
+    if not flops[owner].group(2).lstrip("\\").startswith(prefix):
+        pins.append((match, flops[owner]))
 if not pins:
     sys.exit(f"scan: the netlist has no {pin} pin")
-chosen = pins[len(pins) // 2]
-owner = re.findall(r"\n\s*SDF\S+\s+(\S+)\s*\(", text[:chosen.start()])[-1]
-print(f"scan: bad input, {pin} of {owner} tied to 1'b0 in place of {chosen.group(1)}")
-open(target, "w").write(text[:chosen.start()] + f".{pin}(1'b0)" + text[chosen.end():])
+chosen, flop = pins[len(pins) // 2]
+owner = flop.group(2)
+spare = next(f"{prefix}0_sdf_{n}" for n in range(len(flops) + 1)
+             if not re.search(r"\s" + re.escape(f"{prefix}0_sdf_{n}") + r"\s", text))
+if mode == "spare":
+    print(f"scan: bad input, {owner} renamed to {spare}")
+    text = text[:flop.start(2)] + spare + text[flop.end(2):]
+elif mode == "spare-si":
+    print(f"scan: bad input, {spare} added with its SI on {chosen.group(1)}")
+    end = text.rindex("endmodule")
+    cell = f" {flop.group(1)} {spare} (.CLK(1'b0), .D(1'b0), .SE(1'b0), .SI({chosen.group(1)}), .QN());\n"
+    text = text[:end] + cell + text[end:]
+else:
+    print(f"scan: bad input, {pin} of {owner} tied to 1'b0 in place of {chosen.group(1)}")
+    text = text[:chosen.start()] + f".{pin}(1'b0)" + text[chosen.end():]
+open(target, "w").write(text)
 EOF
   netlist=$broken
 fi
@@ -82,7 +108,7 @@ fi
 status=0
 # shellcheck disable=SC2086
 python3 tests/scan/chains.py --netlist "$netlist" --lef $LEFS ${stitch_log:+--stitch-log "$stitch_log"} \
-  --package "$build/scan_chains.sv" || status=1
+  --spare-prefix "$spare_prefix" --package "$build/scan_chains.sv" || status=1
 [ -f "$build/scan_chains.sv" ] || exit 1
 
 # SHIFT
