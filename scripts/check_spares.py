@@ -128,7 +128,7 @@ def parse_connections(words, pins):
     return None
 
 
-def read_def(path, problems):
+def read_def(path, problems, kept_nets=frozenset()):
     units = None
     components = {}
     nets = {}
@@ -146,7 +146,7 @@ def read_def(path, problems):
     def close_net():
         nonlocal net_count
         net_count += 1
-        if any(inst.startswith("spare_") for inst, _ in net_pins):
+        if net in kept_nets or any(inst.startswith("spare_") for inst, _ in net_pins):
             nets[net] = list(net_pins)
 
     with open(path, errors="replace") as handle:
@@ -250,19 +250,32 @@ def read_tight_cells(path, problems):
     with handle:
         rows = csv.reader(handle)
         header = [field.strip() for field in next(rows, [])]
-        if header != ["cell", "class"]:
-            problems.add("input", f"{path} does not begin with the header cell,class")
+        if header != ["cell", "class", "net"]:
+            problems.add("input", f"{path} does not begin with the header cell,class,net")
             return cells
         for number, row in enumerate(rows, 2):
             if not row:
                 continue
-            if len(row) != 2 or not row[0].strip() or not row[1].strip():
+            if len(row) != 3 or not all(field.strip() for field in row):
                 problems.add("unparsed", f"{path} line {number} cannot be parsed: {','.join(row)[:80]}")
                 continue
-            cells.append((unescape(row[0].strip()), row[1].strip()))
+            cells.append((unescape(row[0].strip()), row[1].strip(), unescape(row[2].strip())))
     if not cells:
         problems.add("input", f"{path} lists no cells")
     return cells
+
+
+# A tight cell that repair replaced is judged by the cell that drives its output net now.
+def stand_ins(tight_cells, components, nets, directions):
+    found = {}
+    for name, _, net in tight_cells:
+        if name in components:
+            continue
+        drivers = [inst for inst, pin in nets.get(net, []) if inst in components
+                   and directions.get(components[inst][0], {}).get(pin) == "OUTPUT"]
+        if len(drivers) == 1:
+            found[name] = drivers[0]
+    return found
 
 
 def read_eco_log(path, problems):
@@ -506,12 +519,12 @@ def main():
 
     # INPUTS
     sizes, classes, directions = read_lefs(args.lef, problems)
+    tight_cells = read_tight_cells(args.tight_cells, problems)
     try:
-        units, components, nets = read_def(args.def_file, problems)
+        units, components, nets = read_def(args.def_file, problems, frozenset(net for _, _, net in tight_cells))
     except OSError as error:
         problems.add("input", f"cannot read DEF {args.def_file} ({error.strerror})")
         finish(problems)
-    tight_cells = read_tight_cells(args.tight_cells, problems)
     listed = read_eco_log(args.eco_log, problems) if eco else []
     if listed is None:
         finish(problems)
@@ -606,12 +619,22 @@ def main():
     else:
         report_reach(logic, points, "logic cell", scope, None if eco else REACH_LIMIT, problems)
 
-    absent = [name for name, _ in tight_cells if name not in centres]
+    replaced = stand_ins(tight_cells, components, nets, directions)
+    if replaced:
+        print(f"spares: {len(replaced)} tight cells replaced by repair, each judged by the driver of its net now: "
+              f"{' '.join(f'{old}>{new}' for old, new in list(replaced.items())[:SHOWN])}")
+    absent = [name for name, _, _ in tight_cells if name not in centres and replaced.get(name) not in centres]
     if absent:
-        problems.add("absent", f"{len(absent)} tight cells are not in the DEF: {' '.join(absent[:SHOWN])}")
-    tight = [(name, *centres[name][:2], f"{name} ({group})") for name, group in tight_cells if name in centres]
+        problems.add("absent", f"{len(absent)} tight cells are not in the DEF and their nets have no one driver: "
+                     f"{' '.join(absent[:SHOWN])}")
+    tight = []
+    for name, group, _ in tight_cells:
+        judged = name if name in centres else replaced.get(name)
+        if judged in centres:
+            label = f"{judged} ({group})" if judged == name else f"{judged} ({group}, in place of {name})"
+            tight.append((judged, *centres[judged][:2], label))
     if tight:
-        classes_held = Counter(group for _, group in tight_cells)
+        classes_held = Counter(group for _, group, _ in tight_cells)
         print(f"spares: tight cells {', '.join(f'{group} {count}' for group, count in sorted(classes_held.items()))}")
         if not slvt_points and eco:
             print(f"spares: {lacking} with SLVT gates, so no tight reach is given")
