@@ -74,19 +74,21 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
 endef
 
-FLOW_COMMON = flow/settings.tcl tools/tools.mk $(FLOW_GRADE)
+FLOW_COMMON = flow/settings.tcl tools/tools.mk
+# The files of a speed grade's overlay that stages $(1) read with flow_grade.
+grade_files = $(if $(FLOW_GRADE),$(1:%=$(FLOW_GRADE)/%.tcl))
 FLOW_SETTINGS = $(PNR_VERSION) $(THREADS) $(DONT_USE_CELLS) $(LIBS) $(LEFS) $(CLK_CORE_PERIOD)
 
 $(STAMPS)/synth: FORCE
 	$(call stamp,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk $(SS_LIBS:$(BUILD)/lib/%.lib=$(LIB_DIR)/%.lib.gz) $(MACRO_LIBS),$(SYNTH_VERSION) $(THREADS) $(DONT_USE_CELLS) $(CLK_CORE_PERIOD))
 $(STAMPS)/floorplan: FORCE $(NETLIST)
-	$(call stamp,$(NETLIST) $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl,$(FLOW_SETTINGS))
+	$(call stamp,$(NETLIST) $(CONSTRAINTS) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(call grade_files,floorplan),$(FLOW_SETTINGS))
 $(STAMPS)/global_place: FORCE $(BUILD)/2_floorplan.odb
-	$(call stamp,$(BUILD)/2_floorplan.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/global_place.tcl,$(FLOW_SETTINGS))
+	$(call stamp,$(BUILD)/2_floorplan.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/global_place.tcl flow/spares.tcl flow/spare_plan.tcl flow/path_class.tcl $(call grade_files,global_place),$(FLOW_SETTINGS))
 $(STAMPS)/scan_stitch: FORCE $(BUILD)/3_1_global.odb
 	$(call stamp,$(BUILD)/3_1_global.odb $(FLOW_COMMON) flow/scan_stitch.tcl,$(FLOW_SETTINGS))
 $(STAMPS)/detail_place: FORCE $(BUILD)/3_2_stitched.odb
-	$(call stamp,$(BUILD)/3_2_stitched.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/detail_place.tcl,$(FLOW_SETTINGS))
+	$(call stamp,$(BUILD)/3_2_stitched.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/detail_place.tcl flow/spares.tcl $(call grade_files,global_place),$(FLOW_SETTINGS))
 $(STAMPS)/ir: FORCE $(BUILD)/2_floorplan.odb
 	$(call stamp,$(BUILD)/2_floorplan.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/ir_floorplan.tcl,$(FLOW_SETTINGS))
 
@@ -240,7 +242,7 @@ signoff_reset: xcheck
 # bad cases, the equivalence of the placed netlist, sign-off's early checks on it, the reset, scan and
 # back-end checks with their bad inputs, the ECO's patched sources with its level's quick groups, and the
 # 1.25 GHz grade's design description with its level's quick groups.
-ci: cases model_test bench signoff_quick global_place place check test_checks equiv early xcheck xcheck-bad scan-check scan-check-bad test_backend_checks eco1_ci g25_ci
+ci: cases model_test bench signoff_quick global_place place check test_checks equiv early xcheck xcheck-bad scan-check scan-check-bad scan-check-bad-spare test_backend_checks eco1_ci g25_ci
 
 clean:
 	rm -rf $(BUILD)

@@ -19,17 +19,17 @@ BACKEND_SETTINGS = $(FLOW_SETTINGS) $(FAST_LIBS)
 
 # CONTENT STAMPS
 $(STAMPS)/cts: FORCE $(BUILD)/3_3_placed.odb
-	$(call stamp,$(BUILD)/3_3_placed.odb $(BACKEND_COMMON) flow/cts.tcl flow/scan_restitch.tcl,$(BACKEND_SETTINGS))
+	$(call stamp,$(BUILD)/3_3_placed.odb $(BACKEND_COMMON) flow/cts.tcl flow/scan_restitch.tcl $(call grade_files,cts),$(BACKEND_SETTINGS))
 $(STAMPS)/offsets: FORCE $(BUILD)/4_1_cts.odb
-	$(call stamp,$(BUILD)/4_1_cts.odb $(BACKEND_COMMON) flow/clock_offsets.tcl $(CLOCK_OFFSETS),$(BACKEND_SETTINGS))
+	$(call stamp,$(BUILD)/4_1_cts.odb $(BACKEND_COMMON) flow/clock_offsets.tcl $(CLOCK_OFFSETS) $(call grade_files,cts offsets),$(BACKEND_SETTINGS))
 $(STAMPS)/repair: FORCE $(BUILD)/4_2_offsets.odb
-	$(call stamp,$(BUILD)/4_2_offsets.odb $(BACKEND_COMMON) flow/repair.tcl,$(BACKEND_SETTINGS))
+	$(call stamp,$(BUILD)/4_2_offsets.odb $(BACKEND_COMMON) flow/repair.tcl $(call grade_files,repair),$(BACKEND_SETTINGS))
 $(STAMPS)/route: FORCE $(BUILD)/4_3_repair.odb
-	$(call stamp,$(BUILD)/4_3_repair.odb $(BACKEND_COMMON) flow/route.tcl,$(BACKEND_SETTINGS))
+	$(call stamp,$(BUILD)/4_3_repair.odb $(BACKEND_COMMON) flow/route.tcl $(call grade_files,repair),$(BACKEND_SETTINGS))
 $(STAMPS)/eco: FORCE $(BUILD)/5_2_route.odb
-	$(call stamp,$(BUILD)/5_2_route.odb $(BACKEND_COMMON) flow/eco.tcl $(wildcard $(ECO_PARASITICS)/*.spef),$(BACKEND_SETTINGS))
+	$(call stamp,$(BUILD)/5_2_route.odb $(BACKEND_COMMON) flow/eco.tcl $(call grade_files,repair eco) $(wildcard $(ECO_PARASITICS)/*.spef),$(BACKEND_SETTINGS))
 $(STAMPS)/finish: FORCE $(BUILD)/5_3_eco.odb
-	$(call stamp,$(BUILD)/5_3_eco.odb $(BACKEND_COMMON) flow/finish.tcl,$(BACKEND_SETTINGS))
+	$(call stamp,$(BUILD)/5_3_eco.odb $(BACKEND_COMMON) flow/finish.tcl $(call grade_files,finish),$(BACKEND_SETTINGS))
 
 # CLOCK TREE AND REPAIR
 $(BUILD)/4_1_cts.odb: $(STAMPS)/cts | $(SS_LIBS) $(FAST_CELL_LIBS)
@@ -140,9 +140,9 @@ hold_classes: $(HOLD_CLASSES)
 # trial of a speed grade and the judge of each lever.
 SETUP_CLASSES = $(REPORTS)/setup_classes_placed.csv $(REPORTS)/setup_classes_cts.csv
 setup_classes_run = $(call pnr_run,scripts/setup_classes.tcl,$(1)) || { tail -5 $(1); exit 1; }
-$(REPORTS)/setup_classes_placed.csv: $(BUILD)/3_3_placed.odb scripts/setup_classes.tcl | $(SS_LIBS) $(FAST_CELL_LIBS)
+$(REPORTS)/setup_classes_placed.csv: $(BUILD)/3_3_placed.odb scripts/setup_classes.tcl flow/path_class.tcl | $(SS_LIBS) $(FAST_CELL_LIBS)
 	SETUP_STAGE=3_3_placed SETUP_OUT=$@ $(call setup_classes_run,$(REPORTS)/setup_classes_placed.log)
-$(REPORTS)/setup_classes_cts.csv: $(BUILD)/4_1_cts.odb scripts/setup_classes.tcl | $(SS_LIBS) $(FAST_CELL_LIBS)
+$(REPORTS)/setup_classes_cts.csv: $(BUILD)/4_1_cts.odb scripts/setup_classes.tcl flow/path_class.tcl | $(SS_LIBS) $(FAST_CELL_LIBS)
 	SETUP_STAGE=4_1_cts SETUP_TREE=1 SETUP_OUT=$@ $(call setup_classes_run,$(REPORTS)/setup_classes_cts.log)
 
 setup_classes: $(SETUP_CLASSES)

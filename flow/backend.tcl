@@ -3,14 +3,22 @@ set tree_clocks            {clk_core clk_otn}
 set nominal_latency        310.0  ;# ps at the slow corner, mean of the sinks without an offset
 set clock_layers           M5-M7
 set sink_driver            BUFx12_ASAP7_75t_L  ;# at the tap, for the long wire to the sink
+set sink_driver_offset     0.0    ;# um from the tap toward the sink for that buffer
 set sink_buffer            BUFx4_ASAP7_75t_L   ;# padding at the sink
 set sink_reach             200.0  ;# um from a tree driver to a sink placed by hand
 set sink_repeater_distance 70.0   ;# um between repeaters on the way to a far sink
 set sink_tolerance         6.0    ;# ps either side of its target
 set sink_tries             12
+set sink_route_allowance   {}     ;# pattern, then ps, for sinks that routing moves otherwise than the clock's
+set root_delay_buffer      BUFx12_ASAP7_75t_L
+set root_delay_spacing     0.0    ;# um between root delay buffers along the south edge, westward; 0 stacks them at the pin
 # Drive strengths that trim a sink's path, fastest last: the buffer at the sink and the one at the tap
 # each take the one that brings the sink nearest its target.
 set sink_trim_cells        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# ECO
+set eco_hold_margin        5      ;# ps that hold repair on the routed design aims for
+set eco_hold_floor         0      ;# ps under which routed hold starts that repair
 
 # CORNERS AND MODES
 # Both modes are loaded at both corners, so that repair sees the shift paths and the fast corner at once.
@@ -246,7 +254,8 @@ proc free_spot {x y} {
 }
 
 # The sink's own buffer stands next to the tap, so that the wire to the sink does not load the trunk
-# and slow the sinks around it. A long way gets repeaters, since the macros' clock pins take 25 fF at
+# and slow the sinks around it, or sink_driver_offset along the way, so that the buffers of the sinks on
+# one tap do not stand on one stretch of rail. A long way gets repeaters, since the macros' clock pins take 25 fF at
 # the end of it.
 proc hang {sink output pad_count} {
   set block [ord::get_db_block]
@@ -256,8 +265,14 @@ proc hang {sink output pad_count} {
   set pin [get_pins $sink]
   lassign [pin_location $output] tap_x tap_y
   lassign [pin_location $pin] x y
+  set driver_spot [list $tap_x $tap_y]
+  set length [expr {hypot($x - $tap_x, $y - $tap_y)}]
+  if {$::sink_driver_offset > 0 && $length > 0} {
+    set share [expr {min($::sink_driver_offset, $length / 2) / $length}]
+    set driver_spot [free_spot [expr {$tap_x + $share * ($x - $tap_x)}] [expr {$tap_y + $share * ($y - $tap_y)}]]
+  }
   set buffers [list [insert_buffer -load_pins [list $pin] -buffer_cell $::sink_driver \
-    -location [list $tap_x $tap_y] -buffer_name sink_buffer -net_name sink_clock]]
+    -location $driver_spot -buffer_name sink_buffer -net_name sink_clock]]
   set repeaters [expr {int((abs($x - $tap_x) + abs($y - $tap_y)) / $::sink_repeater_distance)}]
   for {set i 1} {$i <= $repeaters} {incr i} {
     set share [expr {double($i) / ($repeaters + 1)}]
@@ -429,6 +444,3 @@ proc trim_sink {sink target buffers} {
   puts [format "clock tree: %s trimmed to %.1f ps for a target of %.1f" $sink [pin_latency $clock $pin slow] $target]
   return $buffers
 }
-
-# A speed grade may set the settings above anew.
-flow_hook backend

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/backend.tcl
+flow_grade cts offsets
 open_backend_stage 4_1_cts 1
 estimate_parasitics -placement
 
@@ -68,11 +69,7 @@ dict for {sink offset} $offsets {
 # sixteen buffer macros and 5.0 ps on the whole list in run r21, whose clk_otn sinks moved by +1.5 ps.
 # Each target at this stage is therefore the listed offset plus the clock's allowance.
 set route_allowance {clk_core 7.0 clk_otn 0.0}
-# A speed grade may give the sinks that match a pattern an allowance of their own, since its tree can
-# move them otherwise after routing (sink_route_allowance: pattern, then ps).
-if {![info exists sink_route_allowance]} {
-  set sink_route_allowance {}
-}
+# Sinks that match a pattern of sink_route_allowance take its allowance instead.
 proc allowance_of {sink clock} {
   foreach {pattern value} $::sink_route_allowance {
     if {[string match $pattern $sink]} {

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/backend.tcl
+flow_grade cts
 open_backend_stage 3_3_placed
 set block [ord::get_db_block]
 
@@ -68,8 +69,8 @@ estimate_parasitics -placement
 # few sinks near its pin, so its own tree is far shorter than the window its port registers must meet.
 # The chain is the earliest part of the tree, where the offset stage hangs macros that must arrive
 # early. Its stages are BUFx12, so that such loads slow the clock's other sinks little: with BUFx4
-# stages a dozen macros on them moved the mean by 25 ps.
-set root_delay_buffer  BUFx12_ASAP7_75t_L
+# stages a dozen macros on them moved the mean by 25 ps. With root_delay_spacing each stage stands that
+# far west of the one after it, so that their current is spread over as many straps.
 set core [$block getCoreArea]
 foreach port $tree_clocks {
   set latencies [sink_latencies $port slow]
@@ -77,10 +78,11 @@ foreach port $tree_clocks {
   set probe [lindex [dict keys $latencies] 0]
   set before [dict get $latencies $probe]
   lassign [center [lindex [[$block findBTerm $port] getBPins] 0]] pin_x pin_y
-  set location [list [um $pin_x] [expr {[um [$core yMin]] + 1.0}]]
   set step 10.0
   set count 0
   while {$shortfall > $step / 2 && $count < 40} {
+    set location [list [expr {max([um $pin_x] - $count * $root_delay_spacing, [um [$core xMin]] + 1.0)}] \
+      [expr {[um [$core yMin]] + 1.0}]]
     set net [[$block findBTerm $port] getNet]
     insert_buffer -net [$net getName] -buffer_cell $root_delay_buffer -location $location \
       -buffer_name ${port}_root_delay -net_name ${port}_root

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+flow_grade global_place
 open_stage 3_2_stitched
 
 # REPAIR
@@ -17,6 +18,10 @@ check_macros
 check_supplies
 report_design_area
 puts [format "utilization %.3f" [utilization]]
+if {[llength $spare_rows] > 0} {
+  source flow/spares.tcl
+  check_spare_reach $build/3_1_tight_cells.csv
+}
 
 # TIMING
 estimate_parasitics -placement

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/backend.tcl
+flow_grade repair eco
 open_backend_stage 5_2_route 1
 
 # PARASITICS
@@ -24,7 +25,7 @@ set setup_worst [worst slow max]
 set hold_worst [tcl::mathfunc::min [worst slow min] [worst fast min] [worst shift_slow min] [worst shift_fast min]]
 set electrical [sta::max_slew_violation_count]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew violations before" $setup_worst $hold_worst $electrical]
-if {$setup_worst >= 0 && $hold_worst >= 0 && $electrical == 0} {
+if {$setup_worst >= 0 && $hold_worst >= $eco_hold_floor && $electrical == 0} {
   puts "eco: nothing to repair"
   save_stage 5_3_eco
   exit
@@ -43,7 +44,7 @@ repair_design
 flow_hook before_setup_repair
 repair_timing -setup -setup_margin 5
 flow_hook after_setup_repair
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $eco_hold_margin
 set locked {}
 dict for {name master} $masters {
   set inst [$block findInst $name]

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/backend.tcl
+flow_grade finish
 open_backend_stage 5_3_eco 1
 
 # FILL

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+flow_grade floorplan
 set_thread_count $::env(THREADS)
 read_libraries
 read_verilog $::env(NETLIST)

@@ -55,6 +55,18 @@ $(HANDOFF)/cell_share.txt: $(FINAL).def scripts/check_cell_share.py
 	python3 scripts/check_cell_share.py --def $(FINAL).def --lef $(LEFS) $(CELL_SHARE_FLAGS) > $@.new && mv $@.new $@
 	@cat $@
 
+# SPARE CELLS
+# A layout with spare cells (SPARES=yes) hands over their list too: cell, type and place.
+ifeq ($(SPARES),yes)
+HANDOFF_REPORTS += $(HANDOFF)/spares.csv
+endif
+
+$(HANDOFF)/spares.csv: $(FINAL).def scripts/check_spares.py
+	@mkdir -p $(@D)
+	python3 scripts/check_spares.py --def $(FINAL).def --lef $(LEFS) --tight-cells $(BUILD)/3_1_tight_cells.csv \
+	  $(SPARES_FLAGS) --write-list $@.new > $(HANDOFF)/spares.txt && mv $@.new $@
+	@grep -v FAIL $(HANDOFF)/spares.txt | head -8
+
 # COMMITTED VIEWS
 # views/ holds the abstract and the models as made here. Sign-off compares them with a fresh build.
 views/%: $(HANDOFF)/%

@@ -24,11 +24,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # MACRO GRID
 # The macros' supply stripes are on M4. Their own M5 and M6 straps are denser than the core's,
-# because the buffer rows draw about 2 W/mm2. A speed grade may give some masters a grid of their own
-# (macro_grid_groups: a name, the masters, and their M5 and M6 straps); the rest share this one.
-if {![info exists macro_grid_groups]} {
-  set macro_grid_groups {}
-}
+# because the buffer rows draw about 2 W/mm2. Masters in macro_grid_groups get a grid of their own; the
+# rest share this one.
 set macro_halos [list $macro_grid_halo $macro_grid_halo $macro_grid_halo $macro_grid_halo]
 set grouped_masters {}
 foreach {grid_name masters group_m5 group_m6} $macro_grid_groups {

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/backend.tcl
+flow_grade repair
 open_backend_stage 4_2_offsets 1
 estimate_parasitics -placement
 report_scenes 4_3_before

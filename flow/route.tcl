@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/backend.tcl
+flow_grade repair
 open_backend_stage 4_3_repair 1
 
 # GLOBAL ROUTE

@@ -51,6 +51,8 @@ set strap_m9           {width 1.7   spacing 1.0   pitch 5.4  offset 2.0}  ;# hal
 set macro_grid_halo    1.0    ;# inside the row halo, so the rails at the halo edge reach a strap
 set macro_strap_m5     {width 0.216 spacing 0.072 pitch 2.7  offset 0.6}  ;# every strap lands inside the M4 stripes
 set macro_strap_m6     {width 0.416 spacing 0.096 pitch 2.7  offset 0.3}
+# Masters with a macro grid of their own: a name, the masters, and their M5 and M6 straps.
+set macro_grid_groups  {}
 # Stock via arrays from M6 to M7 and from M8 to M9 break the kit's cut spacing rules.
 set cut_pitch_m6_m7    0.078
 set cut_pitch_m8_m9    0.114
@@ -67,6 +69,9 @@ set ir_limit_pct       3.0
 set place_density      0.60
 set place_seed         1
 
+# SPARE CELLS
+set spare_rows         {}     ;# y of each row of spare clusters in um; none places no spares
+
 # SCAN
 # Chains are numbered in this order, and chain k runs from scan_in[k] to scan_out[k].
 set scan_domains       {clk_core 8 clk_otn 1 clk_reg 1}
@@ -81,15 +86,23 @@ set scan_enable_buffer BUFx4_ASAP7_75t_L
 set spare_prefix       spare_  ;# spare cells' names start with it
 
 # SPEED GRADE
-# A speed grade's overlay (FLOW_GRADE) may set the settings above anew and define a procedure grade_NAME,
-# which flow_hook NAME runs at that step of a stage. Without an overlay the hooks do nothing.
+# A speed grade keeps its overlay in a folder (FLOW_GRADE) with one file for each stage that it changes.
+# A stage reads its files with flow_grade, after the settings, so an edit reruns the flow from the first
+# stage that reads it. A file may set the settings anew and define a procedure grade_NAME, which
+# flow_hook NAME runs at that step of a stage. Without an overlay neither does anything.
+proc flow_grade {args} {
+  if {![info exists ::env(FLOW_GRADE)] || $::env(FLOW_GRADE) eq ""} {
+    return
+  }
+  foreach part $args {
+    uplevel #0 [list source $::env(FLOW_GRADE)/$part.tcl]
+  }
+}
+
 proc flow_hook {name} {
   if {[llength [info procs ::grade_$name]] > 0} {
     uplevel #0 ::grade_$name
   }
-}
-if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
-  source $::env(FLOW_GRADE)
 }
 
 # SHARED STEPS

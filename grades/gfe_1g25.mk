@@ -5,12 +5,12 @@
 # overlay of the layout settings, its clock offsets and the faster flavour that repair may swap in.
 G25          = build/gfe_1g25
 G25_PERIOD   = 800
-G25_OVERLAY  = grades/gfe_1g25/settings.tcl
+G25_OVERLAY  = grades/gfe_1g25
 G25_OFFSETS  = grades/gfe_1g25/clock_offsets.csv
 G25_FAST_VT  = SL
 G25_SETTINGS = BUILD=$(G25) RTL='$(ECO1_RTL)' CLK_CORE_PERIOD=$(G25_PERIOD) FAST_VT=$(G25_FAST_VT) \
   FLOW_GRADE=$(G25_OVERLAY) CLOCK_OFFSETS=$(G25_OFFSETS) DONT_USE_CELLS='$(DONT_USE_CELLS) *_ASAP7_75t_SL' \
-  HANDOFF=$(G25)/handoff CHECKS=$(G25)/checks
+  HANDOFF=$(G25)/handoff CHECKS=$(G25)/checks SPARES=yes
 G25_MAKE     = $(MAKE) --no-print-directory -f Makefile $(G25_SETTINGS)
 
 # DESIGN DESCRIPTION
@@ -40,7 +40,7 @@ g25_bench: $(G25)/design.json
 # SIGN-OFF OF THE GRADE
 # Its own configuration, its hand-off views and the project's checks, as for 1.1, each run by the make of
 # the grade. make signoff runs these steps after those of 1.1 and 1.2.
-G25_SIGNOFF_STEPS = g25_layout g25_views g25_command g25_clock_tree g25_cell_share g25_scan g25_reset
+G25_SIGNOFF_STEPS = g25_layout g25_views g25_command g25_clock_tree g25_cell_share g25_spares g25_scan g25_reset
 G25_SIGNOFF_OUT   = build/signoff/gfe_1g25
 .PHONY: $(G25_SIGNOFF_STEPS:%=signoff_%)
 
@@ -60,6 +60,11 @@ signoff_g25_clock_tree: $(G25)/design.json
 # Hold buffers at most 4% of cell area, and SLVT at most 35% of cells.
 signoff_g25_cell_share: $(G25)/design.json
 	$(G25_MAKE) check_cell_share CELL_SHARE_FLAGS='--hold-limit-pct 4'
+
+# Spares at 1% to 3% of cell area, every cell within 30 um of a complete cluster, the tight classes within
+# 15 um of one with SLVT gates, and every spare tied and unloaded.
+signoff_g25_spares: $(G25)/design.json
+	$(G25_MAKE) check_spares
 
 signoff_g25_scan: $(G25)/design.json
 	$(G25_MAKE) signoff_scan
