@@ -136,12 +136,13 @@ while {[llength $waiting] > 0} {
 
 # PLAN
 write_spare_plan $build/3_1_spare_plan.csv
-# With each cell its output net, by which the spare check finds the cell that takes its place if repair
-# replaces it.
+# With each cell its output net and its place, by which the spare check judges the cell that takes its
+# place where repair replaces it.
 set out [open $build/3_1_tight_cells.csv w]
-puts $out "cell,class,net"
+puts $out "cell,class,net,x_um,y_um"
 dict for {name data} $tight_cells {
-  puts $out "$name,[lindex $data 0],[lindex $data 3]"
+  lassign $data class x y net
+  puts $out [format "%s,%s,%s,%.3f,%.3f" $name $class $net [um $x] [um $y]]
 }
 close $out
 puts "spare plan: [llength $spare_clusters] clusters"

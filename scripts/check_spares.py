@@ -250,25 +250,30 @@ def read_tight_cells(path, problems):
     with handle:
         rows = csv.reader(handle)
         header = [field.strip() for field in next(rows, [])]
-        if header != ["cell", "class", "net"]:
-            problems.add("input", f"{path} does not begin with the header cell,class,net")
+        if header != ["cell", "class", "net", "x_um", "y_um"]:
+            problems.add("input", f"{path} does not begin with the header cell,class,net,x_um,y_um")
             return cells
         for number, row in enumerate(rows, 2):
             if not row:
                 continue
-            if len(row) != 3 or not all(field.strip() for field in row):
+            try:
+                if len(row) != 5 or not all(field.strip() for field in row[:3]):
+                    raise ValueError
+                place = (float(row[3]), float(row[4]))
+            except ValueError:
                 problems.add("unparsed", f"{path} line {number} cannot be parsed: {','.join(row)[:80]}")
                 continue
-            cells.append((unescape(row[0].strip()), row[1].strip(), unescape(row[2].strip())))
+            cells.append((unescape(row[0].strip()), row[1].strip(), unescape(row[2].strip()), place))
     if not cells:
         problems.add("input", f"{path} lists no cells")
     return cells
 
 
-# A tight cell that repair replaced is judged by the cell that drives its output net now.
+# A tight cell that repair replaced is judged by the cell that drives its output net now, and where that
+# net is gone too (two gates remapped into one), at its place in the plan.
 def stand_ins(tight_cells, components, nets, directions):
     found = {}
-    for name, _, net in tight_cells:
+    for name, _, net, _ in tight_cells:
         if name in components:
             continue
         drivers = [inst for inst, pin in nets.get(net, []) if inst in components
@@ -521,7 +526,7 @@ def main():
     sizes, classes, directions = read_lefs(args.lef, problems)
     tight_cells = read_tight_cells(args.tight_cells, problems)
     try:
-        units, components, nets = read_def(args.def_file, problems, frozenset(net for _, _, net in tight_cells))
+        units, components, nets = read_def(args.def_file, problems, frozenset(net for _, _, net, _ in tight_cells))
     except OSError as error:
         problems.add("input", f"cannot read DEF {args.def_file} ({error.strerror})")
         finish(problems)
@@ -623,18 +628,20 @@ def main():
     if replaced:
         print(f"spares: {len(replaced)} tight cells replaced by repair, each judged by the driver of its net now: "
               f"{' '.join(f'{old}>{new}' for old, new in list(replaced.items())[:SHOWN])}")
-    absent = [name for name, _, _ in tight_cells if name not in centres and replaced.get(name) not in centres]
-    if absent:
-        problems.add("absent", f"{len(absent)} tight cells are not in the DEF and their nets have no one driver: "
-                     f"{' '.join(absent[:SHOWN])}")
+    planned = [name for name, _, _, _ in tight_cells if name not in centres and replaced.get(name) not in centres]
+    if planned:
+        print(f"spares: {len(planned)} tight cells gone with their nets, each judged at its place in the plan: "
+              f"{' '.join(planned[:SHOWN])}")
     tight = []
-    for name, group, _ in tight_cells:
+    for name, group, _, planned_at in tight_cells:
         judged = name if name in centres else replaced.get(name)
         if judged in centres:
             label = f"{judged} ({group})" if judged == name else f"{judged} ({group}, in place of {name})"
             tight.append((judged, *centres[judged][:2], label))
+        else:
+            tight.append((name, *planned_at, f"{name} ({group}, at its place in the plan)"))
     if tight:
-        classes_held = Counter(group for _, group, _ in tight_cells)
+        classes_held = Counter(group for _, group, _, _ in tight_cells)
         print(f"spares: tight cells {', '.join(f'{group} {count}' for group, count in sorted(classes_held.items()))}")
         if not slvt_points and eco:
             print(f"spares: {lacking} with SLVT gates, so no tight reach is given")
