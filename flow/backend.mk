@@ -145,6 +145,12 @@ $(REPORTS)/setup_classes_placed.csv: $(BUILD)/3_3_placed.odb scripts/setup_class
 $(REPORTS)/setup_classes_cts.csv: $(BUILD)/4_1_cts.odb scripts/setup_classes.tcl flow/path_class.tcl | $(SS_LIBS) $(FAST_CELL_LIBS)
 	SETUP_STAGE=4_1_cts SETUP_TREE=1 SETUP_OUT=$@ $(call setup_classes_run,$(REPORTS)/setup_classes_cts.log)
 
+# Every endpoint under 100 ps on the router's extraction of the final layout, for the cost of a spare gate
+# by class.
+$(REPORTS)/setup_classes_final.csv: $(BUILD)/6_final.odb scripts/setup_classes.tcl flow/path_class.tcl | $(SS_LIBS) $(FAST_CELL_LIBS)
+	SETUP_STAGE=6_final SETUP_TREE=1 SETUP_SPEF=$(BUILD)/6_final.spef SETUP_SLACK_MAX=100 SETUP_OUT=$@ \
+	  $(call setup_classes_run,$(REPORTS)/setup_classes_final.log)
+
 setup_classes: $(SETUP_CLASSES)
 	@for file in $(SETUP_CLASSES); do echo "$$file"; column -s, -t $$file | cut -c1-200; done
 .PHONY: setup_classes

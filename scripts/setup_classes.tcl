@@ -17,8 +17,9 @@
 #   other            ends anywhere else
 #   scan             every failing endpoint of the shift mode
 # SETUP_STAGE names the stage, SETUP_TREE is 1 behind the clock tree (else the clocks are ideal),
-# SETUP_SPEF the parasitics (else the placement estimate). The table goes to SETUP_OUT as CSV, and the
-# worst path of each class to SETUP_OUT with .rpt for .csv. An endpoint left unclassed stops the run.
+# SETUP_SPEF the parasitics (else the placement estimate). SETUP_SLACK_MAX (ps, 0 if unset) takes in
+# every endpoint under it instead of the failing ones. The table goes to SETUP_OUT as CSV, and the worst
+# path of each class to SETUP_OUT with .rpt for .csv. An endpoint left unclassed stops the run.
 source flow/settings.tcl
 source flow/backend.tcl
 source flow/path_class.tcl
@@ -36,10 +37,14 @@ foreach class $classes {
   set tns($class) 0.0
   set worst($class) ""
 }
+set slack_max 0
+if {[info exists ::env(SETUP_SLACK_MAX)] && $::env(SETUP_SLACK_MAX) ne ""} {
+  set slack_max [expr {$::env(SETUP_SLACK_MAX) * 1e-12}]
+}
 set found 0
 foreach scene {slow shift_slow} {
   set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-    -slack_max 0 -scenes $scene]
+    -slack_max $slack_max -scenes $scene]
   incr found [llength $ends]
   foreach end $ends {
     if {$scene eq "shift_slow"} {
@@ -73,7 +78,7 @@ close $out
 if {$total != $found} {
   error "setup classes: $found failing endpoints, $total classed"
 }
-puts "setup classes: $stage has $total failing setup endpoints"
+puts "setup classes: $stage has $total setup endpoints under [expr {$slack_max * 1e12}] ps"
 
 set report [file rootname $out_file].rpt
 set rpt [open $report w]
