@@ -152,8 +152,9 @@ $(REPORTS)/setup_classes_final.csv: $(BUILD)/6_final.odb scripts/setup_classes.t
 	  $(call setup_classes_run,$(REPORTS)/setup_classes_final.log)
 
 setup_classes: $(SETUP_CLASSES)
+setup_classes_final: $(REPORTS)/setup_classes_final.csv
 	@for file in $(SETUP_CLASSES); do echo "$$file"; column -s, -t $$file | cut -c1-200; done
-.PHONY: setup_classes
+.PHONY: setup_classes setup_classes_final
 
 # MACRO WINDOWS
 # Latency and the worst slack into and out of each macro clock pin: hold at FF before repair, and setup

@@ -39,7 +39,7 @@ foreach class $classes {
 }
 set slack_max 0
 if {[info exists ::env(SETUP_SLACK_MAX)] && $::env(SETUP_SLACK_MAX) ne ""} {
-  set slack_max [expr {$::env(SETUP_SLACK_MAX) * 1e-12}]
+  set slack_max $::env(SETUP_SLACK_MAX)  ;# in the libraries' time unit, ps
 }
 set found 0
 foreach scene {slow shift_slow} {
@@ -63,7 +63,7 @@ foreach scene {slow shift_slow} {
 
 set out_file $::env(SETUP_OUT)
 set out [open $out_file w]
-puts $out "class,failing,tns_ps,worst_ps,worst_start,worst_end"
+puts $out "class,ends,slack_sum_ps,worst_ps,worst_start,worst_end"
 set total 0
 foreach class $classes {
   incr total $count($class)
@@ -78,7 +78,7 @@ close $out
 if {$total != $found} {
   error "setup classes: $found failing endpoints, $total classed"
 }
-puts "setup classes: $stage has $total setup endpoints under [expr {$slack_max * 1e12}] ps"
+puts "setup classes: $stage has $total setup endpoints under $slack_max ps"
 
 set report [file rootname $out_file].rpt
 set rpt [open $report w]
