@@ -151,10 +151,18 @@ $(REPORTS)/setup_classes_final.csv: $(BUILD)/6_final.odb scripts/setup_classes.t
 	SETUP_STAGE=6_final SETUP_TREE=1 SETUP_SPEF=$(BUILD)/6_final.spef SETUP_SLACK_MAX=100 SETUP_OUT=$@ \
 	  $(call setup_classes_run,$(REPORTS)/setup_classes_final.log)
 
+# What one spare gate adds to a path at SS, by distance (the specification's table).
+SPARE_COST_LIBS = $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
+spare_cost:
+	python3 scripts/spare_cost.py --wire-rc $(PLATFORM)/setRC.tcl --distance 0 5 10 15 20 30 \
+	  --driver $(word 1,$(SPARE_COST_LIBS)) NAND2x1_ASAP7_75t_L A \
+	  --gate "NAND2x1 LVT" $(word 1,$(SPARE_COST_LIBS)) NAND2x1_ASAP7_75t_L A \
+	  --gate "NAND2x2 SLVT" $(word 2,$(SPARE_COST_LIBS)) NAND2x2_ASAP7_75t_SL A
+
 setup_classes: $(SETUP_CLASSES)
 setup_classes_final: $(REPORTS)/setup_classes_final.csv
 	@for file in $(SETUP_CLASSES); do echo "$$file"; column -s, -t $$file | cut -c1-200; done
-.PHONY: setup_classes setup_classes_final
+.PHONY: setup_classes setup_classes_final spare_cost
 
 # MACRO WINDOWS
 # Latency and the worst slack into and out of each macro clock pin: hold at FF before repair, and setup

@@ -72,15 +72,18 @@ def main():
                         help="the path's driver before the fix, with the input pin of its delay arc")
     parser.add_argument("--gate", nargs=4, action="append", metavar=("NAME", "LIB", "CELL", "PIN"), required=True)
     parser.add_argument("--distance", type=float, nargs="+", required=True, help="um from the path to the cluster")
-    parser.add_argument("--wire-r", type=float, required=True, help="kohm per um")
-    parser.add_argument("--wire-c", type=float, required=True, help="fF per um")
+    parser.add_argument("--wire-rc", required=True, help="the platform's Tcl file with set_wire_rc -signal")
     parser.add_argument("--slew", type=float, default=20.0, help="input slew in ps")
     args = parser.parse_args()
+    rc = re.search(r"set_wire_rc -signal -resistance (\S+) -capacitance (\S+)", open(args.wire_rc).read())
+    if not rc:
+        sys.exit(f"spare cost: no set_wire_rc -signal line in {args.wire_rc}")
+    wire_r, wire_c = float(rc.group(1)), float(rc.group(2))
     driver = read_cell(*args.driver)
     print("gate," + ",".join(f"{distance:g} um" for distance in args.distance))
     for name, lib, cell, pin in args.gate:
         gate = read_cell(lib, cell, pin)
-        print(name + "," + ",".join(f"{cost(gate, driver, distance, args.wire_r, args.wire_c, args.slew):.1f}"
+        print(name + "," + ",".join(f"{cost(gate, driver, distance, wire_r, wire_c, args.slew):.1f}"
                                     for distance in args.distance))
 
 
