@@ -14,19 +14,19 @@ gfe,synth_cells,68065
 gfe,timed_endpoints,72447
 gfe,wire_length_um,719958
 gfe_1g25,bench_client_bytes_per_cycle,25.83
-gfe_1g25,cell_area_um2,11606.8
+gfe_1g25,cell_area_um2,11943.1
 gfe_1g25,core_area_um2,44401.7
 gfe_1g25,die_area_um2,46351.2
 gfe_1g25,excepted_endpoints,326
 gfe_1g25,exceptions,25
-gfe_1g25,hold_slack_ns,0.001333
+gfe_1g25,hold_slack_ns,0.008758
 gfe_1g25,max_delays_ns,5.8
 gfe_1g25,period_ns,0.8
-gfe_1g25,power_mw,180.039
-gfe_1g25,setup_slack_ns,0.018742
+gfe_1g25,power_mw,180.674
+gfe_1g25,setup_slack_ns,0.018832
 gfe_1g25,synth_cells,69801
 gfe_1g25,timed_endpoints,72452
-gfe_1g25,wire_length_um,730408
+gfe_1g25,wire_length_um,731969
 gfe_eco1,bench_client_bytes_per_cycle,28.64
 gfe_eco1,cell_area_um2,11540.4
 gfe_eco1,core_area_um2,44401.7
