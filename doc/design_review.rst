@@ -10,7 +10,10 @@ offset plan of release 1.1 against the requirements. Findings E1 to E5 came
 from a reading of the release 1.2 ECO plan against the requirements and the
 released project. Findings G1 to G4 came from a reading of the plan of the
 1.25 GHz speed grade (release 1.3), and findings P1 to P5 from a reading of
-release 1.2 as it was released. No requirement was eased.
+release 1.2 as it was released. Findings B1 to B5 came from a reading of the
+plan of the grade's second base with spare cells (release 1.4) against the
+requirements and the released project, and findings Q1 to Q4 from a reading
+of release 1.3 as it was released. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -325,3 +328,94 @@ release 1.2 as it was released. No requirement was eased.
        that the fault's copy has them.
      - the faults group of ``gfe_eco1`` (2 of 2, run r32, and every full run
        after it)
+   * - B1
+     - The spare scan flops stop the stitch and the restitch inside the tree
+       stage, which trace every flop of the scan flop types to its clock
+       port and stop on a clock from no port (a spare's clock is a tie
+       cell); with that loosened, the scan check still fails on 140 flops
+       on no chain.
+     - high
+     - The stitch, the restitch and the scan check leave the spares out by
+       name (``spare_prefix``). The check reports them on a line of their
+       own and fails on a spare found in a chain.
+     - the grade's tree stage and scan check on the 1.4 base (140 spare
+       flops on no chain, run r39); ``make scan-check-bad-spare``, which
+       fails on a chain flop renamed as a spare and on a spare put on a
+       chain's net; the 1.1 and 1.2 DEFs byte for byte
+   * - B2
+     - One LVT spare gate 15 to 30 um from a path costs 39.5 to 66.2 ps at
+       SS with its wires, against +18.8 ps on the grade's worst path, and
+       the three classes that failed the LVT trial are where a fix would
+       land.
+     - high
+     - The clusters that serve those classes hold SLVT gates of twice the
+       drive, within 15 um of every cell of the classes, planned at 11 um
+       and fixed before legalization. The specification gives each class's
+       setup and the cost of one spare gate at its rule.
+     - the spare check's tight distance (11.4 um, run r39); the
+       specification's table (Second base of the grade, What a spare costs)
+   * - B3
+     - A port hold fix made before routing is lost after it: the route stage
+       repairs to 12 ps on global routes and about 10 ps goes in detailed
+       routing, and the ECO stage skipped repair while hold was above 0.
+       The worst port moved between layouts, so a target on ``scan_in``
+       alone could pass with another port under 3.8 ps.
+     - medium
+     - The target is every port path at FF in both modes. The grade's ECO
+       stage repairs hold under 10 ps on the routed design, by its own
+       settings, so the 1.1 ECO stage and DEF stay as they are.
+     - sign-off's hold of ``gfe_1g25`` at FF by port group (run r39: every
+       port path at least 10.2 ps, every path at least 8.8 ps)
+   * - B4
+     - The single release run had no time budget: 1.1 and 1.2 took 66 min
+       and the grade's steps 45 min, about 113 min before the spare step.
+     - medium
+     - About two hours on eight threads, in one fresh clone with nothing
+       beside it.
+     - the release run's record with its duration and each sign-off's peak
+       memory (run r40)
+   * - B5
+     - The spare check would fail the metal-only ECO that the spares are for:
+       a used spare has connected inputs and a loaded output, and the cells
+       near its cluster lose their complete cluster.
+     - medium
+     - The check has an ECO form: it reads the used spares from the ECO
+       stage's log, judges ties and loads on the unused ones only, fails on
+       a used spare that the log does not list, and gives the distances as
+       figures.
+     - ``make test_backend_checks``: a floating spare input, a removed
+       cluster and a used spare missing from a log each fail, and the good
+       case passes
+   * - Q1
+     - The third lever on the VSS drop of 1.3 (straps over the clock root)
+       was dropped when it moved the tree, and the drop stayed at 1.17%.
+     - medium
+     - The cause was fixed first: the root delay chain stands one strap
+       pitch a stage along the south edge and each sink buffer one pitch
+       from its tap toward its sink, so the buffers of the root no longer
+       stand on one stretch of rail. The offsets are aimed for the new tree
+       by the offset stage.
+     - VSS 0.92%, VDD 2.17% (run r38, and r39 in full)
+   * - Q2
+     - The worst hold of 1.3 fell from 3.8 ps (1.1) to 1.3 ps at
+       ``scan_in[9]``, and the README called it only the smallest margin.
+     - medium
+     - As B3; the README gives the port hold as a target with its bar.
+     - as B3
+   * - Q3
+     - The 1.3 release run was split between two clones side by side, one
+       sign-off was killed for memory and rerun, and no whole
+       ``make signoff`` ran in one clone.
+     - medium
+     - One whole ``make signoff SIGNOFF_FLAGS=--release`` in one fresh clone
+       with nothing beside it.
+     - run r40
+   * - Q4
+     - Every edit of the grade's overlay reran the grade from the floorplan,
+       because the whole overlay was in every stage's stamp.
+     - low
+     - The overlay is a folder with one file for each stage that changes;
+       each stage reads its own with ``flow_grade`` and stamps only those.
+     - the grade's spare and ECO edits of this release, which reran from
+       global placement and from the ECO stage; the 1.1 and 1.2 DEFs byte
+       for byte

@@ -204,55 +204,70 @@ a 16 um pad, and read 2.47% on VDD and 1.11% on VSS. Drops of the two levels
 add, so the top's grid may use at most 0.53% on VDD and 1.89% on VSS to keep the 3%
 limit at the block's cells, with bumps at the same pitch over the block.
 
-1.25 GHz grade (release 1.3)
-----------------------------
+1.25 GHz grade (releases 1.3 and 1.4)
+-------------------------------------
 
 The speed grade ``gfe_1g25`` runs ``clk_core`` at 800 ps and has the
 function, ports and registers of release 1.2. It drops into the same slot as
 1.1 and 1.2: the outline, the pins, the supply straps on M8 and M9 and the
 obstructions are those of ``views/gfe.lef``, and sign-off holds the abstract
-built from the grade's layout equal to it. The figures below come from
-layout 5, the release's (runs r35 and r36).
+built from the grade's layout equal to it. Release 1.4 is a second base of
+the grade with spare cells, which replaces the layout of 1.3 with the same
+function and ports. The figures below come from layout 7, the 1.4 release's
+(run r39).
 
-Views by grade:
+Views by release:
 
-====================  =================  ============================
-release               abstract           timing models
-====================  =================  ============================
-1.1 (``gfe``)         ``views/gfe.lef``  ``views/gfe_*.lib``
-1.2 (``gfe_eco1``)    ``views/gfe.lef``  ``views/gfe_eco1/gfe_*.lib``
-1.3 (``gfe_1g25``)    ``views/gfe.lef``  ``views/gfe_1g25/gfe_*.lib``
-====================  =================  ============================
+=========================  =================  ==========================================
+release                    abstract           timing models
+=========================  =================  ==========================================
+1.1 (``gfe``)              ``views/gfe.lef``  ``views/gfe_*.lib``
+1.2 (``gfe_eco1``)         ``views/gfe.lef``  ``views/gfe_eco1/gfe_*.lib``
+1.3 (``gfe_1g25``, first   ``views/gfe.lef``  ``views/gfe_1g25/gfe_*.lib`` at commit
+base)                                         f2e31b5
+1.4 (``gfe_1g25``, second  ``views/gfe.lef``  ``views/gfe_1g25/gfe_*.lib`` at commit
+base with spares)                             4c6e7ab
+=========================  =================  ==========================================
 
 ``make signoff_g25_views`` writes the grade's whole hand-off (GDS, LEF,
-models, plain SDC at 800 ps, netlist, SPEF, offset list, cell share) into
-``build/gfe_1g25/handoff``. The models are not interchangeable between
-grades: the grade's cells include SLVT, and its tree differs.
+models, plain SDC at 800 ps, netlist, SPEF, offset list, cell share and the
+spare list) into ``build/gfe_1g25/handoff``. The models are not
+interchangeable between grades or between the two bases: the grade's cells
+include SLVT, and its tree differs.
+
+Spare cells: ``spares.csv`` in the hand-off lists every spare (cell, kind,
+master, cluster, place of its lower left corner in um, and whether it is
+used). 70 clusters of 27 LVT cells each stand over the standard-cell area,
+20 of them with 10 SLVT gates as well; every cell of the block is within
+26.1 um of a cluster. Spares are tied through their cluster's tie cells and
+drive nothing, and their flops are on no scan chain, so they change no view.
+A metal-only ECO on this base takes its gates from them (specification,
+Second base of the grade).
 
 Clocks of the grade, from its clock-tree check on sign-off's extraction (ps):
 
 ========  ======  ======  ======  =====  ==============  ==============  =====  ======
 clock     corner  flops   macros  gates  port registers  every sink      mean   spread
 ========  ======  ======  ======  =====  ==============  ==============  =====  ======
-clk_core  SS      13,310  23      142    320.2 to 332.9  225.0 to 337.1  325.9  22.4
-clk_core  FF      13,310  23      142    194.3 to 205.1  138.1 to 207.2  199.6  15.2
-clk_otn   SS      287     6       0      302.4 to 309.3  235.5 to 309.3  306.0  6.9
-clk_otn   FF      287     6       0      183.7 to 191.0  138.9 to 191.0  187.6  7.3
+clk_core  SS      13,310  23      142    324.3 to 334.0  228.2 to 342.0  326.2  29.4
+clk_core  FF      13,310  23      142    200.6 to 207.5  140.2 to 213.9  200.3  25.0
+clk_otn   SS      287     6       0      305.1 to 310.7  232.1 to 310.7  307.2  6.0
+clk_otn   FF      287     6       0      184.4 to 190.9  134.0 to 190.9  187.2  6.5
 ========  ======  ======  ======  =====  ==============  ==============  =====  ======
 
 The offset list of the grade, ``grades/gfe_1g25/clock_offsets.csv``, is that
-of 1.1 (29 macro clock pins, -20 to -80 ps); every offset lies within 10.6 ps
-of the extracted tree (register file 0's read clock, -50.6 ps for -40). Their
+of 1.1 (29 macro clock pins, -20 to -80 ps); every offset lies within 7.0 ps
+of the extracted tree (register file 4's read clock, -27.0 ps for -20). Their
 windows at 800 ps are in the specification (Speed grade 1.25 GHz).
 
 Port timing of the grade: the budgets in nanoseconds are those of the
-interface note. Sign-off's smallest hold slacks are +1.3 ps at FF in shift
-mode (``scan_in[9]``, the same port path as in 1.1, where it was 3.8 ps) and
-+9.3 ps at FF in func mode (a scan hop inside the block). The top must time
-``scan_in[9]`` with its own launch register, as for 1.1.
+interface note. Sign-off's smallest hold slack at any port is +10.2 ps at FF
+in shift mode (``odu_data[242]``), and ``scan_in`` has 16.8 ps; the smallest
+inside the block is +8.8 ps at FF (a frame buffer read into the skid queue).
+Each holds while the neighbour keeps its minimum delay, as for 1.1.
 
 Scan chains of the grade (the grade's netlist is stitched anew, so the order
-differs from 1.1 and 1.2):
+differs from 1.1 and 1.2; the 140 spare flops are on no chain):
 
 =======  ========  ===============
 chain    clock     flops
@@ -263,13 +278,12 @@ chain    clock     flops
 9        clk_reg   68, even
 =======  ========  ===============
 
-Power and drop of the grade: 180.04 mW at the workload at TT (leakage
-3.09 mW), against 169.12 mW for 1.2. The static drop read 2.17% on VDD and
-1.17% on VSS (release run r36; 1.22% on layout 4, run r34). VDD keeps inside
-the block's 1.1 figure of 2.47%, so the top's 0.53% still holds on VDD; VSS
-exceeds the block's 1.11% by 0.06 points, so with the grade the top's grid may
-use at most 1.83% on VSS, not
-1.89%, until the VSS drop of the grade is brought back.
+Power and drop of the grade: 180.67 mW at the workload at TT (leakage
+3.10 mW), against 180.04 mW for 1.3. The static drop reads 2.17% on VDD and
+0.92% on VSS (run r39), inside the block's figures of 1.1, 2.47% and 1.11%.
+So over this grade, as over 1.1 and 1.2, the top's grid may use at most
+0.53% on VDD and 1.89% on VSS. The 1.3 base read 1.17% on VSS, which left
+the top only 1.83% on VSS; with 1.4 that limit no longer applies.
 
 Estimates
 ---------
@@ -282,5 +296,6 @@ Estimates
   register files (5.9 mW each). The drop above rests on both.
 - The Liberty models leave out paths inside the block. Hold inside the block
   can read 4 to 6 ps worse in flat timing at the top than alone. The
-  smallest internal hold slack is 8.8 ps (a scan shift path at FF), so a
-  flat run at the top should still meet hold, but has not been made.
+  smallest internal hold slack is 8.8 ps (a scan shift path at FF in 1.1,
+  and a frame buffer read at FF in the grade's second base), so a flat run at
+  the top should still meet hold, but has not been made.

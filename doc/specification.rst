@@ -731,7 +731,8 @@ How it is made:
   is that of 1.2: the bench and cases of 1.2 pass at 800 ps unchanged.
 - ``grades/gfe_1g25.mk`` runs synthesis and every layout stage of 1.1 by a
   make of its own in ``build/gfe_1g25``, with ``CLK_CORE_PERIOD=800``, the
-  grade's overlay of the layout settings (``grades/gfe_1g25/settings.tcl``),
+  grade's overlay of the layout settings (``grades/gfe_1g25/``, one file for
+  each stage that it changes, so that an edit reruns the grade from that stage),
   its clock offset list (``grades/gfe_1g25/clock_offsets.csv``) and the SLVT
   libraries for repair. ``make g25_finish`` builds the layout and
   ``make g25_gds`` its GDS; any target of the 1.1 flow runs for the grade as
@@ -813,10 +814,213 @@ power at the workload           180.04 mW with 3.09 mW of leakage at TT
 throughput                      25.83 bytes a cycle
 ==============================  ==========================================
 
-The VSS drop stands open. Its worst node lies beside the ``clk_core`` root
-delay buffers at the south clock pin, whose current rises with the clock; a
-second M5 pair over that band moved the tree so that one buffer macro's
-offset could no longer be met, and was not carried further (run r34).
+In release 1.3 the VSS drop missed the grade's 1.11% at 1.17%, with its worst
+node beside the ``clk_core`` root delay buffers at the south clock pin, and
+the worst hold was 1.3 ps. Release 1.4 mends both on a second base of the
+grade (next section).
+
+Second base of the grade, with spare cells (release 1.4)
+---------------------------------------------------------
+
+Release 1.4 lays the grade out again as a second base with spare cells in
+it, so that most later fixes of its function cost only metal masks. The
+function, RTL, bench, constraints, outline, pins and abstract are those of
+1.3, and so are the grade's locked limits. The new base layers also carry
+the fix of the VSS drop at its cause and hold repair on the routed design.
+
+Spare cells
+~~~~~~~~~~~
+
+Every cluster holds the same LVT mix, chosen for the changes that a metal
+fix usually needs. The clusters that serve the three tight classes hold SLVT
+gates of about twice the drive as well.
+
+=========  ========================  =====  ========================  =====
+kind       LVT master                count  SLVT master (tight)       count
+=========  ========================  =====  ========================  =====
+inv        INVx2, INVx4              2, 2   INVx4                     2
+buf        BUFx2, BUFx4f             2, 1   BUFx6f                    1
+nand2      NAND2x1                   2      NAND2x2                   2
+nor2       NOR2x1                    2      NOR2x2                    2
+and2       AND2x2                    2
+or2        OR2x2                     2
+aoi21      AOI21x1                   2      AOI21x1                   1
+oai21      OAI21x1                   2      OAI21x1                   1
+aoi22      AOI22x1                   1
+oai22      OAI22x1                   1
+xor2       XOR2x1                    1      XOR2x2                    1
+xnor2      XNOR2x1                   1
+sdf        SDFHx1 (the scan flop)    2
+tiehi      TIEHIx1                   1
+tielo      TIELOx1                   1
+=========  ========================  =====  ========================  =====
+
+An LVT cluster is 27 cells and 3.18 um2 (11.8 um of row), and the SLVT gates
+add 10 cells and 1.30 um2. Each cluster fills two rows, and every cluster
+reserves the room of one with SLVT gates.
+
+The clusters stand on a staggered lattice. Its rows lie at y = 16.2, 57.7,
+95.7 and 130.4 um: the middle two 11.5 um inside the central band between
+the buffer macro rows (y 46.2 to 107.2 um with the halos), so that the band
+has two staggered rows, the south one 14 um inside the core edge, and the
+north one 20.8 um inside it, where few cells stand. A row has 16 pitches of
+18.24 um across the core between 3 um margins; every other row is offset by
+half a pitch and also ends at both margins. For two rows 38 um apart and a
+pitch of 18.24 um, no point between them is more than 19 + 18.24 / 4 =
+23.6 um from a cluster; the edges and the macros' corners add about 3 um. A
+lattice point on a macro or in its 2 um halo moves to the nearest free place
+within 12 um, or is dropped (17 points, all inside the buffer macro rows).
+That gives 53 lattice clusters.
+
+The tight classes are those that failed the LVT trial of 1.3 (run r32): the
+``shim_request`` path into the encoder, the extraction's recurrence and the
+delineation loop. Their cells are the logic gates and registers on every
+path of these classes that fails setup at SS on the global placement, with
+LVT cells and ideal clocks, as in the trial: 9 in ``shim_request``, 33 in
+``extract`` and 222 in ``delineate``. Buffers and inverters are left out,
+since repair may remove them. Starting from the first cell not yet served, a
+cluster with SLVT gates goes to the free place near it that serves the most
+cells within 11 um, an existing lattice cluster first; 17 new clusters and 3
+lattice ones hold SLVT gates. 11 um is planned for the 15 um rule, because
+legalization and repair move cells by about 2 um after global placement.
+
+The rules:
+
+- The clusters are planned on the global placement and built before
+  legalization, on legal sites in the rows' orientation, stepping over the
+  taps, and fixed. Only the cells under them move, by a few sites. A second
+  global placement around them moved the cells of the tight classes by up to
+  26 um, so it is not made.
+- Every input of a spare is tied through its own cluster's tie cells: the
+  inputs of ``nand2``, ``and2``, ``aoi21``, ``aoi22`` and ``xor2`` to the
+  tie-high, all others to the tie-low, so that each drives about half. A
+  flop's ``CLK``, ``D``, ``SI`` and ``SE`` are on the tie-low, so it is no
+  sink of any tree. Outputs are open. Spare names are
+  ``spare_<cluster>_<kind>_<n>``, with ``_slvt`` after the kind for SLVT
+  gates.
+- The gates and the two tie nets of each cluster are held (dont_touch), so
+  no stage sizes, buffers or removes them. The flops are not held, because
+  the tree builder stops at a held flop; the stitch, the restitch after the
+  tree and the scan check leave them out by name (``spare_prefix``), and the
+  scan check fails on a spare found in a chain. Vt recovery never swaps a
+  spare.
+- The detailed placement stage stops when a cell is more than 30 um from the
+  centre of its nearest cluster, or a tight cell more than 15 um from one
+  with SLVT gates. ``make g25_check_spares`` (a step of ``make signoff``)
+  judges the final DEF against the same rules, the 1% to 3% share, and that
+  every spare is tied and unloaded. A tight cell that repair replaced is
+  judged by the cell that drives its net now, and where the net is gone too
+  (two gates remapped into one), at its place in the plan. On an ECO level
+  the check reads the spares used from the ECO stage's log (one line
+  ``spare: used NAME`` each), judges ties and loads on the others only,
+  fails on a used spare that the log does not list, and gives the distances
+  as figures.
+
+Result on the release layout (run r39): 70 clusters, 2,090 spare cells,
+248.4 um2, 2.08% of the 11,943.1 um2 of standard cells; the farthest cell
+26.1 um from a complete cluster and the farthest tight cell 11.4 um from one
+with SLVT gates. The spares raise the utilization at global placement from
+52.2% to 52.8% (53.1% after legalization).
+
+What a spare costs
+~~~~~~~~~~~~~~~~~~
+
+A metal fix that takes one gate from a cluster ``d`` um away adds the gate,
+a wire of ``d`` to it and one of ``d`` back, and the driver's extra load.
+``make spare_cost`` (``scripts/spare_cost.py``: Liberty at SS, 20 ps input
+slew, the platform's signal wire RC, an LVT NAND2x1 as the path's driver)
+gives, in ps:
+
+=========================  =====  =====  =====  =====  =====  =====
+spare gate                 0 um   5 um   10 um  15 um  20 um  30 um
+=========================  =====  =====  =====  =====  =====  =====
+NAND2x1, LVT               14.6   22.8   31.1   39.5   48.1   66.2
+NAND2x2, SLVT              14.1   20.2   26.5   33.0   39.7   53.9
+=========================  =====  =====  =====  =====  =====  =====
+
+So the distance rule costs up to 66 ps with an LVT gate at 30 um and 33 ps
+with an SLVT gate at 15 um. By class, on the router's extraction of the
+release layout (``make g25_setup_classes_final``):
+
+=====================  ==========  ============  =====================  ==============
+class                  endpoints   worst         spare at its           one gate on
+                       under       setup, SS     rule                   the worst
+                       100 ps                                           path
+=====================  ==========  ============  =====================  ==============
+``shim_request``       36          15.5 ps       SLVT, 15 um, 33.0 ps   no
+``extract``            868         15.3 ps       SLVT, 15 um, 33.0 ps   no
+``delineate``          513         15.2 ps       SLVT, 15 um, 33.0 ps   no
+``encode``             185         23.4 ps       LVT, 30 um, 66.2 ps    within 5 um
+``register_port``      86          14.9 ps       LVT, 30 um, 66.2 ps    no
+``other``              34          14.9 ps       LVT, 30 um, 66.2 ps    no
+``port``               4           56.3 ps       LVT, 30 um, 66.2 ps    within 20 um
+``regfile_in``         6           64.1 ps       LVT, 30 um, 66.2 ps    within 20 um
+``buffer_macro_in``    9           70.1 ps       LVT, 30 um, 66.2 ps    yes
+every other class      0           over 100 ps   LVT, 30 um, 66.2 ps    yes
+=====================  ==========  ============  =====================  ==============
+
+Only 1,741 endpoints have less than 100 ps of setup at SS, so a one-gate
+fix at the distance rule fits every other endpoint. The figures are on the
+router's extraction, which read the worst path 3.9 ps worse than sign-off's
+(run r39). A metal fix on the worst paths of the tight classes, the encoder,
+the register unit or the ports must win its delay back on the same path,
+for example by putting a stronger spare in place of a slow gate of the
+path, or it needs the base layers.
+
+The clock root
+~~~~~~~~~~~~~~
+
+The worst VSS node of 1.3 lay at x 98.9 um, y 3.2 um, beside the
+``clk_core`` pin: the two root delay buffers (BUFx12), the tree's root buffer
+(BUFx16f) and nine sink buffers of the early macros (BUFx6f to BUFx16f) stood
+within 6 um by 3 um, and all switch at every edge. In the second base each
+stage of the root delay chain stands one strap pitch (5.4 um) west of the
+next (``root_delay_spacing``), and each sink buffer one strap pitch from its
+tap toward its sink (``sink_driver_offset``), moved off a macro's halo where
+it falls on one. The sink buffers of the root now stand 3 to 9 um north of
+the pin, on other rails. VSS fell from 1.17% to 0.92% with VDD at 2.17%
+(run r38); the worst VSS node is now at the north edge by a sink buffer of
+a north macro. The offsets were aimed by the offset stage for the new tree
+as before, within their windows. The straps over the root, the second
+step, were not needed.
+
+Hold at the ports
+~~~~~~~~~~~~~~~~~
+
+The route stage repairs hold to 12 ps on the global routes, and detailed
+routing takes about 10 ps of it. In the second base the grade's ECO stage
+repairs hold whenever it is under 10 ps on the router's extraction, to
+10 ps (``eco_hold_floor`` and ``eco_hold_margin``; 1.1 keeps 0 and 5 ps, so
+its ECO stage and DEF do not change). Shift setup has over 600 ps to pay for
+it. The target is the worst hold at FF in both modes at every port path,
+at least the 3.8 ps of 1.1. On the release layout every port path has at
+least 10.2 ps at FF (``odu_data[242]`` in shift; ``scan_in`` 16.8 ps), and
+every path at least 8.8 ps (run r39), for 769 hold buffers in the ECO stage
+(1.99% of cell area in all, against 1.38% in 1.3) and 22.6 ps of shift
+setup.
+
+Results of the second base (layout 7, run r39):
+
+==============================  ==========================================
+figure                          1.25 GHz grade, second base
+==============================  ==========================================
+setup at SS, func               +18.8 ps (``shim_request[0]`` into the
+                                encoder)
+hold at SS and FF, both modes   +8.8 ps at FF (a frame buffer read into the
+                                skid queue); every port path at least
+                                10.2 ps
+clock window at SS              every sink 228.2 to 342.0 ps, port
+                                registers 324.3 to 334.0 ps, skew 29.4 ps
+offsets                         29 sinks as in 1.1, within 7.0 ps of the
+                                extracted tree
+SLVT cells                      3,847 of 80,812 (4.76%), 200 of them spares
+hold buffers                    1.99% of cell area (2,850 buffers)
+spares                          2,090 cells, 2.08% of cell area
+static drop                     VDD 2.17%, VSS 0.92%
+power at the workload           180.67 mW with 3.10 mW of leakage at TT
+                                (1.3: 180.04 mW)
+throughput                      25.83 bytes a cycle
+==============================  ==========================================
 
 Sizes and margins
 -----------------
@@ -837,9 +1041,11 @@ figure                         value                               run
 standard cells after routing   12,394 um2 (1.0), 11,539 um2 (1.1)  r11, r23
                                11,540 um2 (1.2)                    r28
                                11,607 um2 (1.25 GHz grade)         r35
+                               11,943 um2 (second base, spares)    r39
 hold buffers after routing     989.8 um2, 7.99% (1.0)              r14
                                141.6 um2, 1.23% (1.1 and 1.2)      r23, r27
                                160.5 um2, 1.38% (1.25 GHz grade)   r35
+                               238.2 um2, 1.99% (second base)      r39
 macros                         11,937 um2                          r06
 core at 52%                    297.92 x 149.04 um (44,402 um2)     r11
 die                            302.24 x 153.36 um (46,351 um2)     r11
@@ -850,6 +1056,7 @@ static IR estimate             2.26% VDD, 1.96% VSS of 0.70 V      r06
 static IR drop at sign-off     2.48% VDD, 0.97% VSS (1.0)          r11
                                2.47% VDD, 1.11% VSS (1.1 and 1.2)  r23, r28
                                2.17% VDD, 1.17% VSS (1.25 GHz)     r36
+                               2.17% VDD, 0.92% VSS (second base)  r39
 =============================  ==================================  ========
 
 The descriptor count follows from the longest wait. A 9,600-byte frame takes

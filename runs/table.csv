@@ -55,3 +55,6 @@ r33,369c721,sign-off,20.5,0.0,10.4,,0,11686.2,,,1.25 GHz grade layout 1 (SLVT in
 r34,3ac3e19,sign-off,18.4,0.0,6.6,,0,11565.7,,,1.25 GHz grade layout 4: signoff --record SIGNOFF PASS (29 passed); VDD 2.17% VSS 1.22% (VSS over the grade's 1.11%); own clock-tree check failed one offset by 0.8 ps; see r34_grade_signoff.rst
 r35,f91a400,sign-off,18.7,0.0,1.3,,0,11606.8,0.533,77567,1.25 GHz grade layout 5 (release candidate f2e31b5): signoff --only slack clocks electrical placement routing size power --record passed; own checks passed; SLVT 3.54% hold buffers 1.38%; see r35_grade_layout5.rst
 r36,f2e31b5,sign-off,18.7,0.0,1.3,,0,11606.8,0.533,77567,"release 1.3: make signoff --release from fresh clones split in two (1.1 and 1.2 steps; the grade steps); SIGNOFF PASS gfe (29), gfe_eco1 (31, rerun alone after an out-of-memory kill), gfe_1g25 (29); every own check passed; VSS 1.17%; see r36_release.rst"
+r37,86dfba0,placement,-62.1,-2955.9,,,,,0.531,,"1.25 GHz grade second base at placement: 70 spare clusters (53 lattice, 17 for the tight classes; 20 with SLVT gates), 2090 cells 248.4 um2; farthest cell 26.1 um, tight 11.4 um; classes behind the tree before repair shim_request -62.1 extract -23.9 delineate -36.2 (WNS and TNS of that table); 1.1 and 1.2 DEFs byte for byte; see r37_spares.rst"
+r38,f09bf7f,sign-off,14.3,0.0,8.9,,0,11967.9,,,"1.25 GHz grade layout 6 (spares, spread clock root, ECO hold under 10 ps): --only power,ir,slack,clocks then a whole signoff --record, SIGNOFF PASS (29 passed); VDD 2.17% VSS 0.92%; one offset 14.9 ps from its listed figure; see r38_vss_drop.rst"
+r39,4c6e7ab,sign-off,18.8,0.0,8.8,,0,11943.1,0.541,80812,"1.25 GHz grade layout 7, release candidate of 1.4: signoff --record SIGNOFF PASS (29 passed); every port hold at FF at least 10.2 ps; VSS 0.92%; offsets within 7.0 ps; own checks passed; see r39_grade_signoff.rst"
