@@ -7,30 +7,65 @@ frames (ITU-T G.7041), checks the Ethernet frames and stores the good ones in a
 blocks a `clk_core` cycle. It is one flat ASAP7 block, `gfe`, with 23 SRAM
 macros, built for 1.125 GHz at SS, 0.63 V, 100 C.
 
-![routed layout of the 1.25 GHz grade](runs/gfe_1g25_final.png)
+![routed layout of the 1.25 GHz grade's second base, spare clusters marked](runs/gfe_1g25_final.png)
 
-The routed layout of the 1.25 GHz grade (`make g25_picture`, layout 5 of run
-r35); that of releases 1.1 and 1.2 is `runs/gfe_final.png`.
+The routed layout of the 1.25 GHz grade's second base (`make g25_picture`,
+the layout of run r39), with the 70 spare clusters marked as dark boxes and
+the signal wires left out; that of releases 1.1 and 1.2 is
+`runs/gfe_final.png`.
 
-**Status: released as 1.3** (commit f2e31b5, runs r34 to r36). Release 1.3
-adds a second speed grade, `gfe_1g25`, with `clk_core` at 1.25 GHz (800 ps)
-and the function of release 1.2, laid out anew on the outline, pins and
-abstract of release 1.1. In fresh clones of f2e31b5, `make signoff
-SIGNOFF_FLAGS=--release` rebuilt all three layouts byte for byte and passed
-every step of `gfe`, `gfe_eco1` and `gfe_1g25`, each sign-off ending in
-SIGNOFF PASS with the release bars (run r36; one step, the ECO's sign-off,
-was killed for memory while two sign-offs ran side by side, and passed when
-run again alone). The grade's figures below come from run r36 where it has
-them, else from run r35 on the same layout. One target of the grade is
-missed: its VSS drop, 1.17% against 1.11% (Closed and open). Later commits
-change documents, run records, the layout picture and the make rules that
-draw it (`make g25_picture`; 8c2725b names the SLVT abstract once, with the
-dry runs of every layout target unchanged); CI passed at 8c2725b (532 s). The repository
-holds no release tags; each release is named by its commit.
+**Status: released as 1.4** (commit 4c6e7ab, runs r37 to r40). Release 1.4
+is a second base of the 1.25 GHz grade `gfe_1g25` with spare cells, its VSS
+drop brought back to 0.92% and every port's hold at FF to at least 10.2 ps.
+One whole `make signoff SIGNOFF_FLAGS=--release` in one fresh clone of
+4c6e7ab, with nothing beside it, rebuilt all three layouts byte for byte and
+passed every step of `gfe`, `gfe_eco1` and `gfe_1g25`, each sign-off ending
+in SIGNOFF PASS with the release bars (run r40, 104 min, peak memory 27 GB).
+Every target of 1.4 is met, and nothing is pending. The figures below come
+from the release layout (runs r39 and r40). Later commits change documents,
+run records and the README only; CI passed at 251d495 (527 s), before the
+last flow commit, and runs again on landing. The repository holds no release
+tags; each release is named by its commit.
+
+## Release 1.4
+
+Release 1.4 is a second base of the 1.25 GHz grade `gfe_1g25`, laid out
+again with spare cells, so that most later fixes of its function cost only
+metal masks. The function, RTL, bench, constraints, outline, pins, abstract
+and locked limits are those of 1.3. The specification (Second base of the
+grade, with spare cells) gives the spares, their cost by path class, the
+clock root and the port hold.
+
+- **Spares.** 70 clusters of 27 LVT cells (inverters, buffers, NAND2, NOR2,
+  AND2, OR2, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2, two scan flops, one
+  tie-high and one tie-low), 20 of them with 10 SLVT gates of twice the
+  drive: 2,090 cells, 248.4 um2, 2.08% of cell area. 53 stand on a staggered
+  lattice (two rows in the central band), and 17 more serve the three tight
+  classes of the 1.3 trial. Every cell is within 26.1 um of a complete
+  cluster and every tight cell within 11.4 um of one with SLVT gates.
+  Inputs are tied, outputs open, gates held, flops kept out of the chains by
+  name (runs r37 and r39).
+- **VSS drop.** The root delay chain stands one strap pitch a stage along
+  the south edge, and each sink buffer of the root one pitch toward its
+  sink: VSS 1.17% to 0.92%, VDD 2.17% to 2.17% (runs r38 and r39).
+- **Port hold.** The grade's ECO stage repairs hold under 10 ps on the routed
+  design: every port path at FF is now at least 10.2 ps (16.8 ps on `scan_in`, 1.3 ps in 1.3) (run r39).
+- **Flow.** The grade's overlay is one file for each stage that it changes
+  (`grades/gfe_1g25/`), so an edit reruns from that stage; the 1.1 and 1.2
+  layouts rebuild byte for byte.
+- **Checks.** `make g25_check_spares` (a step of `make signoff`) judges the
+  spares on the final DEF and has an ECO form for the metal-only ECO to
+  come; the scan check reports the spare flops on their own line and fails
+  on one in a chain.
+
+The records are `runs/r37_spares.rst`, `r38_vss_drop.rst`,
+`r39_grade_signoff.rst` (the release layout's sign-off and the port hold by
+group) and `r40_release.rst` (the release run).
 
 ## Release 1.3
 
-Release 1.3 is commit f2e31b5: the speed grade `gfe_1g25`
+Release 1.3 is commit f2e31b5, from which run r36 rebuilt the 1.3 layout
+(the first base of the grade, without spares) byte for byte: the speed grade `gfe_1g25`
 (`signoff/gfe_1g25.toml`, with the
 locked limits `signoff/gfe_1g25.limits.toml`), built by `grades/gfe_1g25.mk`
 in `build/gfe_1g25`. The specification (Speed grade 1.25 GHz) gives the
@@ -46,7 +81,7 @@ grade, its budgets, levers and offset windows.
   `vars`; the setup uncertainty and every `clk_core` bound of the crossings
   follow it.
 - **Layout.** The 1.1 stages with the grade's overlay
-  (`grades/gfe_1g25/settings.tcl`): the 1.1 core and the pins of
+  (`grades/gfe_1g25/settings.tcl` at that commit): the 1.1 core and the pins of
   `views/gfe.lef` (the abstract compares equal), SLVT logic cells only in
   setup repair, Vt recovery after closure (13,297 SLVT cells to 2,747), a
   macro grid of its own for the input register files and more M5 straps over
@@ -57,8 +92,8 @@ grade, its budgets, levers and offset windows.
   the delineation loop by 49.5 ps, and no macro path failed (run r32).
   Synthesis at 800 ps, SLVT in setup repair and the 1.1 sizing and
   buffering closed them (runs r33 to r35).
-- **Open.** The VSS drop, 1.17% against the grade's 1.11% (run r36); see
-  Closed and open.
+- **Open in 1.3, mended in 1.4.** The VSS drop, 1.17% against the grade's
+  1.11%, and the worst hold, 1.3 ps at `scan_in[9]` (run r36).
 
 The records are `runs/r32_grade_trial.rst` (the rebuild of 1.1 and 1.2, the
 ECO stage's stop, the faults of 1.2 and the trial), `r33_grade_levers.rst`,
@@ -154,42 +189,46 @@ LEF (the same for both) and the 1.1 models are kept in `views/`, the 1.2
 models in `views/gfe_eco1/`. The hand-off of the 1.25 GHz grade is built
 from its final layout by `make signoff_g25_views` into
 `build/gfe_1g25/handoff`, with the same files (plain SDC at 800 ps, the
-cell share with the SLVT share); its models are in `views/gfe_1g25/`, and
-its abstract is `views/gfe.lef`. `doc/integration.rst` gives the notes for
+cell share with the SLVT share, and from 1.4 the spare list `spares.csv`);
+its models are in `views/gfe_1g25/` (those of 1.4; the 1.3 models are at
+commit f2e31b5), and its abstract is `views/gfe.lef`. `doc/integration.rst` gives the notes for
 the top level, with which views belong to which grade.
 
 ## Targets and results
 
-Targets of release 1.3, for the 1.25 GHz grade `gfe_1g25`, beside the figures
-of release 1.2 at 888.9 ps (run r28). The grade's figures are those of its
-release layout (layout 5) in the release run r36 and, equal to them, in the
-work tree in run r35.
+Targets of release 1.4, the second base of the 1.25 GHz grade `gfe_1g25`,
+beside the figures of release 1.3 (the first base, run r36). The grade's
+figures are those of its release layout, layout 7, in the work tree (run
+r39) and in the release run (run r40), which rebuilt it byte for byte.
 
-| target | required | measured, 1.3 (`gfe_1g25`, 800 ps) | run | 1.2 (`gfe_eco1`, 888.9 ps, r28) |
+| target | required | measured, 1.4 (`gfe_1g25`, second base, 800 ps) | run | 1.3 (first base, r36) |
 |---|---|---|---|---|
-| SIGNOFF PASS | `gfe`, `gfe_eco1` and `gfe_1g25` | all three with `--release`: `gfe_1g25` 29 passed, `gfe` 29 passed, `gfe_eco1` 31 passed; DEFs byte for byte | r36 | 30 passed |
-| setup at SS, both modes, OCV | met | +18.7 ps (func), +658.8 ps (shift) | r36, r35 | +38.1 ps |
-| hold at SS and FF, both modes | met | +1.3 ps shift FF (`scan_in[9]`), +9.3 ps func FF, +12.1 ps shift SS | r36, r35 | +3.8 ps |
-| port budgets | 0.480 / 0.400 / 0.040-0.450 / 1.6 ns | unchanged, sign-off's sdc group passed | r36 | the same |
-| insertion, every sink | at most 350 ps | 225.0 to 337.1 ps (clk_core), 235.5 to 309.3 ps (clk_otn) at SS | r36, r35 | 221.9 to 334.2 ps |
-| port registers | 270 to 350 ps at SS | 320.2 to 332.9 (core), 302.4 to 309.3 (otn) | r36, r35 | 312.3 to 333.4 |
-| skew among sinks without offset | at most 80 ps | 22.4 ps (core), 6.9 ps (otn) | r36, r35 | 30.0 ps |
-| offsets | within 100 ps of nominal, within 15 ps of the tree, windows at 800 ps listed | 29 sinks, -20 to -80 ps, within 10.6 ps of the tree; windows in the specification | r36, r35 | within 10.0 ps |
-| SLVT share of cells | at most 35% | 3.54% (2,747 of 77,567) | r36, r35 | 0% |
-| hold buffers | at most 4% of cell area | 1.38% (1,818 buffers, 160.5 um2) | r36, r35 | 1.23% |
-| static drop | at most 2.47% VDD, 1.11% VSS | VDD 2.17%, **VSS 1.17% (missed)** | r36 | 2.47%, 1.11% |
-| power at the workload | reported, with leakage | 180.04 mW, leakage 3.09 mW (TT) | r36, r35 | 169.12 mW |
-| die and LEF | at most 46,400 um2, LEF equal | 46,351 um2; abstract equal to `views/gfe.lef` | r36 | the same |
-| throughput | at least 22.2 bytes a cycle | 25.83 (bench at 800 ps) | r36 | 28.64 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | r36 | the same |
-| coverage | 90% of lines and branches | 99.6% lines, 97.3% branches | r36 | the same |
-| router violations, DRC, LVS | none | none | r36 | none |
-| standard-cell area | reported | 11,607 um2 | r36, r35 | 11,540 um2 |
-| utilization | reported | 53.3% | r36, r35 | 52.1% placed |
+| SIGNOFF PASS | `gfe`, `gfe_eco1` and `gfe_1g25` in one `make signoff SIGNOFF_FLAGS=--release` | all three with `--release` in one clone: `gfe` 29 passed, `gfe_eco1` 31 passed, `gfe_1g25` 29 passed; 22 steps passed, 104 min | r40 | all three, in two clones side by side |
+| setup at SS, both modes, OCV | met | +18.8 ps (func), +636.2 ps (shift) | r39 | +18.7 ps |
+| hold at SS and FF, both modes | met; every port path at least 3.8 ps at FF in both modes | +8.8 ps at FF in both modes; every port path at least 10.2 ps at FF (`odu_data[242]`, shift), `scan_in` 16.8 ps | r39 | +1.3 ps (`scan_in[9]`, shift FF) |
+| port budgets | 0.480 / 0.400 / 0.040-0.450 / 1.6 ns | unchanged, sign-off's sdc group passed | r39 | the same |
+| insertion, every sink | at most 350 ps | 228.2 to 342.0 ps (clk_core), 232.1 to 310.7 ps (clk_otn) at SS | r39 | 225.0 to 337.1 ps |
+| port registers | 270 to 350 ps at SS | 324.3 to 334.0 (core), 305.1 to 310.7 (otn) | r39 | 320.2 to 332.9 |
+| skew among sinks without offset | at most 80 ps | 29.4 ps (core), 6.0 ps (otn) | r39 | 22.4 ps |
+| offsets | within 100 ps of nominal, within 15 ps of the tree | 29 sinks, -20 to -80 ps, within 7.0 ps of the tree | r39 | within 10.6 ps |
+| spares | 1% to 3% of cell area; every cell within 30 um of a complete cluster; tight classes within 15 um of one with SLVT gates; unused spares tied and unloaded | 2.08% (2,090 cells, 70 clusters); 26.1 um; 11.4 um; 2,090 of 2,090 | r39 | none |
+| SLVT share of cells | at most 35% | 4.76% (3,847 of 80,812, 200 of them spares) | r39 | 3.54% |
+| hold buffers | at most 4% of cell area | 1.99% (2,850 buffers, 238.2 um2) | r39 | 1.38% |
+| static drop | at most 2.47% VDD, 1.11% VSS | VDD 2.17%, VSS 0.92% | r39 | VDD 2.17%, VSS 1.17% (missed) |
+| power at the workload | reported against 1.3 | 180.67 mW, leakage 3.10 mW (TT) | r39 | 180.04 mW, 3.09 mW |
+| die and LEF | at most 46,400 um2, LEF equal | 46,351 um2; abstract equal to `views/gfe.lef` | r39 | the same |
+| throughput | at least 22.2 bytes a cycle | 25.83 (bench at 800 ps) | r39 | 25.83 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | r39 | the same |
+| coverage | 90% of lines and branches | 99.6% lines, 97.3% branches | r39 | the same |
+| router violations, DRC, LVS | none | none | r39 | none |
+| standard-cell area | reported | 11,943 um2 (spares 248 um2) | r39 | 11,607 um2 |
+| utilization | reported | 54.1% | r39 | 53.3% |
+| 1.1 and 1.2 | DEFs 85f9bb0d, 08231ca3, SIGNOFF PASS | rebuilt byte for byte (85f9bb0d, 08231ca3) with the new flow, SIGNOFF PASS | r37, r40 | the same |
 
-The clock-tree, cell-share, scan and view figures come from the project's
-own checks (the clock trees on the netlist and parasitics that sign-off
-extracted), and the rest are sign-off's. The figures of release 1.2 stand in
+The clock-tree, cell-share, spare, scan and view figures come from the
+project's own checks (the clock trees on the netlist and parasitics that
+sign-off extracted), and the rest are sign-off's. The
+figures of release 1.3 stand in `runs/r36_release.rst`, those of release 1.2 in
 `runs/r28_eco1_signoff.rst`, and those of release 1.1 in
 `runs/r24_release.rst`.
 
@@ -228,33 +267,41 @@ chain log (the 1.1 log fails it, r27) and the reset check on the patched RTL;
 the faults of the 1.2 function as sign-off faults (2 of 2, r32); the ECO and
 finish stages' stop on a wiring fault (seen on a bad input, r32); the 1.25 GHz
 grade at 800 ps with setup, hold, clock window, offsets, SLVT share, hold
-buffers, VDD drop, die and abstract at their targets, and its release
-runs from a fresh clone (r34 to r36).
+buffers, VDD drop, die and abstract at their targets (r34 to r36); and the
+grade's second base of release 1.4 with spare cells, its VSS drop at 0.92%
+and every port's hold at FF at least 10.2 ps, each target of 1.4 met (r37 to
+r39), with one whole release run in one fresh clone (r40).
 
 Open and left out:
 
-- **The VSS drop of the 1.25 GHz grade is 1.17%, over its 1.11% target**
-  (run r36 on layout 5, 1.22% on layout 4 in run r34; the locked limit of 3%
-  passes). Its worst node lies beside the
-  `clk_core` root delay buffers at the south clock pin. Two levers (the
-  register files' own grid, then a second M5 pair over the west logic) moved
-  the worst VSS node from 1.20% at the top edge to 1.17% in the west logic
-  and then here; a third, more M5 straps over the root buffers, moved the
-  tree so that one buffer macro's offset failed its stage, and was not
-  carried further in this session. Until it is mended, the top's grid may use
-  1.83% on VSS over this grade, not 1.89% (integration notes).
-- The grade's smallest margin is hold at FF in shift mode on `scan_in[9]`,
-  +1.3 ps (3.8 ps in 1.1), a port path with a 0 ps minimum delay.
-- The release runs were split between two clones run side by side, and the
-  ECO's sign-off step was run a second time after the first was killed for
-  memory (run r36); a whole `make signoff` in one clone was not run for 1.3.
+- The spare cells are judged on the final DEF by the project's own check;
+  sign-off has no spare group. A tight-class cell that repair replaced is
+  judged by the cell that drives its net now, or where that net is gone too
+  (4 cells of 264), at its place in the plan, not at a cell of the final
+  netlist (run r39).
+- The cost of a spare gate by class (specification) is a formula on the
+  Liberty tables and the platform's wire RC, with the class setups on the
+  router's extraction, which read the worst path 3.9 ps worse than
+  sign-off's; no spare was wired into a path and timed.
+- The two moves on the VSS drop (the root chain's spacing and the sink
+  buffers' offset) went into one layout, so the share of each was not
+  measured (run r38).
+- The port hold costs 769 hold buffers in the ECO stage and 22.6 ps of shift
+  setup; the SLVT share rose from 3.54% to 4.76%, since Vt recovery stops at
+  its floor on the router's extraction (run r39).
+- The 1.1 floorplan check (`make check`) does not know the spare cells; it is
+  run on 1.1 only, and would fail on the grade's spare flops and the scan
+  enable count.
+- The spare names are found by prefix (`spare_`): a design flop named so
+  would be left out of the chains and counted as a spare.
 - The grade's Vt recovery is the overlay's own procedure, because the
   router's power recovery took its own swaps back (run r33); it keeps 15 ps
-  of setup on the router's extraction, which read 12.7 ps on layout 5 where
-  sign-off read 18.7 ps.
+  of setup on the router's extraction, or 0.5 ps under the start where that
+  is less (14.9 ps on layout 7, where sign-off read 18.8 ps).
 - The offset windows of the grade are the slacks around each macro clock pin
-  on the grade's layout (input hold before repair at the placement estimate,
-  the rest on the router's extraction), not on sign-off's extraction.
+  on the grade's first layouts (input hold before repair at the placement
+  estimate, the rest on the router's extraction), not on sign-off's
+  extraction, and were not measured again on the second base.
 
 - The ECO's 0.6 ps setup loss on the `shim_request` path comes from a later
   mean clock arrival in the constraints; which sinks moved it was not traced.
@@ -264,8 +311,9 @@ Open and left out:
   two control mutants of a second draw (94 and 99). We found no legal input
   that reaches them. The records of runs r11 and r13 give the reason for
   each. They are reasons, not proofs.
-- The smallest margins are hold at FF on port paths: 3.8 ps in shift
-  (`scan_in[9]`, 4.8 ps in 1.0) and 8.1 ps in func (`shim_request[0]`).
+- The smallest margins of 1.1 and 1.2 are hold at FF on port paths: 3.8 ps
+  in shift (`scan_in[9]`, 4.8 ps in 1.0) and 8.1 ps in func
+  (`shim_request[0]`).
   Both hold only while the neighbour keeps its minimum delay (interface note,
   Port timing). Setup at SS fell from 48.8 to 38.7 ps in 1.1 on a
   `shim_request` input path, because the macros hung early on the upper
@@ -307,8 +355,9 @@ to a scratch folder before a run.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: generated cases, model tests, the bench in both simulators, sign-off's lock, design, bench, coverage and mutant groups, the flow to the placed design with its checks and bad cases, equivalence, the early sign-off run, the reset and scan checks and the back-end checks' bad inputs, and the ECO's patched cases, model tests and bench with sign-off's lock, design and bench groups of `gfe_eco1`, and the same groups of `gfe_1g25` |
-| `make signoff` | from a clean checkout: synthesis, every layout stage, the hand-off views and their check, `signoff run signoff/gfe.toml`, and the own checks of clock trees, cell share, scan and reset; then the same for the ECO (`signoff/gfe_eco1.toml`) and for the 1.25 GHz grade (`signoff/gfe_1g25.toml`), with one verdict line a step; `SIGNOFF_FLAGS=--release` passes the release bars to every sign-off run |
-| `make g25_synth`, `make g25_finish`, `make g25_gds`, `make g25_TARGET` | the 1.25 GHz grade's synthesis, layout and GDS in `build/gfe_1g25`, and any other target of the 1.1 flow for the grade (`g25_setup_classes`, `g25_macro_windows`, `g25_hold_classes`) |
+| `make signoff` | from a clean checkout: synthesis, every layout stage, the hand-off views and their check, `signoff run signoff/gfe.toml`, and the own checks of clock trees, cell share, scan and reset; then the same for the ECO (`signoff/gfe_eco1.toml`) and for the 1.25 GHz grade (`signoff/gfe_1g25.toml`, with its spare check), with one verdict line a step; `SIGNOFF_FLAGS=--release` passes the release bars to every sign-off run |
+| `make g25_synth`, `make g25_finish`, `make g25_gds`, `make g25_TARGET` | the 1.25 GHz grade's synthesis, layout (with its spare cells) and GDS in `build/gfe_1g25`, and any other target of the 1.1 flow for the grade (`g25_check_spares`, `g25_setup_classes`, `g25_setup_classes_final`, `g25_macro_windows`, `g25_hold_classes`) |
+| `make spare_cost` | what one spare gate adds to a path at SS by its distance, LVT and SLVT (the specification's table) |
 | `make signoff_g25_views`, `make g25_views`, `make g25_picture` | the grade's hand-off in `build/gfe_1g25/handoff`, its models copied into `views/gfe_1g25/`, and its layout picture |
 | `make eco1_src`, `make eco1_synth`, `make eco1`, `make eco1_gds` | the patched sources under `build/gfe_eco1/src`, their synthesis, the ECO stage on the 1.1 final database, and its GDS |
 | `make eco1_bench`, `make eco1_ci` | the patched bench in both simulators; with the ECO's cases and model tests and its level's quick sign-off groups |
@@ -317,7 +366,7 @@ to a scratch folder before a run.
 | `make place`, `make gds` | the flow to the placed design, or to the merged GDS |
 | `make check_clock_tree check_cell_share` | the clock-tree and cell-share checks on the final netlist |
 | `make check_spares` | the spare cells of the final layout: their share of cell area, the distance from every logic cell and tight-class cell to a complete cluster, and their ties and loads (`SPARES_FLAGS=--eco-log LOG` after a metal-only ECO) |
-| `make hold_classes`, `make macro_windows`, `make setup_classes` | the failing hold endpoints and hold buffers by path class, the slack around each macro clock pin for sizing offsets, and the failing setup endpoints by path class at placement and behind the tree |
+| `make hold_classes`, `make macro_windows`, `make setup_classes` | the failing hold endpoints and hold buffers by path class, the slack around each macro clock pin for sizing offsets, and the failing setup endpoints by path class at placement and behind the tree (`setup_classes_final`: every endpoint under 100 ps on the final layout) |
 | `make scan-check SCAN_DEF=build/gfe/6_final.def` | the scan shift through every chain of the final netlist |
 
 Documents: `doc/specification.rst` (the plan, sizes and margins, RTL freeze,
