@@ -23,8 +23,7 @@ passed every step of `gfe`, `gfe_eco1` and `gfe_1g25`, each sign-off ending
 in SIGNOFF PASS with the release bars (run r40, 104 min, peak memory 27 GB).
 Every target of 1.4 is met, and nothing is pending. The figures below come
 from the release layout (runs r39 and r40). Later commits change documents,
-run records and the README only; CI passed at 251d495 (527 s), before the
-last flow commit, and runs again on landing. The repository holds no release
+run records and the README only; CI passed at 269aa02 (512 s). The repository holds no release
 tags; each release is named by its commit.
 
 ## Release 1.4
