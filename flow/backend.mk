@@ -160,8 +160,9 @@ spare_cost:
 	  --gate "NAND2x2 SLVT" $(word 2,$(SPARE_COST_LIBS)) NAND2x2_ASAP7_75t_SL A
 
 setup_classes: $(SETUP_CLASSES)
-setup_classes_final: $(REPORTS)/setup_classes_final.csv
 	@for file in $(SETUP_CLASSES); do echo "$$file"; column -s, -t $$file | cut -c1-200; done
+setup_classes_final: $(REPORTS)/setup_classes_final.csv
+	@column -s, -t $< | cut -c1-200
 .PHONY: setup_classes setup_classes_final spare_cost
 
 # MACRO WINDOWS

@@ -76,7 +76,7 @@ foreach class $classes {
 }
 close $out
 if {$total != $found} {
-  error "setup classes: $found failing endpoints, $total classed"
+  error "setup classes: $found endpoints found, $total classed"
 }
 puts "setup classes: $stage has $total setup endpoints under $slack_max ps"
 
