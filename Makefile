@@ -255,3 +255,4 @@ include flow/handoff.mk
 include tests/checks.mk
 include eco/eco1.mk
 include grades/gfe_1g25.mk
+include eco/eco2.mk

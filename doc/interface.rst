@@ -191,6 +191,7 @@ address  name                type           reset        content
 0x000    ``ID``              RO             0x47464531   block identifier
 0x001    ``CONFIG``          RW             0x00002580   bits 13:0 ``max_length``, others 0
 0x002    ``STATUS``          RO, bit 2 W1C  0x00000000   see below
+0x003    ``TX_CONTROL``      RW             0x00000000   bit 7 ``hold``, others 0
 0x010    ``RX_FRAMES_OK``    RO             0            frames stored
 0x011    ``RX_BYTES_OK``     RO             0            bytes of the frames stored
 0x012    ``TX_FRAMES``       RO             0            frames whose terminate block was sent
@@ -222,6 +223,19 @@ bit of ``STATUS`` is read-only. The bit resets to 0, so ``STATUS`` still resets
 to 0x00000000. This holds from release 1.2. In release 1.1 bit 2 reads 0 and
 a write to ``STATUS`` is ignored.
 
+``TX_CONTROL.hold`` stops the transmit side at a frame boundary, so that the
+FlexE shim's software can move the client to other calendar slots. While the
+bit is 1 no frame starts on ``shim_block``. A frame whose start block has been
+sent goes on to its terminate block, and every other requested lane carries an
+idle block. Frames are still received, checked and stored, and a frame that
+meets a full store is dropped and counted in ``DROP_FULL``, as at any other
+time. When the bit returns to 0, the oldest stored frame starts next, and
+frames leave in the order in which they arrived. The other bits of
+``TX_CONTROL`` read 0 and ignore writes. The register resets to 0 with
+``CONFIG``, so software that never writes it sees the block of release 1.4.
+``TX_CONTROL`` is in release 1.5 only. In releases 1.1 to 1.4 address 0x003 is
+not in the map.
+
 The counters are 32 bits wide, count up, wrap at 2^32 and are not cleared by a
 read. ``max_length`` applies to frames whose length check is made after the
 write has been acknowledged. Values below 64 drop every client frame as
@@ -252,6 +266,21 @@ Where requests meet
   a clearing write is cleared, and one counted after ``reg_ack`` rises stays
   set. A loss between the rise of ``reg_req`` and that of ``reg_ack`` may read
   either way.
+- ``TX_CONTROL.hold`` takes its new value at the ``clk_core`` edge at which
+  the write's ``clk_core`` part is performed, and the encoder reads it in the
+  cycle after that edge. Because the encoder registers its output, the first
+  ``shim_block`` word that can no longer carry a start block is the one after
+  the next edge. A start in that cycle or later is never sent while the bit
+  stays 1.
+- As seen at the ports, a start block may be sent before the host raises
+  ``reg_req`` for a write of 1 to ``hold``, and none is sent in a word that
+  appears one ``clk_core`` cycle or more after ``reg_ack`` rises, until a
+  write of 0 is performed. Between the rise of ``reg_req`` and that cycle a
+  start may or may not be sent. After a write of 0, a start may come in the
+  first ``shim_block`` word after the edge of that write's ``clk_core`` part.
+- A frame that is being sent when ``hold`` is set is finished, however long
+  the request stays low. Its terminate block may be followed by idle blocks in
+  the same word.
 
 Resets
 ------
@@ -274,7 +303,8 @@ reset              effect
                    ``SYNC_LOSS`` counts and by no other.
 ``rst_core_n``     Everything on ``clk_core`` returns to its reset state:
                    stored frames are lost, counters, ``CONFIG`` and
-                   ``STATUS.sync_lost`` are cleared to their reset values and
+                   ``STATUS.sync_lost`` and ``TX_CONTROL.hold`` are cleared to
+                   their reset values and
                    delineation restarts in HUNT. While it lasts
                    ``shim_valid`` is 0 and ``shim_request`` is ignored, ODU
                    words are discarded, and ``reg_ack`` does not rise for an

@@ -1022,6 +1022,53 @@ power at the workload           180.67 mW with 3.10 mW of leakage at TT
 throughput                      25.83 bytes a cycle
 ==============================  ==========================================
 
+Transmit hold (release 1.5)
+---------------------------
+
+The FlexE shim's software moves a client to other calendar slots from time to
+time, and the client must stop at a frame boundary while it does. Release 1.5
+adds ``TX_CONTROL`` at address 0x003 with one read-write bit, ``hold``. The
+interface note (Register port, Where requests meet and Resets) gives the rules
+at the ports. The change is made as a metal-only ECO on the grade's 1.4 final
+database, with spare cells and wires alone.
+
+The function is one flop, ``u_regs.u_core.tx_hold``, on the ungated
+``clk_core`` of the register unit, with the unit's synchronous reset:
+
+- Write. A write performed at address 0x003 loads data bit 7 into the flop at
+  the edge at which its ``clk_core`` part is performed, as ``CONFIG`` is
+  loaded. The bit is one of the 14 captured write-data bits, so no capture
+  flop or crossing is added.
+- Read. The flop is bit 7 of the read value at 0x003, where the old read
+  value is 0. We chose bit 7 because its read path has the most room of the
+  14: 245.4 ps of setup at SS on the 1.4 layout's extraction, against 161.8 to
+  234.2 ps for the others.
+- Effect. ``gfe_encode`` has a new input ``hold``, and ``upcoming_valid``,
+  which says that a stored frame is ready to start, is forced to 0 while it
+  is 1. ``ready`` and every start decision follow from it, so a frame in
+  flight runs to its terminate block and the other lanes carry idle blocks.
+  The read side, the descriptor store and the receive path do not see the
+  bit, so frames go on being stored until the store is full. The bit takes
+  effect zero cycles after the write's edge: the start decided in the next
+  cycle is already held, and the first word without a start leaves one edge
+  later, after the encoder's output register.
+- Reset. ``rst_core_n`` clears it, as it clears ``CONFIG``. ``rst_otn_n`` and
+  ``rst_reg_n`` do not reach it, and a write whose ``clk_core`` part was
+  performed before a ``rst_reg_n`` has taken effect.
+
+Four assertions hold the exact cycle in every bench run:
+
+===========================  ===================================================
+assertion                    property
+===========================  ===================================================
+``core_tx_hold_written``     a performed write to 0x003 loads bit 7 at its edge
+``core_tx_hold_kept``        the bit moves at no other edge out of reset
+``core_tx_hold_reset``       a reset clears it
+``hold_starts_nothing``      no valid lane of the word after a cycle with
+                             ``hold`` at 1 carries a start block (in
+                             ``gfe_encode``, one for each lane)
+===========================  ===================================================
+
 Sizes and margins
 -----------------
 
