@@ -16,7 +16,7 @@ gds = "build/gfe_1g25_eco2/7_eco.gds"
 start = "build/gfe_1g25/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["SPARE_FLOP"]
+except = ["spare_69_sdf_0"]
 reason = "the spare flop that holds TX_CONTROL.hold leaves its tie for a leaf of the ungated clk_core tree beside the encoder, the tree's one new sink"
 
 # ECO GOALS
