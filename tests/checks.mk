@@ -1,6 +1,6 @@
 CHECKS = build/checks
 
-.PHONY: xcheck xcheck-bad scan-check scan-check-bad scan-check-bad-spare
+.PHONY: xcheck xcheck-bad scan-check scan-check-bad scan-check-bad-spare scan-check-bad-eco-spare
 
 # FOUR-STATE RESET CHECK
 xcheck:
@@ -19,9 +19,12 @@ xcheck-bad:
 
 # SCAN SHIFT
 # The placed design is the default. Any DEF of the design can be given, with the stitching log that
-# belongs to it, or with none.
+# belongs to it, or with none. After a metal-only ECO the ECO stage's log is given as well: its chain
+# lengths count the spare flops that it used, and those may be in a chain.
 SCAN_DEF        ?= $(BUILD)/3_3_placed.def
 SCAN_STITCH_LOG ?= $(BUILD)/3_2_stitched.log
+SCAN_ECO_LOG    ?=
+scan_logs = $(if $(SCAN_STITCH_LOG),--stitch-log $(SCAN_STITCH_LOG))$(if $(SCAN_ECO_LOG), --eco-log $(SCAN_ECO_LOG))
 
 $(BUILD)/3_3_placed.def: $(BUILD)/3_3_placed.odb ;
 
@@ -35,7 +38,7 @@ endef
 scan-check: $(SCAN_DEF)
 	$(scan_netlist)
 	SCAN_SIM='$(SCAN_SIM)' tests/scan/run.sh --build $(CHECKS)/scan --netlist $(CHECKS)/scan/gfe.v \
-	  $(if $(SCAN_STITCH_LOG),--stitch-log $(SCAN_STITCH_LOG))
+	  $(scan_logs)
 
 # A tied SI pin must break its chain in the trace and in the shift. A tied SE pin leaves the
 # trace whole and must be caught by the shift alone.
@@ -44,7 +47,7 @@ scan-check-bad: $(SCAN_DEF)
 	@for pin in si se; do \
 	  out=$(CHECKS)/scan_bad_$$pin.out; \
 	  if SCAN_SIM='$(SCAN_SIM)' tests/scan/run.sh --build $(CHECKS)/scan_bad_$$pin --netlist $(CHECKS)/scan/gfe.v \
-	      $(if $(SCAN_STITCH_LOG),--stitch-log $(SCAN_STITCH_LOG)) --break $$pin > $$out 2>&1; then \
+	      $(scan_logs) --break $$pin > $$out 2>&1; then \
 	    cat $$out; echo "scan-check-bad: a tied $$pin pin passed"; exit 1; \
 	  fi; \
 	  grep "bad input\|broken\|on no chain\|PASS\|FAIL\|shifts" $$out; \
@@ -60,13 +63,36 @@ scan-check-bad-spare: $(SCAN_DEF)
 	@for bad in spare spare-si; do \
 	  out=$(CHECKS)/scan_bad_$$bad.out; \
 	  if SCAN_SIM='$(SCAN_SIM)' tests/scan/run.sh --build $(CHECKS)/scan_bad_$$bad --netlist $(CHECKS)/scan/gfe.v \
-	      $(if $(SCAN_STITCH_LOG),--stitch-log $(SCAN_STITCH_LOG)) --break $$bad > $$out 2>&1; then \
+	      $(scan_logs) --break $$bad > $$out 2>&1; then \
 	    cat $$out; echo "scan-check-bad-spare: a spare flop in a chain passed ($$bad)"; exit 1; \
 	  fi; \
 	  grep "bad input\|spare flop\|on no chain\|PASS\|FAIL" $$out; \
 	  grep -q "^scan: spare flop .* is in chain" $$out \
 	    || { cat $$out; echo "scan-check-bad-spare: no spare flop in a chain ($$bad)"; exit 1; }; \
 	  grep -q "^scan: PASS$$" $$out || { cat $$out; echo "scan-check-bad-spare: the shift failed too ($$bad)"; exit 1; }; \
-	  ! grep "is broken\|flops are on no chain\|stitching log" $$out \
+	  ! grep "is broken\|flops are on no chain\|stitching log\|ECO log" $$out \
 	    || { echo "scan-check-bad-spare: the trace found another fault ($$bad)"; exit 1; }; \
 	done
+
+# A spare flop stitched into a chain as the ECO stitches one must fail the trace while the ECO log
+# leaves it out, and pass once the log lists it as used. The shift must pass both times.
+scan-check-bad-eco-spare: $(SCAN_DEF)
+	$(scan_netlist)
+	@out=$(CHECKS)/scan_bad_eco_spare.out; \
+	if SCAN_SIM='$(SCAN_SIM)' tests/scan/run.sh --build $(CHECKS)/scan_bad_eco_spare --netlist $(CHECKS)/scan/gfe.v \
+	    $(scan_logs) --break eco-spare > $$out 2>&1; then \
+	  cat $$out; echo "scan-check-bad-eco-spare: a spare flop that the ECO log leaves out passed"; exit 1; \
+	fi; \
+	grep "bad input\|spare flop\|on no chain\|PASS\|FAIL" $$out; \
+	grep -q "^scan: spare flop .* is in chain" $$out \
+	  || { cat $$out; echo "scan-check-bad-eco-spare: no spare flop in a chain"; exit 1; }; \
+	grep -q "^scan: PASS$$" $$out || { cat $$out; echo "scan-check-bad-eco-spare: the shift failed too"; exit 1; }; \
+	! grep "is broken\|flops are on no chain\|stitching log\|ECO log\|clocked from" $$out \
+	  || { echo "scan-check-bad-eco-spare: the trace found another fault"; exit 1; }
+	@out=$(CHECKS)/scan_bad_eco_spare_listed.out; \
+	SCAN_SIM='$(SCAN_SIM)' tests/scan/run.sh --build $(CHECKS)/scan_bad_eco_spare_listed --netlist $(CHECKS)/scan/gfe.v \
+	  $(scan_logs) --break eco-spare-listed > $$out 2>&1 \
+	  || { cat $$out; echo "scan-check-bad-eco-spare: a spare flop that the ECO log lists failed"; exit 1; }; \
+	grep "bad input\|spare flop\|PASS" $$out; \
+	grep -q "^scan: used spare flop .* is in chain" $$out \
+	  || { cat $$out; echo "scan-check-bad-eco-spare: the listed spare flop is in no chain"; exit 1; }

@@ -189,13 +189,35 @@ def clock_port(net, inputs, instances, assigns, drivers):
     return "?"
 
 
+# LOGS
+
+def read_lengths(path):
+    with open(path) as stream:
+        return {int(match.group(1)): int(match.group(2)) for match in STITCH.finditer(stream.read())}
+
+
+def read_used(path, faults):
+    used = set()
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:2] != ["spare:", "used"]:
+                continue
+            if len(words) < 4:
+                faults.append(f"the ECO log has an unparsed line: {line.strip()}")
+            else:
+                used.add(words[2].lstrip("\\"))
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--stitch-log", help="the stitching stage's log; its chain lengths must agree")
+    parser.add_argument("--eco-log", help="the ECO stage's log; its used spare flops may be in chains, and its chain lengths must agree")
     parser.add_argument("--package", required=True, help="SystemVerilog package of lengths and polarities")
-    parser.add_argument("--spare-prefix", default="spare_", help="start of the names of spare flops, which are on no chain")
+    parser.add_argument("--spare-prefix", default="spare_", help="start of the names of spare flops, which are on no chain unless the ECO log lists them")
     args = parser.parse_args()
     if not args.spare_prefix:
         sys.exit("scan: the spare prefix is empty")
@@ -210,22 +232,42 @@ def main():
             for net in pins.get(pin, []):
                 drivers[net] = (name, pin)
     scan_cells = {cell for cell, pins in instances.values() if "SI" in pins}
+    faults = []
+
+    # ECO LOG
+    # A spare flop that the ECO log lists as used counts as a chain's own flop from here on.
+    used = set()
+    if args.eco_log:
+        used = read_used(args.eco_log, faults)
+        names = {name.lstrip("\\") for name in instances}
+        for name in sorted(used):
+            if not name.startswith(args.spare_prefix):
+                faults.append(f"the ECO log lists {name} as a used spare, but its name lacks {args.spare_prefix}")
+            elif name not in names:
+                faults.append(f"the ECO log lists {name}, which the netlist lacks")
+    used_flops = {name for name, (cell, _) in instances.items() if cell in scan_cells and name.lstrip("\\") in used}
     spares = {name for name, (cell, _) in instances.items()
-              if cell in scan_cells and name.lstrip("\\").startswith(args.spare_prefix)}
+              if cell in scan_cells and name.lstrip("\\").startswith(args.spare_prefix)} - used_flops
     count = sum(1 for name in inputs if name.startswith("scan_in["))
     if count == 0:
         sys.exit("scan: the netlist has no scan_in port")
 
+    # The ECO log's lengths count the used spare flops. The stitching log's count only the chains' own
+    # flops, so they are held against each chain without its used spare flops.
     planned = {}
-    if args.stitch_log:
-        with open(args.stitch_log) as stream:
-            for match in STITCH.finditer(stream.read()):
-                planned[int(match.group(1))] = int(match.group(2))
+    stitched = {}
+    if args.eco_log:
+        planned = read_lengths(args.eco_log)
+        if args.stitch_log:
+            stitched = read_lengths(args.stitch_log)
+    elif args.stitch_log:
+        planned = read_lengths(args.stitch_log)
+    source = "the ECO log" if args.eco_log else "the stitching log"
 
-    faults = []
     lengths = []
     inverts = []
     on_chain = set()
+    used_on_chain = []
     chain_nets = []
     print(f"{'chain':>5}  {'clock':<9} {'flops':>6}  {'inverts':<7}  first and last flop")
     for index in range(count):
@@ -241,6 +283,8 @@ def main():
         for name in flops:
             if name in spares:
                 faults.append(f"spare flop {name} is in chain {index}")
+            elif name in used_flops:
+                used_on_chain.append((name, index, clock))
         length = len(flops)
         if fault:
             faults.append(f"chain {index} is broken: walking back from scan_out[{index}], it {fault} after {len(flops)} flops")
@@ -248,14 +292,21 @@ def main():
             length = planned.get(index, length)
             inversions = length
         elif index in planned and planned[index] != len(flops):
-            faults.append(f"chain {index} has {len(flops)} flops, the stitching log says {planned[index]}")
+            faults.append(f"chain {index} has {len(flops)} flops, {source} says {planned[index]}")
+        # A chain that holds an unlisted spare flop has failed already. Whether that spare counts against
+        # the stitching log depends on how it got there, so the chain is not compared.
+        own = sum(1 for name in flops if name not in used_flops)
+        if not fault and index in stitched and not spares.intersection(flops) and stitched[index] != own:
+            faults.append(f"chain {index} has {own} flops besides used spares, the stitching log says {stitched[index]}")
         if length == 0:
             faults.append(f"chain {index} has no flops")
         lengths.append(length)
         inverts.append(inversions % 2)
 
-    if args.stitch_log and sorted(planned) != list(range(count)):
-        faults.append(f"the stitching log lists chains {sorted(planned)}, the netlist has {count}")
+    if (args.stitch_log or args.eco_log) and sorted(planned) != list(range(count)):
+        faults.append(f"{source} lists chains {sorted(planned)}, the netlist has {count}")
+    if args.eco_log and args.stitch_log and sorted(stitched) != list(range(count)):
+        faults.append(f"the stitching log lists chains {sorted(stitched)}, the netlist has {count}")
     # A spare flop whose SI loads a chain's net is off the path of the trace but still in the chain.
     spares_off_chain = 0
     for name in sorted(spares - on_chain):
@@ -273,6 +324,11 @@ def main():
     print(f"scan: {len(scan_flops)} scan flops, {len(on_chain - spares)} on {count} chains, longest {max(lengths)}")
     if spares_off_chain:
         print(f"scan: {spares_off_chain} spare flops on no chain")
+    for name, index, clock in used_on_chain:
+        print(f"scan: used spare flop {name} is in chain {index}")
+        leaf = clock_port(instances[name][1]["CLK"][0], inputs, instances, assigns, drivers)
+        if leaf != clock:
+            faults.append(f"used spare flop {name} is clocked from {leaf}, chain {index} from {clock}")
 
     with open(args.package, "w") as stream:
         stream.write("package scan_chains;\n")
