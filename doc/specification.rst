@@ -902,8 +902,10 @@ The rules:
   no stage sizes, buffers or removes them. The flops are not held, because
   the tree builder stops at a held flop; the stitch, the restitch after the
   tree and the scan check leave them out by name (``spare_prefix``), and the
-  scan check fails on a spare found in a chain. Vt recovery never swaps a
-  spare.
+  scan check fails on a spare found in a chain. After a metal-only ECO the
+  scan check reads the ECO stage's log as well: a spare flop that it lists
+  as used must be in a chain on its own clock, and the chain lengths are
+  those of the log. Vt recovery never swaps a spare.
 - The detailed placement stage stops when a cell is more than 30 um from the
   centre of its nearest cluster, or a tight cell more than 15 um from one
   with SLVT gates. ``make g25_check_spares`` (a step of ``make signoff``)

@@ -366,7 +366,7 @@ to a scratch folder before a run.
 | `make check_clock_tree check_cell_share` | the clock-tree and cell-share checks on the final netlist |
 | `make check_spares` | the spare cells of the final layout: their share of cell area, the distance from every logic cell and tight-class cell to a complete cluster, and their ties and loads (`SPARES_FLAGS=--eco-log LOG` after a metal-only ECO) |
 | `make hold_classes`, `make macro_windows`, `make setup_classes` | the failing hold endpoints and hold buffers by path class, the slack around each macro clock pin for sizing offsets, and the failing setup endpoints by path class at placement and behind the tree (`setup_classes_final`: every endpoint under 100 ps on the final layout) |
-| `make scan-check SCAN_DEF=build/gfe/6_final.def` | the scan shift through every chain of the final netlist |
+| `make scan-check SCAN_DEF=build/gfe/6_final.def` | the scan shift through every chain of the final netlist (`SCAN_ECO_LOG=LOG` after a metal-only ECO, so that the spare flops which the log lists as used may be in a chain) |
 
 Documents: `doc/specification.rst` (the plan, sizes and margins, RTL freeze,
 the ECO, the 1.25 GHz grade),
