@@ -1071,6 +1071,61 @@ assertion                    property
                              ``gfe_encode``, one for each lane)
 ===========================  ===================================================
 
+The ECO of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is a metal-only ECO on the grade's 1.4 final database
+(``build/gfe_1g25/6_final.odb``, DEF 33a55248, rebuilt by the unchanged
+flow). No cell is added, removed, moved, resized or swapped, and the fill
+stays as it is. Only the signal layers M1 to M7 and their vias change.
+``eco/eco2/`` holds the RTL, model, bench and cases patches on top of those
+of release 1.2, and ``make eco2_src`` applies both sets to a copy under
+``build/gfe_1g25_eco2/src``. ``gfe_1g25`` keeps signing off release 1.4.
+
+The register unit stands by the south pins at x 96 to 99 um and the encoder
+at the east edge, about 250 um away along the routes. A spare ``SDFHx1``
+cannot drive that distance within the slew and capacitance limits (about
+470 ps of slew against 320 ps), so the flop stands in a cluster beside the
+encoder, and three nets cross the die through spare buffers, each timed as a
+path of its own: the write enable (``tx_hold_load``), the data bit
+(``wdata[7]``) and the read term (``tx_hold_read``).
+
+The ECO stage (``eco/eco2/eco.tcl``, ``make eco2``) works as follows.
+
+- It finds the nets by what they compute. Each net of a cone gets its truth
+  table over the cone's flops from the Liberty functions of the cells it
+  passes. ``upcoming_valid`` is the one net of the encoder computed from
+  ``frame_count`` and ``in_frame`` alone that equals ``frame_count >
+  in_frame`` or its complement. A net of the register unit that already
+  computes an AND of some of the twelve address literals of 0x003 is taken as
+  it is, so the decode is one gate more.
+- For each gate it takes the nearest unused spare of its kind to the gate's
+  inputs and loads, an SLVT one where the path through the gate belongs to a
+  tight class (``shim_request``, ``extract``, ``delineate``). A crossing takes
+  buffers at most 60 um apart, each as near the far end as that allows.
+- It cuts each used spare's pins from the cluster's tie cells and connects
+  them. The spares keep their names, so that a compare of the base layers
+  sees no cell added or removed. The log names each used spare and the signal
+  it carries (``spare: used NAME SIGNAL``).
+- Three base cells move a pin to a new net, and none is cut out of a path:
+  the old driver of the gating net now drives the new gate, the read data
+  flop of bit 7 takes its D from the new read gate, and the next flop of the
+  scan hop takes its SI from the new flop.
+- The flop's clock leaves the tie-low for the nearest leaf of the ungated
+  ``clk_core`` tree, and the flop joins that leaf's chain between the two
+  flops whose hop it lengthens least. The stage logs every chain's length as
+  the stitch does.
+- It routes the new nets and the nets that lost or gained a pin
+  incrementally, checks the routing as the finish stage does, and stops on a
+  router violation, a wiring fault or any change of a base cell.
+
+Timing is closed by the choice of gating point and bit, not by repair. The
+gate is put on the complement of ``upcoming_valid``, which comes from four
+flops through one cell and has 114.2 ps of setup at SS on the 1.4 layout's
+extraction, against 23.4 ps on the encoder's worst path. The read term goes
+to bit 7, whose path has the most room. A stronger spare in place of a slow
+gate gains nothing on such paths, so it was not used.
+
 Sizes and margins
 -----------------
 

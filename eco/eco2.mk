@@ -68,7 +68,7 @@ ECO2_REPORTS = $(ECO2)/reports
 $(ECO2)/stamps/eco: FORCE $(BUILD)/6_final.odb
 	@test "$(BUILD)" = "$(G25)" || { echo "eco2: the ECO stage runs on the grade's database; use make eco2"; exit 1; }
 	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BACKEND_COMMON) flow/path_class.tcl \
-	  $(call grade_files,global_place) eco/eco2/eco.tcl,$(BACKEND_SETTINGS))
+	  $(call grade_files,global_place eco) eco/eco2/eco.tcl,$(BACKEND_SETTINGS))
 
 $(ECO2)/7_eco.odb: $(ECO2)/stamps/eco | $(SS_LIBS) $(FAST_CELL_LIBS)
 	@mkdir -p $(ECO2_REPORTS)

@@ -157,7 +157,8 @@ spare_cost:
 	python3 scripts/spare_cost.py --wire-rc $(PLATFORM)/setRC.tcl --distance 0 5 10 15 20 30 \
 	  --driver $(word 1,$(SPARE_COST_LIBS)) NAND2x1_ASAP7_75t_L A \
 	  --gate "NAND2x1 LVT" $(word 1,$(SPARE_COST_LIBS)) NAND2x1_ASAP7_75t_L A \
-	  --gate "NAND2x2 SLVT" $(word 2,$(SPARE_COST_LIBS)) NAND2x2_ASAP7_75t_SL A
+	  --gate "NAND2x2 SLVT" $(word 2,$(SPARE_COST_LIBS)) NAND2x2_ASAP7_75t_SL A \
+	  --gate "OR2x2 LVT" $(word 1,$(SPARE_COST_LIBS)) OR2x2_ASAP7_75t_L A
 
 setup_classes: $(SETUP_CLASSES)
 	@for file in $(SETUP_CLASSES); do echo "$$file"; column -s, -t $$file | cut -c1-200; done

@@ -12,7 +12,7 @@ TIGHT_REACH_LIMIT = 15.0
 SHOWN = 10
 
 SPARE_NAME = re.compile(r"spare_([0-9]+)_([a-z0-9]+(?:_slvt)?)_([0-9]+)")
-USED_LINE = re.compile(r"spare: used (\S+)")
+USED_LINE = re.compile(r"spare: used (\S+)(?: .*)?")  # the name, then what it carries
 PHYSICAL_ONLY = {"CORE SPACER", "CORE WELLTAP", "ENDCAP", "CORE ENDCAP"}
 LVT_SUFFIX = "_ASAP7_75t_L"
 SLVT_SUFFIX = "_ASAP7_75t_SL"

@@ -409,15 +409,19 @@ if {[llength $covered] != 12} {
   error "eco: the address decode covers bits [lsort -integer $covered] only"
 }
 
-# An AND of pieces: pairs of complements through NOR2, pairs of true terms through NAND2, and a last
-# pair of mixed polarity through an inverter and an AND2.
+# An AND of pieces: a last pair of true terms through an AND2, pairs of complements through NOR2, other
+# pairs of true terms through NAND2, and a last pair of mixed polarity through an inverter and an AND2.
 proc and_tree {pieces signal} {
   set step 0
   while {[llength $pieces] > 1} {
     set true_terms [lmap piece $pieces {expr {[lindex $piece 1] ? $piece : [continue]}}]
     set complements [lmap piece $pieces {expr {[lindex $piece 1] ? [continue] : $piece}}]
     set name ${signal}_and[incr step]
-    if {[llength $complements] >= 2} {
+    if {[llength $true_terms] == 2 && [llength $complements] == 0} {
+      lassign $true_terms a b
+      set net [spare_gate and2 $name [list A [lindex $a 0] B [lindex $b 0]]]
+      set pieces [list [list $net 1]]
+    } elseif {[llength $complements] >= 2} {
       lassign $complements a b
       set net [spare_gate nor2 $name [list A [lindex $a 0] B [lindex $b 0]]]
       set pieces [list {*}$true_terms {*}[lrange $complements 2 end] [list $net 1]]
@@ -443,7 +447,7 @@ proc and_tree {pieces signal} {
 # PATH CLASSES
 # The class and the setup slack at SS (ps) of the worst path through a net, before the edit. A gate put
 # into a path of a tight class is taken from the SLVT spares where the cluster mix has its kind.
-flow_grade global_place
+flow_grade global_place eco
 set base_timing {}
 
 proc net_timing {net} {
@@ -827,19 +831,38 @@ foreach net $new_nets {
     [expr {$slack eq "" ? "" : [format %.1f $slack]}] $class]
 }
 close $out
+# The distance of the cost table is half the detour that the gate adds to the path from the old driver
+# to its loads (a wire to the gate and one back).
 set out [open $reports/7_eco_paths.csv w]
 puts $out "net,spare,class,before_ps,after_ps,change_ps,distance_um"
-foreach {net gate} [list $upcoming_net $encoder_gate $read_bit $read_gate] {
+foreach {net gate input} [list $upcoming_net $encoder_gate $raw $read_bit $read_gate $read_value] {
   set before_name [expr {$net eq $read_bit ? [$read_value getName] : [$net getName]}]
   lassign [dict get $base_timing $before_name] class before
   lassign [net_timing $net] - after
   lassign [center $gate] gx gy
-  set source [expr {$net eq $read_bit ? $read_value : $raw}]
-  lassign [position_of $source] sx sy
+  lassign [position_of $input] dx dy
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [center [$iterm getInst]] : [continue]}}]
+  set lx [mean [lmap point $loads {lindex $point 0}]]
+  set ly [mean [lmap point $loads {lindex $point 1}]]
+  set detour [expr {abs($gx - $dx) + abs($gy - $dy) + abs($lx - $gx) + abs($ly - $gy) - abs($lx - $dx) - abs($ly - $dy)}]
   puts $out [format "%s,%s,%s,%.1f,%.1f,%.1f,%.1f" [$net getName] [$gate getName] $class $before $after \
-    [expr {$before - $after}] [um [expr {abs($gx - $sx) + abs($gy - $sy)}]]]
+    [expr {$before - $after}] [um [expr {round($detour / 2.0)}]]]
 }
 close $out
+# Hold through the new nets at FF in both modes. A new short path under the grade's floor would need a
+# spare buffer as a pad, so the stage stops there.
+set new_pins [get_pins -of_objects [get_nets [lmap n $new_nets {$n getName}]]]
+foreach scene {fast shift_fast} {
+  set ends [find_timing_paths -path_delay min -through $new_pins -group_path_count 1 -scenes $scene]
+  set slack [expr {[llength $ends] ? [[lindex $ends 0] slack] * 1e12 : ""}]
+  if {$slack eq ""} {
+    error "eco: no hold path through the new nets in scene $scene"
+  }
+  puts [format "eco: hold through the new nets %.1f ps in scene %s" $slack $scene]
+  if {$slack < $eco_hold_floor} {
+    error "eco: a new path holds [format %.1f $slack] ps in scene $scene, under the floor of $eco_hold_floor ps; pad it with a spare buffer"
+  }
+}
 report_checks -path_delay max -through [get_pins -of_objects [get_nets [lmap n $new_nets {$n getName}]]] \
   -group_path_count 10 > $reports/7_eco_new_setup.rpt
 report_checks -path_delay min -through [get_pins -of_objects [get_nets [lmap n $new_nets {$n getName}]]] \
