@@ -145,9 +145,13 @@ views/gfe_1g25_eco2/%.lib: $(ECO2_HANDOFF)/%.lib
 	cp $< $@
 
 # PICTURE
-# The used spares are highlighted.
+# The used spares are marked, and the new nets drawn along their routes.
 .PHONY: eco2_picture
 eco2_picture: $(G25)/design.json
 	$(G25_MAKE) $(ECO2)/7_eco.def
-	LEFS='$(LEFS) $(call fast_vt_lef,$(G25_FAST_VT))' PICTURE_HIGHLIGHT='$(shell sed -n 's/^spare: used \([^ ]*\) .*/\1/p' $(ECO2)/7_eco.log 2>/dev/null)' \
+	sed -n 's/^spare: used \([^ ]*\) .*/\1/p' $(ECO2)/7_eco.log > $(ECO2)/picture_spares.txt
+	cut -d, -f1 $(ECO2_REPORTS)/7_eco_nets.csv | tail -n +2 > $(ECO2)/picture_nets.txt
+	python3 scripts/net_segments.py --def $(ECO2)/7_eco.def --nets $(ECO2)/picture_nets.txt --out $(ECO2)/picture_segments.txt
+	LEFS='$(LEFS) $(call fast_vt_lef,$(G25_FAST_VT))' PICTURE_HIGHLIGHT="$$(cat $(ECO2)/picture_spares.txt)" \
+	  PICTURE_SEGMENTS=$(ECO2)/picture_segments.txt \
 	  $(call picture_run,$(ECO2)/7_eco.def,runs/gfe_1g25_eco2_final.png,1200,$(ECO2)/picture.log)
