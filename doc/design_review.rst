@@ -13,7 +13,10 @@ released project. Findings G1 to G4 came from a reading of the plan of the
 release 1.2 as it was released. Findings B1 to B5 came from a reading of the
 plan of the grade's second base with spare cells (release 1.4) against the
 requirements and the released project, and findings Q1 to Q4 from a reading
-of release 1.3 as it was released. No requirement was eased.
+of release 1.3 as it was released. Findings T1 to T5 came from a reading of
+the plan of the metal-only ECO of release 1.5 against the requirements and
+the released project, and findings V1 to V3 from a reading of release 1.4 as
+it was released. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -419,3 +422,72 @@ of release 1.3 as it was released. No requirement was eased.
      - the grade's spare and ECO edits of this release, which reran from
        global placement and from the ECO stage; the 1.1 and 1.2 DEFs byte
        for byte
+   * - T1
+     - A spare x1 flop cannot drive the hold bit across the die: about 220 um
+       of wire is 38 fF, about 470 ps of slew against the 320 ps limit and
+       about 390 ps into ``ready``.
+     - high
+     - The flop stands in the cluster beside the encoder, on an ungated
+       ``clk_core`` leaf there. The write enable, the data bit and the read
+       term cross the die through spare buffers at most 60 um apart, each
+       timed as its own path.
+     - sign-off's slew, capacitance and setup on ``gfe_1g25_eco2`` (run r42);
+       the table of each new net with its buffers, length and slack (run r41)
+   * - T2
+     - Keeping the grid's layers fails on the ECO's own wires, since the
+       rails on M1 and M2 and the straps on M5 to M7 share their layers with
+       signal wires.
+     - high
+     - The frozen table keeps only the layers that carry nothing but power
+       (V7, M8, V8 and M9). The rails and straps below are judged by the base
+       layers, LVS and the drop.
+     - sign-off's frozen group of ``gfe_1g25_eco2`` (run r42)
+   * - T3
+     - The scan check fails on the used spare flop, which is in a chain.
+     - high
+     - The scan check has an ECO form that reads the ECO stage's log, takes a
+       listed spare flop as a chain flop and still fails on an unlisted one.
+     - the scan shift of the ECO netlist against the ECO's chain log (make
+       signoff step ``eco2_scan``); ``make scan-check-bad-eco-spare``, in
+       which an unlisted spare flop in a chain fails and the same flop listed
+       passes
+   * - T4
+     - A base gate put on a cluster's tie net would load the tie outside its
+       spares and fail the spare check's ECO form.
+     - medium
+     - Every spare whose connections change is logged as used, and no base
+       pin goes on a tie net. Three base cells move one pin each to a new net
+       and none is cut out of a path.
+     - the spare check's ECO form on the ECO DEF (make signoff step
+       ``eco2_spares``); the ECO stage's own check of every new net's pins
+   * - T5
+     - A stronger spare in place of a slow gate wins nothing back: an SLVT
+       NAND2x2 adds 14.1 ps at 0 um against 14.6 ps for an LVT NAND2x1.
+     - medium
+     - Dropped as a remedy. The gate goes on ``upcoming_valid``, which has
+       114.2 ps of setup, and the read term on bit 7, which has 245.4 ps.
+     - the cost that the table predicts beside the slack change that
+       sign-off measures on each path through a used spare (runs r41, r42)
+   * - V1
+     - The spare check's failure for a tight cell that is gone could no
+       longer fire, since every gone cell fell back to its place in the plan,
+       and four cells were judged where no cell stands.
+     - medium
+     - A gone cell is mapped to the cell that now carries its function,
+       through the driver of its net or the repair's log, and the check fails
+       where it cannot be mapped.
+     - ``make test_backend_checks``: a tight cell that cannot be mapped fails
+   * - V2
+     - The floorplan check did not know the spares and had never run on the
+       grade.
+     - medium
+     - It leaves out the cells named by the spare prefix, and ``make
+       signoff`` runs it on the grade's and the ECO's final layouts. Its
+       output for 1.1 is unchanged.
+     - make signoff steps ``g25_check`` and ``eco2_check``
+   * - V3
+     - The spare prefix was typed as a literal in the spare stage and the
+       spare check.
+     - low
+     - Every script reads it from the layout settings.
+     - the grade's DEF, byte for byte after the edit (33a55248)
