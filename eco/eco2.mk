@@ -40,3 +40,13 @@ eco2_model_test: $(ECO2)/design.json
 
 eco2_bench: $(ECO2)/design.json
 	BENCH_DESIGN=$(ECO2)/design.json PERIOD_NS=0.8 BENCH_SIM='$(BENCH_SIM)' tests/run_bench.sh $(ECO2)/bench
+
+# CI
+# The patched model, cases and bench, and sign-off's lock, design and bench groups of the ECO's level.
+.PHONY: eco2_ci
+eco2_ci: eco2_cases eco2_model_test eco2_bench
+	signoff run signoff/gfe_1g25_eco2.toml --only lock,design,bench -j $(THREADS) --out build/signoff/eco2_ci \
+	  > $(ECO2)/signoff_ci.out 2>&1 || { tail -40 $(ECO2)/signoff_ci.out; exit 1; }
+	@grep -v "^ *note:" $(ECO2)/signoff_ci.out | tail -8
+	@tail -1 $(ECO2)/signoff_ci.out | grep -q "^SIGNOFF PARTIAL" \
+	  && ! grep -q "^FAIL\|^ERROR" $(ECO2)/signoff_ci.out
