@@ -419,10 +419,23 @@
      # types other than frame-mapped Ethernet
      for pti in (1, 2, 3, 5, 6, 7):
          tx.frame(rng.randrange(64, 200), pti=pti, intent="DROP_UNKNOWN")
-@@ -1121,6 +1180,27 @@
+@@ -1121,6 +1180,40 @@
      tx.frame(9600)
      tx.frame(9599)
      case.idle_words(40)
++
++    # holds written while short frames of a backlog leave back to back, so that some start is due at
++    # the edge at which a hold is written
++    for attempt in range(8):
++        case.event(SHIM, SHIM_ZERO)
++        for _ in range(24):
++            tx.frame(rng.randrange(64, 128))
++        case.idle_words(40)
++        case.event(SHIM, SHIM_FOUR)
++        case.event(PAUSE, attempt)
++        case.event(WRITE, TX_CONTROL, HOLD)
++        case.idle_words(2)
++        case.write(TX_CONTROL, 0)
 +
 +    # a hold that meets a jumbo frame in flight and lasts until the store is full, with requests of
 +    # every size, then a release after which the store empties in order
@@ -447,7 +460,7 @@
      case.event(SHIM, SHIM_RANDOM)
      for _ in range(2):
          for _ in range(30):
-@@ -1190,6 +1270,12 @@
+@@ -1190,6 +1283,12 @@
              lose_sync(case)
              case.idle_words(LOSS_WINDOW)
          case.read_status()
@@ -460,7 +473,7 @@
          extra = ()
          if kind == RESET_CORE and n == 1:
              # an access that starts inside the reset, whose acknowledge must wait for its end
-@@ -1208,6 +1294,11 @@
+@@ -1208,6 +1307,11 @@
              reset_in_jumbo(case, kind, length, extra)
              case.idle_words(LOSS_WINDOW)
              case.read_status()
