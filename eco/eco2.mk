@@ -155,3 +155,13 @@ eco2_picture: $(G25)/design.json
 	LEFS='$(LEFS) $(call fast_vt_lef,$(G25_FAST_VT))' PICTURE_HIGHLIGHT="$$(cat $(ECO2)/picture_spares.txt)" \
 	  PICTURE_SEGMENTS=$(ECO2)/picture_segments.txt \
 	  $(call picture_run,$(ECO2)/7_eco.def,runs/gfe_1g25_eco2_final.png,1200,$(ECO2)/picture.log)
+
+# CI
+# The patched model, cases and bench, and sign-off's lock, design and bench groups of the ECO's level.
+.PHONY: eco2_ci
+eco2_ci: eco2_cases eco2_model_test eco2_bench
+	signoff run signoff/gfe_1g25_eco2.toml --only lock,design,bench -j $(THREADS) --out build/signoff/eco2_ci \
+	  > $(ECO2)/signoff_ci.out 2>&1 || { tail -40 $(ECO2)/signoff_ci.out; exit 1; }
+	@grep -v "^ *note:" $(ECO2)/signoff_ci.out | tail -8
+	@tail -1 $(ECO2)/signoff_ci.out | grep -q "^SIGNOFF PARTIAL" \
+	  && ! grep -q "^FAIL\|^ERROR" $(ECO2)/signoff_ci.out
