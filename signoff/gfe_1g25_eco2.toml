@@ -134,3 +134,33 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # The bump sources are written from the layout into gfe.bumps.toml by signoff/bumps.py.
 [power]
 workload = "test=workload"
+
+# FAULTS
+# Faults of the transmit hold, each of which the patched bench must catch. The hold acting one cycle late
+# differs at the ports only inside the window that the interface note leaves open, so the encoder's
+# assertion of the exact cycle catches it. The copy of the project that a fault runs in takes built files
+# over 1 MB only when named, so the large case files of the patched bench are listed.
+[[fault]]
+patch = "tests/cases/eco2_fault_hold_ignored.patch"
+fails = "bench"
+needs = ["build/gfe_1g25_eco2/src/tests/cases/chec_odu.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_frames.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_odu.hex"]
+
+[[fault]]
+patch = "tests/cases/eco2_fault_late.patch"
+fails = "bench"
+needs = ["build/gfe_1g25_eco2/src/tests/cases/chec_odu.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_frames.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_odu.hex"]
+
+[[fault]]
+patch = "tests/cases/eco2_fault_read_bit.patch"
+fails = "bench"
+needs = ["build/gfe_1g25_eco2/src/tests/cases/chec_odu.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_frames.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_odu.hex"]
+
+[[fault]]
+patch = "tests/cases/eco2_fault_core_reset_kept.patch"
+fails = "bench"
+needs = ["build/gfe_1g25_eco2/src/tests/cases/chec_odu.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_frames.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_odu.hex"]
+
+[[fault]]
+patch = "tests/cases/eco2_fault_stops_in_flight.patch"
+fails = "bench"
+needs = ["build/gfe_1g25_eco2/src/tests/cases/chec_odu.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_frames.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_odu.hex"]
