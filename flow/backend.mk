@@ -84,14 +84,21 @@ check_cell_share: $(BUILD)/6_final.odb
 # After a metal-only ECO, SPARES_FLAGS names its log (--eco-log), whose used spares are then no longer
 # held to their ties.
 SPARES_FLAGS ?=
+# The spare check of DEF $(1). The logs of the stages that repair setup name the cells that carry each logic
+# cell that repair removed.
+REMAP_LOGS = $(BUILD)/4_3_repair.log $(BUILD)/5_2_route.log $(BUILD)/5_3_eco.log
+spares_check = python3 scripts/check_spares.py --def $(1) --lef $(LEFS) --tight-cells $(BUILD)/3_1_tight_cells.csv \
+  --remap-logs $(REMAP_LOGS) $(SPARES_FLAGS)
+
 check_spares: $(BUILD)/6_final.odb
-	python3 scripts/check_spares.py --def $(BUILD)/6_final.def --lef $(LEFS) --tight-cells $(BUILD)/3_1_tight_cells.csv $(SPARES_FLAGS)
+	$(call spares_check,$(BUILD)/6_final.def)
 
 # Each bad input listed in tests/cases/backend_checks.tsv must be rejected by its check with the
 # failure that the list names.
 CASE_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 # A spares case named for a use of spares is judged in the ECO form, against the case log.
-SPARES_CASE = scripts/check_spares.py --lef $(CASE_LEFS) --tight-cells tests/cases/spares_tight_cells.csv
+SPARES_CASE = scripts/check_spares.py --lef $(CASE_LEFS) --tight-cells tests/cases/spares_tight_cells.csv \
+  --remap-logs tests/cases/spares_remap.log
 
 test_backend_checks:
 	@mkdir -p $(REPORTS)

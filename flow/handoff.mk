@@ -63,8 +63,7 @@ endif
 
 $(HANDOFF)/spares.csv: $(FINAL).def scripts/check_spares.py
 	@mkdir -p $(@D)
-	python3 scripts/check_spares.py --def $(FINAL).def --lef $(LEFS) --tight-cells $(BUILD)/3_1_tight_cells.csv \
-	  $(SPARES_FLAGS) --write-list $@.new > $(HANDOFF)/spares.txt && mv $@.new $@
+	$(call spares_check,$(FINAL).def) --write-list $@.new > $(HANDOFF)/spares.txt && mv $@.new $@
 	@grep -v FAIL $(HANDOFF)/spares.txt | head -8
 
 # COMMITTED VIEWS

@@ -13,6 +13,8 @@ SHOWN = 10
 
 SPARE_NAME = re.compile(r"spare_([0-9]+)_([a-z0-9]+(?:_slvt)?)_([0-9]+)")
 USED_LINE = re.compile(r"spare: used (\S+)")
+REMAP_LINE = re.compile(r"remap: (\S+) (is carried by|has no carrier)(.*)")
+REMAP_COUNT = re.compile(r"remap: ([0-9]+) logic cells removed by setup repair.*")
 PHYSICAL_ONLY = {"CORE SPACER", "CORE WELLTAP", "ENDCAP", "CORE ENDCAP"}
 LVT_SUFFIX = "_ASAP7_75t_L"
 SLVT_SUFFIX = "_ASAP7_75t_SL"
@@ -256,31 +258,75 @@ def read_tight_cells(path, problems):
         for number, row in enumerate(rows, 2):
             if not row:
                 continue
-            try:
-                if len(row) != 5 or not all(field.strip() for field in row[:3]):
-                    raise ValueError
-                place = (float(row[3]), float(row[4]))
-            except ValueError:
+            if len(row) != 5 or not all(field.strip() for field in row[:3]):
                 problems.add("unparsed", f"{path} line {number} cannot be parsed: {','.join(row)[:80]}")
                 continue
-            cells.append((unescape(row[0].strip()), row[1].strip(), unescape(row[2].strip()), place))
+            cells.append((unescape(row[0].strip()), row[1].strip(), unescape(row[2].strip())))
     if not cells:
         problems.add("input", f"{path} lists no cells")
     return cells
 
 
-# A tight cell that repair replaced is judged by the cell that drives its output net now, and where that
-# net is gone too (two gates remapped into one), at its place in the plan.
-def stand_ins(tight_cells, components, nets, directions):
-    found = {}
-    for name, _, net, _ in tight_cells:
+def read_remap_logs(paths, problems):
+    """Each logic cell that setup repair removed, with the cells that carry its function after it."""
+    carried = {}
+    for path in paths:
+        removed = listed = None
+        try:
+            with open(path, errors="replace") as handle:
+                for line in handle:
+                    line = line.strip()
+                    match = REMAP_LINE.fullmatch(line)
+                    if match:
+                        listed = (listed or 0) + 1
+                        if match.group(2) == "is carried by":
+                            carried[unescape(match.group(1))] = [unescape(name) for name in match.group(3).split()]
+                        continue
+                    match = REMAP_COUNT.fullmatch(line)
+                    if match:
+                        removed = (removed or 0) + int(match.group(1))
+        except OSError as error:
+            problems.add("input", f"cannot read remap log {path} ({error.strerror})")
+            continue
+        if removed is None:
+            problems.add("input", f"{path} has no count of the logic cells that setup repair removed")
+        elif removed != (listed or 0):
+            problems.add("unparsed", f"{path} counts {removed} removed logic cells and lists {listed or 0}")
+    return carried
+
+
+# A tight cell that repair removed is judged by the cells that carry its function in the DEF: the one
+# driver of its output net, else the cells that the remap logs name for it, followed through later stages.
+def carriers(name, carried, components, path=frozenset()):
+    if name in components:
+        return [name]
+    if name not in carried or name in path or not carried[name]:
+        return None
+    found = []
+    for cell in carried[name]:
+        cells = carriers(cell, carried, components, path | {name})
+        if cells is None:
+            return None
+        found += [cell for cell in cells if cell not in found]
+    return found
+
+
+def stand_ins(tight_cells, components, nets, directions, carried):
+    by_driver, by_log, unmapped = {}, {}, []
+    for name, _, net in tight_cells:
         if name in components:
             continue
         drivers = [inst for inst, pin in nets.get(net, []) if inst in components
                    and directions.get(components[inst][0], {}).get(pin) == "OUTPUT"]
         if len(drivers) == 1:
-            found[name] = drivers[0]
-    return found
+            by_driver[name] = drivers
+            continue
+        cells = carriers(name, carried, components)
+        if cells:
+            by_log[name] = cells
+        else:
+            unmapped.append((name, net))
+    return by_driver, by_log, unmapped
 
 
 def read_eco_log(path, problems):
@@ -515,7 +561,9 @@ def main():
     parser = argparse.ArgumentParser(description="Check the spare-cell clusters of a placed or final DEF.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--tight-cells", required=True, help="CSV cell,class of the tight path classes")
+    parser.add_argument("--tight-cells", required=True, help="CSV cell,class,net,x_um,y_um of the tight path classes")
+    parser.add_argument("--remap-logs", nargs="+", required=True,
+                        help="logs of the stages that repair setup, whose remap lines name the cells that carry each removed cell")
     parser.add_argument("--eco-log", help="log of a metal-only ECO, whose 'spare: used NAME' lines name the spares it took")
     parser.add_argument("--write-list", help="CSV of every spare, for the hand-off")
     args = parser.parse_args()
@@ -525,8 +573,9 @@ def main():
     # INPUTS
     sizes, classes, directions = read_lefs(args.lef, problems)
     tight_cells = read_tight_cells(args.tight_cells, problems)
+    carried = read_remap_logs(args.remap_logs, problems)
     try:
-        units, components, nets = read_def(args.def_file, problems, frozenset(net for _, _, net, _ in tight_cells))
+        units, components, nets = read_def(args.def_file, problems, frozenset(net for _, _, net in tight_cells))
     except OSError as error:
         problems.add("input", f"cannot read DEF {args.def_file} ({error.strerror})")
         finish(problems)
@@ -624,24 +673,26 @@ def main():
     else:
         report_reach(logic, points, "logic cell", scope, None if eco else REACH_LIMIT, problems)
 
-    replaced = stand_ins(tight_cells, components, nets, directions)
-    if replaced:
-        print(f"spares: {len(replaced)} tight cells replaced by repair, each judged by the driver of its net now: "
-              f"{' '.join(f'{old}>{new}' for old, new in list(replaced.items())[:SHOWN])}")
-    planned = [name for name, _, _, _ in tight_cells if name not in centres and replaced.get(name) not in centres]
-    if planned:
-        print(f"spares: {len(planned)} tight cells gone with their nets, each judged at its place in the plan: "
-              f"{' '.join(planned[:SHOWN])}")
+    by_driver, by_log, unmapped = stand_ins(tight_cells, components, nets or {}, directions, carried)
+    for cells, how in ((by_driver, "the driver of its net now"), (by_log, "the cells that carry it in the remap logs")):
+        if cells:
+            shown = " ".join(f"{old}>{'+'.join(new)}" for old, new in list(cells.items())[:SHOWN])
+            print(f"spares: {len(cells)} tight cells replaced by repair, each judged by {how}: {shown}")
+    for name, net in unmapped:
+        problems.add("unmapped", f"tight cell {name} is gone, its net {net} has no single driver, and the remap "
+                                 f"logs name no cell of the DEF in its place")
     tight = []
-    for name, group, _, planned_at in tight_cells:
-        judged = name if name in centres else replaced.get(name)
-        if judged in centres:
+    for name, group, _ in tight_cells:
+        # An unmapped cell has failed above.
+        judged_cells = [name] if name in components else by_driver.get(name) or by_log.get(name) or []
+        for judged in judged_cells:
+            if judged not in centres:
+                problems.add("tight", f"tight cell {judged} has no place to judge")
+                continue
             label = f"{judged} ({group})" if judged == name else f"{judged} ({group}, in place of {name})"
             tight.append((judged, *centres[judged][:2], label))
-        else:
-            tight.append((name, *planned_at, f"{name} ({group}, at its place in the plan)"))
     if tight:
-        classes_held = Counter(group for _, group, _, _ in tight_cells)
+        classes_held = Counter(group for _, group, _ in tight_cells)
         print(f"spares: tight cells {', '.join(f'{group} {count}' for group, count in sorted(classes_held.items()))}")
         if not slvt_points and eco:
             print(f"spares: {lacking} with SLVT gates, so no tight reach is given")

@@ -21,7 +21,7 @@ COMPONENTS 57 ;
     - _13_ ICGx8DC_ASAP7_75t_L + PLACED ( 14000 25920 ) N ;
     - _14_ ICGx8DC_ASAP7_75t_L + PLACED ( 48000 15120 ) N ;
     - _15_ ICGx8DC_ASAP7_75t_L + PLACED ( 54000 15120 ) N ;
-    - _16_ ICGx8DC_ASAP7_75t_L + PLACED ( 63000 15120 ) N ;
+    - remap_0 ICGx8DC_ASAP7_75t_L + PLACED ( 63000 15120 ) N ;
     - _17_ ICGx8DC_ASAP7_75t_L + PLACED ( 69000 15120 ) N ;
     - _18_ ICGx8DC_ASAP7_75t_L + PLACED ( 48000 17820 ) N ;
     - _19_ BUFx24_ASAP7_75t_L + PLACED ( 54000 17820 ) N ;
