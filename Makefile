@@ -118,7 +118,7 @@ $(REPORTS)/ir_floorplan.rpt: $(STAMPS)/ir | $(SS_LIBS) $(TT_LIBS)
 	$(call pnr_run,flow/ir_floorplan.tcl,$(BUILD)/ir_floorplan.log)
 
 # TARGETS
-.PHONY: all synth floorplan global_place place ir check picture test_checks equiv early signoff_quick ci clean FORCE
+.PHONY: all synth floorplan global_place place ir check check_layout picture test_checks equiv early signoff_quick ci clean FORCE
 .PHONY: cases model_test bench
 .DELETE_ON_ERROR:
 
@@ -130,11 +130,20 @@ global_place: $(BUILD)/3_1_global.odb
 place: $(BUILD)/3_3_placed.odb
 ir: $(REPORTS)/ir_floorplan.rpt
 
-# The floorplan and scan targets, held against the placed design.
+# The floorplan and scan targets, held against the placed design, and with check_layout against any layout
+# of the design (LAYOUT_DEF, the final one by default). The check of DEF $(1) logs to $(2).
+define floorplan_check
+	CHECK_DEF=$(1) $(call pnr_run,scripts/check_floorplan.tcl,$(2)) \
+	  || { grep -h "^FAIL\|checks:\|rror" $(2); exit 1; }
+	@grep -h "^chain\|^utilization\|^spare\|^scan_en\|checks:" $(2)
+endef
+
 check: $(BUILD)/3_3_placed.odb
-	CHECK_DEF=$(BUILD)/3_3_placed.def $(call pnr_run,scripts/check_floorplan.tcl,$(REPORTS)/check_floorplan.log) \
-	  || { grep -h "^FAIL\|checks:\|rror" $(REPORTS)/check_floorplan.log; exit 1; }
-	@grep -h "^chain\|^utilization\|checks:" $(REPORTS)/check_floorplan.log
+	$(call floorplan_check,$(BUILD)/3_3_placed.def,$(REPORTS)/check_floorplan.log)
+
+LAYOUT_DEF ?= $(BUILD)/6_final.def
+check_layout: $(LAYOUT_DEF)
+	$(call floorplan_check,$(LAYOUT_DEF),$(REPORTS)/check_$(notdir $(basename $(LAYOUT_DEF))).log)
 
 # The router draws no pictures, so openroad renders a DEF: $(1) into $(2), $(3) pixels wide, logging to $(4).
 picture_run = PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_WIDTH=$(3) QT_QPA_PLATFORM=offscreen \

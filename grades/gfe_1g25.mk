@@ -40,7 +40,7 @@ g25_bench: $(G25)/design.json
 # SIGN-OFF OF THE GRADE
 # Its own configuration, its hand-off views and the project's checks, as for 1.1, each run by the make of
 # the grade. make signoff runs these steps after those of 1.1 and 1.2.
-G25_SIGNOFF_STEPS = g25_layout g25_views g25_command g25_clock_tree g25_cell_share g25_spares g25_scan g25_reset
+G25_SIGNOFF_STEPS = g25_layout g25_views g25_command g25_clock_tree g25_cell_share g25_spares g25_check g25_scan g25_reset
 G25_SIGNOFF_OUT   = build/signoff/gfe_1g25
 .PHONY: $(G25_SIGNOFF_STEPS:%=signoff_%)
 
@@ -65,6 +65,13 @@ signoff_g25_cell_share: $(G25)/design.json
 # 15 um of one with SLVT gates, and every spare tied and unloaded.
 signoff_g25_spares: $(G25)/design.json
 	$(G25_MAKE) check_spares
+
+# The floorplan and scan check of a layout of the grade's design, DEF $(1), in the grade's settings. A level
+# built on the grade's layout adds the step with one rule like this one.
+g25_layout_check = $(G25_MAKE) check_layout LAYOUT_DEF=$(1)
+
+signoff_g25_check: $(G25)/design.json
+	$(call g25_layout_check,$(G25)/6_final.def)
 
 signoff_g25_scan: $(G25)/design.json
 	$(G25_MAKE) signoff_scan

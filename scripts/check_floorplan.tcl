@@ -1,4 +1,5 @@
 source flow/settings.tcl
+flow_grade floorplan global_place
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -60,8 +61,28 @@ set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 
 # UTILIZATION
-set utilization [utilization]
+# Design cells, taps and macros over the core, as after global placement. Spare cells are no part of the
+# design, and fill only closes the gaps of a finished layout, so both are left out.
+set design_area 0.0
+set spare_count 0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[spare_cell $inst]} {
+    incr spare_count
+    set spare_area [expr {$spare_area + $area}]
+  } elseif {[$master getType] ne "CORE_SPACER"} {
+    set design_area [expr {$design_area + $area}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {$design_area / $core_area}]
 puts [format "utilization %.3f" $utilization]
+if {$spare_count > 0} {
+  puts [format "spare cells: %d, %.1f um2 or %.3f of the core, not counted as design cells" \
+    $spare_count $spare_area [expr {$spare_area / $core_area}]]
+}
 expect {abs($utilization - $target_utilization) <= 0.02} \
   [format "utilization %.3f is not within 0.02 of %.2f" $utilization $target_utilization]
 
@@ -187,17 +208,29 @@ foreach layer {M8 M9} {
   expect {[[$tech findLayer $layer] getRoutingLevel] > [[$tech findLayer $max_signal_layer] getRoutingLevel]} \
     "$layer is open to signals"
 }
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set routed_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getName] in {M8 M9}} {
-        lappend failures "signal net [$net getName] has wire on [[$shape getTechLayer] getName]"
-        break
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed_nets
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      set layer [$via getTopLayer]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    if {[$layer getName] in {M8 M9}} {
+      lappend failures "signal net [$net getName] has wire on [$layer getName]"
+      break
     }
   }
 }
@@ -224,6 +257,9 @@ dict for {port count} $scan_domains {
         break
       }
       set flop [$load getInst]
+      if {[spare_cell $flop]} {
+        lappend failures "chain $index holds the spare flop [$flop getName]"
+      }
       if {[dict exists $on_chain [$flop getName]]} {
         lappend failures "chain $index loops at [$flop getName]"
         break
@@ -246,21 +282,32 @@ dict for {port count} $scan_domains {
     incr index
   }
 }
+# Spare flops are tied off and stay on no chain.
 set missing 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $scan_masters && ![dict exists $on_chain [$inst getName]]} {
+  if {[[$inst getMaster] getName] ni $scan_masters || [dict exists $on_chain [$inst getName]]} {
+    continue
+  }
+  if {[spare_cell $inst]} {
+    incr spare_flops
+  } else {
     incr missing
   }
 }
 expect {$missing == 0} "$missing scan flops are on no chain"
+if {$spare_flops > 0} {
+  puts "spare flops: $spare_flops, on no chain"
+}
 
 # SCAN ENABLE
-# Every scan flop and clock gate takes scan_en through buffers only, none driving more than the limit.
+# Every scan flop and clock gate takes scan_en through buffers, or through inverters in pairs where repair
+# has put them, none driving more than the limit. A spare flop has its enable tied off.
 set enable_loads 0
 set widest 0
-set nets [list [[$block findBTerm scan_en] getNet]]
+set nets [list [[$block findBTerm scan_en] getNet] 0]
 while {[llength $nets] > 0} {
-  set nets [lassign $nets net]
+  set nets [lassign $nets net inverted]
   set fanout 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -268,9 +315,19 @@ while {[llength $nets] > 0} {
     }
     incr fanout
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend nets [[$inst findITerm Y] getNet]
-    } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+    set master [[$inst getMaster] getName]
+    set output [$inst findITerm Y]
+    if {[string match BUF* $master] && [$output getNet] ne "NULL"} {
+      lappend nets [$output getNet] $inverted
+    } elseif {[string match INV* $master] && [$output getNet] ne "NULL"} {
+      lappend nets [$output getNet] [expr {!$inverted}]
+    } elseif {[[$iterm getMTerm] getName] ne "SE"} {
+      continue
+    } elseif {[spare_cell $inst]} {
+      lappend failures "the spare flop [$inst getName] takes scan_en"
+    } elseif {$inverted} {
+      lappend failures "[$inst getName] takes scan_en inverted"
+    } else {
       incr enable_loads
     }
   }
@@ -278,12 +335,18 @@ while {[llength $nets] > 0} {
 }
 set enable_pins 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SE] ne "NULL"} {
+  if {[$inst findITerm SE] ne "NULL" && ![spare_cell $inst]} {
     incr enable_pins
   }
 }
 expect {$enable_loads == $enable_pins} "scan_en reaches $enable_loads of $enable_pins enable pins through buffers"
-expect {$widest <= 2 * $scan_enable_fanout} "a scan_en buffer drives $widest pins"
+# The limit holds for the tree that the stitch stage builds. On a routed layout repair has removed and
+# resized its buffers for timing, which sign-off judges, so the widest fanout is only reported there.
+if {$routed_nets > 0} {
+  puts "scan_en: widest fanout $widest pins on the routed layout (the stitched tree's limit is [expr {2 * $scan_enable_fanout}])"
+} else {
+  expect {$widest <= 2 * $scan_enable_fanout} "a scan_en buffer drives $widest pins"
+}
 
 # RESULT
 foreach failure $failures {
