@@ -87,8 +87,8 @@ SPARES_FLAGS ?=
 # The spare check of DEF $(1). The logs of the stages that repair setup name the cells that carry each logic
 # cell that repair removed.
 REMAP_LOGS = $(BUILD)/4_3_repair.log $(BUILD)/5_2_route.log $(BUILD)/5_3_eco.log
-spares_check = python3 scripts/check_spares.py --def $(1) --lef $(LEFS) --tight-cells $(BUILD)/3_1_tight_cells.csv \
-  --remap-logs $(REMAP_LOGS) $(SPARES_FLAGS)
+spares_check = python3 scripts/check_spares.py --def $(1) --lef $(LEFS) --spare-prefix '$(SPARE_PREFIX)' \
+  --tight-cells $(BUILD)/3_1_tight_cells.csv --remap-logs $(REMAP_LOGS) $(SPARES_FLAGS)
 
 check_spares: $(BUILD)/6_final.odb
 	$(call spares_check,$(BUILD)/6_final.def)
@@ -97,8 +97,8 @@ check_spares: $(BUILD)/6_final.odb
 # failure that the list names.
 CASE_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 # A spares case named for a use of spares is judged in the ECO form, against the case log.
-SPARES_CASE = scripts/check_spares.py --lef $(CASE_LEFS) --tight-cells tests/cases/spares_tight_cells.csv \
-  --remap-logs tests/cases/spares_remap.log
+SPARES_CASE = scripts/check_spares.py --lef $(CASE_LEFS) --spare-prefix $(SPARE_PREFIX) \
+  --tight-cells tests/cases/spares_tight_cells.csv --remap-logs tests/cases/spares_remap.log
 
 test_backend_checks:
 	@mkdir -p $(REPORTS)

@@ -1,6 +1,7 @@
 # SPARE PLAN
 # Sourced by the global placement stage after the first placement, with flow/spares.tcl. The lattice does
 # not depend on it; the tight classes and their clusters do. netlist_cells holds the cells from before it.
+
 # LATTICE
 # Rows at spare_rows, spare_columns pitches across the core between the margins, odd rows offset by half a
 # pitch. A cluster on a macro or its halo moves to the nearest free place, or is dropped.
@@ -136,8 +137,8 @@ while {[llength $waiting] > 0} {
 
 # PLAN
 write_spare_plan $build/3_1_spare_plan.csv
-# With each cell its output net and its place, by which the spare check judges the cell that takes its
-# place where repair replaces it.
+# With each cell its output net, by which the spare check finds the cell that drives it where repair
+# replaces the cell, and its place on the global placement.
 set out [open $build/3_1_tight_cells.csv w]
 puts $out "cell,class,net,x_um,y_um"
 dict for {name data} $tight_cells {

@@ -1,5 +1,6 @@
 # SPARE CELLS
-# Procedures of the spare plan and of the global placement stage, which place clusters of spare cells.
+# Procedures of the spare plan and of both placement stages. Global placement builds the clusters with
+# them, and detailed placement checks their reach.
 set spare_block [ord::get_db_block]
 set spare_core  [$spare_block getCoreArea]
 set spare_row_height [[[lindex [$spare_block getRows] 0] getSite] getHeight]
@@ -166,7 +167,7 @@ proc build_spares {} {
       set row [lsearch -exact $fill [tcl::mathfunc::min {*}$fill]]
       set row_y [expr {$first_row + $row * $spare_row_height}]
       set x [past_fixed $row_y [lindex $fill $row] [$master getWidth]]
-      set inst [odb::dbInst_create $spare_block $master spare_${id}_${kind}_$n]
+      set inst [odb::dbInst_create $spare_block $master $::spare_prefix${id}_${kind}_$n]
       $inst setOrient [dict get $row_orient $row_y]
       $inst setLocation $x $row_y
       $inst setPlacementStatus FIRM
@@ -178,8 +179,8 @@ proc build_spares {} {
     }
     set nets {}
     foreach {tie pin} {tiehi H tielo L} {
-      set net [odb::dbNet_create $spare_block spare_${id}_$tie]
-      [[$spare_block findInst spare_${id}_${tie}_0] findITerm $pin] connect $net
+      set net [odb::dbNet_create $spare_block $::spare_prefix${id}_$tie]
+      [[$spare_block findInst $::spare_prefix${id}_${tie}_0] findITerm $pin] connect $net
       dict set nets $tie $net
     }
     foreach {kind inst} $members {
@@ -243,7 +244,8 @@ proc check_spare_reach {tight_path} {
   set boxes {}
   set fast {}
   foreach inst [$::spare_block getInsts] {
-    if {![regexp {^spare_([0-9]+)_([a-z0-9]+)(_slvt)?_[0-9]+$} [$inst getName] -> id kind slvt]} {
+    set suffix [string range [$inst getName] [string length $::spare_prefix] end]
+    if {![spare_cell $inst] || ![regexp {^([0-9]+)_([a-z0-9]+)(_slvt)?_[0-9]+$} $suffix -> id kind slvt]} {
       continue
     }
     set box [$inst getBBox]
@@ -271,7 +273,7 @@ proc check_spare_reach {tight_path} {
   set farthest_cell ""
   foreach inst [$::spare_block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} {
+    if {[$master isBlock] || [$master getType] ne "CORE" || [spare_cell $inst]} {
       continue
     }
     set distance [nearest {*}[centre $inst] $places]

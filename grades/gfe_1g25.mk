@@ -104,5 +104,5 @@ g25_ci: $(G25)/design.json
 # The spare clusters are highlighted.
 g25_picture: $(G25)/design.json
 	$(G25_MAKE) $(G25)/6_final.def
-	LEFS='$(LEFS) $(call fast_vt_lef,$(G25_FAST_VT))' PICTURE_HIGHLIGHT='spare_*' \
+	LEFS='$(LEFS) $(call fast_vt_lef,$(G25_FAST_VT))' PICTURE_HIGHLIGHT='$(SPARE_PREFIX)*' \
 	  $(call picture_run,$(G25)/6_final.def,runs/gfe_1g25_final.png,1200,$(G25)/picture.log)

@@ -11,7 +11,6 @@ REACH_LIMIT = 30.0
 TIGHT_REACH_LIMIT = 15.0
 SHOWN = 10
 
-SPARE_NAME = re.compile(r"spare_([0-9]+)_([a-z0-9]+(?:_slvt)?)_([0-9]+)")
 USED_LINE = re.compile(r"spare: used (\S+)")
 REMAP_LINE = re.compile(r"remap: (\S+) (is carried by|has no carrier)(.*)")
 REMAP_COUNT = re.compile(r"remap: ([0-9]+) logic cells removed by setup repair.*")
@@ -130,7 +129,7 @@ def parse_connections(words, pins):
     return None
 
 
-def read_def(path, problems, kept_nets=frozenset()):
+def read_def(path, problems, prefix, kept_nets=frozenset()):
     units = None
     components = {}
     nets = {}
@@ -148,7 +147,7 @@ def read_def(path, problems, kept_nets=frozenset()):
     def close_net():
         nonlocal net_count
         net_count += 1
-        if net in kept_nets or any(inst.startswith("spare_") for inst, _ in net_pins):
+        if net in kept_nets or any(inst.startswith(prefix) for inst, _ in net_pins):
             nets[net] = list(net_pins)
 
     with open(path, errors="replace") as handle:
@@ -367,12 +366,13 @@ def place(components, sizes, units, problems):
     return centres
 
 
-def group_spares(components, centres, problems):
+def group_spares(components, centres, prefix, problems):
+    spare_name = re.compile(re.escape(prefix) + r"([0-9]+)_([a-z0-9]+(?:_slvt)?)_([0-9]+)")
     spares = {}
     for name, (master, *_, status) in components.items():
-        if not name.startswith("spare_"):
+        if not name.startswith(prefix):
             continue
-        match = SPARE_NAME.fullmatch(name)
+        match = spare_name.fullmatch(name)
         kind = match.group(2) if match else ""
         base = kind.removesuffix("_slvt")
         if base not in KIND_MASTERS or (base in TIES and kind != base):
@@ -561,6 +561,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check the spare-cell clusters of a placed or final DEF.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--spare-prefix", required=True, help="start of every spare cell's name")
     parser.add_argument("--tight-cells", required=True, help="CSV cell,class,net,x_um,y_um of the tight path classes")
     parser.add_argument("--remap-logs", nargs="+", required=True,
                         help="logs of the stages that repair setup, whose remap lines name the cells that carry each removed cell")
@@ -569,13 +570,17 @@ def main():
     args = parser.parse_args()
     eco = args.eco_log is not None
     problems = Problems()
+    prefix = args.spare_prefix
+    if not prefix:
+        problems.add("input", "the spare prefix is empty")
+        finish(problems)
 
     # INPUTS
     sizes, classes, directions = read_lefs(args.lef, problems)
     tight_cells = read_tight_cells(args.tight_cells, problems)
     carried = read_remap_logs(args.remap_logs, problems)
     try:
-        units, components, nets = read_def(args.def_file, problems, frozenset(net for _, _, net in tight_cells))
+        units, components, nets = read_def(args.def_file, problems, prefix, frozenset(net for _, _, net in tight_cells))
     except OSError as error:
         problems.add("input", f"cannot read DEF {args.def_file} ({error.strerror})")
         finish(problems)
@@ -585,7 +590,7 @@ def main():
 
     # CLUSTERS AND MIX
     centres = place(components, sizes, units, problems)
-    spares = group_spares(components, centres, problems)
+    spares = group_spares(components, centres, prefix, problems)
     if not spares:
         problems.add("none", "no spare cells found")
         finish(problems)
@@ -610,7 +615,7 @@ def main():
         cell_area += width * height
         if name in spares:
             spare_area += width * height
-        elif name in centres and not name.startswith("spare_"):
+        elif name in centres and not name.startswith(prefix):
             logic.append((name, *centres[name][:2], name))
     share = spare_area / cell_area if cell_area else 0.0
     low, high = SHARE_BOUNDS

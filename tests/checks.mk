@@ -35,7 +35,7 @@ endef
 scan-check: $(SCAN_DEF)
 	$(scan_netlist)
 	SCAN_SIM='$(SCAN_SIM)' tests/scan/run.sh --build $(CHECKS)/scan --netlist $(CHECKS)/scan/gfe.v \
-	  $(if $(SCAN_STITCH_LOG),--stitch-log $(SCAN_STITCH_LOG))
+	  --spare-prefix '$(SPARE_PREFIX)' $(if $(SCAN_STITCH_LOG),--stitch-log $(SCAN_STITCH_LOG))
 
 # A tied SI pin must break its chain in the trace and in the shift. A tied SE pin leaves the
 # trace whole and must be caught by the shift alone.
@@ -44,7 +44,7 @@ scan-check-bad: $(SCAN_DEF)
 	@for pin in si se; do \
 	  out=$(CHECKS)/scan_bad_$$pin.out; \
 	  if SCAN_SIM='$(SCAN_SIM)' tests/scan/run.sh --build $(CHECKS)/scan_bad_$$pin --netlist $(CHECKS)/scan/gfe.v \
-	      $(if $(SCAN_STITCH_LOG),--stitch-log $(SCAN_STITCH_LOG)) --break $$pin > $$out 2>&1; then \
+	      --spare-prefix '$(SPARE_PREFIX)' $(if $(SCAN_STITCH_LOG),--stitch-log $(SCAN_STITCH_LOG)) --break $$pin > $$out 2>&1; then \
 	    cat $$out; echo "scan-check-bad: a tied $$pin pin passed"; exit 1; \
 	  fi; \
 	  grep "bad input\|broken\|on no chain\|PASS\|FAIL\|shifts" $$out; \
@@ -60,7 +60,7 @@ scan-check-bad-spare: $(SCAN_DEF)
 	@for bad in spare spare-si; do \
 	  out=$(CHECKS)/scan_bad_$$bad.out; \
 	  if SCAN_SIM='$(SCAN_SIM)' tests/scan/run.sh --build $(CHECKS)/scan_bad_$$bad --netlist $(CHECKS)/scan/gfe.v \
-	      $(if $(SCAN_STITCH_LOG),--stitch-log $(SCAN_STITCH_LOG)) --break $$bad > $$out 2>&1; then \
+	      --spare-prefix '$(SPARE_PREFIX)' $(if $(SCAN_STITCH_LOG),--stitch-log $(SCAN_STITCH_LOG)) --break $$bad > $$out 2>&1; then \
 	    cat $$out; echo "scan-check-bad-spare: a spare flop in a chain passed ($$bad)"; exit 1; \
 	  fi; \
 	  grep "bad input\|spare flop\|on no chain\|PASS\|FAIL" $$out; \

@@ -195,7 +195,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--stitch-log", help="the stitching stage's log; its chain lengths must agree")
     parser.add_argument("--package", required=True, help="SystemVerilog package of lengths and polarities")
-    parser.add_argument("--spare-prefix", default="spare_", help="start of the names of spare flops, which are on no chain")
+    parser.add_argument("--spare-prefix", required=True, help="start of the names of spare flops, which are on no chain")
     args = parser.parse_args()
     if not args.spare_prefix:
         sys.exit("scan: the spare prefix is empty")

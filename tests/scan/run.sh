@@ -1,21 +1,23 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-usage="usage: tests/scan/run.sh --build DIR --netlist FILE [--stitch-log FILE] [--break si|se|spare|spare-si]"
+usage="usage: tests/scan/run.sh --build DIR --netlist FILE --spare-prefix PREFIX [--stitch-log FILE] [--break si|se|spare|spare-si]"
 build=""
 netlist=""
+spare_prefix=""
 stitch_log=""
 break_pin=""
 while [ $# -gt 0 ]; do
   case $1 in
     --build) build=$2; shift 2;;
     --netlist) netlist=$2; shift 2;;
+    --spare-prefix) spare_prefix=$2; shift 2;;
     --stitch-log) stitch_log=$2; shift 2;;
     --break) break_pin=$2; shift 2;;
     *) echo "$usage" >&2; exit 2;;
   esac
 done
-[ -n "$build" ] && [ -n "$netlist" ] || { echo "$usage" >&2; exit 2; }
+[ -n "$build" ] && [ -n "$netlist" ] && [ -n "$spare_prefix" ] || { echo "$usage" >&2; exit 2; }
 case $break_pin in ""|si|se|spare|spare-si) ;; *) echo "$usage" >&2; exit 2;; esac
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -35,8 +37,6 @@ for file in "$netlist" ${stitch_log:+"$stitch_log"}; do
   [ -f "$file" ] || { echo "scan: $file is missing" >&2; exit 1; }
 done
 platform=${PLATFORM:-$FLOW_HOME/platforms/asap7}
-spare_prefix=$(sed -n 's/^set spare_prefix  *\([^ ;]*\).*/\1/p' flow/settings.tcl)
-[ -n "$spare_prefix" ] || { echo "scan: flow/settings.tcl sets no spare_prefix" >&2; exit 1; }
 
 # CELL MODELS
 # The kit models only its RVT cells, so run-time copies are renamed to the LVT names that the netlist
