@@ -909,12 +909,13 @@ The rules:
   with SLVT gates. ``make g25_check_spares`` (a step of ``make signoff``)
   judges the final DEF against the same rules, the 1% to 3% share, and that
   every spare is tied and unloaded. A tight cell that repair replaced is
-  judged by the cell that drives its net now, and where the net is gone too
-  (two gates remapped into one), at its place in the plan. On an ECO level
-  the check reads the spares used from the ECO stage's log (one line
-  ``spare: used NAME`` each), judges ties and loads on the others only,
-  fails on a used spare that the log does not list, and gives the distances
-  as figures.
+  judged by the cell that drives its net now. Where the net is gone too
+  (a cone of logic rebuilt by setup repair), it is judged by the cells that
+  the repair logs name in its place, and the check fails when neither names
+  a cell of the final netlist. On an ECO level the check reads the spares
+  used from the ECO stage's log (one line ``spare: used NAME`` each), judges
+  ties and loads on the others only, fails on a used spare that the log does
+  not list, and gives the distances as figures.
 
 Result on the release layout (run r39): 70 clusters, 2,090 spare cells,
 248.4 um2, 2.08% of the 11,943.1 um2 of standard cells; the farthest cell

@@ -276,8 +276,9 @@ Open and left out:
 - The spare cells are judged on the final DEF by the project's own check;
   sign-off has no spare group. A tight-class cell that repair replaced is
   judged by the cell that drives its net now, or where that net is gone too
-  (4 cells of 264), at its place in the plan, not at a cell of the final
-  netlist (run r39).
+  (4 cells of 264) by the cells that the repair logs name in its place
+  (run r41). Where a function went into several cells, each of them is
+  judged.
 - The cost of a spare gate by class (specification) is a formula on the
   Liberty tables and the platform's wire RC, with the class setups on the
   router's extraction, which read the worst path 3.9 ps worse than
@@ -288,11 +289,15 @@ Open and left out:
 - The port hold costs 769 hold buffers in the ECO stage and 22.6 ps of shift
   setup; the SLVT share rose from 3.54% to 4.76%, since Vt recovery stops at
   its floor on the router's extraction (run r39).
-- The 1.1 floorplan check (`make check`) does not know the spare cells; it is
-  run on 1.1 only, and would fail on the grade's spare flops and the scan
-  enable count.
-- The spare names are found by prefix (`spare_`): a design flop named so
-  would be left out of the chains and counted as a spare.
+- The floorplan and scan check runs on the grade's final layout as a step of
+  `make signoff`, but on 1.1 on the placed design only. On a routed layout
+  it reports the widest `scan_en` fanout (64 pins on the grade) and holds no
+  limit to it, because repair has resized the enable tree. The utilization
+  of a final layout includes the tree and repair buffers against the target
+  for global placement (0.535 against 0.52 plus or minus 0.02, run r41).
+- The spare names are found by the prefix in the layout settings (`spare_`):
+  a design flop named so would be left out of the chains and counted as a
+  spare.
 - The grade's Vt recovery is the overlay's own procedure, because the
   router's power recovery took its own swaps back (run r33); it keeps 15 ps
   of setup on the router's extraction, or 0.5 ps under the start where that
@@ -354,7 +359,7 @@ to a scratch folder before a run.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: generated cases, model tests, the bench in both simulators, sign-off's lock, design, bench, coverage and mutant groups, the flow to the placed design with its checks and bad cases, equivalence, the early sign-off run, the reset and scan checks and the back-end checks' bad inputs, and the ECO's patched cases, model tests and bench with sign-off's lock, design and bench groups of `gfe_eco1`, and the same groups of `gfe_1g25` |
-| `make signoff` | from a clean checkout: synthesis, every layout stage, the hand-off views and their check, `signoff run signoff/gfe.toml`, and the own checks of clock trees, cell share, scan and reset; then the same for the ECO (`signoff/gfe_eco1.toml`) and for the 1.25 GHz grade (`signoff/gfe_1g25.toml`, with its spare check), with one verdict line a step; `SIGNOFF_FLAGS=--release` passes the release bars to every sign-off run |
+| `make signoff` | from a clean checkout: synthesis, every layout stage, the hand-off views and their check, `signoff run signoff/gfe.toml`, and the own checks of clock trees, cell share, scan and reset; then the same for the ECO (`signoff/gfe_eco1.toml`) and for the 1.25 GHz grade (`signoff/gfe_1g25.toml`, with its spare check and the floorplan and scan check of its final layout), with one verdict line a step; `SIGNOFF_FLAGS=--release` passes the release bars to every sign-off run |
 | `make g25_synth`, `make g25_finish`, `make g25_gds`, `make g25_TARGET` | the 1.25 GHz grade's synthesis, layout (with its spare cells) and GDS in `build/gfe_1g25`, and any other target of the 1.1 flow for the grade (`g25_check_spares`, `g25_setup_classes`, `g25_setup_classes_final`, `g25_macro_windows`, `g25_hold_classes`) |
 | `make spare_cost` | what one spare gate adds to a path at SS by its distance, LVT and SLVT (the specification's table) |
 | `make signoff_g25_views`, `make g25_views`, `make g25_picture` | the grade's hand-off in `build/gfe_1g25/handoff`, its models copied into `views/gfe_1g25/`, and its layout picture |
@@ -363,6 +368,7 @@ to a scratch folder before a run.
 | `make signoff_eco1_views`, `make eco1_views` | the hand-off of release 1.2 from the ECO database, and its models copied into `views/gfe_eco1/` |
 | `make handoff` | the hand-off views in `build/handoff` (GDS, LEF, Liberty and SDC for each mode at SS and FF, netlist, SPEF, offset list, cell share); `make views` copies the LEF and Liberty into `views/` |
 | `make place`, `make gds` | the flow to the placed design, or to the merged GDS |
+| `make check`, `make check_layout LAYOUT_DEF=DEF` | the floorplan and scan check of the placed design, or of any layout of the design (the final one by default); `make g25_check_layout` checks the grade's final layout in its settings |
 | `make check_clock_tree check_cell_share` | the clock-tree and cell-share checks on the final netlist |
 | `make check_spares` | the spare cells of the final layout: their share of cell area, the distance from every logic cell and tight-class cell to a complete cluster, and their ties and loads (`SPARES_FLAGS=--eco-log LOG` after a metal-only ECO) |
 | `make hold_classes`, `make macro_windows`, `make setup_classes` | the failing hold endpoints and hold buffers by path class, the slack around each macro clock pin for sizing offsets, and the failing setup endpoints by path class at placement and behind the tree (`setup_classes_final`: every endpoint under 100 ps on the final layout) |
