@@ -431,7 +431,7 @@ it was released. No requirement was eased.
        ``clk_core`` leaf there. The write enable, the data bit and the read
        term cross the die through spare buffers at most 60 um apart, each
        timed as its own path.
-     - sign-off's slew, capacitance and setup on ``gfe_1g25_eco2`` (run r42);
+     - sign-off's slew, capacitance and setup on ``gfe_1g25_eco2`` (run r43);
        the table of each new net with its buffers, length and slack (run r41)
    * - T2
      - Keeping the grid's layers fails on the ECO's own wires, since the
@@ -441,7 +441,7 @@ it was released. No requirement was eased.
      - The frozen table keeps only the layers that carry nothing but power
        (V7, M8, V8 and M9). The rails and straps below are judged by the base
        layers, LVS and the drop.
-     - sign-off's frozen group of ``gfe_1g25_eco2`` (run r42)
+     - sign-off's frozen group of ``gfe_1g25_eco2`` (run r43)
    * - T3
      - The scan check fails on the used spare flop, which is in a chain.
      - high
@@ -467,7 +467,7 @@ it was released. No requirement was eased.
      - Dropped as a remedy. The gate goes on ``upcoming_valid``, which has
        114.2 ps of setup, and the read term on bit 7, which has 245.4 ps.
      - the cost that the table predicts beside the slack change that
-       sign-off measures on each path through a used spare (runs r41, r42)
+       sign-off measures on each path through a used spare (runs r41, r43)
    * - V1
      - The spare check's failure for a tight cell that is gone could no
        longer fire, since every gone cell fell back to its place in the plan,

@@ -91,7 +91,7 @@ eco2_gds: $(G25)/design.json
 # SIGN-OFF OF THE ECO
 # Its own configuration, its hand-off views and the project's checks, each run by the grade's make, since
 # the ECO stands on the grade's layout and libraries. make signoff runs these steps after the grade's.
-ECO2_SIGNOFF_STEPS = eco2_layout eco2_views eco2_command eco2_clock_tree eco2_cell_share eco2_spares eco2_scan eco2_reset
+ECO2_SIGNOFF_STEPS = eco2_layout eco2_views eco2_command eco2_clock_tree eco2_cell_share eco2_spares eco2_check eco2_scan eco2_reset
 ECO2_SIGNOFF_OUT   = build/signoff/gfe_1g25_eco2
 ECO2_HANDOFF       = $(ECO2)/handoff
 ECO2_CHECKS        = $(ECO2)/checks
@@ -123,8 +123,11 @@ signoff_eco2_spares: $(G25)/design.json
 	$(G25_MAKE) eco2_spares
 
 eco2_spares:
-	python3 scripts/check_spares.py --def $(ECO2)/7_eco.def --lef $(LEFS) --tight-cells $(BUILD)/3_1_tight_cells.csv \
-	  $(ECO2_SPARES_FLAGS)
+	$(call spares_check,$(ECO2)/7_eco.def) $(ECO2_SPARES_FLAGS)
+
+# The floorplan check on the ECO's final layout, as on the grade's.
+signoff_eco2_check: $(G25)/design.json
+	$(call g25_layout_check,$(ECO2)/7_eco.def)
 
 # The chain lengths come from the ECO's log, which lists the used spare flop that joined a chain.
 signoff_eco2_scan: $(G25)/design.json

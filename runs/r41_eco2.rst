@@ -4,7 +4,7 @@ r41: the metal-only ECO of release 1.5, on the router's extraction
 ``make eco2`` ran the ECO stage (``eco/eco2/eco.tcl``) on the grade's 1.4
 final database (DEF 33a55248) at commit ee807c4. The figures below are from
 its log and reports, on the router's own extraction. Sign-off's figures are
-in run r42.
+in run r43.
 
 What the stage found and took::
 
@@ -109,4 +109,4 @@ wiring fault. The block's worst setup at SS went from 14.91 to 14.94 ps and
 its worst hold at FF from 10.70 to 10.71 ps.
 
 Not checked here: the figures are on the router's extraction only, and the
-function of the edit was not proved here (sign-off's equivalence in r42).
+function of the edit was not proved here (sign-off's equivalence in r43).

@@ -1,5 +1,5 @@
-r41: spare and floorplan checks on the grade's final layout
-=============================================================
+r42: spare and floorplan checks on the grade's final layout
+============================================================
 
 The spare check, the floorplan and scan check and the spare stage were
 mended in the work tree (commits 550c88c, dc8ec7d and 34968f7). No layout

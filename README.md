@@ -277,7 +277,7 @@ Open and left out:
   sign-off has no spare group. A tight-class cell that repair replaced is
   judged by the cell that drives its net now, or where that net is gone too
   (4 cells of 264) by the cells that the repair logs name in its place
-  (run r41). Where a function went into several cells, each of them is
+  (run r42). Where a function went into several cells, each of them is
   judged.
 - The cost of a spare gate by class (specification) is a formula on the
   Liberty tables and the platform's wire RC, with the class setups on the
@@ -294,7 +294,7 @@ Open and left out:
   it reports the widest `scan_en` fanout (64 pins on the grade) and holds no
   limit to it, because repair has resized the enable tree. The utilization
   of a final layout includes the tree and repair buffers against the target
-  for global placement (0.535 against 0.52 plus or minus 0.02, run r41).
+  for global placement (0.535 against 0.52 plus or minus 0.02, run r42).
 - The spare names are found by the prefix in the layout settings (`spare_`):
   a design flop named so would be left out of the chains and counted as a
   spare.
