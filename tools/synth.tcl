@@ -25,9 +25,16 @@ if {[llength $clock_gates] > 0} {
 }
 
 # BUILD
-synthesize -stages $out/stages
+# A resynthesis after an ECO's small change of the RTL builds the operators as the base's run did
+# (SYNTH_LIKE names that run's choices), so that the proof against the base's layout stays within reach.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -stages $out/stages {*}$like
 write_netlist $out/$::env(SYNTH_TOP).v
 write_register_record $out/registers.tsv
+report_choices > $out/choices.txt
 
 # REPORTS
 report_results > $out/results.rpt
