@@ -46,16 +46,18 @@ eco2_bench: $(ECO2)/design.json
 	BENCH_DESIGN=$(ECO2)/design.json PERIOD_NS=0.8 BENCH_SIM='$(BENCH_SIM)' tests/run_bench.sh $(ECO2)/bench
 
 # SYNTHESIS OF THE PATCHED RTL
-# The same script and settings as the grade's netlist. Sign-off proves the ECO netlist against this one.
+# The same script and settings as the grade's netlist, with its operators built as the grade's run built
+# them, so that the part of the design that the ECO leaves alone comes out as in the base. Sign-off proves
+# the ECO netlist against this one. It runs in the grade's make, so BUILD is the grade's folder.
 ECO2_RTL = $(ECO2_BASE_RTL:%=$(ECO2_SRC)/%)
 
-$(ECO2)/stamps/synth: FORCE $(ECO2)/design.json
-	$(call stamp,$(ECO2_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk $(MACRO_LIBS),$(SYNTH_VERSION) $(THREADS) $(DONT_USE_CELLS) $(LIBS) $(ECO2_PERIOD))
+$(ECO2)/stamps/synth: FORCE $(ECO2)/design.json $(BUILD)/synth/$(TOP).v
+	$(call stamp,$(ECO2_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk $(MACRO_LIBS) $(BUILD)/synth/choices.txt,$(SYNTH_VERSION) $(THREADS) $(DONT_USE_CELLS) $(LIBS) $(ECO2_PERIOD))
 
 $(ECO2)/synth/gfe.v: $(ECO2)/stamps/synth | $(SS_LIBS)
 	@mkdir -p $(ECO2)/synth
 	SYNTH_TOP=$(TOP) SYNTH_RTL='$(ECO2_RTL)' SYNTH_LIBS='$(LIBS)' SYNTH_SDC=$(SDC) SYNTH_OUT=$(ECO2)/synth \
-	  $(call synth_run,$(ECO2)/synth)
+	  SYNTH_LIKE=$(BUILD)/synth/choices.txt $(call synth_run,$(ECO2)/synth)
 
 .PHONY: eco2_synth
 eco2_synth: $(G25)/design.json

@@ -831,14 +831,15 @@ foreach net $new_nets {
     [expr {$slack eq "" ? "" : [format %.1f $slack]}] $class]
 }
 close $out
-# The distance of the cost table is half the detour that the gate adds to the path from the old driver
-# to its loads (a wire to the gate and one back).
+# The slack after the edit is that of the worst path through the old driver's net, which now passes the
+# gate. The distance of the cost table is half the detour that the gate adds to the path from the old
+# driver to its loads (a wire to the gate and one back).
 set out [open $reports/7_eco_paths.csv w]
 puts $out "net,spare,class,before_ps,after_ps,change_ps,distance_um"
 foreach {net gate input} [list $upcoming_net $encoder_gate $raw $read_bit $read_gate $read_value] {
   set before_name [expr {$net eq $read_bit ? [$read_value getName] : [$net getName]}]
   lassign [dict get $base_timing $before_name] class before
-  lassign [net_timing $net] - after
+  lassign [net_timing $input] - after
   lassign [center $gate] gx gy
   lassign [position_of $input] dx dy
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [center [$iterm getInst]] : [continue]}}]
