@@ -285,6 +285,42 @@ So over this grade, as over 1.1 and 1.2, the top's grid may use at most
 0.53% on VDD and 1.89% on VSS. The 1.3 base read 1.17% on VSS, which left
 the top only 1.83% on VSS; with 1.4 that limit no longer applies.
 
+Release 1.5, the transmit hold (``gfe_1g25_eco2``)
+--------------------------------------------------
+
+Release 1.5 adds ``TX_CONTROL.hold`` (address 0x003, bit 7) to the 1.25 GHz
+grade. The interface note gives the register and its edges (Register port,
+Where requests meet, Resets). It is a metal-only ECO on the 1.4 layout, so
+the cells, their places, the fill, the pins, the outline and the supply
+layers M8 and M9 are those of 1.4. The abstract stays ``views/gfe.lef``, and
+the block drops into the slot of 1.4 with new masks for M1 to M7 and their
+vias only. Only 1.5 has the register; in 1.1 to 1.4 address 0x003 reads 0.
+
+Views by release 1.5:
+
+=========================  =================  ==========================================
+release                    abstract           timing models
+=========================  =================  ==========================================
+1.5 (``gfe_1g25_eco2``)    ``views/gfe.lef``  ``views/gfe_1g25_eco2/gfe_*.lib``
+=========================  =================  ==========================================
+
+``make signoff_eco2_views`` writes the hand-off of 1.5 into
+``build/gfe_1g25_eco2/handoff``: GDS, LEF, the models at SS and FF for each
+mode, plain SDC at 800 ps, netlist, SPEF, the offset list (that of the
+grade), the cell share and the spare list. The models differ from those of
+1.4 only by the new register's paths, which are all inside the block.
+
+Used spares: 23 of the 2,090, marked ``yes`` in the ``used`` column of
+``spares.csv``, in eleven clusters (5, 13, 14, 16, 17, 19, 20, 22, 23, 64 and
+69). The flop holding ``hold`` is ``spare_69_sdf_0``, beside the encoder, on
+the ``clk_core`` leaf ``clknet_leaf_360_clk_core``. A later metal-only ECO
+takes its gates from the other 2,067, and the spare check gives, after this
+ECO, the distance from every cell to a cluster that is still complete.
+
+Scan: the new flop joins chain 6 between two flops of its leaf, so chain 6
+has 1,665 flops and now inverts from ``scan_in[6]`` to ``scan_out[6]``. The
+other chains are as in 1.4.
+
 Estimates
 ---------
 

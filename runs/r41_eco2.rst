@@ -2,7 +2,7 @@ r41: the metal-only ECO of release 1.5, on the router's extraction
 ===================================================================
 
 ``make eco2`` ran the ECO stage (``eco/eco2/eco.tcl``) on the grade's 1.4
-final database (DEF 33a55248) at commit ee807c4. The figures below are from
+final database (DEF 33a55248) at commit ee807c4, and again at 1d88857 with the same DEF (a5782994). The figures below are from
 its log and reports, on the router's own extraction. Sign-off's figures are
 in run r43.
 
@@ -94,9 +94,8 @@ into ``access_rdata[7]``   register_port,   34.6 ps   245.4 ps    207.6 ps
                            7.9 um                                 (37.8 ps)
 =========================  ===============  ========  ==========  ==========
 
-The read data's figure after the edit is the worst path into the flop, which
-may be a new path through the read term rather than the old one through the
-gate.
+Each figure after the edit is the worst path through the old driver's net,
+which now passes the gate. Both changes lie within 3.4 ps of the table.
 
 Frozen figures
 --------------
