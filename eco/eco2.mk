@@ -170,3 +170,21 @@ eco2_ci: eco2_cases eco2_model_test eco2_bench
 	@grep -v "^ *note:" $(ECO2)/signoff_ci.out | tail -8
 	@tail -1 $(ECO2)/signoff_ci.out | grep -q "^SIGNOFF PARTIAL" \
 	  && ! grep -q "^FAIL\|^ERROR" $(ECO2)/signoff_ci.out
+
+# COST OF THE USED SPARES
+# The worst setup path through each gate that the ECO put into an existing path, before and after, on
+# sign-off's netlist and extraction of each level with 5% OCV, beside what make spare_cost predicts.
+ECO2_PATHS = _015861_ - _035815_ u_regs.u_core.access_rdata\[7\]$$_DFF_P_/D
+eco2_paths_run = PATHS_LIBS='$(LIBS)' PATHS_NETLIST=$(1)/layout/final.v PATHS_SPEF=$(1)/parasitics/SS.spef \
+  PATHS_TOP=$(TOP) PATHS_SDC=$(SDC) PATHS_LIST='$(ECO2_PATHS)' PATHS_OUT=$(2) \
+  $(TIMER) -no_init -exit scripts/eco_paths.tcl > $(2:.csv=.log) 2>&1 || { tail -5 $(2:.csv=.log); exit 1; }
+
+.PHONY: eco2_paths eco2_paths_run
+eco2_paths: $(G25)/design.json
+	$(G25_MAKE) eco2_paths_run
+
+eco2_paths_run:
+	@mkdir -p $(ECO2_REPORTS)
+	$(call eco2_paths_run,$(G25_SIGNOFF_OUT),$(ECO2_REPORTS)/paths_base.csv)
+	$(call eco2_paths_run,$(ECO2_SIGNOFF_OUT),$(ECO2_REPORTS)/paths_eco.csv)
+	@paste -d, $(ECO2_REPORTS)/paths_base.csv $(ECO2_REPORTS)/paths_eco.csv | cut -d, -f1,3,6 | column -s, -t
