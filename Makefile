@@ -133,9 +133,10 @@ place: $(BUILD)/3_3_placed.odb
 ir: $(REPORTS)/ir_floorplan.rpt
 
 # The floorplan and scan targets, held against the placed design, and with check_layout against any layout
-# of the design (LAYOUT_DEF, the final one by default). The check of DEF $(1) logs to $(2).
+# of the design (LAYOUT_DEF, the final one by default; CHECK_ECO_LOG names a metal-only ECO's log, whose
+# used spares are design cells). The check of DEF $(1) logs to $(2).
 define floorplan_check
-	CHECK_DEF=$(1) $(call pnr_run,scripts/check_floorplan.tcl,$(2)) \
+	CHECK_DEF=$(1) CHECK_ECO_LOG=$(CHECK_ECO_LOG) $(call pnr_run,scripts/check_floorplan.tcl,$(2)) \
 	  || { grep -h "^FAIL\|checks:\|rror" $(2); exit 1; }
 	@grep -h "^chain\|^utilization\|^spare\|^scan_en\|checks:" $(2)
 endef
@@ -144,6 +145,7 @@ check: $(BUILD)/3_3_placed.odb
 	$(call floorplan_check,$(BUILD)/3_3_placed.def,$(REPORTS)/check_floorplan.log)
 
 LAYOUT_DEF ?= $(BUILD)/6_final.def
+CHECK_ECO_LOG ?=
 check_layout: $(LAYOUT_DEF)
 	$(call floorplan_check,$(LAYOUT_DEF),$(REPORTS)/check_$(notdir $(basename $(LAYOUT_DEF))).log)
 

@@ -127,9 +127,10 @@ signoff_eco2_spares: $(G25)/design.json
 eco2_spares:
 	$(call spares_check,$(ECO2)/7_eco.def) $(ECO2_SPARES_FLAGS)
 
-# The floorplan check on the ECO's final layout, as on the grade's.
+# The floorplan check on the ECO's final layout, as on the grade's, with the used spares of its log as
+# design cells.
 signoff_eco2_check: $(G25)/design.json
-	$(call g25_layout_check,$(ECO2)/7_eco.def)
+	$(call g25_layout_check,$(ECO2)/7_eco.def) CHECK_ECO_LOG=$(ECO2)/7_eco.log
 
 # The chain lengths come from the ECO's log, which lists the used spare flop that joined a chain.
 signoff_eco2_scan: $(G25)/design.json

@@ -60,6 +60,28 @@ set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 
+# USED SPARES
+# After a metal-only ECO its log names the spares that it used (CHECK_ECO_LOG). Those are design cells
+# from then on, so a used spare flop belongs on its chain; every other spare is judged as before.
+set used_spares {}
+if {[info exists ::env(CHECK_ECO_LOG)] && $::env(CHECK_ECO_LOG) ne ""} {
+  set log [open $::env(CHECK_ECO_LOG)]
+  foreach line [split [read $log] \n] {
+    if {[regexp {^spare: used (\S+)} $line -> name]} {
+      dict set used_spares $name 1
+    }
+  }
+  close $log
+  if {[dict size $used_spares] == 0} {
+    error "check: $::env(CHECK_ECO_LOG) names no used spare"
+  }
+  puts "spares used by the ECO: [dict size $used_spares]"
+}
+
+proc idle_spare {inst} {
+  return [expr {[spare_cell $inst] && ![dict exists $::used_spares [$inst getName]]}]
+}
+
 # UTILIZATION
 # Design cells, taps and macros over the core, as after global placement. Spare cells are no part of the
 # design, and fill only closes the gaps of a finished layout, so both are left out.
@@ -69,7 +91,7 @@ set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[spare_cell $inst]} {
+  if {[idle_spare $inst]} {
     incr spare_count
     set spare_area [expr {$spare_area + $area}]
   } elseif {[$master getType] ne "CORE_SPACER"} {
@@ -257,7 +279,7 @@ dict for {port count} $scan_domains {
         break
       }
       set flop [$load getInst]
-      if {[spare_cell $flop]} {
+      if {[idle_spare $flop]} {
         lappend failures "chain $index holds the spare flop [$flop getName]"
       }
       if {[dict exists $on_chain [$flop getName]]} {
@@ -289,7 +311,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters || [dict exists $on_chain [$inst getName]]} {
     continue
   }
-  if {[spare_cell $inst]} {
+  if {[idle_spare $inst]} {
     incr spare_flops
   } else {
     incr missing
@@ -323,7 +345,7 @@ while {[llength $nets] > 0} {
       lappend nets [$output getNet] [expr {!$inverted}]
     } elseif {[[$iterm getMTerm] getName] ne "SE"} {
       continue
-    } elseif {[spare_cell $inst]} {
+    } elseif {[idle_spare $inst]} {
       lappend failures "the spare flop [$inst getName] takes scan_en"
     } elseif {$inverted} {
       lappend failures "[$inst getName] takes scan_en inverted"
@@ -335,7 +357,7 @@ while {[llength $nets] > 0} {
 }
 set enable_pins 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SE] ne "NULL" && ![spare_cell $inst]} {
+  if {[$inst findITerm SE] ne "NULL" && ![idle_spare $inst]} {
     incr enable_pins
   }
 }
