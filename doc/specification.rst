@@ -1127,6 +1127,39 @@ extraction, against 23.4 ps on the encoder's worst path. The read term goes
 to bit 7, whose path has the most room. A stronger spare in place of a slow
 gate gains nothing on such paths, so it was not used.
 
+The stage took 23 spares in eleven clusters, all LVT, since neither path
+through a gate in an existing path is in a tight class: a flop, two gates
+in existing paths (both OR2x2), eight gates of decode, read term, next
+state and the flop's true output, and eleven buffers and one inverter on
+the three crossings. The crossings are 222, 173 and 263 um long with four
+spares each, and no hop is longer than 60 um. 47 nets were routed again, 23 of them new (run r41).
+
+The cost table against the measured change, for the two gates put into
+existing paths (``make spare_cost`` and ``make eco2_paths``):
+
+=============================  =========  =======  ================  ================
+path                           distance   table    router, r41       sign-off's
+                                                                     extraction, r43
+=============================  =========  =======  ================  ================
+through ``upcoming_valid``     0.0 um     23.6 ps  114.2 to 93.9 ps  PATHS_UV
+                                                   (20.2 ps)
+into ``access_rdata[7]``       7.9 um     34.6 ps  245.4 to 207.6 ps PATHS_RD
+                                                   (37.8 ps)
+=============================  =========  =======  ================  ================
+
+The distance is half the detour that the gate adds between the old driver
+and its loads. The table is within 3.4 ps of the router's figure on both
+paths, so it can stand as the first estimate for a later metal fix.
+
+The ECO's own goals are counted against the 1.4 final DEF with fill
+included: no cell added, removed, moved or resized, and the power-only
+layers unchanged. Sign-off proves the ECO netlist against a resynthesis of
+the patched RTL. A plain resynthesis built the extraction's popcounts
+differently from the base, and two registers (``count_cmf[1]`` and ``[2]``)
+stayed undecided in the proof, so the resynthesis builds its operators as
+the grade's synthesis did (its recorded choices), which leaves the
+unchanged logic as in the base.
+
 Sizes and margins
 -----------------
 

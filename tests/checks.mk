@@ -80,7 +80,7 @@ scan-check-bad-eco-spare: $(SCAN_DEF)
 	$(scan_netlist)
 	@out=$(CHECKS)/scan_bad_eco_spare.out; \
 	if SCAN_SIM='$(SCAN_SIM)' tests/scan/run.sh --build $(CHECKS)/scan_bad_eco_spare --netlist $(CHECKS)/scan/gfe.v \
-	    $(scan_logs) --break eco-spare > $$out 2>&1; then \
+	    --spare-prefix '$(SPARE_PREFIX)' $(scan_logs) --break eco-spare > $$out 2>&1; then \
 	  cat $$out; echo "scan-check-bad-eco-spare: a spare flop that the ECO log leaves out passed"; exit 1; \
 	fi; \
 	grep "bad input\|spare flop\|on no chain\|PASS\|FAIL" $$out; \
@@ -91,7 +91,7 @@ scan-check-bad-eco-spare: $(SCAN_DEF)
 	  || { echo "scan-check-bad-eco-spare: the trace found another fault"; exit 1; }
 	@out=$(CHECKS)/scan_bad_eco_spare_listed.out; \
 	SCAN_SIM='$(SCAN_SIM)' tests/scan/run.sh --build $(CHECKS)/scan_bad_eco_spare_listed --netlist $(CHECKS)/scan/gfe.v \
-	  $(scan_logs) --break eco-spare-listed > $$out 2>&1 \
+	  --spare-prefix '$(SPARE_PREFIX)' $(scan_logs) --break eco-spare-listed > $$out 2>&1 \
 	  || { cat $$out; echo "scan-check-bad-eco-spare: a spare flop that the ECO log lists failed"; exit 1; }; \
 	grep "bad input\|spare flop\|PASS" $$out; \
 	grep -q "^scan: used spare flop .* is in chain" $$out \
