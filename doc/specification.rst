@@ -1137,19 +1137,21 @@ spares each, and no hop is longer than 60 um. 47 nets were routed again, 23 of t
 The cost table against the measured change, for the two gates put into
 existing paths (``make spare_cost`` and ``make eco2_paths``):
 
-=============================  =========  =======  ================  ================
-path                           distance   table    router, r41       sign-off's
-                                                                     extraction, r43
-=============================  =========  =======  ================  ================
-through ``upcoming_valid``     0.0 um     23.6 ps  114.2 to 93.9 ps  PATHS_UV
-                                                   (20.2 ps)
-into ``access_rdata[7]``       7.9 um     34.6 ps  245.4 to 207.6 ps PATHS_RD
-                                                   (37.8 ps)
-=============================  =========  =======  ================  ================
+============================  =========  ========  ==================  ==================
+path                          distance   table     router, r41         sign-off's
+                                                                       extraction, r43
+============================  =========  ========  ==================  ==================
+through ``upcoming_valid``    0.0 um     23.6 ps   114.2 to 93.9 ps    124.9 to 104.8 ps
+                                                   (20.2 ps)           (20.1 ps)
+into ``access_rdata[7]``      7.9 um     34.6 ps   245.4 to 207.6 ps   253.4 to 216.6 ps
+                                                   (37.8 ps)           (36.8 ps)
+============================  =========  ========  ==================  ==================
 
 The distance is half the detour that the gate adds between the old driver
-and its loads. The table is within 3.4 ps of the router's figure on both
-paths, so it can stand as the first estimate for a later metal fix.
+and its loads. The figures on sign-off's extraction come from ``make
+eco2_paths``, a timing session of our own with 5% OCV on sign-off's netlist
+and SS parasitics of each level. The table is within 3.5 ps of both, so it
+can stand as the first estimate for a later metal fix.
 
 The ECO's own goals are counted against the 1.4 final DEF with fill
 included: no cell added, removed, moved or resized, and the power-only

@@ -57,18 +57,16 @@ New nets
 Each crossing with its buffers, its routed length and the worst setup slack
 through it at SS (``reports/7_eco_nets.csv``):
 
-=====================  =======  ==========  ==========  ==================
-net                    buffers  length      setup, SS   worst path
-=====================  =======  ==========  ==========  ==================
-write enable           4        222.2 um    87.3 ps     ``addr[2]`` to the
-(``tx_hold_load``)                                      flop's D
-data bit               4        172.6 um    311.9 ps    ``wdata[7]`` to the
-(``wdata[7]``)         (first                           flop's D
-                       inverts)
-read term              4        262.5 um,   340.9 ps    the flop to
-(``tx_hold_read``)              then                    ``access_rdata[7]``
-                                43.2 um
-=====================  =======  ==========  ==========  ==================
+========================  ============  ============  =========  ============================
+net                       buffers       length        setup, SS  worst path
+========================  ============  ============  =========  ============================
+write enable              4             222.2 um      87.3 ps    ``addr[2]`` to the flop's D
+(``tx_hold_load``)
+data bit (``wdata[7]``)   4, the first  172.6 um      311.9 ps   ``wdata[7]`` to the flop's D
+                          inverts
+read term                 4             262.5 um,     340.9 ps   the flop to
+(``tx_hold_read``)                      then 43.2 um             ``access_rdata[7]``
+========================  ============  ============  =========  ============================
 
 The write enable's length runs from the decode gate to the next state's
 gate, and the read term's from the flop's true output to the AND2 of the
@@ -85,14 +83,14 @@ The two gates put into existing paths are both OR2x2 LVT. ``make spare_cost``
 gives 23.6 ps at 0 um and 30.5 and 37.5 ps at 5 and 10 um; the distance is
 half the detour that the gate adds between the old driver and its loads:
 
-=========================  ===============  ========  ==========  ==========
-path                       class, distance  table     before      after
-=========================  ===============  ========  ==========  ==========
-through ``upcoming_valid``  encode, 0.0 um   23.6 ps   114.2 ps    93.9 ps
-                                                                  (20.2 ps)
-into ``access_rdata[7]``   register_port,   34.6 ps   245.4 ps    207.6 ps
-                           7.9 um                                 (37.8 ps)
-=========================  ===============  ========  ==========  ==========
+============================  ================  ========  =========  =========
+path                          class, distance   table     before     after
+============================  ================  ========  =========  =========
+through ``upcoming_valid``    encode, 0.0 um    23.6 ps   114.2 ps   93.9 ps
+                                                                     (20.2 ps)
+into ``access_rdata[7]``      register_port,    34.6 ps   245.4 ps   207.6 ps
+                              7.9 um                                 (37.8 ps)
+============================  ================  ========  =========  =========
 
 Each figure after the edit is the worst path through the old driver's net,
 which now passes the gate. Both changes lie within 3.4 ps of the table.

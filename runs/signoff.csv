@@ -27,6 +27,20 @@ gfe_1g25,setup_slack_ns,0.018832
 gfe_1g25,synth_cells,69801
 gfe_1g25,timed_endpoints,72452
 gfe_1g25,wire_length_um,731969
+gfe_1g25_eco2,bench_client_bytes_per_cycle,25.83
+gfe_1g25_eco2,cell_area_um2,11943.1
+gfe_1g25_eco2,core_area_um2,44401.7
+gfe_1g25_eco2,die_area_um2,46351.2
+gfe_1g25_eco2,excepted_endpoints,326
+gfe_1g25_eco2,exceptions,25
+gfe_1g25_eco2,hold_slack_ns,0.00876
+gfe_1g25_eco2,max_delays_ns,5.8
+gfe_1g25_eco2,period_ns,0.8
+gfe_1g25_eco2,power_mw,180.645
+gfe_1g25_eco2,setup_slack_ns,0.020348
+gfe_1g25_eco2,synth_cells,68408
+gfe_1g25_eco2,timed_endpoints,72457
+gfe_1g25_eco2,wire_length_um,732856
 gfe_eco1,bench_client_bytes_per_cycle,28.64
 gfe_eco1,cell_area_um2,11540.4
 gfe_eco1,core_area_um2,44401.7

@@ -59,4 +59,6 @@ r37,86dfba0,placement,-62.1,-2955.9,,,,,0.531,,"1.25 GHz grade second base at pl
 r38,f09bf7f,sign-off,14.3,0.0,8.9,,0,11967.9,,,"1.25 GHz grade layout 6 (spares, spread clock root, ECO hold under 10 ps): --only power,ir,slack,clocks then a whole signoff --record, SIGNOFF PASS (29 passed); VDD 2.17% VSS 0.92%; one offset 14.9 ps from its listed figure; see r38_vss_drop.rst"
 r39,4c6e7ab,sign-off,18.8,0.0,8.8,,0,11943.1,0.541,80812,"1.25 GHz grade layout 7, release candidate of 1.4: signoff --record SIGNOFF PASS (29 passed); every port hold at FF at least 10.2 ps; VSS 0.92%; offsets within 7.0 ps; own checks passed; see r39_grade_signoff.rst"
 r40,4c6e7ab,sign-off,18.8,0.0,8.8,,0,11943.1,0.541,80812,"release 1.4: one make signoff SIGNOFF_FLAGS=--release in one fresh clone, nothing beside it, 104 min 12 s; SIGNOFF PASS gfe (29), gfe_eco1 (31), gfe_1g25 (29); all 22 steps passed; DEFs 85f9bb0d 08231ca3 33a55248 byte for byte; peak memory 27.0 GB; see r40_release.rst"
+r41,1d88857,ECO (router),14.9,0.0,10.7,,0,11943.1,,80812,"release 1.5 metal-only ECO on the 1.4 final database: 23 spares in 11 clusters, 23 new nets, 47 nets rerouted, no cell added/removed/moved/resized (fill included), 0 router violations; new paths at least 87.3 ps setup and 19.9 ps hold at FF; DEF a5782994"
 r42,34968f7,checks,,,,,,,,,"spare check, floorplan check and spare prefix mended with no layout change: the grade rebuilt from global placement and 1.1 from global placement, DEFs 85f9bb0d 08231ca3 33a55248 byte for byte; 4 tight cells removed by repair now judged by the cells that carry them (remap logs), farthest tight cell 11.4 um; floorplan and scan check on the grade final DEF 1469 passed (utilization 0.535 without spares and fill); see r41_spare_checks.rst"
+r43,7871cdd,sign-off,20.3,0.0,8.8,,0,11943.1,,80812,"release 1.5 (gfe_1g25_eco2): signoff --record SIGNOFF PASS (31 passed; frozen and goals kept, 47 nets rerouted, equivalence proved with the operator choices of the grade's synthesis); the first run at ee807c4 failed equiv on 2 undecided popcount registers"

@@ -7,29 +7,81 @@ frames (ITU-T G.7041), checks the Ethernet frames and stores the good ones in a
 blocks a `clk_core` cycle. It is one flat ASAP7 block, `gfe`, with 23 SRAM
 macros, built for 1.125 GHz at SS, 0.63 V, 100 C.
 
-![routed layout of the 1.25 GHz grade's second base, spare clusters marked](runs/gfe_1g25_final.png)
+![routed layout of release 1.5: the used spares marked and the new nets drawn](runs/gfe_1g25_eco2_final.png)
 
-The routed layout of the 1.25 GHz grade's second base (`make g25_picture`,
-the layout of run r39), with the 70 spare clusters marked as dark boxes and
-the signal wires left out; that of releases 1.1 and 1.2 is
-`runs/gfe_final.png`.
+The routed layout of release 1.5 (`make eco2_picture`, the layout of runs
+r41 and r43), with the 23 spares that the metal-only ECO used marked as dark
+boxes and its 23 new nets drawn along their routes, from the register unit
+by the south pins to the encoder at the east edge. That of the grade's
+second base with all 70 spare clusters marked is `runs/gfe_1g25_final.png`,
+and that of releases 1.1 and 1.2 is `runs/gfe_final.png`.
 
-**Status: released as 1.4** (commit 4c6e7ab, runs r37 to r40). Release 1.4
-is a second base of the 1.25 GHz grade `gfe_1g25` with spare cells, its VSS
-drop brought back to 0.92% and every port's hold at FF to at least 10.2 ps.
-One whole `make signoff SIGNOFF_FLAGS=--release` in one fresh clone of
-4c6e7ab, with nothing beside it, rebuilt all three layouts byte for byte and
-passed every step of `gfe`, `gfe_eco1` and `gfe_1g25`, each sign-off ending
-in SIGNOFF PASS with the release bars (run r40, 104 min, peak memory 27 GB).
-Every target of 1.4 is met, and nothing is pending. The figures below come
-from the release layout (runs r39 and r40). Later commits change documents,
-run records and the README only; CI passed at 269aa02 (512 s). The repository holds no release
-tags; each release is named by its commit.
+**Status: release 1.5 built and signed off in the work tree; its release run
+is still to come.** Release 1.5 adds `TX_CONTROL.hold`, which stops frames
+from starting at the shim port, to the 1.25 GHz grade as a metal-only ECO on
+the 1.4 final database (`gfe_1g25_eco2`). Its sign-off ended in SIGNOFF PASS
+with 31 checks passed (run r43, at commit 7871cdd), and every target of 1.5
+in the table below is met. The 1.1, 1.2 and 1.4 layouts rebuilt byte for
+byte with the flow of this commit. The one whole `make signoff
+SIGNOFF_FLAGS=--release` of all four levels in one fresh clone, which
+releases 1.5, has not been run; it takes about two and a quarter hours and
+is to start at the head of a session with nothing beside it. Until then the
+last release is 1.4 (commit 4c6e7ab). The repository holds no release tags;
+each release is named by its commit.
+
+## Release 1.5 (candidate)
+
+Release 1.5 is the change that the spares of 1.4 are for: the transmit hold
+in `TX_CONTROL` (address 0x003, bit 7), made with spare cells and wires
+alone on the grade's 1.4 final database. No cell is added, removed, moved or
+resized, the fill is unchanged, and only M1 to M7 and their vias change. The
+specification (Transmit hold) and the interface note (Register port, Where
+requests meet, Resets) give the function and its rules.
+
+- **Function.** While `hold` is 1 no frame starts; a frame in flight runs to
+  its terminate block, frames go on being stored (a full store drops and
+  counts in `DROP_FULL`), and on release they leave in arrival order. The
+  bit takes effect in the cycle after the edge of the write's `clk_core`
+  part, and four assertions hold that cycle.
+- **Patches.** `eco/eco2/` holds the RTL, model, bench and cases patches on
+  top of those of 1.2; `make eco2_src` applies both. The new checks went into
+  existing bench runs (a hold with a frame in flight, a hold that fills the
+  store, the release, a read-back, each reset), and five faults of the hold
+  are sign-off faults, each caught by the patched bench.
+- **ECO stage.** `eco/eco2/eco.tcl` (`make eco2`) finds the nets by their
+  truth tables (the gating net `upcoming_valid`, and two base nets that
+  already decode address bits 4 to 11 and 0 to 3), takes the nearest unused
+  spare of each kind, crosses the die through spare buffers at most 60 um
+  apart, puts the spare flop beside the encoder on a `clk_core` leaf and in
+  that leaf's chain, logs each used spare, and routes only the 47 nets it
+  touched (run r41).
+- **Cost.** 23 spares in eleven clusters. The two gates put into existing
+  paths cost 20.2 and 37.8 ps on the router's extraction, against 23.6 and
+  34.6 ps in the specification's table. The block's setup at SS went from
+  +18.8 to +20.3 ps at sign-off; hold, drop and power are as in 1.4.
+- **Sign-off.** `signoff/gfe_1g25_eco2.toml` with the locked limits of the
+  level, a frozen table against the 1.4 final DEF (base layers, ports, pins,
+  pin order, outline, the power-only layers V7, M8, V8 and M9, and the clock
+  tree but for the new flop) and the goals of no cell changed and at most
+  300 nets rerouted. Equivalence proves the ECO netlist against a
+  resynthesis of the patched RTL that builds its operators as the grade's
+  synthesis did; a plain resynthesis left two registers undecided.
+- **Checks.** The spare check's ECO form, and ECO forms of the scan check and
+  the floorplan check, read the ECO's log; each fails on a used spare that
+  the log leaves out. The spare check now maps a tight cell that repair
+  removed to the cells that carry its function and fails where it cannot,
+  the floorplan check knows the spares and runs on the grade's and the
+  ECO's final layouts, and every script reads the spare prefix from the
+  layout settings (runs r42 and r43).
+
+The records are `runs/r41_eco2.rst` (the ECO stage on the router's
+extraction), `r42_spare_checks.rst` and `r43_eco2_signoff.rst`.
 
 ## Release 1.4
 
-Release 1.4 is a second base of the 1.25 GHz grade `gfe_1g25`, laid out
-again with spare cells, so that most later fixes of its function cost only
+Release 1.4 is commit 4c6e7ab, released by run r40 (one whole `make signoff
+SIGNOFF_FLAGS=--release` in one fresh clone, 104 min, three levels). It is a
+second base of the 1.25 GHz grade `gfe_1g25`, laid out again with spare cells, so that most later fixes of its function cost only
 metal masks. The function, RTL, bench, constraints, outline, pins, abstract
 and locked limits are those of 1.3. The specification (Second base of the
 grade, with spare cells) gives the spares, their cost by path class, the
@@ -190,39 +242,39 @@ from its final layout by `make signoff_g25_views` into
 `build/gfe_1g25/handoff`, with the same files (plain SDC at 800 ps, the
 cell share with the SLVT share, and from 1.4 the spare list `spares.csv`);
 its models are in `views/gfe_1g25/` (those of 1.4; the 1.3 models are at
-commit f2e31b5), and its abstract is `views/gfe.lef`. `doc/integration.rst` gives the notes for
-the top level, with which views belong to which grade.
+commit f2e31b5), and its abstract is `views/gfe.lef`. The hand-off of release
+1.5 is built from the ECO database by `make signoff_eco2_views` into
+`build/gfe_1g25_eco2/handoff`, with the spare list marking the used spares;
+its models are in `views/gfe_1g25_eco2/`, and its abstract is `views/gfe.lef`.
+`doc/integration.rst` gives the notes for the top level, with which views
+belong to which release.
 
 ## Targets and results
 
-Targets of release 1.4, the second base of the 1.25 GHz grade `gfe_1g25`,
-beside the figures of release 1.3 (the first base, run r36). The grade's
-figures are those of its release layout, layout 7, in the work tree (run
-r39) and in the release run (run r40), which rebuilt it byte for byte.
+Targets of release 1.5, the metal-only ECO `gfe_1g25_eco2`, beside the
+figures of release 1.4 (the grade's second base, runs r39 and r40). The 1.5
+figures come from its sign-off in the work tree (run r43) and the ECO stage
+(run r41); its release run is still to come.
 
-| target | required | measured, 1.4 (`gfe_1g25`, second base, 800 ps) | run | 1.3 (first base, r36) |
+| target | required | measured, 1.5 (`gfe_1g25_eco2`) | run | 1.4 (`gfe_1g25`, r39, r40) |
 |---|---|---|---|---|
-| SIGNOFF PASS | `gfe`, `gfe_eco1` and `gfe_1g25` in one `make signoff SIGNOFF_FLAGS=--release` | all three with `--release` in one clone: `gfe` 29 passed, `gfe_eco1` 31 passed, `gfe_1g25` 29 passed; 22 steps passed, 104 min | r40 | all three, in two clones side by side |
-| setup at SS, both modes, OCV | met | +18.8 ps (func), +636.2 ps (shift) | r39 | +18.7 ps |
-| hold at SS and FF, both modes | met; every port path at least 3.8 ps at FF in both modes | +8.8 ps at FF in both modes; every port path at least 10.2 ps at FF (`odu_data[242]`, shift), `scan_in` 16.8 ps | r39 | +1.3 ps (`scan_in[9]`, shift FF) |
-| port budgets | 0.480 / 0.400 / 0.040-0.450 / 1.6 ns | unchanged, sign-off's sdc group passed | r39 | the same |
-| insertion, every sink | at most 350 ps | 228.2 to 342.0 ps (clk_core), 232.1 to 310.7 ps (clk_otn) at SS | r39 | 225.0 to 337.1 ps |
-| port registers | 270 to 350 ps at SS | 324.3 to 334.0 (core), 305.1 to 310.7 (otn) | r39 | 320.2 to 332.9 |
-| skew among sinks without offset | at most 80 ps | 29.4 ps (core), 6.0 ps (otn) | r39 | 22.4 ps |
-| offsets | within 100 ps of nominal, within 15 ps of the tree | 29 sinks, -20 to -80 ps, within 7.0 ps of the tree | r39 | within 10.6 ps |
-| spares | 1% to 3% of cell area; every cell within 30 um of a complete cluster; tight classes within 15 um of one with SLVT gates; unused spares tied and unloaded | 2.08% (2,090 cells, 70 clusters); 26.1 um; 11.4 um; 2,090 of 2,090 | r39 | none |
-| SLVT share of cells | at most 35% | 4.76% (3,847 of 80,812, 200 of them spares) | r39 | 3.54% |
-| hold buffers | at most 4% of cell area | 1.99% (2,850 buffers, 238.2 um2) | r39 | 1.38% |
-| static drop | at most 2.47% VDD, 1.11% VSS | VDD 2.17%, VSS 0.92% | r39 | VDD 2.17%, VSS 1.17% (missed) |
-| power at the workload | reported against 1.3 | 180.67 mW, leakage 3.10 mW (TT) | r39 | 180.04 mW, 3.09 mW |
-| die and LEF | at most 46,400 um2, LEF equal | 46,351 um2; abstract equal to `views/gfe.lef` | r39 | the same |
-| throughput | at least 22.2 bytes a cycle | 25.83 (bench at 800 ps) | r39 | 25.83 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | r39 | the same |
-| coverage | 90% of lines and branches | 99.6% lines, 97.3% branches | r39 | the same |
-| router violations, DRC, LVS | none | none | r39 | none |
-| standard-cell area | reported | 11,943 um2 (spares 248 um2) | r39 | 11,607 um2 |
-| utilization | reported | 54.1% | r39 | 53.3% |
-| 1.1 and 1.2 | DEFs 85f9bb0d, 08231ca3, SIGNOFF PASS | rebuilt byte for byte (85f9bb0d, 08231ca3) with the new flow, SIGNOFF PASS | r37, r40 | the same |
+| SIGNOFF PASS | all four levels in one `make signoff SIGNOFF_FLAGS=--release` | `gfe_1g25_eco2` 31 passed in the work tree; the four-level release run is still to come | r43 | `gfe` 29, `gfe_eco1` 31, `gfe_1g25` 29 in one release run |
+| frozen | base layers, ports, pins, pin order, outline, power-only layers kept; clock tree but the one new sink; 0 cells added, removed, moved or resized; at most 300 nets rerouted | all kept, the clock tree but `spare_69_sdf_0`; 0, 0, 0, 0 cells; 47 nets | r43 | - |
+| function | `TX_CONTROL.hold` in the model, bench (both simulators), gate simulation, equivalence and the reset check | all passed; five faults of the hold caught | r43 | - |
+| setup at SS, both modes, OCV | met | +20.3 ps (func), +636.2 ps (shift) | r43 | +18.8 ps |
+| hold at SS and FF, both modes | met; every port path at least 3.8 ps at FF in both modes | +8.8 ps at FF; every port path at least 10.2 ps at FF (`odu_data[242]`, shift), `scan_in` 16.9 ps | r43 | +8.8 ps; 10.2 ps |
+| clock window | every sink at most 350 ps; port registers 270 to 350 ps; skew at most 80 ps | every sink 228.2 to 342.0 ps, port registers 324.5 to 334.4 ps, skew 29.1 ps (clk_core, SS) | r43 | 228.2-342.0, 324.3-334.0, 29.4 ps |
+| offsets | within 100 ps of nominal, within 15 ps of the tree | 29 sinks, -20 to -80 ps, within 7.0 ps of the tree | r43 | within 7.0 ps |
+| spares | used spares all listed; unused tied and unloaded; distances reported | 23 used, all in the log; 2,067 tied and unloaded; every cell within 38.6 um of a cluster still complete, tight cells within 112.2 um of one with SLVT gates | r43 | 2.08%, 26.1 um, 11.4 um, all tied |
+| SLVT share, hold buffers | at most 35%, at most 4% | 4.76%, 1.99% | r43 | 4.76%, 1.99% |
+| static drop | at most 2.47% VDD, 1.11% VSS | VDD 2.17%, VSS 0.92% | r43 | VDD 2.17%, VSS 0.92% |
+| power at the workload | reported against 1.4 | 180.64 mW, leakage 3.10 mW (TT) | r43 | 180.67 mW, 3.10 mW |
+| die and LEF | at most 46,400 um2, LEF equal | 46,351 um2; abstract equal to `views/gfe.lef` | r43 | the same |
+| throughput | at least 22.2 bytes a cycle | 25.83 (bench at 800 ps) | r43 | 25.83 |
+| mutants, coverage | sign-off's bars | 30 of 30, 16 of 20; 99.6% lines, 97.3% branches | r43 | the same |
+| cost table | predicted cost beside the measured slack change for each used spare's path | `upcoming_valid` 23.6 ps predicted, 20.2 ps measured; `access_rdata[7]` 34.6 ps, 37.8 ps (router's extraction); on sign-off's extraction 20.1 and 36.8 ps | r41, r43 | formula only |
+| router violations, DRC, LVS | none | none | r41, r43 | none |
+| 1.1, 1.2, 1.4 | DEFs 85f9bb0d, 08231ca3, 33a55248, byte for byte, SIGNOFF PASS | rebuilt byte for byte with the flow of this release; their sign-off in the release run is still to come | r42, r43 | the same |
 
 The clock-tree, cell-share, spare, scan and view figures come from the
 project's own checks (the clock trees on the netlist and parasitics that
@@ -239,10 +291,10 @@ figures of release 1.3 stand in `runs/r36_release.rst`, those of release 1.2 in
   own (the SRAMs and register files are the kit's abstracts), so there is no
   lower level to compare.
 - `faults`: `gfe` and `gfe_1g25` list no fault of their own (the general
-  faults need no entry); `gfe_eco1` lists the two faults of the 1.2 function,
-  and its group runs.
+  faults need no entry); `gfe_eco1` lists the two faults of the 1.2 function
+  and `gfe_1g25_eco2` the five of the transmit hold, and their groups run.
 - `frozen`: `gfe` and `gfe_1g25` are new implementations with nothing
-  frozen; `gfe_eco1`'s frozen table runs.
+  frozen; the frozen tables of `gfe_eco1` and `gfe_1g25_eco2` run.
 - `lock`, in a clone that has no locked files beside it (the release runs):
   nothing to compare with. In the work tree `signoff lock` passes.
 - `record`, in a run with `--record`: the run writes its figures to
@@ -269,9 +321,46 @@ grade at 800 ps with setup, hold, clock window, offsets, SLVT share, hold
 buffers, VDD drop, die and abstract at their targets (r34 to r36); and the
 grade's second base of release 1.4 with spare cells, its VSS drop at 0.92%
 and every port's hold at FF at least 10.2 ps, each target of 1.4 met (r37 to
-r39), with one whole release run in one fresh clone (r40).
+r39), with one whole release run in one fresh clone (r40); and the metal-only
+ECO of release 1.5 with its patches, stage, configuration, frozen table and
+goals, signed off in the work tree with every 1.5 target met (r41, r43), with
+the spare check's failure for an unmapped cell, the floorplan check on final
+layouts and the spare prefix read from the settings (r42).
 
 Open and left out:
+
+- Release 1.5 is not released: the one whole `make signoff
+  SIGNOFF_FLAGS=--release` of all four levels in one fresh clone (about two
+  and a quarter hours) has not been run, so `gfe`, `gfe_eco1` and `gfe_1g25`
+  have not been signed off again with the flow of this commit; their DEFs
+  rebuilt byte for byte (85f9bb0d, 08231ca3, 33a55248).
+- The equivalence of the ECO netlist rests on a resynthesis of the patched
+  RTL that builds its operators as the grade's synthesis recorded them. A
+  plain resynthesis left two popcount registers of the extraction
+  (`count_cmf[1]` and `[2]`) undecided within the proof's budget (run r43).
+  After the synthesis script began to record its choices, the netlists of
+  1.1 and the grade came out byte for byte as before; that of the 1.2
+  resynthesis was not compared with its earlier copy.
+- The costs of the two used spares on sign-off's extraction come from a
+  timing session of our own on sign-off's netlist and parasitics with 5% OCV
+  (`make eco2_paths`), not from sign-off's reports. Two gates are too few to
+  calibrate the table by class.
+- The bench's port checks cannot see a hold that acts one cycle late,
+  because the interface note leaves a start open until one `clk_core` cycle
+  after `reg_ack` rises; the encoder's assertion `hold_starts_nothing`
+  catches that fault in the requests run. A start after the rise of
+  `reg_req` for a write of 0 but before its `clk_core` part would pass the
+  bench. A `TX_CONTROL` write cut by `rst_reg_n` or met by a core reset makes
+  the bench take the hold as unknown, and no case drives either.
+- The model of 1.5 assumes an empty store when a hold starts while the shim
+  requests, and treats a release as a drain; the cases are built to fit. The
+  fault patches were made by editing the patched RTL after the bench was
+  written.
+- The used spare flop joined chain 6, which now has 1,665 flops and inverts
+  from `scan_in[6]` to `scan_out[6]`; the scan check does not compare the
+  polarity that the ECO's log gives.
+- `SPARE_PREFIX` is read from `flow/settings.tcl` by make with a text match,
+  so a prefix set in a grade's overlay would not be seen.
 
 - The spare cells are judged on the final DEF by the project's own check;
   sign-off has no spare group. A tight-class cell that repair replaced is
@@ -282,7 +371,8 @@ Open and left out:
 - The cost of a spare gate by class (specification) is a formula on the
   Liberty tables and the platform's wire RC, with the class setups on the
   router's extraction, which read the worst path 3.9 ps worse than
-  sign-off's; no spare was wired into a path and timed.
+  sign-off's. Release 1.5 wired two spare gates into existing paths, and the
+  table came within 3.5 ps of both (runs r41 and r43).
 - The two moves on the VSS drop (the root chain's spacing and the sink
   buffers' offset) went into one layout, so the share of each was not
   measured (run r38).
@@ -358,10 +448,13 @@ to a scratch folder before a run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: generated cases, model tests, the bench in both simulators, sign-off's lock, design, bench, coverage and mutant groups, the flow to the placed design with its checks and bad cases, equivalence, the early sign-off run, the reset and scan checks and the back-end checks' bad inputs, and the ECO's patched cases, model tests and bench with sign-off's lock, design and bench groups of `gfe_eco1`, and the same groups of `gfe_1g25` |
-| `make signoff` | from a clean checkout: synthesis, every layout stage, the hand-off views and their check, `signoff run signoff/gfe.toml`, and the own checks of clock trees, cell share, scan and reset; then the same for the ECO (`signoff/gfe_eco1.toml`) and for the 1.25 GHz grade (`signoff/gfe_1g25.toml`, with its spare check and the floorplan and scan check of its final layout), with one verdict line a step; `SIGNOFF_FLAGS=--release` passes the release bars to every sign-off run |
+| `make ci` | the test command: generated cases, model tests, the bench in both simulators, sign-off's lock, design, bench, coverage and mutant groups, the flow to the placed design with its checks and bad cases, equivalence, the early sign-off run, the reset and scan checks and the back-end checks' bad inputs, and the ECO's patched cases, model tests and bench with sign-off's lock, design and bench groups of `gfe_eco1`, the same groups of `gfe_1g25`, and the patched cases, model tests, bench and the same groups of release 1.5 (`gfe_1g25_eco2`) |
+| `make signoff` | from a clean checkout: synthesis, every layout stage, the hand-off views and their check, `signoff run signoff/gfe.toml`, and the own checks of clock trees, cell share, scan and reset; then the same for the ECO (`signoff/gfe_eco1.toml`) for the 1.25 GHz grade (`signoff/gfe_1g25.toml`, with its spare check and the floorplan and scan check of its final layout), and for the metal-only ECO of release 1.5 (`signoff/gfe_1g25_eco2.toml`, with the ECO forms of the spare, floorplan and scan checks), with one verdict line a step; `SIGNOFF_FLAGS=--release` passes the release bars to every sign-off run |
 | `make g25_synth`, `make g25_finish`, `make g25_gds`, `make g25_TARGET` | the 1.25 GHz grade's synthesis, layout (with its spare cells) and GDS in `build/gfe_1g25`, and any other target of the 1.1 flow for the grade (`g25_check_spares`, `g25_setup_classes`, `g25_setup_classes_final`, `g25_macro_windows`, `g25_hold_classes`) |
 | `make spare_cost` | what one spare gate adds to a path at SS by its distance, LVT and SLVT (the specification's table) |
+| `make eco2_src`, `make eco2_synth`, `make eco2`, `make eco2_gds` | release 1.5: the patched sources under `build/gfe_1g25_eco2/src`, their synthesis with the grade's operator choices, the metal-only ECO stage on the grade's final database, and its GDS |
+| `make eco2_bench`, `make eco2_ci`, `make eco2_paths` | the patched bench of 1.5 in both simulators; with its cases, model tests and its level's quick sign-off groups; the setup through each gate put into an existing path, on sign-off's extraction of 1.4 and 1.5 |
+| `make signoff_eco2_views`, `make eco2_views`, `make eco2_picture` | the hand-off of release 1.5 in `build/gfe_1g25_eco2/handoff`, its models copied into `views/gfe_1g25_eco2/`, and its layout picture |
 | `make signoff_g25_views`, `make g25_views`, `make g25_picture` | the grade's hand-off in `build/gfe_1g25/handoff`, its models copied into `views/gfe_1g25/`, and its layout picture |
 | `make eco1_src`, `make eco1_synth`, `make eco1`, `make eco1_gds` | the patched sources under `build/gfe_eco1/src`, their synthesis, the ECO stage on the 1.1 final database, and its GDS |
 | `make eco1_bench`, `make eco1_ci` | the patched bench in both simulators; with the ECO's cases and model tests and its level's quick sign-off groups |
@@ -375,7 +468,7 @@ to a scratch folder before a run.
 | `make scan-check SCAN_DEF=build/gfe/6_final.def` | the scan shift through every chain of the final netlist (`SCAN_ECO_LOG=LOG` after a metal-only ECO, so that the spare flops which the log lists as used may be in a chain) |
 
 Documents: `doc/specification.rst` (the plan, sizes and margins, RTL freeze,
-the ECO, the 1.25 GHz grade),
+the ECO, the 1.25 GHz grade, the transmit hold),
 `doc/interface.rst` (ports, registers, protocols, resets, port timing),
 `doc/integration.rst` (notes for the top level), `doc/design_review.rst`
 (review findings and what covers them). Runs and their records are in
