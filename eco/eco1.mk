@@ -14,18 +14,26 @@ ECO1_SOURCES = design.json $(RTL) $(wildcard tb/*.sv model/*.py tests/cases/*.he
 $(ECO1)/stamps/src: FORCE
 	$(call stamp,$(ECO1_SOURCES) $(wildcard $(ECO1_PATCHES)) eco/eco1.mk,)
 
-$(ECO1)/design.json: $(ECO1)/stamps/src
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp --parents $(ECO1_SOURCES) $(ECO1_SRC)/
-	for patch in $(wildcard $(ECO1_PATCHES)); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
+# A patched copy of sources $(1) with patches $(2) in folder $(3), and its design description $(4), which
+# names the copied files from the project's root; a period $(5) in ps, if given, is clk_core's.
+define patched_copy
+	rm -rf $(3)
+	mkdir -p $(3)
+	cp --parents $(1) $(3)/
+	for patch in $(2); do patch -p1 -s -d $(3) < $$patch || exit 1; done
 	python3 -c 'import json, sys; \
 	  design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
 	  design["files"] = [prefix + name for name in design["files"]]; \
 	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
 	  design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]; \
 	  design["model"] = prefix + design["model"]; \
-	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO1_SRC)/design.json $(ECO1_SRC) $@
+	  clocks = [c for c in design["clocks"] if c["port"] == "clk_core" and len(sys.argv) > 4]; \
+	  [c.update(period_ns=float(sys.argv[4]) / 1000, target_ns=float(sys.argv[4]) / 1000) for c in clocks]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(3)/design.json $(3) $(4) $(5)
+endef
+
+$(ECO1)/design.json: $(ECO1)/stamps/src
+	$(call patched_copy,$(ECO1_SOURCES),$(wildcard $(ECO1_PATCHES)),$(ECO1_SRC),$@)
 
 eco1_src: $(ECO1)/design.json
 
@@ -60,7 +68,7 @@ eco1_synth: $(ECO1)/synth/gfe.v
 ECO1_REPORTS = $(ECO1)/reports
 
 $(ECO1)/stamps/eco: FORCE $(BUILD)/6_final.odb
-	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BACKEND_COMMON) eco/eco1/eco.tcl,$(BACKEND_SETTINGS))
+	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BACKEND_COMMON) eco/eco1/eco.tcl eco/eco_steps.tcl,$(BACKEND_SETTINGS))
 
 $(ECO1)/7_eco.odb: $(ECO1)/stamps/eco | $(SS_LIBS) $(FAST_CELL_LIBS)
 	@mkdir -p $(ECO1_REPORTS)

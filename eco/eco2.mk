@@ -19,19 +19,7 @@ $(ECO2)/stamps/src: FORCE
 	$(call stamp,$(ECO2_SOURCES) $(wildcard $(ECO2_PATCHES)) eco/eco2.mk,$(ECO2_PERIOD))
 
 $(ECO2)/design.json: $(ECO2)/stamps/src
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)
-	cp --parents $(ECO2_SOURCES) $(ECO2_SRC)/
-	for patch in $(wildcard $(ECO2_PATCHES)); do patch -p1 -s -d $(ECO2_SRC) < $$patch || exit 1; done
-	python3 -c 'import json, sys; \
-	  design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
-	  design["files"] = [prefix + name for name in design["files"]]; \
-	  design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
-	  design["bench"]["data"] = [prefix + name for name in design["bench"]["data"]]; \
-	  design["model"] = prefix + design["model"]; \
-	  clock = [c for c in design["clocks"] if c["port"] == "clk_core"][0]; \
-	  clock["period_ns"] = clock["target_ns"] = float(sys.argv[4]) / 1000; \
-	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO2_SRC)/design.json $(ECO2_SRC) $@ $(ECO2_PERIOD)
+	$(call patched_copy,$(ECO2_SOURCES),$(wildcard $(ECO2_PATCHES)),$(ECO2_SRC),$@,$(ECO2_PERIOD))
 
 eco2_src: $(ECO2)/design.json
 
@@ -70,7 +58,7 @@ ECO2_REPORTS = $(ECO2)/reports
 $(ECO2)/stamps/eco: FORCE $(BUILD)/6_final.odb
 	@test "$(BUILD)" = "$(G25)" || { echo "eco2: the ECO stage runs on the grade's database; use make eco2"; exit 1; }
 	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BACKEND_COMMON) flow/path_class.tcl \
-	  $(call grade_files,global_place eco) eco/eco2/eco.tcl,$(BACKEND_SETTINGS))
+	  $(call grade_files,global_place eco) eco/eco2/eco.tcl eco/eco_steps.tcl,$(BACKEND_SETTINGS))
 
 $(ECO2)/7_eco.odb: $(ECO2)/stamps/eco | $(SS_LIBS) $(FAST_CELL_LIBS)
 	@mkdir -p $(ECO2_REPORTS)

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/backend.tcl
+source eco/eco_steps.tcl
 
 # START DATABASE
 # The 1.1 final database and its extraction, from the unchanged flow. Everything new goes to ECO_OUT.
@@ -13,14 +14,6 @@ set db [ord::get_db]
 
 # The start state, for the counts at the end: place and master of every cell but fill, and a summary of
 # every net's wiring.
-proc wiring_of {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return ""
-  }
-  set box [$wire getBBox]
-  return [list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
 set start_cells {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -74,26 +67,7 @@ set read_value [[$read_flop findITerm D] getNet]
 
 # The core reset leaves its synchronizer inverted (QN of the second stage is the reset itself) and
 # spreads through a buffer tree. Every net of the tree is listed with its polarity.
-set reset_nets [list [complement_of u_rst_core.u_sync.q] 1]
-set reset_tree {}
-while {[llength $reset_nets] > 0} {
-  set reset_nets [lassign $reset_nets net polarity]
-  dict set reset_tree $net $polarity
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {![string match BUF* $master] && ![string match INV* $master]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL"} {
-      lappend reset_nets $output [expr {[string match INV* $master] ? !$polarity : $polarity}]
-    }
-  }
-}
+set reset_tree [buffer_tree [complement_of u_rst_core.u_sync.q]]
 
 # PLACES
 # The database is filled, so a new cell goes where a run of fill is wide enough, nearest its target.
@@ -307,33 +281,7 @@ puts [format "eco: clock from leaf %s, driver %.1f um away" [$leaf getName] [um 
 
 # SCAN
 # The flop goes into its leaf's chain, between the two flops of that leaf whose hop it lengthens least.
-set scan_masters [dict values $scan_flop_map]
-set best ""
-foreach iterm [$leaf getITerms] {
-  set next_flop [$iterm getInst]
-  if {$next_flop eq $flop || [[$next_flop getMaster] getName] ni $scan_masters} {
-    continue
-  }
-  set hop [[$next_flop findITerm SI] getNet]
-  set driver [driver_of $hop]
-  if {$driver eq "" || [string match *BTerm* $driver]} {
-    continue
-  }
-  set previous [$driver getInst]
-  if {[[$previous getMaster] getName] ni $scan_masters || [[[$previous findITerm CLK] getNet] getName] ne [$leaf getName]} {
-    continue
-  }
-  lassign [center $previous] px py
-  lassign [center $next_flop] nx ny
-  set added [expr {abs($px - $flop_x) + abs($py - $flop_y) + abs($nx - $flop_x) + abs($ny - $flop_y) - abs($px - $nx) - abs($py - $ny)}]
-  if {$best eq "" || $added < [lindex $best 0]} {
-    set best [list $added $previous $next_flop $hop]
-  }
-}
-if {$best eq ""} {
-  error "eco: no hop between two flops of leaf [$leaf getName]"
-}
-lassign $best added previous next_flop hop
+lassign [best_hop $leaf $flop] added previous next_flop hop
 set scan_enable [[$next_flop findITerm SE] getNet]
 [$next_flop findITerm SI] disconnect
 [$next_flop findITerm SI] connect $lost_n
@@ -343,47 +291,7 @@ lappend touched_nets $hop $scan_enable
 puts "eco: scan from [$previous getName] through the new flop to [$next_flop getName], [format %.1f [um $added]] um longer"
 
 # CHAINS
-# Every chain is walked back from its scan output and its length logged as the stitch logs it, with
-# the inversion from input to output, which one more flop flips.
-set chain_count 0
-while {[$block findBTerm "scan_out\[$chain_count\]"] ne "NULL"} {
-  incr chain_count
-}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set flops 0
-  set inversions 0
-  while {1} {
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      error "eco: chain $chain is broken at [$net getName]"
-    }
-    if {[string match *BTerm* $driver]} {
-      break
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {$master in $scan_masters} {
-      incr flops
-      incr inversions
-      set net [[$inst findITerm SI] getNet]
-    } elseif {[string match BUF* $master] || [string match INV* $master]} {
-      if {[string match INV* $master]} {
-        incr inversions
-      }
-      set net [[$inst findITerm A] getNet]
-    } else {
-      error "eco: chain $chain passes through [$inst getName] ($master)"
-    }
-    if {$net eq "NULL"} {
-      error "eco: chain $chain has an open scan input at [$inst getName]"
-    }
-  }
-  if {[$driver getName] ne "scan_in\[$chain\]"} {
-    error "eco: chain $chain starts at [$driver getName]"
-  }
-  puts "scan: chain $chain has $flops flops, [expr {$inversions % 2 ? {inverted} : {not inverted}}] end to end"
-}
+log_chains
 
 # FILL, SUPPLIES AND PLACEMENT
 filler_placement -prefix ECO1_FILLER_ $fill_cells
@@ -392,33 +300,9 @@ check_placement
 check_supplies
 
 # ROUTING
-# Only the new nets and the nets that the edit touched are routed. The two that lost a pin (the old
-# read value and the scan hop) lose their wires, which still end on that pin; the others keep theirs and
-# the router joins the new pins to them.
-foreach net [list $read_value $hop] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $reports/7_eco_drc.rpt -bottom_routing_layer $min_signal_layer \
-  -top_routing_layer $max_signal_layer -verbose 1
-set violations 0
-if {[file exists $reports/7_eco_drc.rpt]} {
-  set drc [open $reports/7_eco_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $drc]]
-  close $drc
-}
-puts "eco: $violations router violations"
-
-# ROUTING CHECKS
-# As the finish stage runs them. A router violation or a wiring fault stops the stage before anything is
-# written. The kit has no antenna rules, as the finish stage checks, so no antenna check runs.
-set opens [check_wiring]
-puts "eco: $opens wiring faults"
-if {$violations != 0 || $opens != 0} {
-  error "eco: $violations router violations and $opens wiring faults"
-}
+# Only the new nets and the nets that the edit touched are routed. The two that lost a pin are the old
+# read value and the scan hop.
+route_edits [list $read_value $hop]
 
 # COUNTS
 # Against the start state, fill apart, as the specification's goals count.

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/backend.tcl
+source eco/eco_steps.tcl
 source flow/path_class.tcl
 
 # START DATABASE
@@ -14,14 +15,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # The start state, fill included, for the counts at the end.
-proc wiring_of {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return ""
-  }
-  set box [$wire getBBox]
-  return [list [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
 
 set start_cells {}
 foreach inst [$block getInsts] {
@@ -602,26 +595,10 @@ set choice_n [spare_gate aoi22 $unit.tx_hold_choice_n [list A1 $far_load A2 $far
 
 # The core reset leaves its synchronizer inverted (QN of the second stage is the reset itself) and
 # spreads through a buffer tree. The flop takes the nearest net of the tree that carries it true.
-set reset_nets [list [complement_of u_rst_core.u_sync.q] 1]
 set reset_high {}
-while {[llength $reset_nets] > 0} {
-  set reset_nets [lassign $reset_nets net polarity]
+dict for {net polarity} [buffer_tree [complement_of u_rst_core.u_sync.q]] {
   if {$polarity} {
     lappend reset_high $net
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {![string match BUF* $master] && ![string match INV* $master]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL"} {
-      lappend reset_nets $output [expr {[string match INV* $master] ? !$polarity : $polarity}]
-    }
   }
 }
 lassign [nearest_net $reset_high $flop_x $flop_y] reset_distance reset
@@ -631,33 +608,7 @@ connect_pins $flop [list D $next]
 
 # SCAN
 # The flop goes into its leaf's chain, between the two flops of that leaf whose hop it lengthens least.
-set scan_masters [dict values $scan_flop_map]
-set best ""
-foreach iterm [$leaf getITerms] {
-  set next_flop [$iterm getInst]
-  if {$next_flop eq $flop || [[$next_flop getMaster] getName] ni $scan_masters || [spare_cell $next_flop]} {
-    continue
-  }
-  set hop [[$next_flop findITerm SI] getNet]
-  set driver [driver_of $hop]
-  if {$driver eq "" || [string match *BTerm* $driver]} {
-    continue
-  }
-  set previous [$driver getInst]
-  if {[[$previous getMaster] getName] ni $scan_masters || [[[$previous findITerm CLK] getNet] getName] ne [$leaf getName]} {
-    continue
-  }
-  lassign [center $previous] px py
-  lassign [center $next_flop] nx ny
-  set added [expr {abs($px - $flop_x) + abs($py - $flop_y) + abs($nx - $flop_x) + abs($ny - $flop_y) - abs($px - $nx) - abs($py - $ny)}]
-  if {$best eq "" || $added < [lindex $best 0]} {
-    set best [list $added $previous $next_flop $hop]
-  }
-}
-if {$best eq ""} {
-  error "eco: no hop between two flops of leaf [$leaf getName]"
-}
-lassign $best added previous next_flop hop
+lassign [best_hop $leaf $flop] added previous next_flop hop
 set scan_enable [[$next_flop findITerm SE] getNet]
 [$next_flop findITerm SI] disconnect
 note_changed $hop
@@ -667,47 +618,7 @@ connect_pins $flop [list SI $hop SE $scan_enable]
 puts "eco: scan from [$previous getName] through [$flop getName] to [$next_flop getName], [format %.1f [um $added]] um longer"
 
 # CHAINS
-# Every chain is walked back from its scan output and its length logged as the stitch logs it, with
-# the inversion from input to output, which one more flop flips.
-set chain_count 0
-while {[$block findBTerm "scan_out\[$chain_count\]"] ne "NULL"} {
-  incr chain_count
-}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set flops 0
-  set inversions 0
-  while {1} {
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      error "eco: chain $chain is broken at [$net getName]"
-    }
-    if {[string match *BTerm* $driver]} {
-      break
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {$master in $scan_masters} {
-      incr flops
-      incr inversions
-      set net [[$inst findITerm SI] getNet]
-    } elseif {[string match BUF* $master] || [string match INV* $master]} {
-      if {[string match INV* $master]} {
-        incr inversions
-      }
-      set net [[$inst findITerm A] getNet]
-    } else {
-      error "eco: chain $chain passes through [$inst getName] ($master)"
-    }
-    if {$net eq "NULL"} {
-      error "eco: chain $chain has an open scan input at [$inst getName]"
-    }
-  }
-  if {[$driver getName] ne "scan_in\[$chain\]"} {
-    error "eco: chain $chain starts at [$driver getName]"
-  }
-  puts "scan: chain $chain has $flops flops, [expr {$inversions % 2 ? {inverted} : {not inverted}}] end to end"
-}
+log_chains
 
 # EDIT CHECK
 # A new net joins only used spares and the three base cells that moved to one: the old driver of the
@@ -732,31 +643,8 @@ check_placement
 check_supplies
 
 # ROUTING
-# Only the new nets and the nets that the edit touched are routed. A net that lost a pin loses its
-# wires, which still end on that pin; the others keep theirs and the router joins the new pins to them.
-foreach net $stripped_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $reports/7_eco_drc.rpt -bottom_routing_layer $min_signal_layer \
-  -top_routing_layer $max_signal_layer -verbose 1
-set violations 0
-if {[file exists $reports/7_eco_drc.rpt]} {
-  set drc [open $reports/7_eco_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $drc]]
-  close $drc
-}
-puts "eco: $violations router violations"
-
-# ROUTING CHECKS
-# As the finish stage runs them. The kit has no antenna rules, so no antenna check runs.
-set opens [check_wiring]
-puts "eco: $opens wiring faults"
-if {$violations != 0 || $opens != 0} {
-  error "eco: $violations router violations and $opens wiring faults"
-}
+# Only the new nets and the nets that the edit touched are routed.
+route_edits $stripped_nets
 
 # COUNTS
 # Against the start state, fill included, as the frozen table counts.
