@@ -41,12 +41,16 @@ if {[dict size $spare_pool] == 0} {
 }
 set used_spares {}
 
-# The nearest unused spare of a kind to a point. The log line names the spare and the signal it carries.
-proc take_spare {kind x y signal} {
+# The nearest unused spare of a kind to a point, among those within reach of a place where reach is
+# given, or "" if none is.
+proc nearest_spare {kind x y {from {}} {reach 0}} {
   set best ""
   foreach entry [dict get $::spare_pool $kind] {
     lassign $entry inst cluster sx sy
     if {[dict exists $::used_spares [$inst getName]]} {
+      continue
+    }
+    if {$from ne "" && abs($sx - [lindex $from 0]) + abs($sy - [lindex $from 1]) > $reach} {
       continue
     }
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
@@ -54,13 +58,22 @@ proc take_spare {kind x y signal} {
       set best [list $distance $inst]
     }
   }
-  if {$best eq ""} {
-    error "eco: no unused spare $kind left for $signal"
-  }
-  set inst [lindex $best 1]
+  return [lindex $best 1]
+}
+
+# A spare taken for a signal. The log line names the spare and the signal it carries.
+proc use_spare {inst signal} {
   dict set ::used_spares [$inst getName] $signal
   puts "spare: used [$inst getName] $signal"
   return $inst
+}
+
+proc take_spare {kind x y signal} {
+  set inst [nearest_spare $kind $x $y]
+  if {$inst eq ""} {
+    error "eco: no unused spare $kind left for $signal"
+  }
+  return [use_spare $inst $signal]
 }
 
 # The spare's pins leave the cluster's ties for the nets given. Every net whose pins change is routed
@@ -469,6 +482,10 @@ proc kind_for {kind net} {
 # end as that allows. With invert set, the first hop is an inverter.
 set hop_limit 60.0
 
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
 proc cross {net target signal {invert 0}} {
   lassign [position_of $net] x y
   lassign $target tx ty
@@ -476,28 +493,13 @@ proc cross {net target signal {invert 0}} {
   set hop 0
   while {abs($tx - $x) + abs($ty - $y) > $limit || ($invert && $hop == 0)} {
     set kind [expr {$invert && $hop == 0 ? "inv" : "buf"}]
-    set best ""
-    foreach entry [dict get $::spare_pool $kind] {
-      lassign $entry inst cluster sx sy
-      if {[dict exists $::used_spares [$inst getName]]} {
-        continue
-      }
-      set reach [expr {abs($sx - $x) + abs($sy - $y)}]
-      set left [expr {abs($tx - $sx) + abs($ty - $sy)}]
-      if {$reach > $limit || $left >= abs($tx - $x) + abs($ty - $y)} {
-        continue
-      }
-      if {$best eq "" || $left < [lindex $best 0]} {
-        set best [list $left $inst $sx $sy]
-      }
-    }
-    if {$best eq ""} {
+    set inst [nearest_spare $kind $tx $ty [list $x $y] $limit]
+    if {$inst eq "" || [manhattan [center $inst] $target] >= [manhattan [list $x $y] $target]} {
       error "eco: no spare $kind within $::hop_limit um of ([um $x], [um $y]) toward ([um $tx], [um $ty]) for $signal"
     }
-    lassign $best left inst x y
+    lassign [center $inst] x y
     set name ${signal}_hop[incr hop]
-    dict set ::used_spares [$inst getName] $name
-    puts "spare: used [$inst getName] $name"
+    use_spare $inst $name
     set output [new_net $name]
     connect_pins $inst [list A $net Y $output]
     set net $output
