@@ -26,8 +26,10 @@ byte with the flow of this commit. The one whole `make signoff
 SIGNOFF_FLAGS=--release` of all four levels in one fresh clone, which
 releases 1.5, has not been run; it takes about two and a quarter hours and
 is to start at the head of a session with nothing beside it. Until then the
-last release is 1.4 (commit 4c6e7ab). CI passed at d4ea02b (643 s, fresh
-clone, empty HOME); later commits change documents and records only. The repository holds no release tags;
+last release is 1.4 (commit 4c6e7ab). After r43 the two ECO stages were
+given shared steps (commits 1ed5aeb and 6059e18); both ran again with their
+DEFs byte for byte (08231ca3, a5782994), their logs and the models of 1.2 and
+1.5 unchanged. CI passed at 6059e18 (673 s, fresh clone, empty HOME). The repository holds no release tags;
 each release is named by its commit.
 
 ## Release 1.5 (candidate)
