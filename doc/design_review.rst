@@ -376,7 +376,8 @@ it was released. No requirement was eased.
      - About two hours on eight threads, in one fresh clone with nothing
        beside it.
      - the release run's record with its duration and each sign-off's peak
-       memory (run r40)
+       memory (run r40: three levels, 104 min; run r44: four levels,
+       153 min, over the plan's 135 min, cause not known)
    * - B5
      - The spare check would fail the metal-only ECO that the spares are for:
        a used spare has connected inputs and a loaded output, and the cells

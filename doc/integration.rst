@@ -295,13 +295,16 @@ the cells, their places, the fill, the pins, the outline and the supply
 layers M8 and M9 are those of 1.4. The abstract stays ``views/gfe.lef``, and
 the block drops into the slot of 1.4 with new masks for M1 to M7 and their
 vias only. Only 1.5 has the register; in 1.1 to 1.4 address 0x003 reads 0.
+Release 1.5 is commit 6367889, released by one whole release run of all
+four levels in one fresh clone (run r44).
 
 Views by release 1.5:
 
 =========================  =================  ==========================================
 release                    abstract           timing models
 =========================  =================  ==========================================
-1.5 (``gfe_1g25_eco2``)    ``views/gfe.lef``  ``views/gfe_1g25_eco2/gfe_*.lib``
+1.5 (``gfe_1g25_eco2``)    ``views/gfe.lef``  ``views/gfe_1g25_eco2/gfe_*.lib`` at commit
+                                              6367889
 =========================  =================  ==========================================
 
 ``make signoff_eco2_views`` writes the hand-off of 1.5 into

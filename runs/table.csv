@@ -62,3 +62,4 @@ r40,4c6e7ab,sign-off,18.8,0.0,8.8,,0,11943.1,0.541,80812,"release 1.4: one make 
 r41,1d88857,ECO (router),14.9,0.0,10.7,,0,11943.1,,80812,"release 1.5 metal-only ECO on the 1.4 final database: 23 spares in 11 clusters, 23 new nets, 47 nets rerouted, no cell added/removed/moved/resized (fill included), 0 router violations; new paths at least 87.3 ps setup and 19.9 ps hold at FF; DEF a5782994"
 r42,34968f7,checks,,,,,,,,,"spare check, floorplan check and spare prefix mended with no layout change: the grade rebuilt from global placement and 1.1 from global placement, DEFs 85f9bb0d 08231ca3 33a55248 byte for byte; 4 tight cells removed by repair now judged by the cells that carry them (remap logs), farthest tight cell 11.4 um; floorplan and scan check on the grade final DEF 1469 passed (utilization 0.535 without spares and fill); see r41_spare_checks.rst"
 r43,7871cdd,sign-off,20.3,0.0,8.8,,0,11943.1,,80812,"release 1.5 (gfe_1g25_eco2): signoff --record SIGNOFF PASS (31 passed; frozen and goals kept, 47 nets rerouted, equivalence proved with the operator choices of the grade's synthesis); the first run at ee807c4 failed equiv on 2 undecided popcount registers"
+r44,6367889,sign-off,20.3,0.0,8.8,,0,11943.1,,80812,"release 1.5: one make signoff SIGNOFF_FLAGS=--release in one fresh clone, first job of its session, nothing beside it, 152 min 42 s; SIGNOFF PASS gfe (29), gfe_eco1 (31), gfe_1g25 (29), gfe_1g25_eco2 (31); all 32 steps passed; DEFs 85f9bb0d 08231ca3 33a55248 a5782994 byte for byte; peak memory 26.5 GB; see r44_release.rst"

@@ -16,25 +16,27 @@ by the south pins to the encoder at the east edge. That of the grade's
 second base with all 70 spare clusters marked is `runs/gfe_1g25_final.png`,
 and that of releases 1.1 and 1.2 is `runs/gfe_final.png`.
 
-**Status: release 1.5 built and signed off in the work tree; its release run
-is still to come.** Release 1.5 adds `TX_CONTROL.hold`, which stops frames
-from starting at the shim port, to the 1.25 GHz grade as a metal-only ECO on
-the 1.4 final database (`gfe_1g25_eco2`). Its sign-off ended in SIGNOFF PASS
-with 31 checks passed (run r43, at commit 7871cdd), and every target of 1.5
-in the table below is met. The 1.1, 1.2 and 1.4 layouts rebuilt byte for
-byte with the flow of this commit. The one whole `make signoff
-SIGNOFF_FLAGS=--release` of all four levels in one fresh clone, which
-releases 1.5, has not been run; it takes about two and a quarter hours and
-is to start at the head of a session with nothing beside it. Until then the
-last release is 1.4 (commit 4c6e7ab). After r43 the two ECO stages were
-given shared steps (commits 1ed5aeb and 6059e18); both ran again with their
-DEFs byte for byte (08231ca3, a5782994), their logs and the models of 1.2 and
-1.5 unchanged. CI passed at 6059e18 (673 s, fresh clone, empty HOME). The repository holds no release tags;
-each release is named by its commit.
+**Status: release 1.5 is released; nothing of it is open but the listed
+weaknesses.** Release 1.5 adds `TX_CONTROL.hold`, which stops frames from
+starting at the shim port, to the 1.25 GHz grade as a metal-only ECO on the
+1.4 final database (`gfe_1g25_eco2`). Release 1.5 is commit 6367889,
+released by run r44: one whole `make signoff SIGNOFF_FLAGS=--release` in
+one fresh clone, the first job of its session with nothing beside it, which
+rebuilt all four layouts byte for byte (DEFs 85f9bb0d, 08231ca3, 33a55248,
+a5782994) and ended in SIGNOFF PASS for `gfe` (29 passed), `gfe_eco1` (31),
+`gfe_1g25` (29) and `gfe_1g25_eco2` (31), with all 32 steps passed, in
+152 min 42 s and at most 26.5 GB. Every target of 1.5 in the table below is
+met; the figures come from sign-off runs r43 and r44 at commits 7871cdd and
+6367889 (equal, as sign-off's record group compared them) and the ECO stage
+of run r41. The commits after 6367889 change documents and records only.
+CI passed at 6059e18 (673 s, fresh clone, empty HOME). The repository
+holds no release tags; each release is named by its commit.
 
-## Release 1.5 (candidate)
+## Release 1.5
 
-Release 1.5 is the change that the spares of 1.4 are for: the transmit hold
+Release 1.5 is commit 6367889, released by run r44 (one whole `make
+signoff SIGNOFF_FLAGS=--release` in one fresh clone, 153 min, four levels).
+It is the change that the spares of 1.4 are for: the transmit hold
 in `TX_CONTROL` (address 0x003, bit 7), made with spare cells and wires
 alone on the grade's 1.4 final database. No cell is added, removed, moved or
 resized, the fill is unchanged, and only M1 to M7 and their vias change. The
@@ -78,7 +80,9 @@ requests meet, Resets) give the function and its rules.
   layout settings (runs r42 and r43).
 
 The records are `runs/r41_eco2.rst` (the ECO stage on the router's
-extraction), `r42_spare_checks.rst` and `r43_eco2_signoff.rst`.
+extraction), `r42_spare_checks.rst`, `r43_eco2_signoff.rst` and
+`r44_release.rst` (the release run, with each sign-off's duration and peak
+memory).
 
 ## Release 1.4
 
@@ -256,12 +260,13 @@ belong to which release.
 
 Targets of release 1.5, the metal-only ECO `gfe_1g25_eco2`, beside the
 figures of release 1.4 (the grade's second base, runs r39 and r40). The 1.5
-figures come from its sign-off in the work tree (run r43) and the ECO stage
-(run r41); its release run is still to come.
+figures come from its sign-off in the work tree (run r43 at 7871cdd), the
+release run (run r44 at 6367889, whose sign-off figures equal r43's) and the
+ECO stage (run r41).
 
 | target | required | measured, 1.5 (`gfe_1g25_eco2`) | run | 1.4 (`gfe_1g25`, r39, r40) |
 |---|---|---|---|---|
-| SIGNOFF PASS | all four levels in one `make signoff SIGNOFF_FLAGS=--release` | `gfe_1g25_eco2` 31 passed in the work tree; the four-level release run is still to come | r43 | `gfe` 29, `gfe_eco1` 31, `gfe_1g25` 29 in one release run |
+| SIGNOFF PASS | all four levels in one `make signoff SIGNOFF_FLAGS=--release` | `gfe` 29, `gfe_eco1` 31, `gfe_1g25` 29, `gfe_1g25_eco2` 31 passed in one release run; all 32 steps passed; 152 min 42 s, peak 26.5 GB | r44 | `gfe` 29, `gfe_eco1` 31, `gfe_1g25` 29 in one release run |
 | frozen | base layers, ports, pins, pin order, outline, power-only layers kept; clock tree but the one new sink; 0 cells added, removed, moved or resized; at most 300 nets rerouted | all kept, the clock tree but `spare_69_sdf_0`; 0, 0, 0, 0 cells; 47 nets | r43 | - |
 | function | `TX_CONTROL.hold` in the model, bench (both simulators), gate simulation, equivalence and the reset check | all passed; five faults of the hold caught | r43 | - |
 | setup at SS, both modes, OCV | met | +20.3 ps (func), +636.2 ps (shift) | r43 | +18.8 ps |
@@ -277,7 +282,7 @@ figures come from its sign-off in the work tree (run r43) and the ECO stage
 | mutants, coverage | sign-off's bars | 30 of 30, 16 of 20; 99.6% lines, 97.3% branches | r43 | the same |
 | cost table | predicted cost beside the measured slack change for each used spare's path | `upcoming_valid` 23.6 ps predicted, 20.2 ps measured; `access_rdata[7]` 34.6 ps, 37.8 ps (router's extraction); on sign-off's extraction 20.1 and 36.8 ps | r41, r43 | formula only |
 | router violations, DRC, LVS | none | none | r41, r43 | none |
-| 1.1, 1.2, 1.4 | DEFs 85f9bb0d, 08231ca3, 33a55248, byte for byte, SIGNOFF PASS | rebuilt byte for byte with the flow of this release; their sign-off in the release run is still to come | r42, r43 | the same |
+| 1.1, 1.2, 1.4 | DEFs 85f9bb0d, 08231ca3, 33a55248, byte for byte, SIGNOFF PASS | byte for byte in one fresh clone, each SIGNOFF PASS with its recorded figures | r44 | the same |
 
 The clock-tree, cell-share, spare, scan and view figures come from the
 project's own checks (the clock trees on the netlist and parasitics that
@@ -326,17 +331,18 @@ grade's second base of release 1.4 with spare cells, its VSS drop at 0.92%
 and every port's hold at FF at least 10.2 ps, each target of 1.4 met (r37 to
 r39), with one whole release run in one fresh clone (r40); and the metal-only
 ECO of release 1.5 with its patches, stage, configuration, frozen table and
-goals, signed off in the work tree with every 1.5 target met (r41, r43), with
-the spare check's failure for an unmapped cell, the floorplan check on final
-layouts and the spare prefix read from the settings (r42).
+goals, with every 1.5 target met (r41, r43), the spare check's failure for
+an unmapped cell, the floorplan check on final layouts and the spare prefix
+read from the settings (r42), and one whole release run of all four levels
+in one fresh clone (r44).
 
 Open and left out:
 
-- Release 1.5 is not released: the one whole `make signoff
-  SIGNOFF_FLAGS=--release` of all four levels in one fresh clone (about two
-  and a quarter hours) has not been run, so `gfe`, `gfe_eco1` and `gfe_1g25`
-  have not been signed off again with the flow of this commit; their DEFs
-  rebuilt byte for byte (85f9bb0d, 08231ca3, 33a55248).
+- The release run of 1.5 took 152 min 42 s against the plan's two and a
+  quarter hours. The three levels that r40 also ran took 123 min against
+  104 min there, each long step 4 to 39% longer, with no other job on the
+  machine; the host's load was not recorded, so the cause is not known
+  (run r44).
 - The equivalence of the ECO netlist rests on a resynthesis of the patched
   RTL that builds its operators as the grade's synthesis recorded them. A
   plain resynthesis left two popcount registers of the extraction
