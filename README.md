@@ -29,7 +29,7 @@ a5782994) and ended in SIGNOFF PASS for `gfe` (29 passed), `gfe_eco1` (31),
 met; the figures come from sign-off runs r43 and r44 at commits 7871cdd and
 6367889 (equal, as sign-off's record group compared them) and the ECO stage
 of run r41. The commits after 6367889 change documents and records only.
-CI passed at 6059e18 (673 s, fresh clone, empty HOME). The repository
+CI passed at a7f7511 (503 s, fresh clone, empty HOME). The repository
 holds no release tags; each release is named by its commit.
 
 ## Release 1.5
