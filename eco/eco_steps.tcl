@@ -1,5 +1,94 @@
 # Steps that the ECO stages share.
 
+# START STATE
+# Master, place and orientation of every cell but those of the masters given.
+proc cell_states {skip} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $skip} {
+      dict set states [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $states
+}
+
+# A summary of every signal net's wiring.
+proc net_wirings {} {
+  set wirings {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set wirings [$net getName] [wiring_of $net]
+    }
+  }
+  return $wirings
+}
+
+# REGISTERS
+# Synthesis keeps a register's name and adds the flop type after a '$'; the database escapes the
+# brackets of a bus bit. The registers of the units given are found by their RTL names. The kit's scan
+# flops have only QN, so the net on QN is the complement.
+proc find_registers {units} {
+  set pattern [format {^((%s)\.[^$]+)\$} [join [lmap unit $units {string map {. \\.} $unit}] |]]
+  set ::registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName] -> name]} {
+      dict set ::registers [string map {\\ {}} $name] $inst
+    }
+  }
+}
+
+proc register {name} {
+  if {![dict exists $::registers $name]} {
+    error "eco: no register $name in the start database"
+  }
+  return [dict get $::registers $name]
+}
+
+proc complement_of {name} {
+  set inst [register $name]
+  set output [$inst findITerm QN]
+  if {$output eq "NULL" || [$inst findITerm Q] ne "NULL" || [$output getNet] eq "NULL"} {
+    error "eco: $name does not drive a net from QN alone"
+  }
+  return [$output getNet]
+}
+
+# NEAREST NETS
+proc position_of {net} {
+  set driver [driver_of $net]
+  if {$driver eq "" || [string match *BTerm* $driver]} {
+    error "eco: [$net getName] has no driving cell"
+  }
+  return [center [$driver getInst]]
+}
+
+# The net among these whose driver stands nearest a point, with that distance.
+proc nearest_net {nets x y} {
+  set best ""
+  foreach net $nets {
+    lassign [position_of $net] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  return $best
+}
+
+# The core reset leaves its synchronizer inverted (QN of the second stage is the reset itself) and
+# spreads through a buffer tree (from buffer_tree). The net of that tree nearest a point that carries the
+# reset true, with that distance.
+proc nearest_reset {tree x y} {
+  set high {}
+  dict for {net polarity} $tree {
+    if {$polarity} {
+      lappend high $net
+    }
+  }
+  return [nearest_net $high $x $y]
+}
+
 # A summary of a net's wiring, to tell which nets were routed again.
 proc wiring_of {net} {
   set wire [$net getWire]
@@ -140,4 +229,56 @@ proc route_edits {stripped_nets} {
   if {$violations != 0 || $opens != 0} {
     error "eco: $violations router violations and $opens wiring faults"
   }
+}
+
+# COUNTS
+# Cells added, removed, moved and resized against the start states, leaving out the masters given.
+proc cell_changes {start skip} {
+  set added 0
+  set moved 0
+  set resized 0
+  set now [cell_states $skip]
+  dict for {name state} $now {
+    if {![dict exists $start $name]} {
+      incr added
+      continue
+    }
+    set start_state [dict get $start $name]
+    if {[lindex $state 0] ne [lindex $start_state 0]} {
+      incr resized
+    }
+    if {[lrange $state 1 end] ne [lrange $start_state 1 end]} {
+      incr moved
+    }
+  }
+  set removed [llength [lmap name [dict keys $start] {expr {[dict exists $now $name] ? [continue] : $name}}]]
+  return [list $added $removed $moved $resized]
+}
+
+# The signal nets whose wiring differs from the start summaries, new nets included, in a report.
+proc rerouted_nets {start} {
+  set names {}
+  dict for {name wiring} [net_wirings] {
+    if {![dict exists $start $name] || [dict get $start $name] ne $wiring} {
+      lappend names $name
+    }
+  }
+  set out [open $::reports/7_eco_rerouted.txt w]
+  puts $out [join [lsort $names] \n]
+  close $out
+  return $names
+}
+
+# FINAL VIEWS
+# The database and DEF are written before extraction, which drops the router's patches. The timing
+# netlist leaves out the cells that have no Liberty view. The extraction is read back for the reports.
+proc write_eco_views {fill_cells} {
+  write_def $::eco_out/7_eco.def
+  write_db $::eco_out/7_eco.odb
+  write_verilog -remove_cells [list {*}$fill_cells $::tap_cell] $::eco_out/7_eco.v
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::eco_out/7_eco.spef
+  read_spef $::eco_out/7_eco.spef
+  report_latencies $::tree_clocks
+  report_scenes 7_eco
 }

@@ -14,43 +14,12 @@ set db [ord::get_db]
 
 # The start state, for the counts at the end: place and master of every cell but fill, and a summary of
 # every net's wiring.
-set start_cells {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ni $fill_cells} {
-    dict set start_cells [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
-  }
-}
-set start_wiring {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set start_wiring [$net getName] [wiring_of $net]
-  }
-}
+set start_cells [cell_states $fill_cells]
+set start_wiring [net_wirings]
 
 # EXISTING NETS
-# Synthesis keeps a register's name and adds the flop type after a '$'; the database escapes the
-# brackets of a bus bit. The kit's scan flops have only an inverted output, so the net on QN carries the
-# register's complement.
-set registers {}
-foreach inst [$block getInsts] {
-  if {[regexp {^((u_regs\.u_core|u_rst_core\.u_sync)\.[^$]+)\$} [$inst getName] -> name]} {
-    dict set registers [string map {\\ {}} $name] $inst
-  }
-}
-
-proc complement_of {name} {
-  if {![dict exists $::registers $name]} {
-    error "eco: no register $name in the start database"
-  }
-  set inst [dict get $::registers $name]
-  set output [$inst findITerm QN]
-  if {$output eq "NULL" || [$inst findITerm Q] ne "NULL" || [$output getNet] eq "NULL"} {
-    error "eco: $name does not drive a net from QN alone"
-  }
-  return [$output getNet]
-}
-
+# The registers that the edit reads, by their RTL names, through their complements.
+find_registers {u_regs.u_core u_rst_core.u_sync}
 set perform_n [complement_of u_regs.u_core.captured]
 set write_n [complement_of u_regs.u_core.write]
 set wdata2_n [complement_of {u_regs.u_core.wdata[2]}]
@@ -62,11 +31,10 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 
 # The read data flop of bit 2 takes the old read value through one more gate.
-set read_flop [dict get $registers {u_regs.u_core.access_rdata[2]}]
+set read_flop [register {u_regs.u_core.access_rdata[2]}]
 set read_value [[$read_flop findITerm D] getNet]
 
-# The core reset leaves its synchronizer inverted (QN of the second stage is the reset itself) and
-# spreads through a buffer tree. Every net of the tree is listed with its polarity.
+# The core reset's buffer tree, every net with its polarity.
 set reset_tree [buffer_tree [complement_of u_rst_core.u_sync.q]]
 
 # PLACES
@@ -234,26 +202,7 @@ set target [list [expr {round([mean [lmap term $terms {lindex $term 0}]])}] [exp
 set flop [add_cell $unit.sync_lost SDFHx1_ASAP7_75t_L [list QN $lost_n] $target]
 lassign [center $flop] flop_x flop_y
 
-# The net among these whose driver stands nearest a point, with that distance.
-proc nearest_net {nets x y} {
-  set best ""
-  foreach net $nets {
-    lassign [center [[driver_of $net] getInst]] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
-    }
-  }
-  return $best
-}
-
-set reset_high {}
-dict for {net polarity} $reset_tree {
-  if {$polarity} {
-    lappend reset_high $net
-  }
-}
-set reset [lindex [nearest_net $reset_high $flop_x $flop_y] 1]
+set reset [lindex [nearest_reset $reset_tree $flop_x $flop_y] 1]
 add_cell $unit.sync_lost_kept_clear_gate OA21x2_ASAP7_75t_L [list A1 $lost_n A2 $clear B $no_step Y $kept_clear]
 add_cell $unit.sync_lost_next_gate NOR2x1_ASAP7_75t_L [list A $reset B $kept_clear Y $next] [list $flop_x $flop_y]
 [$flop findITerm D] connect $next
@@ -306,63 +255,17 @@ route_edits [list $read_value $hop]
 
 # COUNTS
 # Against the start state, fill apart, as the specification's goals count.
-set added 0
-set resized 0
-set moved 0
-set present {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master in $fill_cells} {
-    continue
-  }
-  set name [$inst getName]
-  dict set present $name 1
-  if {![dict exists $start_cells $name]} {
-    incr added
-    continue
-  }
-  lassign [dict get $start_cells $name] start_master x y orient
-  if {$master ne $start_master} {
-    incr resized
-  }
-  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-    incr moved
-  }
-}
-set removed [llength [lmap name [dict keys $start_cells] {expr {[dict exists $present $name] ? [continue] : $name}}]]
-set rerouted 0
-set rerouted_names {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $start_wiring $name] || [dict get $start_wiring $name] ne [wiring_of $net]} {
-    incr rerouted
-    lappend rerouted_names $name
-  }
-}
+lassign [cell_changes $start_cells $fill_cells] added removed moved resized
+set rerouted_names [rerouted_nets $start_wiring]
 set new_fill [llength [lmap inst [$block getInsts] {expr {[string match ECO1_FILLER_* [$inst getName]] ? $inst : [continue]}}]]
 puts "eco: cells added $added, removed $removed, moved $moved, resized $resized (fill apart)"
 puts "eco: fill removed $removed_fill, added $new_fill"
-puts "eco: nets rerouted $rerouted, of which [llength $eco_nets] new and [llength $touched_nets] touched by the edit"
-set out [open $reports/7_eco_rerouted.txt w]
-puts $out [join [lsort $rerouted_names] \n]
-close $out
+puts "eco: nets rerouted [llength $rerouted_names], of which [llength $eco_nets] new and [llength $touched_nets] touched by the edit"
 
-# FINAL VIEWS
-# The database and DEF are written before extraction, which drops the router's patches. The timing
-# netlist leaves out the cells that have no Liberty view.
-write_def $eco_out/7_eco.def
-write_db $eco_out/7_eco.odb
-write_verilog -remove_cells [list {*}$fill_cells $tap_cell] $eco_out/7_eco.v
+# FINAL VIEWS AND PARASITICS
+write_eco_views $fill_cells
 
-# PARASITICS AND REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_out/7_eco.spef
-read_spef $eco_out/7_eco.spef
-report_latencies $tree_clocks
-report_scenes 7_eco
+# REPORTS
 report_checks -path_delay max -through [get_pins $unit.sync_lost*/*] -group_path_count 5 > $reports/7_eco_new_setup.rpt
 report_checks -path_delay min -through [get_pins $unit.sync_lost*/*] -group_path_count 5 > $reports/7_eco_new_hold.rpt
 report_design_area

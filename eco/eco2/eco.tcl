@@ -15,17 +15,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # The start state, fill included, for the counts at the end.
-
-set start_cells {}
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-set start_wiring {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set start_wiring [$net getName] [wiring_of $net]
-  }
-}
+set start_cells [cell_states {}]
+set start_wiring [net_wirings]
 
 # SPARES
 # Every spare is named prefix, cluster, kind and number. A kind of SLVT gates ends in _slvt.
@@ -41,6 +32,11 @@ if {[dict size $spare_pool] == 0} {
 }
 set used_spares {}
 
+# The distance between two points along the rows and columns.
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
 # The nearest unused spare of a kind to a point, among those within reach of a place where reach is
 # given, or "" if none is.
 proc nearest_spare {kind x y {from {}} {reach 0}} {
@@ -50,10 +46,10 @@ proc nearest_spare {kind x y {from {}} {reach 0}} {
     if {[dict exists $::used_spares [$inst getName]]} {
       continue
     }
-    if {$from ne "" && abs($sx - [lindex $from 0]) + abs($sy - [lindex $from 1]) > $reach} {
+    if {$from ne "" && [manhattan [list $sx $sy] $from] > $reach} {
       continue
     }
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    set distance [manhattan [list $sx $sy] [list $x $y]]
     if {$best eq "" || $distance < [lindex $best 0]} {
       set best [list $distance $inst]
     }
@@ -130,28 +126,17 @@ proc connect_pins {inst pins} {
   }
 }
 
-proc position_of {net} {
-  set driver [driver_of $net]
-  if {$driver eq "" || [string match *BTerm* $driver]} {
-    error "eco: [$net getName] has no driving cell"
-  }
-  return [center [$driver getInst]]
+# The unused spare of a kind nearest the mean of the points given.
+proc spare_near {kind points signal} {
+  set x [expr {round([mean [lmap point $points {lindex $point 0}]])}]
+  set y [expr {round([mean [lmap point $points {lindex $point 1}]])}]
+  return [take_spare $kind $x $y $signal]
 }
 
 # A gate from a spare of the kind nearest its inputs' drivers and any loads given, driving a new net.
 proc spare_gate {kind signal inputs {loads {}}} {
-  set xs {}
-  set ys {}
-  foreach {pin net} $inputs {
-    lassign [position_of $net] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  foreach point $loads {
-    lappend xs [lindex $point 0]
-    lappend ys [lindex $point 1]
-  }
-  set inst [take_spare $kind [expr {round([mean $xs])}] [expr {round([mean $ys])}] $signal]
+  set points [lmap {pin net} $inputs {position_of $net}]
+  set inst [spare_near $kind [list {*}$points {*}$loads] $signal]
   set output [new_net $signal]
   connect_pins $inst [list {*}$inputs Y $output]
   return $output
@@ -301,30 +286,8 @@ proc truth_tables {variables depth} {
 }
 
 # REGISTERS
-# Synthesis keeps a register's name and adds the flop type after a '$'; the database escapes the
-# brackets of a bus bit. The kit's scan flops have only QN, so the net on QN is the complement.
-set registers {}
-foreach inst [$block getInsts] {
-  if {[regexp {^((u_regs\.u_core|u_encode|u_rst_core\.u_sync)\.[^$]+)\$} [$inst getName] -> name]} {
-    dict set registers [string map {\\ {}} $name] $inst
-  }
-}
-
-proc register {name} {
-  if {![dict exists $::registers $name]} {
-    error "eco: no register $name in the start database"
-  }
-  return [dict get $::registers $name]
-}
-
-proc complement_of {name} {
-  set inst [register $name]
-  set output [$inst findITerm QN]
-  if {$output eq "NULL" || [$inst findITerm Q] ne "NULL" || [$output getNet] eq "NULL"} {
-    error "eco: $name does not drive a net from QN alone"
-  }
-  return [$output getNet]
-}
+# The registers that the edit reads, by their RTL names, through their complements.
+find_registers {u_regs.u_core u_encode u_rst_core.u_sync}
 
 set unit u_regs.u_core
 set hold_bit 7
@@ -482,10 +445,6 @@ proc kind_for {kind net} {
 # end as that allows. With invert set, the first hop is an inverter.
 set hop_limit 60.0
 
-proc manhattan {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
 proc cross {net target signal {invert 0}} {
   lassign [position_of $net] x y
   lassign $target tx ty
@@ -519,18 +478,6 @@ lassign [position_of $upcoming_net] gate_x gate_y
 set flop [take_spare sdf $gate_x $gate_y $unit.tx_hold]
 lassign [center $flop] flop_x flop_y
 
-proc nearest_net {nets x y} {
-  set best ""
-  foreach net $nets {
-    lassign [position_of $net] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $net]
-    }
-  }
-  return $best
-}
-
 set leaves {}
 dict for {net kind} [tree_nets clk_core] {
   if {$kind eq "leaf"} {
@@ -551,26 +498,23 @@ set old_driver [driver_of $upcoming_net]
 set raw [new_net u_encode.upcoming_valid_raw]
 set gate_kind [kind_for [expr {$upcoming_polarity ? "and2" : "or2"}] $upcoming_net]
 set gate_input [expr {$upcoming_polarity ? $hold_n : $hold}]
-lassign [position_of $upcoming_net] ux uy
-set loads {}
+set points [list [position_of $upcoming_net]]
 foreach iterm [$upcoming_net getITerms] {
   if {[$iterm isInputSignal]} {
-    lappend loads [center [$iterm getInst]]
+    lappend points [center [$iterm getInst]]
   }
 }
 $old_driver disconnect
 $old_driver connect $raw
 note_changed $upcoming_net
 lost_pin $upcoming_net
-set xs [list $ux {*}[lmap point $loads {lindex $point 0}]]
-set ys [list $uy {*}[lmap point $loads {lindex $point 1}]]
-set encoder_gate [take_spare $gate_kind [expr {round([mean $xs])}] [expr {round([mean $ys])}] u_encode.upcoming_valid]
+set encoder_gate [spare_near $gate_kind $points u_encode.upcoming_valid]
 connect_pins $encoder_gate [list A $raw B $gate_input Y $upcoming_net]
 
 # REGISTER SIDE
 # The decode of 0x003 with perform and write loads the flop; the decode with the bit sets bit 7 of the
 # read value, which is 0 at that address.
-set address [and_tree [lmap piece $chosen {list {*}$piece}] $unit.tx_hold_address]
+set address [and_tree $chosen $unit.tx_hold_address]
 set access [spare_gate nor2 $unit.tx_hold_access [list A $perform_n B $write_n]]
 set load [spare_gate and2 $unit.tx_hold_load [list A $address B $access]]
 
@@ -595,15 +539,8 @@ set far_data [cross $wdata_n [list $flop_x $flop_y] "$unit.wdata\[$hold_bit\]" 1
 set load_n [spare_gate inv $unit.tx_hold_load_n [list A $far_load]]
 set choice_n [spare_gate aoi22 $unit.tx_hold_choice_n [list A1 $far_load A2 $far_data B1 $load_n B2 $hold]]
 
-# The core reset leaves its synchronizer inverted (QN of the second stage is the reset itself) and
-# spreads through a buffer tree. The flop takes the nearest net of the tree that carries it true.
-set reset_high {}
-dict for {net polarity} [buffer_tree [complement_of u_rst_core.u_sync.q]] {
-  if {$polarity} {
-    lappend reset_high $net
-  }
-}
-lassign [nearest_net $reset_high $flop_x $flop_y] reset_distance reset
+# The flop takes the nearest net of the core reset's buffer tree that carries the reset true.
+lassign [nearest_reset [buffer_tree [complement_of u_rst_core.u_sync.q]] $flop_x $flop_y] reset_distance reset
 puts [format "eco: reset from %s, driver %.1f um away" [$reset getName] [um $reset_distance]]
 set next [spare_gate nor2 $unit.tx_hold_next [list A $choice_n B $reset] [list [list $flop_x $flop_y]]]
 connect_pins $flop [list D $next]
@@ -650,41 +587,10 @@ route_edits $stripped_nets
 
 # COUNTS
 # Against the start state, fill included, as the frozen table counts.
-set added 0
-set resized 0
-set moved 0
-set present {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set present $name 1
-  if {![dict exists $start_cells $name]} {
-    incr added
-    continue
-  }
-  lassign [dict get $start_cells $name] start_master x y orient
-  if {[[$inst getMaster] getName] ne $start_master} {
-    incr resized
-  }
-  if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-    incr moved
-  }
-}
-set removed [llength [lmap name [dict keys $start_cells] {expr {[dict exists $present $name] ? [continue] : $name}}]]
-set rerouted_names {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $start_wiring $name] || [dict get $start_wiring $name] ne [wiring_of $net]} {
-    lappend rerouted_names $name
-  }
-}
+lassign [cell_changes $start_cells {}] added removed moved resized
+set rerouted_names [rerouted_nets $start_wiring]
 puts "eco: cells added $added, removed $removed, moved $moved, resized $resized (fill included)"
 puts "eco: nets rerouted [llength $rerouted_names], of which [llength $new_nets] new and [llength $changed_nets] changed by the edit"
-set out [open $reports/7_eco_rerouted.txt w]
-puts $out [join [lsort $rerouted_names] \n]
-close $out
 if {$added + $removed + $moved + $resized > 0} {
   error "eco: the edit changed cells of the base"
 }
@@ -693,20 +599,10 @@ foreach object $untouched {
   $object setDoNotTouch 1
 }
 
-# FINAL VIEWS
-# The database and DEF are written before extraction, which drops the router's patches. The timing
-# netlist leaves out the cells that have no Liberty view.
-write_def $eco_out/7_eco.def
-write_db $eco_out/7_eco.odb
-write_verilog -remove_cells [list {*}$fill_cells $tap_cell] $eco_out/7_eco.v
+# FINAL VIEWS AND PARASITICS
+write_eco_views $fill_cells
 
-# PARASITICS AND REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_out/7_eco.spef
-read_spef $eco_out/7_eco.spef
-report_latencies $tree_clocks
-report_scenes 7_eco
-
+# REPORTS
 # Each new net with its driver, loads, routed length and the worst setup slack through it at SS, and
 # for the two gates put into existing paths, the slack of those paths before and after.
 set out [open $reports/7_eco_nets.csv w]
@@ -754,8 +650,6 @@ foreach scene {fast shift_fast} {
     error "eco: a new path holds [format %.1f $slack] ps in scene $scene, under the floor of $eco_hold_floor ps; pad it with a spare buffer"
   }
 }
-report_checks -path_delay max -through [get_pins -of_objects [get_nets [lmap n $new_nets {$n getName}]]] \
-  -group_path_count 10 > $reports/7_eco_new_setup.rpt
-report_checks -path_delay min -through [get_pins -of_objects [get_nets [lmap n $new_nets {$n getName}]]] \
-  -group_path_count 10 > $reports/7_eco_new_hold.rpt
+report_checks -path_delay max -through $new_pins -group_path_count 10 > $reports/7_eco_new_setup.rpt
+report_checks -path_delay min -through $new_pins -group_path_count 10 > $reports/7_eco_new_hold.rpt
 report_design_area
