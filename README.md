@@ -28,7 +28,10 @@ a5782994) and ended in SIGNOFF PASS for `gfe` (29 passed), `gfe_eco1` (31),
 152 min 42 s and at most 26.5 GB. Every target of 1.5 in the table below is
 met; the figures come from sign-off runs r43 and r44 at commits 7871cdd and
 6367889 (equal, as sign-off's record group compared them) and the ECO stage
-of run r41. The commits after 6367889 change documents and records only.
+of run r41. The commits after 6367889 change documents and records, and
+abaadf0 moves steps that the two ECO stages repeated into their shared file;
+both stages then ran again with their DEFs, netlists, extractions, logs and
+reports byte for byte, and the release run was not repeated after it.
 CI passed at a7f7511 (503 s, fresh clone, empty HOME). The repository
 holds no release tags; each release is named by its commit.
 
@@ -354,6 +357,9 @@ Open and left out:
   timing session of our own on sign-off's netlist and parasitics with 5% OCV
   (`make eco2_paths`), not from sign-off's reports. Two gates are too few to
   calibrate the table by class.
+  `make eco2_paths` names the two base nets by their synthesized names in
+  `eco/eco2.mk` instead of reading them from the ECO stage's reports, so a
+  new base would need them named again.
 - The bench's port checks cannot see a hold that acts one cycle late,
   because the interface note leaves a start open until one `clk_core` cycle
   after `reg_ack` rises; the encoder's assertion `hold_starts_nothing`
