@@ -32,7 +32,7 @@ of run r41. The commits after 6367889 change documents and records, and
 abaadf0 moves steps that the two ECO stages repeated into their shared file;
 both stages then ran again with their DEFs, netlists, extractions, logs and
 reports byte for byte, and the release run was not repeated after it.
-CI passed at a7f7511 (503 s, fresh clone, empty HOME). The repository
+CI passed at 1b34665 (493 s, fresh clone, empty HOME, no other variable but PATH). The repository
 holds no release tags; each release is named by its commit.
 
 ## Release 1.5
