@@ -31,7 +31,8 @@ met; the figures come from sign-off runs r43 and r44 at commits 7871cdd and
 of run r41. The commits after 6367889 change documents and records, and
 abaadf0 moves steps that the two ECO stages repeated into their shared file;
 both stages then ran again with their DEFs, netlists, extractions, logs and
-reports byte for byte, and the release run was not repeated after it.
+reports byte for byte, and the release run was not repeated after it;
+1b34665 gives the CI script a default for the flow's platform folder.
 CI passed at 1b34665 (493 s, fresh clone, empty HOME, no other variable but PATH). The repository
 holds no release tags; each release is named by its commit.
 
