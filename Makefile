@@ -77,8 +77,8 @@ define stamp
 endef
 
 FLOW_COMMON = flow/settings.tcl tools/tools.mk
-# The files of a speed grade's overlay that stages $(1) read with flow_grade.
-grade_files = $(if $(FLOW_GRADE),$(1:%=$(FLOW_GRADE)/%.tcl))
+# The files of an overlay that stages $(1) read with flow_grade; a stage may have none.
+grade_files = $(if $(FLOW_GRADE),$(wildcard $(1:%=$(FLOW_GRADE)/%.tcl)))
 FLOW_SETTINGS = $(PNR_VERSION) $(THREADS) $(DONT_USE_CELLS) $(LIBS) $(LEFS) $(CLK_CORE_PERIOD)
 
 $(STAMPS)/synth: FORCE
@@ -92,7 +92,7 @@ $(STAMPS)/scan_stitch: FORCE $(BUILD)/3_1_global.odb
 $(STAMPS)/detail_place: FORCE $(BUILD)/3_2_stitched.odb
 	$(call stamp,$(BUILD)/3_2_stitched.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/detail_place.tcl flow/spares.tcl $(call grade_files,global_place),$(FLOW_SETTINGS))
 $(STAMPS)/ir: FORCE $(BUILD)/2_floorplan.odb
-	$(call stamp,$(BUILD)/2_floorplan.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/ir_floorplan.tcl,$(FLOW_SETTINGS))
+	$(call stamp,$(BUILD)/2_floorplan.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/ir_floorplan.tcl $(call grade_files,floorplan),$(FLOW_SETTINGS))
 
 # SYNTHESIS
 $(NETLIST): $(STAMPS)/synth | $(SS_LIBS)

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+flow_grade floorplan
 set_thread_count $::env(THREADS)
 
 # TYPICAL CORNER
@@ -19,6 +20,11 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # TRIAL PLACEMENT
 # Cells are spread and legalized only to load the rails; nothing of this session is saved.
 global_placement -density $place_density -random_seed $place_seed
+detailed_placement
+
+# A trial tree spreads each clock gate's load over its buffers, where the gate alone would draw the switching
+# power of every register behind it from one spot of the rails.
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -apply_ndr none
 detailed_placement
 
 # POWER
@@ -62,7 +68,6 @@ set die_width [um [[$block getDieArea] xMax]]
 set die_height [um [[$block getDieArea] yMax]]
 set report [open $reports/ir_floorplan.rpt w]
 puts $report [format "cells %.2f mW (Liberty TT, activity %.2f), macros %.2f mW" [expr {$cell_power * 1e3}] $cell_activity [expr {$macro_power * 1e3}]]
-set worst 0.0
 foreach net_name {VDD VSS} offset [list [expr {$bump_pitch / 2}] 0.0] {
   set net [$block findNet $net_name]
   set columns [strap_centers $net M9 1]
@@ -94,13 +99,16 @@ foreach net_name {VDD VSS} offset [list [expr {$bump_pitch / 2}] 0.0] {
   tee -variable ir_log [list analyze_power_grid -net $net_name -vsrc $sources -voltage_file $reports/ir_$net_name.csv]
   regexp {Worstcase IR drop:\s*(\S+)} $ir_log -> drop
   set percent [expr {100.0 * $drop / $supply_typical}]
-  set worst [expr {max($worst, $percent)}]
-  puts $report [format "%s: %d bumps, %d source points, worst drop %.1f mV, %.2f%% of %.2f V (limit %.1f%%)" \
-    $net_name $bumps $points [expr {$drop * 1e3}] $percent $supply_typical $ir_limit_pct]
+  set limit [dict get $ir_limit_pct $net_name]
+  if {$percent > $limit} {
+    lappend over [format "%s %.2f%% is over its %.2f%% limit" $net_name $percent $limit]
+  }
+  puts $report [format "%s: %d bumps, %d source points, worst drop %.1f mV, %.2f%% of %.2f V (limit %.2f%%)" \
+    $net_name $bumps $points [expr {$drop * 1e3}] $percent $supply_typical $limit]
 }
 close $report
 puts [read [open $reports/ir_floorplan.rpt]]
 
-if {$worst > $ir_limit_pct} {
-  error [format "IR drop %.2f%% is over the %.1f%% limit" $worst $ir_limit_pct]
+if {[info exists over]} {
+  error "IR drop: [join $over {, }]"
 }

@@ -15,7 +15,11 @@ if {[llength $buffers] != 16} {
 set buffer_width [um [[[lindex $buffers 0] getMaster] getWidth]]
 set buffer_height [um [[[lindex $buffers 0] getMaster] getHeight]]
 set pair_width [expr {2 * $buffer_width + $buffer_channel}]
-set field_x0 [snap [expr {$core_x0 + $buffer_field_start * ($core_x1 - $core_x0)}] $site_width]
+if {$buffer_field_start eq "east"} {
+  set field_x0 [snap [expr {$core_x1 - 4 * $pair_width - $site_width / 2}] $site_width]
+} else {
+  set field_x0 [snap [expr {$core_x0 + $buffer_field_start * ($core_x1 - $core_x0)}] $site_width]
+}
 set field_x1 [expr {$field_x0 + 4 * $pair_width}]
 if {$field_x1 > $core_x1} {
   error "macros: the buffer field ends at $field_x1 um, past the core edge at $core_x1 um"

@@ -24,7 +24,12 @@ place_pin -pin_name clk_core -layer $pin_ver_layer -location [list $field_x0 0] 
 # Data flows west to east. The register port, scan, resets and clk_reg share the south edge west of
 # the buffer field.
 set_io_pin_constraint -pin_names [ports_matching odu_*] -region left:*
-set_io_pin_constraint -pin_names [ports_matching shim_*] -region right:*
+if {$shim_pins_in_band} {
+  set_io_pin_constraint -pin_names [ports_matching shim_*] \
+    -region right:[expr {$south_y + $buffer_height + $macro_halo}]-[expr {$north_y - $macro_halo}]
+} else {
+  set_io_pin_constraint -pin_names [ports_matching shim_*] -region right:*
+}
 set_io_pin_constraint -pin_names [ports_matching reg_* scan_* rst_* clk_reg] \
   -region bottom:[expr {$core_x0 + $pin_corner_space}]-[expr {$field_x0 - $macro_halo}]
 

@@ -24,7 +24,7 @@ set macro_halo         2.0
 set buffer_master      fakeram_256x64
 set fifo_master        fakeregfile_32x46
 set descriptor_master  fakeram7_64x28
-set buffer_field_start [expr {1.0 / 3.0}]  ;# share of the core width west of the buffer field
+set buffer_field_start [expr {1.0 / 3.0}]  ;# share of the core width west of the buffer field, or east to end it at the core edge
 set buffer_channel     8.0    ;# between the pin edges of a facing pair
 set mouth_depth        6.0    ;# soft blockage in front of each channel
 set fifo_column_offset 20.0   ;# core west edge to the FIFO column
@@ -34,6 +34,7 @@ set fifo_gap           4.032  ;# between stacked FIFO macros, two halos, on the 
 set pin_hor_layer      M4
 set pin_ver_layer      M5
 set pin_corner_space   2.0
+set shim_pins_in_band  0      ;# 1 keeps the shim pins within the band between the buffer macro rows
 
 # ROUTING LAYERS
 # M8 and M9 carry only the supply mesh.
@@ -63,7 +64,7 @@ set bump_pad           16.0
 set macro_power_mw     {fakeram_256x64 2.0 fakeregfile_32x46 0.8 fakeram7_64x28 0.3}
 set supply_typical     0.70
 set cell_activity      0.1    ;# toggles per clock cycle on every net, for the cells' power
-set ir_limit_pct       3.0
+set ir_limit_pct       {VDD 3.0 VSS 3.0}
 
 # PLACEMENT
 set place_density      0.60
@@ -86,16 +87,22 @@ set scan_enable_buffer BUFx4_ASAP7_75t_L
 set spare_prefix       spare_  ;# spare cells' names start with it
 
 # SPEED GRADE
-# A speed grade keeps its overlay in a folder (FLOW_GRADE) with one file for each stage that it changes.
-# A stage reads its files with flow_grade, after the settings, so an edit reruns the flow from the first
-# stage that reads it. A file may set the settings anew and define a procedure grade_NAME, which
-# flow_hook NAME runs at that step of a stage. Without an overlay neither does anything.
+# A speed grade or a derivative keeps its overlay in a folder (FLOW_GRADE) with one file for each stage
+# that it changes. A stage reads its files with flow_grade, after the settings, so an edit reruns the flow
+# from the first stage that reads it. A file may set the settings anew and define a procedure grade_NAME,
+# which flow_hook NAME runs at that step of a stage. A stage without a file, or a level without an
+# overlay, runs as in 1.1.
 proc flow_grade {args} {
   if {![info exists ::env(FLOW_GRADE)] || $::env(FLOW_GRADE) eq ""} {
     return
   }
+  if {![file isdirectory $::env(FLOW_GRADE)]} {
+    error "settings: no overlay folder $::env(FLOW_GRADE)"
+  }
   foreach part $args {
-    uplevel #0 [list source $::env(FLOW_GRADE)/$part.tcl]
+    if {[file exists $::env(FLOW_GRADE)/$part.tcl]} {
+      uplevel #0 [list source $::env(FLOW_GRADE)/$part.tcl]
+    }
   }
 }
 

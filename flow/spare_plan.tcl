@@ -70,7 +70,7 @@ foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10
       [expr {([$box yMin] + [$box yMax]) / 2}] $output]
   }
 }
-if {[dict size $tight_cells] == 0} {
+if {[dict size $tight_cells] == 0 && [llength $spare_tight_classes] > 0} {
   error "spares: no cell of the classes $spare_tight_classes fails setup, so the fast clusters have no place"
 }
 foreach class $spare_tight_classes {

@@ -108,6 +108,17 @@ if {$spare_count > 0} {
 expect {abs($utilization - $target_utilization) <= 0.02} \
   [format "utilization %.3f is not within 0.02 of %.2f" $utilization $target_utilization]
 
+# OUTLINE
+# The core's aspect within 5% of the plan, and the die a core margin larger on every side.
+set core_aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
+puts [format "outline: core %.2f x %.2f um, aspect %.3f, die %.2f x %.2f um" [expr {$core_x1 - $core_x0}] \
+  [expr {$core_y1 - $core_y0}] $core_aspect [um [$die dx]] [um [$die dy]]]
+expect {abs($core_aspect - $aspect_ratio) <= 0.05 * $aspect_ratio} \
+  [format "core aspect %.3f is not within 5%% of %.2f" $core_aspect $aspect_ratio]
+expect {abs($core_x0 - [um [$die xMin]] - $core_margin) < 0.001 && abs([um [$die xMax]] - $core_x1 - $core_margin) < 0.001 &&
+        abs($core_y0 - [um [$die yMin]] - $core_margin) < 0.001 && abs([um [$die yMax]] - $core_y1 - $core_margin) < 0.001} \
+  "the core does not stand $core_margin um inside the die on every side"
+
 # MACROS
 set buffers [macros_of $buffer_master]
 set fifos [macros_of $fifo_master]
@@ -127,8 +138,13 @@ foreach inst $buffers {
   } else {
     expect {[$box yMax] == [$core yMax]} "$name is not flush with the north core edge"
   }
-  expect {[um [$box xMin]] >= $core_x0 + ($core_x1 - $core_x0) / 3.0 - $site_width} \
-    "$name lies west of the east two thirds"
+  if {$buffer_field_start eq "east"} {
+    expect {[um [$box xMax]] <= $core_x1 && [um [[[lindex $buffers [expr {$index - $index % 8 + 7}]] getBBox] xMax]] >= $core_x1 - $site_width} \
+      "$name stands in a row that does not end at the east core edge"
+  } else {
+    expect {[um [$box xMin]] >= $core_x0 + $buffer_field_start * ($core_x1 - $core_x0) - $site_width} \
+      "$name lies west of the buffer field"
+  }
   set orientation [expr {$index % 2 ? "R0" : "MY"}]
   expect {[$inst getOrient] eq $orientation} "$name is [$inst getOrient], planned $orientation"
   if {$index % 2} {
@@ -187,6 +203,8 @@ expect {$hard >= 8 && $soft >= 8} "channel blockages: $hard hard and $soft soft,
 
 # PINS
 set field_x0 [um [[[lindex $buffers 0] getBBox] xMin]]
+set band_y0 [um [[[lindex $buffers 0] getBBox] yMax]]
+set band_y1 [um [[[lindex $buffers 8] getBBox] yMin]]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {$name in {VDD VSS}} {
@@ -214,6 +232,10 @@ foreach bterm [$block getBTerms] {
     "pin $name is on [$layer getName], above $max_signal_layer"
   if {[string match reg_* $name]} {
     expect {$x < $field_x0} "pin $name lies east of the west end of the south macro row"
+  }
+  if {$shim_pins_in_band && [string match shim_* $name]} {
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    expect {$y > $band_y0 && $y < $band_y1} "pin $name lies outside the band between the buffer macro rows"
   }
 }
 set clock_core [lindex [[$block findBTerm clk_core] getBPins] 0]
