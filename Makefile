@@ -64,8 +64,12 @@ export TYPICAL_LIBS = $(TT_LIBS) $(MACRO_LIBS)
 export LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FAST_VT_LEF) $(MACRO_LEFS)
 export SDC_FILE = $(SDC)
 export NETLIST = $(BUILD)/synth/$(TOP).v
-# The layout settings name the spare cells by a prefix, and the scripts outside the layout take it from here.
-SPARE_PREFIX := $(shell sed -n 's/^set spare_prefix  *\([^ ;]*\).*/\1/p' flow/settings.tcl)
+# The layout settings name the spare cells by a prefix, and the scripts outside the layout take it from here,
+# as the level's settings and overlay give it.
+SPARE_PREFIX := $(shell FLOW_GRADE='$(FLOW_GRADE)' tclsh scripts/setting.tcl spare_prefix)
+ifeq ($(SPARE_PREFIX),)
+$(error the layout settings give no spare prefix (tclsh scripts/setting.tcl spare_prefix))
+endif
 
 # CONTENT STAMPS
 # A stamp holds the md5 sums of a stage's inputs and its settings, and is rewritten only when they change,
