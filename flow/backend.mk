@@ -85,10 +85,11 @@ check_cell_share: $(BUILD)/6_final.odb
 # held to their ties.
 SPARES_FLAGS ?=
 # The spare check of DEF $(1). The logs of the stages that repair setup name the cells that carry each logic
-# cell that repair removed.
+# cell that repair removed, and the level's settings give the mixes whose kinds are reported one by one.
 REMAP_LOGS = $(BUILD)/4_3_repair.log $(BUILD)/5_2_route.log $(BUILD)/5_3_eco.log
-spares_check = python3 scripts/check_spares.py --def $(1) --lef $(LEFS) --spare-prefix '$(SPARE_PREFIX)' \
-  --tight-cells $(BUILD)/3_1_tight_cells.csv --remap-logs $(REMAP_LOGS) $(SPARES_FLAGS)
+spares_check = mix=$$(tclsh scripts/setting.tcl spare_mix) && fast_mix=$$(tclsh scripts/setting.tcl spare_fast_mix) && \
+  python3 scripts/check_spares.py --def $(1) --lef $(LEFS) --spare-prefix '$(SPARE_PREFIX)' \
+  --tight-cells $(BUILD)/3_1_tight_cells.csv --remap-logs $(REMAP_LOGS) --mix $$mix --fast-mix $$fast_mix $(SPARES_FLAGS)
 
 check_spares: $(BUILD)/6_final.odb
 	$(call spares_check,$(BUILD)/6_final.def)
@@ -98,7 +99,8 @@ check_spares: $(BUILD)/6_final.odb
 CASE_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 # A spares case named for a use of spares is judged in the ECO form, against the case log.
 SPARES_CASE = scripts/check_spares.py --lef $(CASE_LEFS) --spare-prefix $(SPARE_PREFIX) \
-  --tight-cells tests/cases/spares_tight_cells.csv --remap-logs tests/cases/spares_remap.log
+  --tight-cells tests/cases/spares_tight_cells.csv --remap-logs tests/cases/spares_remap.log \
+  --mix inv INVx1_ASAP7_75t_L 1 nand2 NAND2xp5_ASAP7_75t_L 1 --fast-mix nand2 NAND2x2_ASAP7_75t_SL 1
 
 test_backend_checks:
 	@mkdir -p $(REPORTS)

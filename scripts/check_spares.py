@@ -544,6 +544,47 @@ def report_reach(cells, points, what, scope, limit, problems):
         problems.add(what, f"{label} is {distance:.1f} um from {scope} (cluster {cluster}), over {limit:g} um")
 
 
+def read_mix(words, slvt, problems):
+    """The kinds of a mix in the settings' form, kind, master and count in turn."""
+    if slvt and not words:
+        return []
+    if not words or len(words) % 3:
+        problems.add("input", f"the {'fast ' if slvt else ''}mix '{' '.join(words)[:80]}' is not kind, master and count in turn")
+        return []
+    kinds = []
+    for kind, master, count in zip(words[0::3], words[1::3], words[2::3]):
+        if kind not in KIND_MASTERS or kind in TIES or not count.isdigit():
+            problems.add("input", f"the {'fast ' if slvt else ''}mix names {kind} {master} {count}, not a spare gate and count")
+            continue
+        kind = f"{kind}_slvt" if slvt else kind
+        if kind not in kinds:
+            kinds.append(kind)
+    return kinds
+
+
+def report_kind_reach(kind, cells, what, spares, centres, used, problems, planned):
+    """The farthest of the cells from the nearest unused spare of one kind."""
+    held = [name for name, (_, other, *_) in spares.items() if other == kind]
+    free = [(*centres[name][:2], name) for name in held if name not in used]
+    if not held:
+        print(f"spares: reach of {kind} not given, the DEF holds no {kind} spare")
+        if planned:
+            problems.add("kind", f"the mix names {kind}, and the DEF holds no {kind} spare")
+        return
+    if not free:
+        print(f"spares: reach of {kind} none, all {len(held)} {kind} spares are used")
+        return
+    nearest = Nearest(free)
+    farthest = None
+    for _, x, y, label in cells:
+        distance, spare = nearest.query(x, y)
+        if farthest is None or distance > farthest[0]:
+            farthest = (distance, label, spare)
+    distance, label, spare = farthest
+    print(f"spares: reach of {kind} {distance:.1f} um, from {what} {label} to {spare} "
+          f"({len(free)} of {len(held)} unused)")
+
+
 def write_list(path, spares, centres, used, problems):
     try:
         with open(path, "w", newline="") as handle:
@@ -566,6 +607,10 @@ def main():
     parser.add_argument("--remap-logs", nargs="+", required=True,
                         help="logs of the stages that repair setup, whose remap lines name the cells that carry each removed cell")
     parser.add_argument("--eco-log", help="log of a metal-only ECO, whose 'spare: used NAME' lines name the spares it took")
+    parser.add_argument("--mix", nargs="+", required=True,
+                        help="the LVT spare mix of the settings (spare_mix): kind, master, count in turn")
+    parser.add_argument("--fast-mix", nargs="*", required=True,
+                        help="the SLVT spare mix of the settings (spare_fast_mix), which may be empty")
     parser.add_argument("--write-list", help="CSV of every spare, for the hand-off")
     args = parser.parse_args()
     eco = args.eco_log is not None
@@ -706,6 +751,19 @@ def main():
         else:
             report_reach(tight, slvt_points, "tight cell", f"{scope} with SLVT gates",
                          None if eco else TIGHT_REACH_LIMIT, problems)
+
+    # REACH BY KIND
+    # What is left for the next fix, kind by kind: the farthest logic cell from an unused spare of each LVT
+    # kind, and the farthest tight cell from one of each SLVT kind.
+    planned = read_mix(args.mix, False, problems) + read_mix(args.fast_mix, True, problems)
+    present = [kind for kind in sorted(kinds, key=kind_order) if kind not in TIES and kind not in planned]
+    for kind in sorted(planned, key=kind_order) + present:
+        slvt = kind.endswith("_slvt")
+        cells, what = (tight, "tight cell") if slvt else (logic, "logic cell")
+        if not cells:
+            print(f"spares: reach of {kind} not given, no {what}s to judge")
+            continue
+        report_kind_reach(kind, cells, what, spares, centres, used, problems, kind in planned)
 
     if args.write_list:
         write_list(args.write_list, spares, centres, used, problems)
