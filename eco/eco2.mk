@@ -163,9 +163,12 @@ eco2_ci: eco2_cases eco2_model_test eco2_bench
 # COST OF THE USED SPARES
 # The worst setup path through each gate that the ECO put into an existing path, before and after, on
 # sign-off's netlist and extraction of each level with 5% OCV, beside what make spare_cost predicts.
-ECO2_PATHS = _015861_ - _035815_ u_regs.u_core.access_rdata\[7\]$$_DFF_P_/D
+# The two base nets are those that the ECO stage's log names: the net that carries upcoming_valid, and
+# the other net that it timed before the edit, the D net of the read register.
+ECO2_READ_PIN = u_regs.u_core.access_rdata\[7\]$$_DFF_P_/D
+ECO2_PATHS    = $(ECO2_REPORTS)/paths_list.txt
 eco2_paths_run = PATHS_LIBS='$(LIBS)' PATHS_NETLIST=$(1)/layout/final.v PATHS_SPEF=$(1)/parasitics/SS.spef \
-  PATHS_TOP=$(TOP) PATHS_SDC=$(SDC) PATHS_LIST='$(ECO2_PATHS)' PATHS_OUT=$(2) \
+  PATHS_TOP=$(TOP) PATHS_SDC=$(SDC) PATHS_LIST="$$(cat $(ECO2_PATHS))" PATHS_OUT=$(2) \
   $(TIMER) -no_init -exit scripts/eco_paths.tcl > $(2:.csv=.log) 2>&1 || { tail -5 $(2:.csv=.log); exit 1; }
 
 .PHONY: eco2_paths eco2_paths_run
@@ -174,6 +177,15 @@ eco2_paths: $(G25)/design.json
 
 eco2_paths_run:
 	@mkdir -p $(ECO2_REPORTS)
+	@log=$(ECO2)/7_eco.log; \
+	  upcoming=$$(sed -n 's/^eco: upcoming_valid \(inverted \)\{0,1\}on \([^ ,]*\), driven by .*/\2/p' $$log); \
+	  read=$$(sed -n 's/^eco: \([^ ]*\) is on a path of class .*/\1/p' $$log | grep -vxF -e "$$upcoming"); \
+	  if [ $$(echo $$upcoming | wc -w) != 1 ] || [ $$(echo $$read | wc -w) != 1 ]; then \
+	    echo "eco2_paths: $$log names no single upcoming_valid net and other timed net ('$$upcoming', '$$read')"; \
+	    exit 1; \
+	  fi; \
+	  echo "$$upcoming - $$read" '$(ECO2_READ_PIN)' > $(ECO2_PATHS)
+	@echo "eco2_paths: $$(cat $(ECO2_PATHS))"
 	$(call eco2_paths_run,$(G25_SIGNOFF_OUT),$(ECO2_REPORTS)/paths_base.csv)
 	$(call eco2_paths_run,$(ECO2_SIGNOFF_OUT),$(ECO2_REPORTS)/paths_eco.csv)
 	@paste -d, $(ECO2_REPORTS)/paths_base.csv $(ECO2_REPORTS)/paths_eco.csv | cut -d, -f1,3,6 | column -s, -t
