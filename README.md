@@ -483,6 +483,13 @@ to a scratch folder before a run.
 | `make hold_classes`, `make macro_windows`, `make setup_classes` | the failing hold endpoints and hold buffers by path class, the slack around each macro clock pin for sizing offsets, and the failing setup endpoints by path class at placement and behind the tree (`setup_classes_final`: every endpoint under 100 ps on the final layout) |
 | `make scan-check SCAN_DEF=build/gfe/6_final.def` | the scan shift through every chain of the final netlist (`SCAN_ECO_LOG=LOG` after a metal-only ECO, so that the spare flops which the log lists as used may be in a chain) |
 
+A release run is sampled by `scripts/host_sample.py --pid PID --out FILE`,
+started beside `make signoff` with its process as PID, which every 15 s
+appends the time, the memory in use in MB, the 1-minute load, the host's
+busy CPU share, the shares of the run's process tree and of all other
+processes, and the busiest other process where it takes over 3% of the
+host, and stops when the run ends.
+
 Documents: `doc/specification.rst` (the plan, sizes and margins, RTL freeze,
 the ECO, the 1.25 GHz grade, the transmit hold),
 `doc/interface.rst` (ports, registers, protocols, resets, port timing),
