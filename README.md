@@ -479,7 +479,7 @@ to a scratch folder before a run.
 | `make place`, `make gds` | the flow to the placed design, or to the merged GDS |
 | `make check`, `make check_layout LAYOUT_DEF=DEF` | the floorplan and scan check of the placed design, or of any layout of the design (the final one by default); `make g25_check_layout` checks the grade's final layout in its settings |
 | `make check_clock_tree check_cell_share` | the clock-tree and cell-share checks on the final netlist |
-| `make check_spares` | the spare cells of the final layout: their share of cell area, the distance from every logic cell and tight-class cell to a complete cluster, and their ties and loads (`SPARES_FLAGS=--eco-log LOG` after a metal-only ECO) |
+| `make check_spares` | the spare cells of the final layout: their share of cell area, the distance from every logic cell and tight-class cell to a complete cluster, the distance from the farthest of them to the nearest unused spare of each kind of the level's mixes, and their ties and loads (`SPARES_FLAGS=--eco-log LOG` after a metal-only ECO) |
 | `make hold_classes`, `make macro_windows`, `make setup_classes` | the failing hold endpoints and hold buffers by path class, the slack around each macro clock pin for sizing offsets, and the failing setup endpoints by path class at placement and behind the tree (`setup_classes_final`: every endpoint under 100 ps on the final layout) |
 | `make scan-check SCAN_DEF=build/gfe/6_final.def` | the scan shift through every chain of the final netlist (`SCAN_ECO_LOG=LOG` after a metal-only ECO, so that the spare flops which the log lists as used may be in a chain) |
 
