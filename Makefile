@@ -206,7 +206,8 @@ signoff_quick:
 # for each ECO on that layout. Every step runs even when an earlier one fails (unless its layout is missing),
 # and the last lines give one verdict a step.
 SIGNOFF_OUT   = build/signoff/$(TOP)
-SIGNOFF_STEPS = layout views command clock_tree cell_share scan reset $(ECO1_SIGNOFF_STEPS) $(G25_SIGNOFF_STEPS) $(ECO2_SIGNOFF_STEPS)
+SIGNOFF_STEPS = layout views command clock_tree cell_share scan reset $(ECO1_SIGNOFF_STEPS) $(G25_SIGNOFF_STEPS) $(ECO2_SIGNOFF_STEPS) \
+  $(SQ_SIGNOFF_STEPS)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff_layout signoff_views signoff_command signoff_clock_tree signoff_cell_share signoff_scan signoff_reset
 
@@ -216,7 +217,8 @@ signoff:
 	@for step in $(SIGNOFF_STEPS); do \
 	  log=$(REPORTS)/signoff_$$step.log; echo "signoff: $$step, log in $$log"; \
 	  case $$step in layout) needs=;; eco1_layout) needs=$(BUILD)/6_final.gds;; eco1_*) needs=$(ECO1)/7_eco.gds;; \
-	    g25_layout) needs=;; g25_*) needs=$(G25)/6_final.gds;; eco2_layout) needs=$(G25)/6_final.gds;; eco2_*) needs=$(ECO2)/7_eco.gds;; *) needs=$(BUILD)/6_final.gds;; esac; \
+	    g25_layout) needs=;; g25_*) needs=$(G25)/6_final.gds;; eco2_layout) needs=$(G25)/6_final.gds;; eco2_*) needs=$(ECO2)/7_eco.gds;; \
+	    sq_layout) needs=;; sq_*) needs=$(SQ)/6_final.gds;; *) needs=$(BUILD)/6_final.gds;; esac; \
 	  if [ -n "$$needs" ] && [ ! -s $$needs ]; then \
 	    echo "FAIL  $$step  not run, the layout $$needs is missing" >> $(REPORTS)/signoff_steps.txt; continue; \
 	  fi; \
@@ -274,3 +276,4 @@ include tests/checks.mk
 include eco/eco1.mk
 include grades/gfe_1g25.mk
 include eco/eco2.mk
+include derivatives/gfe_sq.mk

@@ -1,0 +1,142 @@
+include = ["signoff/gfe_sq.limits.toml", "signoff/gfe_sq.bumps.toml"]
+# Release 1.6: the square derivative. The function of release 1.5, from the patched copies that make writes
+# under build/gfe_1g25_eco2/src, laid out anew in a square outline with clk_core at 888.9 ps. Its design
+# description is that of 1.5 with clk_core at 0.8889 ns.
+design = "build/gfe_sq/design.json"
+
+[files]
+synth = "build/gfe_sq/synth/gfe.v"
+def = "build/gfe_sq/6_final.def"
+gds = "build/gfe_sq/6_final.gds"
+
+# HAND-OFF VIEWS
+# make signoff_sq_views writes them from the derivative's final layout, and make sq_views copies the abstract
+# and the models into views/gfe_sq/.
+[[rebuilt]]
+committed = "views/gfe_sq/gfe.lef"
+built = "build/gfe_sq/handoff/gfe.lef"
+
+[[rebuilt]]
+committed = "views/gfe_sq/gfe_*.lib"
+built = "build/gfe_sq/handoff/gfe_*.lib"
+
+# MACROS
+# The kit ships no model for the 64x28 SRAM and a faulty one for the register file, so all three use our own.
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.v"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/gfe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gfe_shift.sdc"]
+
+# INPUT FIFO CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_fifo.wr_ptr[5]", "u_input_fifo.wr_gray_low", "u_input_fifo.rd_ptr[5]", "u_input_fifo.rd_gray_low"]
+reason = "Gray write and read pointers, each bit straight from its register into gfe_sync2; the top bit is the binary count's own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input_fifo.u_clear.reset_pending", "u_input_fifo.u_clear.clear_ack", "u_input_fifo.u_clear.clear_req"]
+reason = "levels of the four-phase clearing handshake, each held until the far side answers"
+
+# REGISTER PORT CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.access_req", "u_regs.u_core.access_ack"]
+reason = "four-phase request and acknowledge of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_write", "u_regs.access_addr", "u_regs.access_wdata"]
+reason = "held from request to acknowledge, and captured by a clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.access_rdata"]
+reason = "held from acknowledge until the request falls, and loaded into reg_rdata only once the synchronized acknowledge is seen"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_otn_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each asynchronous reset pin feeds only the first stage of its own gfe_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_otn_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in shift mode the reset pins still reach only their synchronizers, which shift through their own scan inputs"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "CONFIG holds 14 bits, STATUS takes only bit 2 (write 1 to clear) and TX_CONTROL only bit 7; the register map ignores write data bits 14 to 31"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, so the RTL ties scan_out low"
+
+# POWER
+# The bump sources are written from the floorplan into gfe_sq.bumps.toml by signoff/bumps.py.
+[power]
+workload = "test=workload"
+
+# FAULTS
+# The faults of the latched loss of SYNC (release 1.2) and of the transmit hold (release 1.5), each of which
+# the patched bench must catch. Those of 1.2 are planted in the copy of release 1.5, which the derivative
+# reads. The copy of the project that a fault runs in takes built files over 1 MB only when named, so the
+# large case files of the patched bench are listed.
+[[fault]]
+patch = "tests/cases/sq_fault_early_set.patch"
+fails = "bench"
+needs = ["build/gfe_1g25_eco2/src/tests/cases/chec_odu.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_frames.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_odu.hex"]
+
+[[fault]]
+patch = "tests/cases/sq_fault_clear_wins.patch"
+fails = "bench"
+needs = ["build/gfe_1g25_eco2/src/tests/cases/chec_odu.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_frames.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_odu.hex"]
+
+[[fault]]
+patch = "tests/cases/eco2_fault_hold_ignored.patch"
+fails = "bench"
+needs = ["build/gfe_1g25_eco2/src/tests/cases/chec_odu.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_frames.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_odu.hex"]
+
+[[fault]]
+patch = "tests/cases/eco2_fault_late.patch"
+fails = "bench"
+needs = ["build/gfe_1g25_eco2/src/tests/cases/chec_odu.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_frames.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_odu.hex"]
+
+[[fault]]
+patch = "tests/cases/eco2_fault_read_bit.patch"
+fails = "bench"
+needs = ["build/gfe_1g25_eco2/src/tests/cases/chec_odu.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_frames.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_odu.hex"]
+
+[[fault]]
+patch = "tests/cases/eco2_fault_core_reset_kept.patch"
+fails = "bench"
+needs = ["build/gfe_1g25_eco2/src/tests/cases/chec_odu.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_frames.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_odu.hex"]
+
+[[fault]]
+patch = "tests/cases/eco2_fault_stops_in_flight.patch"
+fails = "bench"
+needs = ["build/gfe_1g25_eco2/src/tests/cases/chec_odu.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_frames.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_odu.hex"]
