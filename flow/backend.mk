@@ -14,7 +14,7 @@ export CLOCK_OFFSETS = flow/clock_offsets.csv
 # A sign-off run's parasitics folder, for an ECO on its extraction; empty takes the router's own.
 export ECO_PARASITICS ?=
 
-BACKEND_COMMON = $(FLOW_COMMON) $(CONSTRAINTS) flow/backend.tcl
+BACKEND_COMMON = $(FLOW_COMMON) $(CONSTRAINTS) flow/backend.tcl flow/remap.tcl
 BACKEND_SETTINGS = $(FLOW_SETTINGS) $(FAST_LIBS)
 
 # CONTENT STAMPS
@@ -179,12 +179,18 @@ setup_classes_final: $(REPORTS)/setup_classes_final.csv
 # Latency and the worst slack into and out of each macro clock pin: hold at FF before repair, and setup
 # at SS on the final layout.
 MACRO_WINDOWS = $(REPORTS)/macro_windows_offsets.csv $(REPORTS)/macro_windows_final.csv
+# Behind the tree and before any offset, each pin's own window, from which a new layout's offsets are sized.
+$(REPORTS)/macro_windows_cts.csv: $(BUILD)/4_1_cts.odb scripts/macro_windows.tcl
+	WINDOW_STAGE=4_1_cts WINDOW_OUT=$@ $(call pnr_run,scripts/macro_windows.tcl,$(REPORTS)/macro_windows_cts.log)
 $(REPORTS)/macro_windows_offsets.csv: $(BUILD)/4_2_offsets.odb scripts/macro_windows.tcl
 	WINDOW_STAGE=4_2_offsets WINDOW_OUT=$@ $(call pnr_run,scripts/macro_windows.tcl,$(REPORTS)/macro_windows_offsets.log)
 $(REPORTS)/macro_windows_final.csv: $(BUILD)/6_final.odb scripts/macro_windows.tcl
 	WINDOW_STAGE=6_final WINDOW_SPEF=$(BUILD)/6_final.spef WINDOW_OUT=$@ \
 	  $(call pnr_run,scripts/macro_windows.tcl,$(REPORTS)/macro_windows_final.log)
 
+macro_windows_cts: $(REPORTS)/macro_windows_cts.csv
+	@column -s, -t $< | cut -c1-200
+
 macro_windows: $(MACRO_WINDOWS)
 	@for file in $(MACRO_WINDOWS); do echo "$$file"; column -s, -t $$file | cut -c1-200; done
-.PHONY: macro_windows
+.PHONY: macro_windows macro_windows_cts

@@ -72,6 +72,7 @@ set place_seed         1
 
 # SPARE CELLS
 set spare_rows         {}     ;# y of each row of spare clusters in um; none places no spares
+set spare_tight_slack  0      ;# ps of setup at global placement under which a path of a tight class counts
 
 # SCAN
 # Chains are numbered in this order, and chain k runs from scan_in[k] to scan_out[k].

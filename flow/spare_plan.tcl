@@ -40,11 +40,12 @@ puts [format "spares: %d lattice clusters at a pitch of %.2f um, %d on macros dr
 
 
 # TIGHT CLASSES
-# The cells on every path of these classes that fails setup here, at SS with LVT cells and ideal clocks,
-# as in the trial of the grade. Buffers and inverters are left out, since repair may remove them.
+# The cells on every path of these classes with less setup than spare_tight_slack here, at SS with LVT
+# cells and ideal clocks, as in the trial of the grade. Buffers and inverters are left out, since repair
+# may remove them.
 estimate_parasitics -placement
 set tight_cells {}
-foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+foreach end [find_timing_paths -path_delay max -slack_max $spare_tight_slack -group_path_count 1000000 -endpoint_path_count 1] {
   set class [path_class [$end pin] [$end startpoint]]
   if {$class ni $spare_tight_classes} {
     continue
@@ -71,7 +72,7 @@ foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10
   }
 }
 if {[dict size $tight_cells] == 0 && [llength $spare_tight_classes] > 0} {
-  error "spares: no cell of the classes $spare_tight_classes fails setup, so the fast clusters have no place"
+  error "spares: no cell of the classes $spare_tight_classes has less than $spare_tight_slack ps of setup, so the fast clusters have no place"
 }
 foreach class $spare_tight_classes {
   puts "spares: [llength [lsearch -all -index 0 [dict values $tight_cells] $class]] cells in class $class"
