@@ -260,9 +260,10 @@ signoff_reset: xcheck
 # coverage, the flow to the placed design with its fatal checks, the floorplan and scan check with its
 # bad cases, the equivalence of the placed netlist, sign-off's early checks on it, the reset, scan and
 # back-end checks with their bad inputs, the ECO's patched sources with its level's quick groups, the
-# 1.25 GHz grade's design description with its level's quick groups, and the same for the metal-only ECO
-# of release 1.5.
-ci: cases model_test bench signoff_quick global_place place check test_checks equiv early xcheck xcheck-bad scan-check scan-check-bad scan-check-bad-spare scan-check-bad-eco-spare test_backend_checks eco1_ci g25_ci eco2_ci
+# 1.25 GHz grade's design description with its level's quick groups, the same for the metal-only ECO
+# of release 1.5, and for the square derivative its quick groups, its flow to the placed design with the
+# floorplan check and the early checks.
+ci: cases model_test bench signoff_quick global_place place check test_checks equiv early xcheck xcheck-bad scan-check scan-check-bad scan-check-bad-spare scan-check-bad-eco-spare test_backend_checks eco1_ci g25_ci eco2_ci sq_ci
 
 clean:
 	rm -rf $(BUILD)

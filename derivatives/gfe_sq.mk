@@ -7,8 +7,9 @@ SQ          = build/gfe_sq
 SQ_OVERLAY  = derivatives/gfe_sq
 SQ_OFFSETS  = derivatives/gfe_sq/clock_offsets.csv
 SQ_PERIOD   = 888.9
-SQ_SETTINGS = BUILD=$(SQ) RTL='$(ECO2_RTL)' FLOW_GRADE=$(SQ_OVERLAY) CLOCK_OFFSETS=$(SQ_OFFSETS) \
-  HANDOFF=$(SQ)/handoff CHECKS=$(SQ)/checks SPARES=yes
+# The SLVT flavour is read for the tight spare clusters alone; every design cell stays LVT.
+SQ_SETTINGS = BUILD=$(SQ) RTL='$(ECO2_RTL)' FAST_VT=SL FLOW_GRADE=$(SQ_OVERLAY) CLOCK_OFFSETS=$(SQ_OFFSETS) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS) *_ASAP7_75t_SL' HANDOFF=$(SQ)/handoff CHECKS=$(SQ)/checks SPARES=yes
 SQ_MAKE     = $(MAKE) --no-print-directory -f Makefile $(SQ_SETTINGS)
 
 # DESIGN DESCRIPTION
@@ -101,5 +102,5 @@ sq_ci: $(SQ)/design.json
 .PHONY: sq_picture
 sq_picture: $(SQ)/design.json
 	$(SQ_MAKE) $(SQ)/6_final.def
-	PICTURE_HIGHLIGHT='$(SPARE_PREFIX)*' \
+	LEFS='$(LEFS) $(call fast_vt_lef,SL)' PICTURE_HIGHLIGHT='$(SPARE_PREFIX)*' \
 	  $(call picture_run,$(SQ)/6_final.def,runs/gfe_sq_final.png,1200,$(SQ)/picture.log)

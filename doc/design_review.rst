@@ -16,7 +16,10 @@ requirements and the released project, and findings Q1 to Q4 from a reading
 of release 1.3 as it was released. Findings T1 to T5 came from a reading of
 the plan of the metal-only ECO of release 1.5 against the requirements and
 the released project, and findings V1 to V3 from a reading of release 1.4 as
-it was released. No requirement was eased.
+it was released. Findings D1 to D3 came from a reading of the plan of the
+square derivative (release 1.6) against the requirements and the released
+project, and findings W1 to W4 from a reading of release 1.5 as it was
+released. No requirement was eased.
 
 .. list-table::
    :header-rows: 1
@@ -492,3 +495,66 @@ it was released. No requirement was eased.
      - low
      - Every script reads it from the layout settings.
      - the grade's DEF, byte for byte after the edit (33a55248)
+   * - D1
+     - The drop targets (2.47% VDD, 1.11% VSS) are 1.1's own figures. The
+       square die gets 16 bumps a rail against 18, with its north and east
+       strips about 39 and 41 um past the last bump (about 28 and 27 um in
+       1.1). The 1.1 grid and root read above the targets in the grade
+       (2.59% VDD, 1.17% VSS).
+     - high
+     - The derivative starts from the grade's second-base grid (the register
+       files' macro grid, the second M5 pair over the west logic, the root
+       chain and sink buffers one strap pitch apart). The floorplan's
+       estimate, now with a trial clock tree, is held to both targets, and
+       M5 and M6 straps over the strip that read high get a second pair.
+     - the floorplan estimate in run r45 (VDD 0.94%, VSS 0.85%); sign-off's
+       drop per rail on ``gfe_sq`` (run r46)
+   * - D2
+     - The 1.1 ECO stage repairs routed hold only below 0 ps, and its layouts
+       have landed at 1.3 to 6.6 ps on port paths, against the 3.8 ps target.
+     - medium
+     - The derivative's ECO stage repairs hold under 10 ps with a 10 ps
+       margin, as the grade's does.
+     - sign-off's hold at FF in both modes on ``gfe_sq``, with each port
+       group's worst path in run r46
+   * - D3
+     - The plan listed the netlist, SPEF and GDS among committed views.
+     - low
+     - ``views/gfe_sq/`` holds only the LEF and the four Liberty files, and
+       make builds the SDC, netlist, SPEF, GDS, offset list and spare list
+       into ``build/gfe_sq/handoff``.
+     - the view check of ``gfe_sq`` and sign-off's rebuilt group (run r46)
+   * - W1
+     - After an ECO the spare figures counted a cluster with one used cell
+       as gone, so the tight cells read 112.2 um from SLVT gates while
+       cluster 69's SLVT gates were all unused.
+     - medium
+     - The spare check reports, for each spare kind of the level's mixes,
+       the distance from the farthest logic cell (tight cell for an SLVT
+       kind) to the nearest unused spare of that kind, in the base and the
+       ECO form. A kind of the mix that the DEF lacks fails.
+     - ``make test_backend_checks`` (``spares_missing_kind.def`` fails); the
+       ECO form on the 1.5 layout reads 11.6 to 13.5 um for every SLVT kind
+   * - W2
+     - ``make eco2_paths`` named the two base nets by their synthesized names.
+     - low
+     - It reads them from the ECO stage's log and stops unless the log names
+       exactly one of each.
+     - the same table from the 1.5 log; a log without those lines stops it
+   * - W3
+     - The release run's 18 minutes over plan had no cause, since its
+       sampler recorded memory alone.
+     - low
+     - ``scripts/host_sample.py`` records the memory, the 1-minute load, the
+       host's busy share and the shares of the run's processes and of all
+       others, with the busiest other process.
+     - the sampler's log of the next release run
+   * - W4
+     - ``SPARE_PREFIX`` was found by a text match on ``flow/settings.tcl``,
+       so a prefix set in an overlay would not be seen.
+     - low
+     - ``scripts/setting.tcl`` reads a setting through the level's settings
+       and overlay, and make and the spare check take the prefix and the
+       spare mixes from it.
+     - an overlay that sets its own prefix gives it; an unknown setting or
+       overlay folder stops make

@@ -1,9 +1,9 @@
 # SPARE CELLS
 # Clusters on a staggered lattice: four rows evenly inside the band between the buffer macro rows (y 46.2
-# to 169.8 um with the halos), and one row inside each macro row, where only the west strip takes clusters.
-# Twelve pitches across the core keep every cell within 30 um of a cluster (the specification, section
-# "Square derivative").
-set spare_rows        {16.2 61.7 92.6 123.5 154.4 199.7}
+# to 169.8 um with the halos), and one row 22 um inside each of the north and south core edges, where only
+# the west strip takes clusters. Twelve pitches across the core keep every cell within 30 um of a cluster
+# (the specification, section "Square derivative (release 1.6)").
+set spare_rows        {24.0 61.7 92.6 123.5 154.4 192.0}
 set spare_columns     12
 set spare_margin      3.0    ;# core edge to the first cluster of a row
 set spare_shift_limit 12.0   ;# a cluster on a macro or its halo moves at most this far, else is dropped
@@ -32,9 +32,24 @@ set spare_ties {tiehi TIEHIx1_ASAP7_75t_L tielo TIELOx1_ASAP7_75t_L}
 set spare_tie_high {nand2 and2 aoi21 aoi22 xor2}  ;# the rest go to the tie-low, to share the load
 
 # TIGHT CLASSES
-# None until this layout's setup classes show one tighter than an LVT spare's cost.
-set spare_tight_classes {}
-set spare_fast_mix {}
-set spare_tight_reach 11.0
+# The classes whose worst setup on the routed trial (run r45) lies under what an LVT spare costs at its
+# 30 um rule, 66.2 ps: shim_request 33.4, extract 42.7, delineate 43.0 and register_port 65.5 ps. Their
+# cells on every path under 45 ps at global placement get clusters with SLVT gates of twice the drive too,
+# planned at 10 um for the 15 um rule: at 11 um one cell under a new cluster was pushed 20 um away by
+# legalization and ended 16.7 um from one. Global placement reads these classes 8 ps better to 42 ps worse
+# than the routed layout; 66.2 ps here took 1,956 cells and 3.3% of the cell area in spares, and 45 ps
+# is the least figure that takes cells of all four classes (shim_request's worst is 41.6 ps here).
+set spare_tight_classes {shim_request extract delineate register_port}
+set spare_tight_slack 45.0
+set spare_fast_mix {
+  inv   INVx4_ASAP7_75t_SL   2
+  buf   BUFx6f_ASAP7_75t_SL  1
+  nand2 NAND2x2_ASAP7_75t_SL 2
+  nor2  NOR2x2_ASAP7_75t_SL  2
+  aoi21 AOI21x1_ASAP7_75t_SL 1
+  oai21 OAI21x1_ASAP7_75t_SL 1
+  xor2  XOR2x2_ASAP7_75t_SL  1
+}
+set spare_tight_reach 10.0
 set spare_reach_limit 30.0
 set spare_tight_limit 15.0
