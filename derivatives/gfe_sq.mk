@@ -4,24 +4,27 @@
 # of 1.1, run by a make of their own in the derivative's build folder, with its overlay of the layout
 # settings and its own clock offsets.
 SQ          = build/gfe_sq
+SQ_SRC      = $(SQ)/src
+SQ_PATCHES  = $(ECO2_PATCHES) derivatives/gfe_sq/bench.patch
+SQ_RTL      = $(ECO2_BASE_RTL:%=$(SQ_SRC)/%)
 SQ_OVERLAY  = derivatives/gfe_sq
 SQ_OFFSETS  = derivatives/gfe_sq/clock_offsets.csv
 SQ_PERIOD   = 888.9
 # The SLVT flavour is read for the tight spare clusters alone; every design cell stays LVT.
-SQ_SETTINGS = BUILD=$(SQ) RTL='$(ECO2_RTL)' FAST_VT=SL FLOW_GRADE=$(SQ_OVERLAY) CLOCK_OFFSETS=$(SQ_OFFSETS) \
+SQ_SETTINGS = BUILD=$(SQ) RTL='$(SQ_RTL)' FAST_VT=SL FLOW_GRADE=$(SQ_OVERLAY) CLOCK_OFFSETS=$(SQ_OFFSETS) \
   DONT_USE_CELLS='$(DONT_USE_CELLS) *_ASAP7_75t_SL' HANDOFF=$(SQ)/handoff CHECKS=$(SQ)/checks SPARES=yes
 SQ_MAKE     = $(MAKE) --no-print-directory -f Makefile $(SQ_SETTINGS)
 
-# DESIGN DESCRIPTION
-# That of release 1.5 with clk_core at 0.8889 ns, so that sign-off runs the bench, the gate simulation, the
-# mutants and the workload power at this period. The sources are the patched copies of release 1.5.
-$(SQ)/design.json: $(ECO2)/design.json derivatives/gfe_sq.mk
-	@mkdir -p $(@D)
-	python3 -c 'import json, sys; \
-	  design = json.load(open(sys.argv[1])); \
-	  clock = [c for c in design["clocks"] if c["port"] == "clk_core"][0]; \
-	  clock["period_ns"] = clock["target_ns"] = float(sys.argv[2]) / 1000; \
-	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $< $(SQ_PERIOD) $@
+# PATCHED SOURCES
+# The sources of release 1.5 (the patches of eco/eco1 and eco/eco2 on the 1.1 sources) with clk_core at
+# 888.9 ps in the copied design description, so that sign-off runs the bench, the gate simulation, the
+# mutants and the workload power at this period. The derivative's own bench patch adds a run that sets
+# and clears the hold under back-to-back traffic; the RTL is that of 1.5.
+$(SQ)/stamps/src: FORCE
+	$(call stamp,$(ECO2_SOURCES) $(wildcard $(SQ_PATCHES)) derivatives/gfe_sq.mk,$(SQ_PERIOD))
+
+$(SQ)/design.json: $(SQ)/stamps/src
+	$(call patched_copy,$(ECO2_SOURCES),$(wildcard $(SQ_PATCHES)),$(SQ_SRC),$@,$(SQ_PERIOD))
 
 # LAYOUT
 # Each target of the 1.1 flow, for the derivative: make sq_place, sq_cts, sq_finish, sq_gds, sq_ir,
@@ -32,7 +35,7 @@ sq_src: $(SQ)/design.json
 sq_%: $(SQ)/design.json FORCE
 	$(SQ_MAKE) $*
 
-# The bench of release 1.5 at 888.9 ps, in both simulators.
+# The bench of the derivative at 888.9 ps, in both simulators.
 sq_bench: $(SQ)/design.json
 	BENCH_DESIGN=$(SQ)/design.json PERIOD_NS=0.8889 BENCH_SIM='$(BENCH_SIM)' tests/run_bench.sh $(SQ)/bench
 

@@ -1162,6 +1162,255 @@ stayed undecided in the proof, so the resynthesis builds its operators as
 the grade's synthesis did (its recorded choices), which leaves the
 unchanged logic as in the base.
 
+Square derivative (release 1.6)
+-------------------------------
+
+Release 1.6 is a derivative of the 1.125 GHz block, level ``gfe_sq``, for a
+top-level slot of about 1:1. It carries the function of release 1.5 (the 1.1
+sources with the patches of 1.2 and 1.5, so ``STATUS.sync_lost`` and
+``TX_CONTROL.hold`` are in) with ``clk_core`` at 888.9 ps, and keeps the
+ports, macros and budgets of 1.1. It is laid out anew in a square outline and
+has an abstract of its own. The released levels stay as they are.
+
+- The design description, ``build/gfe_sq/design.json``, is that of 1.5 with
+  ``clk_core`` at 0.8889 ns, so sign-off runs the bench, gate simulation,
+  mutants and workload power at 1.125 GHz. The patched bench of 1.5 passes
+  unchanged. The constraints are those of 1.1.
+- ``derivatives/gfe_sq.mk`` runs synthesis (the unchanged script, at 888.9 ps)
+  and every 1.1 stage in ``build/gfe_sq`` with the overlay
+  ``derivatives/gfe_sq/`` and the offset list
+  ``derivatives/gfe_sq/clock_offsets.csv``. Any target of the 1.1 flow runs
+  for the derivative as ``make sq_TARGET``.
+- The targets are those of 1.1, with the static drop held to 1.1's own figures
+  as for the grade (at most 2.47% VDD and 1.11% VSS), every port path's hold
+  at FF at least 3.8 ps, and the outline goals of the limits: a die of at most
+  46,400 um2 with neither side over 218 um.
+
+Outline
+~~~~~~~
+
+The core is sized from the synthesized netlist as for 1.1, at 52% utilization
+after global placement, with the placement growth of 1.04 and spares left out,
+and at an aspect of 1. Synthesis of the 1.5 RTL gives 67,458 cells with 13,666
+registers:
+
+===================================  ==================================
+figure                               value
+===================================  ==================================
+cells with their scan flops          10,661.4 um2
+macros                               11,936.5 um2
+core area at 52%                     44,276 um2
+core height                          97 rows of 2.16 um, 209.52 um
+core width                           3,913 sites, 211.30 um
+die with the 2.16 um margin          215.62 x 213.84 um (46,108 um2)
+utilization after global placement   52.2%, spares not counted
+===================================  ==================================
+
+The height is rounded to whole rows first, so the width takes up the rounding.
+The die leaves 292 um2 and 2.4 um a side of room under the goals.
+
+Floorplan
+~~~~~~~~~
+
+Data still flows west to east, and every port keeps its 1.1 edge.
+
+- The sixteen buffer macros stand in two rows of eight, flush with the north and
+  south core edges and with the east core edge (``buffer_field_start`` set to
+  ``east``). A row is 8 x 16.72 + 4 x 8 = 165.76 um, so the field runs from
+  x 47.68 um to the east edge at 213.44 um, and the band between the rows is
+  125.5 um tall (121.5 um between the halos).
+- The FIFO column (6 x 16.8 + 5 x 4.032 = 120.96 um tall, 125 um with its
+  keep-outs) does not fit west of the field inside the band's width, so it
+  stands in the west strip at x 22.14 um, centred, with the ``clk_otn`` logic
+  around it.
+- Delineation and extraction fill the west of the band and the west strip. The
+  write queue and the read capture registers stand in the band at the middle of
+  the field, the descriptor macro at (164.70, 103.92) between the buffer
+  controller and the encoder, and the encoder in the band's east end beside
+  the shim pins.
+- Taps, keep-outs, channel blockages and the routing layers are those of 1.1.
+
+Pin map of the derivative (layers as in 1.1, M4 on the west and east edges
+and M5 on the south edge; the integration notes give the abstract):
+
+=========  ==================================  =====  ==========================
+edge       pins                                count  span
+=========  ==================================  =====  ==========================
+west       ``odu_*``                           258    y 51.1 to 157.8 um
+east       ``shim_*``, kept within the band    271    y 58.9 to 99.9 um
+south      ``reg_*``, ``scan_*``, ``rst_*``,   104    x 4.2 to 45.6 um
+           ``clk_reg``, ``clk_otn``
+south      ``clk_core``, at the west end of    1      x 47.7 um
+           the south macro row
+=========  ==================================  =====  ==========================
+
+``clk_otn`` stands under the FIFO column at x 25.2 um. Pin placement follows
+the netlist within each edge's range, so the shim pins gather opposite the
+encoder rather than spreading over the band.
+
+Read budget
+~~~~~~~~~~~
+
+The farthest buffer read runs from a corner macro of the field to the read
+capture registers at the field's middle, about 171 um of wire (155 um in 1.1).
+At SS, of the 866.7 ps that the period leaves after the setup uncertainty, the
+access takes 240 ps (218 ps with the 10% derate), the unbuffered wire about
+80 ps (Elmore, with the platform's signal wire at 32.3 ohm and 0.173 fF per um)
+and the capture setup about 25 ps, which leaves over 500 ps for the select
+logic and the repeaters. Behind the tree the reads out of the buffer macros
+had 382 to 474 ps of setup (run r45).
+
+Static drop on the square's bumps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One bump of each rail every 50 um gives the square die 16 bumps a rail (18 for
+1.1), and its north and east strips lie 39 and 41 um past the last bump row and
+VSS column. The grid starts from the grade's second base: the input register
+files' own macro grid with M5 and M6 straps at 1.35 um, a second M5 pair over
+the west strip, and the root delay chain and the root's sink buffers one strap
+pitch apart (``root_delay_spacing`` and ``sink_driver_offset``, 5.4 um).
+
+The floorplan's estimate (``make sq_ir``) places the cells for a trial, builds
+a trial clock tree, and solves each rail with TT power at 10% activity and the
+stated macro powers. Without the trial tree each clock gate drew the switching
+power of every register behind it from one spot, and the estimate read its
+worst VSS node at the capture registers' clock gate. The estimate is held to
+2.47% VDD and 1.11% VSS. It read highest on both rails around the read capture
+registers and the write queue's clock gates, so the M5 and M6 straps over
+x 140 to 184 um and y 81 to 124 um get a second pair midway between the first
+(``hot_strap_m5`` and ``hot_strap_m6``):
+
+=======================================  =========  =========  ================
+grid                                     VDD        VSS        sign-off
+=======================================  =========  =========  ================
+1.1 on its own floorplan                 1.53%      1.33%      2.47%, 1.11%
+grade's second base                      1.12%      1.59%      2.17%, 0.92%
+derivative, grade's grid                 1.07%      1.12%
+derivative, with the second pairs        0.94%      0.85%      see below
+=======================================  =========  =========  ================
+
+The estimate does not follow sign-off closely (it reads VDD low and VSS high
+on the released layouts), so it only screens the floorplan; sign-off's drop
+on the final layout decides.
+
+Clock offsets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree plan is that of 1.1, with the macro clock pins hung on register
+leaves and early offsets applied by the offset stage, but the offsets are
+sized anew from each pin's own window on this layout, and the 1.1 list is not
+used. ``make sq_macro_windows_cts`` measures each pin behind the tree, before
+any offset (its own arrival), and the rules of the section Clock offsets give
+the move: the least move brings the worst input hold at FF to the 8 ps margin
+of hold repair, divided by the pin's own FF share (its FF latency over its SS
+latency, 0.57 to 0.65 here), and the most move is the worst input setup at SS
+less the 15 ps margin of setup repair. Each offset takes the least move and
+10 ps more, within the most, in steps of 5 ps. The list is
+``derivatives/gfe_sq/clock_offsets.csv`` (run r45):
+
+=====================  =====  ==========  ========  ========  ============  =============
+group                  sinks  own, SS     least     most      offset        input hold,
+                                                                            FF, before
+                                                                            repair
+=====================  =====  ==========  ========  ========  ============  =============
+buffer macros          14     293 to 302  17 to 71  191 to    -35 to -85    3.1 to 29.6
+                                                    312
+buffer macros 3.2,     2      300 to 303  39, 44    254, 255  none          -17.2, -20.8
+3.3 (north-east)
+descriptor macro       1      299         37        367       -50           10.8
+register file wclk     6      299 to 321  35 to 61  536 to    -40 to -55    16.9 to 26.5
+                                                    636
+register file rclk     2      296, 304    12, 25    91, 123   -25, -30      5.7, 13.0
+0 to 3 and 4, 5        4      300 to 318  0         58 to 78  none          40.5 to 64.7
+=====================  =====  ==========  ========  ========  ============  =============
+
+The own arrival and the moves are in ps at SS, and the offset is against the
+nominal 310 ps. The two north-east buffer macros of group 3 stand 230 to
+360 um of wire from the ``clk_core`` pin. The earliest taps within reach
+of them arrive at 182 to 236 ps but lie 136 to 177 um away, and every try
+from them ended at 331 ps or later, against their own 300 and 303 ps on the
+nearest register leaf. They keep that leaf with no offset, and hold repair pads
+their inputs, as the review of the plan foresaw. The read clocks of register
+files 0 to 3 need no move and stay in the skew group. Every listed sink
+landed within 8 ps of its aim at the placement estimate. No read out of a
+macro comes near its hold margin after the moves (at least 135 ps at FF).
+
+Spares of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clusters have the mix and the rules of release 1.4 (section Spare
+cells). The lattice has six rows: four evenly inside the band (y 61.7, 92.6,
+123.5 and 154.4 um) and one 22 um inside each of the south and north core
+edges (y 24.0 and 192.0 um), where only the west strip takes clusters, with
+twelve pitches of 17.11 um across the core. Points on the macro rows are
+dropped, which leaves 61 lattice clusters.
+
+Tight clusters stand only for the classes whose worst setup on the routed
+trial (router's extraction, run r45) is under what an LVT spare costs at its
+30 um rule, 66.2 ps in the table of What a spare costs:
+
+=================  ===========  ============================
+class              worst        spare at its rule
+=================  ===========  ============================
+``shim_request``   33.4 ps      SLVT, 15 um, 33.0 ps
+``extract``        42.7 ps      SLVT, 15 um, 33.0 ps
+``delineate``      43.0 ps      SLVT, 15 um, 33.0 ps
+``register_port``  65.5 ps      SLVT, 15 um, 33.0 ps
+``encode``         73.5 ps      LVT, 30 um, 66.2 ps
+``other``          80.9 ps      LVT, 30 um, 66.2 ps
+``port``           83.1 ps      LVT, 30 um, 66.2 ps
+``regfile_in``     91.6 ps      LVT, 30 um, 66.2 ps
+=================  ===========  ============================
+
+At 888.9 ps no path fails at global placement, so the tight cells are taken
+from the paths of these four classes with less than 45 ps of setup there
+(``spare_tight_slack``). Global placement reads these classes 8 ps better to
+42 ps worse than the routed layout, and 66.2 ps there took 1,956 cells and
+3.3% of the cell area in spares, over the 3% bound. 45 ps is the least figure
+that takes cells of all four classes (``shim_request``'s worst is 41.6 ps at
+global placement): 11 in ``shim_request``, 190 in ``extract``, 614 in
+``delineate`` and 2 in ``register_port``. The clusters with SLVT gates are
+planned at 10 um, since at 11 um one cell under a new cluster was pushed
+20 um by legalization.
+
+Result on the final layout: 88 clusters, 33 of them with SLVT gates, 2,706
+spare cells and 322.5 um2, 2.69% of the 12,003.4 um2 of standard cells; the
+farthest cell 26.3 um from a complete cluster and the farthest tight cell
+11.6 um from the centre of one with SLVT gates. By kind, every cell is within
+25.0 to 27.5 um of an unused LVT spare of each kind, and every tight cell
+within 11.3 to 15.5 um of an unused SLVT spare of each kind (the check
+measures this to the spare's own centre, so ``inv_slvt`` reads 15.5 um where
+its cluster's centre is 11.6 um away).
+
+Results of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the release layout (commit 2756b15, sign-off runs r46 and r47):
+
+==============================  ==========================================
+figure                          square derivative
+==============================  ==========================================
+setup at SS, func               +47.1 ps (1.2: +38.1 ps)
+hold at SS and FF, both modes   +9.8 ps at FF in shift (``odu_data[118]``);
+                                every port path at least 9.8 ps, and
+                                ``scan_in`` 13.9 ps
+clock window at SS              every sink 203.3 to 344.2 ps, port
+                                registers 318.0 to 323.9 ps, skew 35.5 ps
+offsets                         23 sinks, -25 to -85 ps, within 9.6 ps of
+                                the extracted tree
+SLVT cells                      330 of 80,875 (0.41%), all of them spares
+hold buffers                    2.48% of cell area (3,600 buffers)
+spares                          2,706 cells, 2.69% of cell area
+static drop                     VDD 2.03%, VSS 0.86%
+power at the workload           170.4 mW at TT (1.2: 169.12 mW)
+throughput                      28.64 bytes a cycle
+die                             215.62 x 213.84 um, 46,109 um2
+==============================  ==========================================
+
+The worst VDD node is at input register file 2, the worst VSS node at
+register file 5, both in the west strip; the straps over the hot strip of
+the estimate left the band's centre well inside both figures.
+
 Sizes and margins
 -----------------
 
@@ -1182,13 +1431,17 @@ standard cells after routing   12,394 um2 (1.0), 11,539 um2 (1.1)  r11, r23
                                11,540 um2 (1.2)                    r28
                                11,607 um2 (1.25 GHz grade)         r35
                                11,943 um2 (second base, spares)    r39
+                               11,989 um2 (square derivative)      r46
 hold buffers after routing     989.8 um2, 7.99% (1.0)              r14
                                141.6 um2, 1.23% (1.1 and 1.2)      r23, r27
                                160.5 um2, 1.38% (1.25 GHz grade)   r35
                                238.2 um2, 1.99% (second base)      r39
+                               298.0 um2, 2.48% (square)           r46
 macros                         11,937 um2                          r06
 core at 52%                    297.92 x 149.04 um (44,402 um2)     r11
 die                            302.24 x 153.36 um (46,351 um2)     r11
+                               215.62 x 213.84 um (46,109 um2,     r46
+                               square derivative)
 utilization after placement    52.1%                               r11
 ``SKID_DEPTH``                 6 (floor 6)                         r06
 descriptors                    256, plus up to 4 held ahead
@@ -1197,6 +1450,7 @@ static IR drop at sign-off     2.48% VDD, 0.97% VSS (1.0)          r11
                                2.47% VDD, 1.11% VSS (1.1 and 1.2)  r23, r28
                                2.17% VDD, 1.17% VSS (1.25 GHz)     r36
                                2.17% VDD, 0.92% VSS (second base)  r39
+                               2.03% VDD, 0.86% VSS (square)       r46
 =============================  ==================================  ========
 
 The descriptor count follows from the longest wait. A 9,600-byte frame takes

@@ -58,7 +58,7 @@ Routed trial
 figure                      placed (ideal clocks)   routed, router's RC
 ==========================  ======================  ======================
 setup at SS                 +9.6 ps                 +33.4 ps
-hold, worst mode and corner +10.6 ps                +12.2 ps
+hold, worst of the modes    +10.6 ps                +12.2 ps
 overflow                    -                       none left, 0.1% of the
                                                     die over 100% once
 router violations           -                       0

@@ -63,3 +63,6 @@ r41,1d88857,ECO (router),14.9,0.0,10.7,,0,11943.1,,80812,"release 1.5 metal-only
 r42,34968f7,checks,,,,,,,,,"spare check, floorplan check and spare prefix mended with no layout change: the grade rebuilt from global placement and 1.1 from global placement, DEFs 85f9bb0d 08231ca3 33a55248 byte for byte; 4 tight cells removed by repair now judged by the cells that carry them (remap logs), farthest tight cell 11.4 um; floorplan and scan check on the grade final DEF 1469 passed (utilization 0.535 without spares and fill); see r41_spare_checks.rst"
 r43,7871cdd,sign-off,20.3,0.0,8.8,,0,11943.1,,80812,"release 1.5 (gfe_1g25_eco2): signoff --record SIGNOFF PASS (31 passed; frozen and goals kept, 47 nets rerouted, equivalence proved with the operator choices of the grade's synthesis); the first run at ee807c4 failed equiv on 2 undecided popcount registers"
 r44,6367889,sign-off,20.3,0.0,8.8,,0,11943.1,,80812,"release 1.5: one make signoff SIGNOFF_FLAGS=--release in one fresh clone, first job of its session, nothing beside it, 152 min 42 s; SIGNOFF PASS gfe (29), gfe_eco1 (31), gfe_1g25 (29), gfe_1g25_eco2 (31); all 32 steps passed; DEFs 85f9bb0d 08231ca3 33a55248 a5782994 byte for byte; peak memory 26.5 GB; see r44_release.rst"
+r45,bb3da6a,global placement,9.6,0.0,10.6,,,,0.522,,"gfe_sq trial, placed with LVT-only lattice spares; floorplan check 1743 passed, early sign-off passed; floorplan estimate with a trial tree and the hot-strip straps VDD 0.94% VSS 0.85%; see r45_sq_trial.rst"
+r45,bb3da6a,routed,33.4,0.0,12.2,0,0,,,,"gfe_sq routed trial on the router's RC; hold buffers 2.85%; setup classes decided four tight spare classes; the 1.1 offset list as a seed missed two north-east macros, own list sized from the windows behind the tree"
+r46,2756b15,sign-off,47.1,0.0,9.8,,0,11989,,66991,"gfe_sq first sign-off: 29 passed, faults failed (the late hold escaped the 1.5 bench at 888.9 ps) and record failed (first run); VDD 2.03% VSS 0.86%, 170.4 mW, every port path at least 9.8 ps at FF; own checks passed; see r46_sq_signoff.rst"

@@ -1,7 +1,7 @@
 include = ["signoff/gfe_sq.limits.toml", "signoff/gfe_sq.bumps.toml"]
 # Release 1.6: the square derivative. The function of release 1.5, from the patched copies that make writes
-# under build/gfe_1g25_eco2/src, laid out anew in a square outline with clk_core at 888.9 ps. Its design
-# description is that of 1.5 with clk_core at 0.8889 ns.
+# under build/gfe_sq/src, laid out anew in a square outline with clk_core at 888.9 ps. Its design
+# description is that of 1.5 with clk_core at 0.8889 ns, and its bench that of 1.5 with one run more.
 design = "build/gfe_sq/design.json"
 
 [files]
@@ -103,40 +103,40 @@ workload = "test=workload"
 
 # FAULTS
 # The faults of the latched loss of SYNC (release 1.2) and of the transmit hold (release 1.5), each of which
-# the patched bench must catch. Those of 1.2 are planted in the copy of release 1.5, which the derivative
-# reads. The copy of the project that a fault runs in takes built files over 1 MB only when named, so the
-# large case files of the patched bench are listed.
+# the derivative's bench must catch, planted in its copy of the sources. The copy of the project that a
+# fault runs in takes built files over 1 MB only when named, so the large case files of the bench are
+# listed.
 [[fault]]
 patch = "tests/cases/sq_fault_early_set.patch"
 fails = "bench"
-needs = ["build/gfe_1g25_eco2/src/tests/cases/chec_odu.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_frames.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_odu.hex"]
+needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/cases/workload_frames.hex", "build/gfe_sq/src/tests/cases/workload_odu.hex"]
 
 [[fault]]
 patch = "tests/cases/sq_fault_clear_wins.patch"
 fails = "bench"
-needs = ["build/gfe_1g25_eco2/src/tests/cases/chec_odu.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_frames.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_odu.hex"]
+needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/cases/workload_frames.hex", "build/gfe_sq/src/tests/cases/workload_odu.hex"]
 
 [[fault]]
-patch = "tests/cases/eco2_fault_hold_ignored.patch"
+patch = "tests/cases/sq_fault_hold_ignored.patch"
 fails = "bench"
-needs = ["build/gfe_1g25_eco2/src/tests/cases/chec_odu.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_frames.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_odu.hex"]
+needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/cases/workload_frames.hex", "build/gfe_sq/src/tests/cases/workload_odu.hex"]
 
 [[fault]]
-patch = "tests/cases/eco2_fault_late.patch"
+patch = "tests/cases/sq_fault_late.patch"
 fails = "bench"
-needs = ["build/gfe_1g25_eco2/src/tests/cases/chec_odu.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_frames.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_odu.hex"]
+needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/cases/workload_frames.hex", "build/gfe_sq/src/tests/cases/workload_odu.hex"]
 
 [[fault]]
-patch = "tests/cases/eco2_fault_read_bit.patch"
+patch = "tests/cases/sq_fault_read_bit.patch"
 fails = "bench"
-needs = ["build/gfe_1g25_eco2/src/tests/cases/chec_odu.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_frames.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_odu.hex"]
+needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/cases/workload_frames.hex", "build/gfe_sq/src/tests/cases/workload_odu.hex"]
 
 [[fault]]
-patch = "tests/cases/eco2_fault_core_reset_kept.patch"
+patch = "tests/cases/sq_fault_core_reset_kept.patch"
 fails = "bench"
-needs = ["build/gfe_1g25_eco2/src/tests/cases/chec_odu.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_frames.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_odu.hex"]
+needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/cases/workload_frames.hex", "build/gfe_sq/src/tests/cases/workload_odu.hex"]
 
 [[fault]]
-patch = "tests/cases/eco2_fault_stops_in_flight.patch"
+patch = "tests/cases/sq_fault_stops_in_flight.patch"
 fails = "bench"
-needs = ["build/gfe_1g25_eco2/src/tests/cases/chec_odu.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_frames.hex", "build/gfe_1g25_eco2/src/tests/cases/workload_odu.hex"]
+needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/cases/workload_frames.hex", "build/gfe_sq/src/tests/cases/workload_odu.hex"]
