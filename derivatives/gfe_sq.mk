@@ -18,8 +18,8 @@ SQ_MAKE     = $(MAKE) --no-print-directory -f Makefile $(SQ_SETTINGS)
 # PATCHED SOURCES
 # The sources of release 1.5 (the patches of eco/eco1 and eco/eco2 on the 1.1 sources) with clk_core at
 # 888.9 ps in the copied design description, so that sign-off runs the bench, the gate simulation, the
-# mutants and the workload power at this period. The derivative's own bench patch adds a run that sets
-# and clears the hold under back-to-back traffic; the RTL is that of 1.5.
+# mutants and the workload power at this period. The derivative's own bench patch adds to the requests run
+# a sweep that sets and clears the hold under back-to-back traffic; the RTL is that of 1.5.
 $(SQ)/stamps/src: FORCE
 	$(call stamp,$(ECO2_SOURCES) $(wildcard $(SQ_PATCHES)) derivatives/gfe_sq.mk,$(SQ_PERIOD))
 

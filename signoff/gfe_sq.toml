@@ -1,7 +1,7 @@
 include = ["signoff/gfe_sq.limits.toml", "signoff/gfe_sq.bumps.toml"]
 # Release 1.6: the square derivative. The function of release 1.5, from the patched copies that make writes
 # under build/gfe_sq/src, laid out anew in a square outline with clk_core at 888.9 ps. Its design
-# description is that of 1.5 with clk_core at 0.8889 ns, and its bench that of 1.5 with one run more.
+# description is that of 1.5 with clk_core at 0.8889 ns, and its bench that of 1.5 with a hold sweep more.
 design = "build/gfe_sq/design.json"
 
 [files]
