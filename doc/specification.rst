@@ -1176,6 +1176,19 @@ has an abstract of its own. The released levels stay as they are.
   ``clk_core`` at 0.8889 ns, so sign-off runs the bench, gate simulation,
   mutants and workload power at 1.125 GHz. The patched bench of 1.5 passes
   unchanged. The constraints are those of 1.1.
+- At 888.9 ps the bench of 1.5 no longer catches a hold that acts one cycle
+  late. The interface note leaves a start open until a cycle after
+  ``reg_ack`` rises, so only the encoder's assertion ``hold_starts_nothing``
+  sees that fault, and only when the hold rises in a cycle in which a start
+  is decided; the case's hold writes meet no such cycle at this period. The
+  derivative's bench (``derivatives/gfe_sq/bench.patch``) therefore adds a
+  hold sweep to the requests run: ahead of each hold that the case writes
+  under back-to-back short frames, the bench sets and clears the hold twice,
+  each write of 1 posted 0 to 4 ``clk_core`` cycles later than the last. Of
+  its 16 holds, 14 are written while frames are starting, and the run fails
+  if fewer than half are. Over periods of 0.80 to 1.00 ns the late-hold fault
+  meets 3 to 10 start cycles in this run, where the 1.5 bench met none at 8
+  of the 22 periods tried.
 - ``derivatives/gfe_sq.mk`` runs synthesis (the unchanged script, at 888.9 ps)
   and every 1.1 stage in ``build/gfe_sq`` with the overlay
   ``derivatives/gfe_sq/`` and the offset list

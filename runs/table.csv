@@ -66,3 +66,4 @@ r44,6367889,sign-off,20.3,0.0,8.8,,0,11943.1,,80812,"release 1.5: one make signo
 r45,bb3da6a,global placement,9.6,0.0,10.6,,,,0.522,,"gfe_sq trial, placed with LVT-only lattice spares; floorplan check 1743 passed, early sign-off passed; floorplan estimate with a trial tree and the hot-strip straps VDD 0.94% VSS 0.85%; see r45_sq_trial.rst"
 r45,bb3da6a,routed,33.4,0.0,12.2,0,0,,,,"gfe_sq routed trial on the router's RC; hold buffers 2.85%; setup classes decided four tight spare classes; the 1.1 offset list as a seed missed two north-east macros, own list sized from the windows behind the tree"
 r46,2756b15,sign-off,47.1,0.0,9.8,,0,11989,,66991,"gfe_sq first sign-off: 29 passed, faults failed (the late hold escaped the 1.5 bench at 888.9 ps) and record failed (first run); VDD 2.03% VSS 0.86%, 170.4 mW, every port path at least 9.8 ps at FF; own checks passed; see r46_sq_signoff.rst"
+r47,833fd23,sign-off,47.1,0.0,9.8,,0,11989,,66991,"gfe_sq signoff --record: SIGNOFF PASS (30 passed), faults 7 of 7 with the derivative bench's hold sweep; figures equal to r46; see r47_sq_record.rst"

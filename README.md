@@ -7,34 +7,70 @@ frames (ITU-T G.7041), checks the Ethernet frames and stores the good ones in a
 blocks a `clk_core` cycle. It is one flat ASAP7 block, `gfe`, with 23 SRAM
 macros, built for 1.125 GHz at SS, 0.63 V, 100 C.
 
-![routed layout of release 1.5: the used spares marked and the new nets drawn](runs/gfe_1g25_eco2_final.png)
+![routed layout of release 1.6, the square derivative, with its spare clusters marked](runs/gfe_sq_final.png)
 
-The routed layout of release 1.5 (`make eco2_picture`, the layout of runs
-r41 and r43), with the 23 spares that the metal-only ECO used marked as dark
-boxes and its 23 new nets drawn along their routes, from the register unit
-by the south pins to the encoder at the east edge. That of the grade's
-second base with all 70 spare clusters marked is `runs/gfe_1g25_final.png`,
-and that of releases 1.1 and 1.2 is `runs/gfe_final.png`.
+The routed layout of release 1.6, the square derivative `gfe_sq` (`make
+sq_picture`, the layout of runs r46 and r47): the FIFO column in the west
+strip, the two rows of eight buffer macros ending at the east edge, the
+descriptor macro in the band, and the 88 spare clusters marked. That of
+release 1.5 with its used spares is `runs/gfe_1g25_eco2_final.png`, that of
+the grade's second base `runs/gfe_1g25_final.png`, and that of releases 1.1
+and 1.2 `runs/gfe_final.png`.
 
-**Status: release 1.5 is released; nothing of it is open but the listed
-weaknesses.** Release 1.5 adds `TX_CONTROL.hold`, which stops frames from
-starting at the shim port, to the 1.25 GHz grade as a metal-only ECO on the
-1.4 final database (`gfe_1g25_eco2`). Release 1.5 is commit 6367889,
-released by run r44: one whole `make signoff SIGNOFF_FLAGS=--release` in
-one fresh clone, the first job of its session with nothing beside it, which
-rebuilt all four layouts byte for byte (DEFs 85f9bb0d, 08231ca3, 33a55248,
-a5782994) and ended in SIGNOFF PASS for `gfe` (29 passed), `gfe_eco1` (31),
-`gfe_1g25` (29) and `gfe_1g25_eco2` (31), with all 32 steps passed, in
-152 min 42 s and at most 26.5 GB. Every target of 1.5 in the table below is
-met; the figures come from sign-off runs r43 and r44 at commits 7871cdd and
-6367889 (equal, as sign-off's record group compared them) and the ECO stage
-of run r41. The commits after 6367889 change documents and records, and
-abaadf0 moves steps that the two ECO stages repeated into their shared file;
-both stages then ran again with their DEFs, netlists, extractions, logs and
-reports byte for byte, and the release run was not repeated after it;
-1b34665 gives the CI script a default for the flow's platform folder.
-CI passed at 1b34665 (493 s, fresh clone, empty HOME, no other variable but PATH). The repository
-holds no release tags; each release is named by its commit.
+**Status: release 1.6 is signed off in the work tree; its release run is
+open.** Release 1.6 is a derivative of the 1.125 GHz block with the function
+of release 1.5, laid out anew in a square outline (215.62 x 213.84 um) with
+an abstract of its own. `gfe_sq` ended in SIGNOFF PASS in run r47 at commit
+833fd23, with every target of 1.6 in the table below met; the figures come
+from runs r46 and r47 (the layout did not change between them) and the
+project's own checks on that layout. The released levels were rebuilt in the
+work tree after each flow change of 1.6 with their DEFs byte for byte
+(85f9bb0d, 08231ca3, 33a55248, a5782994), but their sign-offs were not run
+again in this work; the release run of all five levels in one fresh clone,
+which gives them and `gfe_sq` together, has not been made yet. Release 1.5
+remains commit 6367889 (run r44). CI passed at CICOMMIT (CITIME s, fresh
+clone, empty HOME). The repository holds no release tags; each release is
+named by its commit.
+
+## Release 1.6
+
+Release 1.6 is the square derivative `gfe_sq`, for a top-level slot of about
+1:1. It is not yet released: one whole `make signoff SIGNOFF_FLAGS=--release`
+of all five levels in one fresh clone is still to be run. The specification
+(Square derivative (release 1.6)) derives its outline, floorplan, pin map,
+read budget, drop estimate, offsets and spares, and the integration notes
+give its pin map, abstract and views.
+
+- **Function.** That of release 1.5, from the patched copy `make sq_src`
+  writes under `build/gfe_sq/src`, synthesized at 888.9 ps with the
+  unchanged script; the constraints of 1.1. The derivative's bench is that of
+  1.5 with a hold sweep in its requests run (`derivatives/gfe_sq/bench.patch`),
+  which sets and clears the hold sixteen times under back-to-back short
+  frames, because at 888.9 ps the 1.5 bench no longer caught the hold acting
+  a cycle late (run r46). The faults of
+  1.2 and 1.5 are sign-off faults of the level, each caught.
+- **Outline and floorplan.** A core of 211.30 x 209.52 um at 52.2%
+  utilization after global placement (spares not counted), the buffer rows
+  along the north and south edges ending at the east edge, the FIFO column in
+  the west strip, the shim pins within the band (`derivatives/gfe_sq/`,
+  one overlay file for each stage that it changes).
+- **Grid.** The grade's second-base grid with a second pair of M5 and M6
+  straps over the strip that the floorplan's estimate read highest; the
+  estimate now builds a trial clock tree and holds each rail to its own
+  limit (VDD 0.94%, VSS 0.85%, run r45). Sign-off: VDD 2.03%, VSS 0.86%.
+- **Clocks.** Its own offset list, sized from each macro pin's window
+  behind the tree (23 sinks). The two north-east buffer macros keep their
+  register leaf, since no tap within reach is early enough, and hold repair
+  covers their inputs.
+- **Spares.** 88 clusters with the 1.4 mix, 33 with SLVT gates for the four
+  classes that the routed trial showed tighter than an LVT spare's cost,
+  2.69% of cell area.
+- **Hold.** The ECO stage repairs routed hold under 10 ps: every port path
+  holds at least 9.8 ps at FF (run r46).
+
+The records are `runs/r45_sq_trial.rst` (the trial: floorplan, estimate,
+offsets, routed trial, spare classes), `r46_sq_signoff.rst` (the first
+sign-off, with the port hold by group) and `r47_sq_record.rst`.
 
 ## Release 1.5
 
@@ -257,43 +293,45 @@ commit f2e31b5), and its abstract is `views/gfe.lef`. The hand-off of release
 1.5 is built from the ECO database by `make signoff_eco2_views` into
 `build/gfe_1g25_eco2/handoff`, with the spare list marking the used spares;
 its models are in `views/gfe_1g25_eco2/`, and its abstract is `views/gfe.lef`.
+The hand-off of release 1.6 is built from the derivative's final layout by
+`make signoff_sq_views` into `build/gfe_sq/handoff`, with its own offset list
+and spare list; its abstract and models are in `views/gfe_sq/`.
 `doc/integration.rst` gives the notes for the top level, with which views
 belong to which release.
 
 ## Targets and results
 
-Targets of release 1.5, the metal-only ECO `gfe_1g25_eco2`, beside the
-figures of release 1.4 (the grade's second base, runs r39 and r40). The 1.5
-figures come from its sign-off in the work tree (run r43 at 7871cdd), the
-release run (run r44 at 6367889, whose sign-off figures equal r43's) and the
-ECO stage (run r41).
+Targets of release 1.6, the square derivative `gfe_sq`, beside the figures of
+releases 1.1 and 1.2 (`gfe`, `gfe_eco1`). The 1.6 figures come from its
+first sign-off (run r46 at 2756b15), its recorded sign-off (run r47 at
+833fd23, on the same layout) and the project's own checks on that layout.
 
-| target | required | measured, 1.5 (`gfe_1g25_eco2`) | run | 1.4 (`gfe_1g25`, r39, r40) |
+| target | required | measured, 1.6 (`gfe_sq`) | run | 1.1 and 1.2 (r28, r44) |
 |---|---|---|---|---|
-| SIGNOFF PASS | all four levels in one `make signoff SIGNOFF_FLAGS=--release` | `gfe` 29, `gfe_eco1` 31, `gfe_1g25` 29, `gfe_1g25_eco2` 31 passed in one release run; all 32 steps passed; 152 min 42 s, peak 26.5 GB | r44 | `gfe` 29, `gfe_eco1` 31, `gfe_1g25` 29 in one release run |
-| frozen | base layers, ports, pins, pin order, outline, power-only layers kept; clock tree but the one new sink; 0 cells added, removed, moved or resized; at most 300 nets rerouted | all kept, the clock tree but `spare_69_sdf_0`; 0, 0, 0, 0 cells; 47 nets | r43 | - |
-| function | `TX_CONTROL.hold` in the model, bench (both simulators), gate simulation, equivalence and the reset check | all passed; five faults of the hold caught | r43 | - |
-| setup at SS, both modes, OCV | met | +20.3 ps (func), +636.2 ps (shift) | r43 | +18.8 ps |
-| hold at SS and FF, both modes | met; every port path at least 3.8 ps at FF in both modes | +8.8 ps at FF; every port path at least 10.2 ps at FF (`odu_data[242]`, shift), `scan_in` 16.9 ps | r43 | +8.8 ps; 10.2 ps |
-| clock window | every sink at most 350 ps; port registers 270 to 350 ps; skew at most 80 ps | every sink 228.2 to 342.0 ps, port registers 324.5 to 334.4 ps, skew 29.1 ps (clk_core, SS) | r43 | 228.2-342.0, 324.3-334.0, 29.4 ps |
-| offsets | within 100 ps of nominal, within 15 ps of the tree | 29 sinks, -20 to -80 ps, within 7.0 ps of the tree | r43 | within 7.0 ps |
-| spares | used spares all listed; unused tied and unloaded; distances reported | 23 used, all in the log; 2,067 tied and unloaded; every cell within 38.6 um of a cluster still complete, tight cells within 112.2 um of one with SLVT gates | r43 | 2.08%, 26.1 um, 11.4 um, all tied |
-| SLVT share, hold buffers | at most 35%, at most 4% | 4.76%, 1.99% | r43 | 4.76%, 1.99% |
-| static drop | at most 2.47% VDD, 1.11% VSS | VDD 2.17%, VSS 0.92% | r43 | VDD 2.17%, VSS 0.92% |
-| power at the workload | reported against 1.4 | 180.64 mW, leakage 3.10 mW (TT) | r43 | 180.67 mW, 3.10 mW |
-| die and LEF | at most 46,400 um2, LEF equal | 46,351 um2; abstract equal to `views/gfe.lef` | r43 | the same |
-| throughput | at least 22.2 bytes a cycle | 25.83 (bench at 800 ps) | r43 | 25.83 |
-| mutants, coverage | sign-off's bars | 30 of 30, 16 of 20; 99.6% lines, 97.3% branches | r43 | the same |
-| cost table | predicted cost beside the measured slack change for each used spare's path | `upcoming_valid` 23.6 ps predicted, 20.2 ps measured; `access_rdata[7]` 34.6 ps, 37.8 ps (router's extraction); on sign-off's extraction 20.1 and 36.8 ps | r41, r43 | formula only |
-| router violations, DRC, LVS | none | none | r41, r43 | none |
-| 1.1, 1.2, 1.4 | DEFs 85f9bb0d, 08231ca3, 33a55248, byte for byte, SIGNOFF PASS | byte for byte in one fresh clone, each SIGNOFF PASS with its recorded figures | r44 | the same |
+| SIGNOFF PASS | all five levels in one `make signoff SIGNOFF_FLAGS=--release` | `gfe_sq` SIGNOFF PASS in the work tree; the release run of five levels is open | r47 | four levels in one release run (r44) |
+| outline | core aspect about 1 at 52% after global placement, spares not counted; die at most 46,400 um2, each side at most 218 um | core 211.30 x 209.52 um (aspect 1.008), 52.2% after global placement; die 215.62 x 213.84 um, 46,109 um2 | r45, r46 | 2:1, 46,351 um2 |
+| function | the 1.5 function at 1.125 GHz: bench in both simulators, gate simulation, equivalence, reset check, the faults of 1.2 and 1.5 | all passed; 7 of 7 faults caught once the bench had its hold check (the late hold escaped the 1.5 bench at 888.9 ps) | r46, r47 | 1.2 |
+| setup at SS, both modes, OCV | met | +47.1 ps (func), +615.8 ps (shift) | r46 | +38.1 ps |
+| hold at SS and FF, both modes | met; every port path at least 3.8 ps at FF in both modes | +9.8 ps at FF; every port path at least 9.8 ps (`odu_data[118]`, shift), `scan_in` 13.9 ps, `shim_request` 16.3 ps | r46 | +3.8 ps |
+| clock window | every sink at most 350 ps; port registers 270 to 350 ps; skew at most 80 ps | every sink 203.3 to 344.2 ps, port registers 318.0 to 323.9 ps, skew 35.5 ps (clk_core, SS) | r46 | 221.9-334.2, 312.3-333.4, 30.0 ps |
+| offsets | own list from this layout's windows; within 100 ps of nominal, within 15 ps of the tree | 23 sinks, -25 to -85 ps, within 9.6 ps of the tree | r45, r46 | within 10.0 ps |
+| spares | 1 to 3% of cell area; every logic cell within 30 um of a complete cluster; tight clusters where this layout's classes need them, within 15 um; all tied; distance by kind reported | 2.69%; 26.3 um; four tight classes, 11.6 um; 2,706 tied and unloaded; every kind within 25.0 to 27.5 um (LVT) and 11.3 to 15.5 um (SLVT, to the spare's own centre) | r46 | none |
+| SLVT share, hold buffers | at most 35%, at most 4% | 0.41% (spares only), 2.48% | r46 | 0%, 1.23% |
+| static drop | at most 2.47% VDD, 1.11% VSS | VDD 2.03%, VSS 0.86%; floorplan estimate 0.94%, 0.85% | r46, r45 | VDD 2.47%, VSS 1.11% |
+| power at the workload | reported against 1.2 | 170.4 mW (TT) | r46 | 169.12 mW |
+| throughput | at least 22.2 bytes a cycle | 28.64 | r46 | 28.64 |
+| mutants, coverage | sign-off's bars | 30 of 30, 16 of 20; 99.6% lines, 97.3% branches | r46 | 30/30, 16/20; 99.6/97.3% |
+| abstract | `views/gfe_sq/gfe.lef`, the view check passes | equal to a fresh build; 52 figures of the models within 2 ps of the flat netlist, both bad inputs failed | r46 | `views/gfe.lef` |
+| router violations, DRC, LVS | none | none | r46 | none |
+| released levels | DEFs 85f9bb0d, 08231ca3, 33a55248, a5782994 byte for byte, SIGNOFF PASS | byte for byte in the work tree after every flow change; their sign-offs not rerun since r44 | r44 | the same |
 
-The clock-tree, cell-share, spare, scan and view figures come from the
-project's own checks (the clock trees on the netlist and parasitics that
-sign-off extracted), and the rest are sign-off's. The
-figures of release 1.3 stand in `runs/r36_release.rst`, those of release 1.2 in
-`runs/r28_eco1_signoff.rst`, and those of release 1.1 in
-`runs/r24_release.rst`.
+The clock-tree, cell-share, spare, floorplan, scan and view figures come from
+the project's own checks (the clock trees on the netlist and parasitics that
+sign-off extracted), and the rest are sign-off's. The figures of release 1.5
+stand in `runs/r43_eco2_signoff.rst` and `runs/r44_release.rst`, those of
+release 1.4 in `runs/r39_grade_signoff.rst`, those of release 1.3 in
+`runs/r36_release.rst`, those of release 1.2 in `runs/r28_eco1_signoff.rst`,
+and those of release 1.1 in `runs/r24_release.rst`.
 
 ### Groups that sign-off reports as not applicable
 
@@ -303,10 +341,11 @@ figures of release 1.3 stand in `runs/r36_release.rst`, those of release 1.2 in
   own (the SRAMs and register files are the kit's abstracts), so there is no
   lower level to compare.
 - `faults`: `gfe` and `gfe_1g25` list no fault of their own (the general
-  faults need no entry); `gfe_eco1` lists the two faults of the 1.2 function
-  and `gfe_1g25_eco2` the five of the transmit hold, and their groups run.
-- `frozen`: `gfe` and `gfe_1g25` are new implementations with nothing
-  frozen; the frozen tables of `gfe_eco1` and `gfe_1g25_eco2` run.
+  faults need no entry); `gfe_eco1` lists the two faults of the 1.2 function,
+  `gfe_1g25_eco2` the five of the transmit hold, and `gfe_sq` all seven, and
+  their groups run.
+- `frozen`: `gfe`, `gfe_1g25` and `gfe_sq` are new implementations with
+  nothing frozen; the frozen tables of `gfe_eco1` and `gfe_1g25_eco2` run.
 - `lock`, in a clone that has no locked files beside it (the release runs):
   nothing to compare with. In the work tree `signoff lock` passes.
 - `record`, in a run with `--record`: the run writes its figures to
@@ -338,15 +377,46 @@ ECO of release 1.5 with its patches, stage, configuration, frozen table and
 goals, with every 1.5 target met (r41, r43), the spare check's failure for
 an unmapped cell, the floorplan check on final layouts and the spare prefix
 read from the settings (r42), and one whole release run of all four levels
-in one fresh clone (r44).
+in one fresh clone (r44); and the square derivative of release 1.6 with
+every 1.6 target met in its sign-off in the work tree (r45 to r47), the
+spare check's reach by kind, `make eco2_paths` reading its nets from the ECO
+log, the spare prefix read through each level's overlay, and a host sampler
+for release runs.
 
 Open and left out:
 
+- The release run of 1.6 (all five levels in one fresh clone, about three
+  and a third hours) has not been made, so 1.6 is not released and the four
+  released levels have not been signed off again since r44. Their DEFs were
+  rebuilt byte for byte in the work tree after each flow change.
 - The release run of 1.5 took 152 min 42 s against the plan's two and a
   quarter hours. The three levels that r40 also ran took 123 min against
   104 min there, each long step 4 to 39% longer, with no other job on the
-  machine; the host's load was not recorded, so the cause is not known
-  (run r44).
+  machine; the host's load was not recorded then, so the cause is not known
+  (run r44). `scripts/host_sample.py` records it from the next release run.
+- At 888.9 ps the bench of 1.5 did not catch the hold acting one cycle late
+  (run r46), because its hold writes met no cycle in which a start was due.
+  The derivative's bench adds a hold sweep to the requests run; the 1.5
+  level keeps its own bench, which catches the fault at 800 ps. Whether a
+  hold meets a start decision cannot be seen at the ports, so the sweep's
+  own check (at least half of its 16 holds written while frames are
+  starting) only guards against a sweep that meets no traffic; at 888.9 ps
+  six of its holds meet a start cycle, which a new case or a change in the
+  register crossing's latency would move. The sweep is keyed on the run's
+  name and the case's attempts.
+- The floorplan's drop estimate does not follow sign-off closely (on the
+  released layouts it reads VDD low and VSS high), so it screens the
+  floorplan only; the straps over its hot strip were added on its reading.
+- The tight spare cells of the derivative are those of the four classes on
+  paths under 45 ps at global placement, a figure chosen to keep the spares
+  within 3% and to take cells of every class; global placement reads these
+  classes 8 ps better to 42 ps worse than the routed layout, so the set is a
+  proxy for the routed layout's tight paths. The by-kind reach is measured to
+  each spare's own centre, so `inv_slvt` reads 15.5 um from a tight cell
+  whose cluster centre is 11.6 um away.
+- Two buffer macros at the derivative's north-east corner have no clock
+  offset, since no tap within reach arrives early enough; hold repair pads
+  their inputs (-17.2 and -20.8 ps before repair).
 - The equivalence of the ECO netlist rests on a resynthesis of the patched
   RTL that builds its operators as the grade's synthesis recorded them. A
   plain resynthesis left two popcount registers of the extraction
@@ -358,9 +428,8 @@ Open and left out:
   timing session of our own on sign-off's netlist and parasitics with 5% OCV
   (`make eco2_paths`), not from sign-off's reports. Two gates are too few to
   calibrate the table by class.
-  `make eco2_paths` names the two base nets by their synthesized names in
-  `eco/eco2.mk` instead of reading them from the ECO stage's reports, so a
-  new base would need them named again.
+  `make eco2_paths` reads the two base nets from the ECO stage's log, and
+  stops unless the log names exactly one of each.
 - The bench's port checks cannot see a hold that acts one cycle late,
   because the interface note leaves a start open until one `clk_core` cycle
   after `reg_ack` rises; the encoder's assertion `hold_starts_nothing`
@@ -375,8 +444,6 @@ Open and left out:
 - The used spare flop joined chain 6, which now has 1,665 flops and inverts
   from `scan_in[6]` to `scan_out[6]`; the scan check does not compare the
   polarity that the ECO's log gives.
-- `SPARE_PREFIX` is read from `flow/settings.tcl` by make with a text match,
-  so a prefix set in a grade's overlay would not be seen.
 
 - The spare cells are judged on the final DEF by the project's own check;
   sign-off has no spare group. A tight-class cell that repair replaced is
@@ -464,9 +531,11 @@ to a scratch folder before a run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: generated cases, model tests, the bench in both simulators, sign-off's lock, design, bench, coverage and mutant groups, the flow to the placed design with its checks and bad cases, equivalence, the early sign-off run, the reset and scan checks and the back-end checks' bad inputs, and the ECO's patched cases, model tests and bench with sign-off's lock, design and bench groups of `gfe_eco1`, the same groups of `gfe_1g25`, and the patched cases, model tests, bench and the same groups of release 1.5 (`gfe_1g25_eco2`) |
-| `make signoff` | from a clean checkout: synthesis, every layout stage, the hand-off views and their check, `signoff run signoff/gfe.toml`, and the own checks of clock trees, cell share, scan and reset; then the same for the ECO (`signoff/gfe_eco1.toml`) for the 1.25 GHz grade (`signoff/gfe_1g25.toml`, with its spare check and the floorplan and scan check of its final layout), and for the metal-only ECO of release 1.5 (`signoff/gfe_1g25_eco2.toml`, with the ECO forms of the spare, floorplan and scan checks), with one verdict line a step; `SIGNOFF_FLAGS=--release` passes the release bars to every sign-off run |
+| `make ci` | the test command: generated cases, model tests, the bench in both simulators, sign-off's lock, design, bench, coverage and mutant groups, the flow to the placed design with its checks and bad cases, equivalence, the early sign-off run, the reset and scan checks and the back-end checks' bad inputs, and the ECO's patched cases, model tests and bench with sign-off's lock, design and bench groups of `gfe_eco1`, the same groups of `gfe_1g25`, the patched cases, model tests, bench and the same groups of release 1.5 (`gfe_1g25_eco2`), and for the square derivative (`gfe_sq`) the same groups, its flow to the placed design, its floorplan and scan check and its early sign-off run |
+| `make signoff` | from a clean checkout: synthesis, every layout stage, the hand-off views and their check, `signoff run signoff/gfe.toml`, and the own checks of clock trees, cell share, scan and reset; then the same for the ECO (`signoff/gfe_eco1.toml`) for the 1.25 GHz grade (`signoff/gfe_1g25.toml`, with its spare check and the floorplan and scan check of its final layout), for the metal-only ECO of release 1.5 (`signoff/gfe_1g25_eco2.toml`, with the ECO forms of the spare, floorplan and scan checks), and for the square derivative (`signoff/gfe_sq.toml`, with its spare check and the floorplan and scan check of its final layout), with one verdict line a step; `SIGNOFF_FLAGS=--release` passes the release bars to every sign-off run |
 | `make g25_synth`, `make g25_finish`, `make g25_gds`, `make g25_TARGET` | the 1.25 GHz grade's synthesis, layout (with its spare cells) and GDS in `build/gfe_1g25`, and any other target of the 1.1 flow for the grade (`g25_check_spares`, `g25_setup_classes`, `g25_setup_classes_final`, `g25_macro_windows`, `g25_hold_classes`) |
+| `make sq_src`, `make sq_synth`, `make sq_place`, `make sq_gds`, `make sq_TARGET` | release 1.6: the derivative's sources under `build/gfe_sq/src`, its synthesis, layout and GDS in `build/gfe_sq`, and any other target of the 1.1 flow for it (`sq_ir`, `sq_check`, `sq_check_spares`, `sq_macro_windows_cts`, `sq_setup_classes_final`) |
+| `make sq_bench`, `make sq_ci`, `make signoff_sq_views`, `make sq_views`, `make sq_picture` | the derivative's bench in both simulators; its CI part; its hand-off in `build/gfe_sq/handoff`, its abstract and models copied into `views/gfe_sq/`, and its layout picture |
 | `make spare_cost` | what one spare gate adds to a path at SS by its distance, LVT and SLVT (the specification's table) |
 | `make eco2_src`, `make eco2_synth`, `make eco2`, `make eco2_gds` | release 1.5: the patched sources under `build/gfe_1g25_eco2/src`, their synthesis with the grade's operator choices, the metal-only ECO stage on the grade's final database, and its GDS |
 | `make eco2_bench`, `make eco2_ci`, `make eco2_paths` | the patched bench of 1.5 in both simulators; with its cases, model tests and its level's quick sign-off groups; the setup through each gate put into an existing path, on sign-off's extraction of 1.4 and 1.5 |
@@ -480,7 +549,7 @@ to a scratch folder before a run.
 | `make check`, `make check_layout LAYOUT_DEF=DEF` | the floorplan and scan check of the placed design, or of any layout of the design (the final one by default); `make g25_check_layout` checks the grade's final layout in its settings |
 | `make check_clock_tree check_cell_share` | the clock-tree and cell-share checks on the final netlist |
 | `make check_spares` | the spare cells of the final layout: their share of cell area, the distance from every logic cell and tight-class cell to a complete cluster, the distance from the farthest of them to the nearest unused spare of each kind of the level's mixes, and their ties and loads (`SPARES_FLAGS=--eco-log LOG` after a metal-only ECO) |
-| `make hold_classes`, `make macro_windows`, `make setup_classes` | the failing hold endpoints and hold buffers by path class, the slack around each macro clock pin for sizing offsets, and the failing setup endpoints by path class at placement and behind the tree (`setup_classes_final`: every endpoint under 100 ps on the final layout) |
+| `make hold_classes`, `make macro_windows`, `make setup_classes` | the failing hold endpoints and hold buffers by path class, the slack around each macro clock pin for sizing offsets (`macro_windows_cts`: behind the tree before any offset), and the failing setup endpoints by path class at placement and behind the tree (`setup_classes_final`: every endpoint under 100 ps on the final layout) |
 | `make scan-check SCAN_DEF=build/gfe/6_final.def` | the scan shift through every chain of the final netlist (`SCAN_ECO_LOG=LOG` after a metal-only ECO, so that the spare flops which the log lists as used may be in a chain) |
 
 A release run is sampled by `scripts/host_sample.py --pid PID --out FILE`,
@@ -491,7 +560,7 @@ processes, and the busiest other process where it takes over 3% of the
 host, and stops when the run ends.
 
 Documents: `doc/specification.rst` (the plan, sizes and margins, RTL freeze,
-the ECO, the 1.25 GHz grade, the transmit hold),
+the ECO, the 1.25 GHz grade, the transmit hold, the square derivative),
 `doc/interface.rst` (ports, registers, protocols, resets, port timing),
 `doc/integration.rst` (notes for the top level), `doc/design_review.rst`
 (review findings and what covers them). Runs and their records are in
