@@ -28,7 +28,7 @@ work tree after each flow change of 1.6 with their DEFs byte for byte
 (85f9bb0d, 08231ca3, 33a55248, a5782994), but their sign-offs were not run
 again in this work; the release run of all five levels in one fresh clone,
 which gives them and `gfe_sq` together, has not been made yet. Release 1.5
-remains commit 6367889 (run r44). CI passed at CICOMMIT (CITIME s, fresh
+remains commit 6367889 (run r44). CI passed at 2de9a98 (830 s, fresh
 clone, empty HOME). The repository holds no release tags; each release is
 named by its commit.
 
