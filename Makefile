@@ -80,7 +80,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
 endef
 
-FLOW_COMMON = flow/settings.tcl tools/tools.mk
+# The shared files that overlays source go into every stamp with the settings.
+FLOW_COMMON = flow/settings.tcl tools/tools.mk flow/second_base_grid.tcl flow/spare_clusters.tcl
 # The files of an overlay that stages $(1) read with flow_grade; a stage may have none.
 grade_files = $(if $(FLOW_GRADE),$(wildcard $(1:%=$(FLOW_GRADE)/%.tcl)))
 FLOW_SETTINGS = $(PNR_VERSION) $(THREADS) $(DONT_USE_CELLS) $(LIBS) $(LEFS) $(CLK_CORE_PERIOD)

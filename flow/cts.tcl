@@ -24,8 +24,6 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_pins] macro clock pins held off the tree"
 
 # TREE
-set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set tree_skew          30
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none -max_skew $tree_skew
 report_cts -out_file $reports/4_1_cts_tree.rpt

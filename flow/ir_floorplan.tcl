@@ -24,7 +24,7 @@ detailed_placement
 
 # A trial tree spreads each clock gate's load over its buffers, where the gate alone would draw the switching
 # power of every register behind it from one spot of the rails.
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L -apply_ndr none
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none
 detailed_placement
 
 # POWER

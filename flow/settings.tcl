@@ -70,6 +70,10 @@ set ir_limit_pct       {VDD 3.0 VSS 3.0}
 set place_density      0.60
 set place_seed         1
 
+# CLOCK TREE
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+
 # SPARE CELLS
 set spare_rows         {}     ;# y of each row of spare clusters in um; none places no spares
 set spare_tight_slack  0      ;# ps of setup at global placement under which a path of a tight class counts
