@@ -28,7 +28,11 @@ work tree after each flow change of 1.6 with their DEFs byte for byte
 (85f9bb0d, 08231ca3, 33a55248, a5782994), but their sign-offs were not run
 again in this work; the release run of all five levels in one fresh clone,
 which gives them and `gfe_sq` together, has not been made yet. Release 1.5
-remains commit 6367889 (run r44). CI passed at 2de9a98 (830 s, fresh
+remains commit 6367889 (run r44). After 833fd23, ddbc2a0 moves the grid and
+spare settings that the grade's and the derivative's overlays shared into
+`flow/second_base_grid.tcl` and `flow/spare_clusters.tcl`; all five layouts
+then rebuilt byte for byte (the derivative's DEF 34cd5f87, the signed-off
+one), and sign-off was not run again after it. CI passed at CICOMMIT (CITIME s, fresh
 clone, empty HOME). The repository holds no release tags; each release is
 named by its commit.
 
