@@ -32,7 +32,7 @@ remains commit 6367889 (run r44). After 833fd23, ddbc2a0 moves the grid and
 spare settings that the grade's and the derivative's overlays shared into
 `flow/second_base_grid.tcl` and `flow/spare_clusters.tcl`; all five layouts
 then rebuilt byte for byte (the derivative's DEF 34cd5f87, the signed-off
-one), and sign-off was not run again after it. CI passed at CICOMMIT (CITIME s, fresh
+one), and sign-off was not run again after it. CI passed at dbb269e (793 s, fresh
 clone, empty HOME). The repository holds no release tags; each release is
 named by its commit.
 
