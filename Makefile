@@ -202,13 +202,13 @@ signoff_quick:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/quick
 
 # FULL SIGN-OFF
-# From a clean checkout: synthesis and every layout stage to the merged GDS, the hand-off views, the sign-off
-# command, and then the project's own checks of the targets that the command does not measure; then the same
-# for each ECO on that layout. Every step runs even when an earlier one fails (unless its layout is missing),
-# and the last lines give one verdict a step.
+# From a clean checkout: synthesis and every layout stage of the delivered level to the merged GDS, the
+# hand-off views, the sign-off command, and then the project's own checks of the targets that the command
+# does not measure. Every step runs even when an earlier one fails (unless its layout is missing), and the
+# last lines give one verdict a step. The steps of the earlier levels (layout views command clock_tree
+# cell_share scan reset, and those of eco1, g25 and eco2) can still be named in SIGNOFF_STEPS.
 SIGNOFF_OUT   = build/signoff/$(TOP)
-SIGNOFF_STEPS = layout views command clock_tree cell_share scan reset $(ECO1_SIGNOFF_STEPS) $(G25_SIGNOFF_STEPS) $(ECO2_SIGNOFF_STEPS) \
-  $(SQ_SIGNOFF_STEPS)
+SIGNOFF_STEPS ?= $(SQ_SIGNOFF_STEPS)
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff_layout signoff_views signoff_command signoff_clock_tree signoff_cell_share signoff_scan signoff_reset
 
@@ -260,11 +260,9 @@ signoff_reset: xcheck
 # The generated cases and model tests, the bench in both simulators, sign-off's quick groups with
 # coverage, the flow to the placed design with its fatal checks, the floorplan and scan check with its
 # bad cases, the equivalence of the placed netlist, sign-off's early checks on it, the reset, scan and
-# back-end checks with their bad inputs, the ECO's patched sources with its level's quick groups, the
-# 1.25 GHz grade's design description with its level's quick groups, the same for the metal-only ECO
-# of release 1.5, and for the square derivative its quick groups, its flow to the placed design with the
-# floorplan check and the early checks.
-ci: cases model_test bench signoff_quick global_place place check test_checks equiv early xcheck xcheck-bad scan-check scan-check-bad scan-check-bad-spare scan-check-bad-eco-spare test_backend_checks eco1_ci g25_ci eco2_ci sq_ci
+# back-end checks with their bad inputs, and for the delivered level its model, cases and bench, its quick
+# groups, its flow to the placed design with the floorplan check and the early checks.
+ci: cases model_test bench signoff_quick global_place place check test_checks equiv early xcheck xcheck-bad scan-check scan-check-bad scan-check-bad-spare scan-check-bad-eco-spare test_backend_checks sq_ci
 
 clean:
 	rm -rf $(BUILD)

@@ -66,21 +66,23 @@ set_max_delay 4000 -ignore_clock_latency -from $held_read_data -to [get_clocks c
 set_false_path -hold -from $held_read_data -to [get_clocks clk_reg]
 
 # RESETS
-# The reset pins are asynchronous and reach only the first stage of their own synchronizer. Each is bounded
-# by its domain's period, to keep the release within the stated two or three cycles. The zero input delay
-# on the same clock only lets the timer count the pin as constrained, and the bound replaces it.
+# The reset pins are asynchronous and reach only their own synchronizer. Each path is bounded by its
+# domain's period, to keep the release within the stated cycles. Where the pin clears the synchronizer's
+# flops, a release near an edge is resolved by the second stage, so the bound is not a recovery
+# requirement. The zero input delay on the same clock only lets the timer count the pin as constrained,
+# and the bound replaces it.
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
-set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports rst_core_n] -to [get_pins u_rst_core.u_sync.meta*/D]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # rst_otn_n, as above, into its clk_otn synchronizer.
 set_input_delay -clock clk_otn 0 [get_ports rst_otn_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_otn_n] -to [get_pins u_rst_otn.u_sync.meta*/D]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_otn_n]
 set_false_path -hold -from [get_ports rst_otn_n]
 
 # rst_reg_n, as above, into its clk_reg synchronizer.
 set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
-set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_pins u_rst_reg.u_sync.meta*/D]
+set_max_delay 4000 -ignore_clock_latency -from [get_ports rst_reg_n]
 set_false_path -hold -from [get_ports rst_reg_n]
 
 # SCAN CHAIN PORTS

@@ -1,25 +1,27 @@
-# SQUARE DERIVATIVE (RELEASE 1.6)
+# SQUARE DERIVATIVE (RELEASES 1.6 AND 1.7)
 # The function of release 1.5 (the 1.1 sources with the patches of eco/eco1 and eco/eco2) at 888.9 ps,
-# laid out anew in a square outline for a slot of about 1:1. Synthesis and every layout stage are those
-# of 1.1, run by a make of their own in the derivative's build folder, with its overlay of the layout
-# settings and its own clock offsets.
+# with the derivative's own patches of the RTL, model, bench and cases, laid out in a square outline for a
+# slot of about 1:1. Synthesis and every layout stage are those of 1.1, run by a make of their own in the
+# derivative's build folder, with its overlay of the layout settings and its own clock offsets.
 SQ          = build/gfe_sq
 SQ_SRC      = $(SQ)/src
-SQ_PATCHES  = $(ECO2_PATCHES) derivatives/gfe_sq/bench.patch
+SQ_PATCHES  = $(ECO2_PATCHES) $(foreach part,rtl model bench cases,derivatives/gfe_sq/$(part).patch)
 SQ_RTL      = $(ECO2_BASE_RTL:%=$(SQ_SRC)/%)
 SQ_OVERLAY  = derivatives/gfe_sq
 SQ_OFFSETS  = derivatives/gfe_sq/clock_offsets.csv
 SQ_PERIOD   = 888.9
-# The SLVT flavour is read for the tight spare clusters alone; every design cell stays LVT.
+# The SLVT flavour is read for the tight spare clusters alone; every design cell stays LVT. The reset
+# synchronizers are cleared from their pins, so the kit's one flop with an asynchronous clear is allowed.
 SQ_SETTINGS = BUILD=$(SQ) RTL='$(SQ_RTL)' FAST_VT=SL FLOW_GRADE=$(SQ_OVERLAY) CLOCK_OFFSETS=$(SQ_OFFSETS) \
-  DONT_USE_CELLS='$(DONT_USE_CELLS) *_ASAP7_75t_SL' HANDOFF=$(SQ)/handoff CHECKS=$(SQ)/checks SPARES=yes
+  DONT_USE_CELLS='$(filter-out DFFASRHQN*,$(DONT_USE_CELLS)) *_ASAP7_75t_SL' HANDOFF=$(SQ)/handoff CHECKS=$(SQ)/checks SPARES=yes
 SQ_MAKE     = $(MAKE) --no-print-directory -f Makefile $(SQ_SETTINGS)
 
 # PATCHED SOURCES
-# The sources of release 1.5 (the patches of eco/eco1 and eco/eco2 on the 1.1 sources) with clk_core at
-# 888.9 ps in the copied design description, so that sign-off runs the bench, the gate simulation, the
-# mutants and the workload power at this period. The derivative's own bench patch adds to the requests run
-# a sweep that sets and clears the hold under back-to-back traffic; the RTL is that of 1.5.
+# The sources of release 1.5 (the patches of eco/eco1 and eco/eco2 on the 1.1 sources) with the derivative's
+# own patches, and clk_core at 888.9 ps in the copied design description, so that sign-off runs the bench,
+# the gate simulation, the mutants and the workload power at this period. The RTL patch mends the defects
+# listed in the specification's section on release 1.7, the model and cases patches classify frames of
+# PLI 4 to 7 by their type header, and the bench patch adds a hold sweep and the port tests of release 1.7.
 $(SQ)/stamps/src: FORCE
 	$(call stamp,$(ECO2_SOURCES) $(wildcard $(SQ_PATCHES)) derivatives/gfe_sq.mk,$(SQ_PERIOD))
 
@@ -29,8 +31,15 @@ $(SQ)/design.json: $(SQ)/stamps/src
 # LAYOUT
 # Each target of the 1.1 flow, for the derivative: make sq_place, sq_cts, sq_finish, sq_gds, sq_ir,
 # sq_setup_classes_placed and so on.
-.PHONY: sq_src sq_bench
+.PHONY: sq_src sq_cases sq_model_test sq_bench
 sq_src: $(SQ)/design.json
+
+# The patched model's generator must give the patched cases, and its tests must pass.
+sq_cases: $(SQ)/design.json
+	python3 $(SQ_SRC)/model/gen_cases.py --check
+
+sq_model_test: $(SQ)/design.json
+	python3 -m unittest discover -s $(SQ_SRC)/model
 
 sq_%: $(SQ)/design.json FORCE
 	$(SQ_MAKE) $*
@@ -86,10 +95,10 @@ views/gfe_sq/%: $(SQ)/handoff/%
 	cp $< $@
 
 # CI
-# The derivative's design description and bench, sign-off's lock, design and bench groups of its level, and
-# its flow to the placed design with the floorplan check and the early sign-off checks.
+# The derivative's model, cases and bench in both simulators, sign-off's lock, design and bench groups of its
+# level, and its flow to the placed design with the floorplan check and the early sign-off checks.
 .PHONY: sq_ci
-sq_ci: $(SQ)/design.json
+sq_ci: sq_cases sq_model_test sq_bench
 	signoff run signoff/gfe_sq.toml --only lock,design,bench -j $(THREADS) --out build/signoff/sq_ci \
 	  > $(SQ)/signoff_ci.out 2>&1 || { tail -40 $(SQ)/signoff_ci.out; exit 1; }
 	@grep -v "^ *note:" $(SQ)/signoff_ci.out | tail -8

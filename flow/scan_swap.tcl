@@ -31,9 +31,13 @@ foreach inst [$block getInsts] {
 global_connect
 puts "scan: $swapped flops swapped"
 
+# The reset synchronizers' flops are cleared from their pins and have no scan twin. They stay off the
+# chains, and their domains leave reset once the pins are high in shift.
 set plain {}
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  set reset_flop [expr {[string match DFFASRHQN* $master] && [string match u_rst_*.* [$inst getName]]}]
+  if {[string match DFF* $master] && !$reset_flop} {
     lappend plain [$inst getName]
   }
 }
