@@ -1,7 +1,8 @@
 include = ["signoff/gfe_sq.limits.toml", "signoff/gfe_sq.bumps.toml"]
-# Release 1.6: the square derivative. The function of release 1.5, from the patched copies that make writes
-# under build/gfe_sq/src, laid out anew in a square outline with clk_core at 888.9 ps. Its design
-# description is that of 1.5 with clk_core at 0.8889 ns, and its bench that of 1.5 with a hold sweep more.
+# Release 1.7: the square derivative, the delivered level. The function of release 1.5 with the mends of
+# release 1.7, from the patched copies that make writes under build/gfe_sq/src, laid out in a square outline
+# with clk_core at 888.9 ps. Its design description is that of 1.5 with clk_core at 0.8889 ns, and its bench
+# that of 1.5 with a hold sweep and the port tests of 1.7 more.
 design = "build/gfe_sq/design.json"
 
 [files]
@@ -75,13 +76,13 @@ reason = "held from acknowledge until the request falls, and loaded into reg_rda
 scheme = "reset"
 from = ["rst_core_n", "rst_otn_n", "rst_reg_n"]
 modes = ["func"]
-reason = "each asynchronous reset pin feeds only the first stage of its own gfe_reset_sync"
+reason = "each asynchronous reset pin feeds only the clears of the two flops of its own gfe_reset_sync"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_otn_n", "rst_reg_n"]
 modes = ["shift"]
-reason = "in shift mode the reset pins still reach only their synchronizers, which shift through their own scan inputs"
+reason = "in shift mode the reset pins still reach only their synchronizers, whose flops are on no chain"
 
 # STRUCTURE
 [[allow]]
@@ -102,8 +103,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 workload = "test=workload"
 
 # FAULTS
-# The faults of the latched loss of SYNC (release 1.2) and of the transmit hold (release 1.5), each of which
-# the derivative's bench must catch, planted in its copy of the sources. The copy of the project that a
+# The faults of the latched loss of SYNC (release 1.2), of the transmit hold (release 1.5) and of the defects
+# mended in release 1.7, each of which the derivative's bench must catch, planted in its copy of the sources. The copy of the project that a
 # fault runs in takes built files over 1 MB only when named, so the large case files of the bench are
 # listed.
 [[fault]]
@@ -138,5 +139,45 @@ needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/ca
 
 [[fault]]
 patch = "tests/cases/sq_fault_stops_in_flight.patch"
+fails = "bench"
+needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/cases/workload_frames.hex", "build/gfe_sq/src/tests/cases/workload_odu.hex"]
+
+[[fault]]
+patch = "tests/cases/sq_fault_buffer_wrap.patch"
+fails = "bench"
+needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/cases/workload_frames.hex", "build/gfe_sq/src/tests/cases/workload_odu.hex"]
+
+[[fault]]
+patch = "tests/cases/sq_fault_queue_shallow.patch"
+fails = "bench"
+needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/cases/workload_frames.hex", "build/gfe_sq/src/tests/cases/workload_odu.hex"]
+
+[[fault]]
+patch = "tests/cases/sq_fault_full_before_fcs.patch"
+fails = "bench"
+needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/cases/workload_frames.hex", "build/gfe_sq/src/tests/cases/workload_odu.hex"]
+
+[[fault]]
+patch = "tests/cases/sq_fault_reset_sampled.patch"
+fails = "bench"
+needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/cases/workload_frames.hex", "build/gfe_sq/src/tests/cases/workload_odu.hex"]
+
+[[fault]]
+patch = "tests/cases/sq_fault_ack_ungated.patch"
+fails = "bench"
+needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/cases/workload_frames.hex", "build/gfe_sq/src/tests/cases/workload_odu.hex"]
+
+[[fault]]
+patch = "tests/cases/sq_fault_short_unknown.patch"
+fails = "bench"
+needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/cases/workload_frames.hex", "build/gfe_sq/src/tests/cases/workload_odu.hex"]
+
+[[fault]]
+patch = "tests/cases/sq_fault_one_event.patch"
+fails = "bench"
+needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/cases/workload_frames.hex", "build/gfe_sq/src/tests/cases/workload_odu.hex"]
+
+[[fault]]
+patch = "tests/cases/sq_fault_cut_uncounted.patch"
 fails = "bench"
 needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/cases/workload_frames.hex", "build/gfe_sq/src/tests/cases/workload_odu.hex"]
