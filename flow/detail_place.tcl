@@ -9,7 +9,7 @@ repair_design
 
 # LEGALIZATION
 detailed_placement
-improve_placement
+improve_placement {*}[expr {[llength $improve_rows] ? [list -max_displacement $improve_rows] : {}}]
 optimize_mirroring
 check_placement -verbose
 

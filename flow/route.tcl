@@ -29,11 +29,10 @@ check_placement
 # Detailed routing takes the better part of the run, so it starts only with setup close to met.
 estimate_parasitics -global_routing
 report_scenes 5_1_grt
-set setup_floor -20
 set setup_worst [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]
 save_stage 5_1_grt
-if {$setup_worst < $setup_floor} {
-  error [format "route: setup misses by %.1f ps on global routes, more than %.0f ps" $setup_worst [expr {-$setup_floor}]]
+if {$setup_worst < $route_setup_floor} {
+  error [format "route: setup misses by %.1f ps on global routes, more than %.0f ps" $setup_worst [expr {-$route_setup_floor}]]
 }
 
 # DETAILED ROUTE

@@ -42,6 +42,9 @@ set min_signal_layer   M2
 set max_signal_layer   M7
 set min_clock_layer    M4
 
+# ROUTE
+set route_setup_floor  -20    ;# worst setup on global routes, in ps, under which detailed routing does not start
+
 # POWER GRID
 set rail_pitch         0.54
 set strap_m5           {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
@@ -68,6 +71,7 @@ set ir_limit_pct       {VDD 3.0 VSS 3.0}
 
 # PLACEMENT
 set place_density      0.60
+set improve_rows       {}     ;# rows that detailed improvement may move a cell; empty leaves it free
 set place_seed         1
 
 # CLOCK TREE

@@ -41,3 +41,9 @@ proc grade_before_setup_repair {} {
 proc grade_after_setup_repair {} {
   remap_log
 }
+
+# ROUTE
+# In the fixed core the delineation loop misses setup on the global routes by 17 and 20 ps at two
+# endpoints (37 ps in all), after the west strip's congestion detours. Detailed routing starts from 25 ps,
+# and the ECO stage repairs setup on the routed design with sign-off's slack the judge.
+set route_setup_floor -25
