@@ -145,10 +145,14 @@ to any cell. Without them the outputs read up to 30 ps optimistic at SS.
 Resets
 ------
 
-Each reset pin is asynchronous and is synchronized in its own domain, so the
-top needs no order of assertion or release, and any length of reset has the
-full effect. The clock of a domain must run while its reset is low, because
-the reset takes effect through two or three clock cycles of its synchronizer.
+Each reset pin is asynchronous and clears its own synchronizer at once, so
+the top needs no order of assertion or release, and any length of reset, a
+pulse shorter than a cycle included, has the full effect. The registers of a
+domain are cleared at its clock edges, so the clock must run for at least one
+edge while the reset acts, and the reset is released through two clock
+cycles of its synchronizer. ``shim_valid`` and ``reg_ack`` fall with the pin.
+In shift mode the reset pins must be held high, because the synchronizer
+flops are not on the chains.
 
 - ``rst_otn_n`` alone clears the input FIFO on both sides and drops the frame
   in progress. Stored frames are still sent.
@@ -158,8 +162,9 @@ the reset takes effect through two or three clock cycles of its synchronizer.
 - ``rst_reg_n`` alone holds ``reg_ack`` at 0 and abandons an access in
   progress.
 
-After the last reset ends, the first ODU word is accepted within 24 ``clk_otn``
-cycles, and the register port takes an access in the first ``clk_reg`` cycle.
+Every ODU word from 24 ``clk_otn`` cycles after the later of ``rst_otn_n`` and
+``rst_core_n`` rises at its pin is accepted, and the register port takes an
+access in the first ``clk_reg`` cycle after ``rst_reg_n`` rises.
 
 Scan
 ----

@@ -64,7 +64,10 @@ ODU input
 A word is accepted on every ``clk_otn`` edge with ``odu_valid`` high. There is
 no back-pressure. ``odu_valid`` may be low in any cycle, for any number of
 cycles. ``odu_frame`` is counted in the ``ODU_FRAMES`` counter for each accepted
-word that carries it and has no other effect. Words arriving while either the
+word that carries it and has no other effect. A word is processed once the
+next word has been accepted, so the last word before a gap in ``odu_valid``,
+with its frames and its ``odu_frame`` count, waits for the next word. Words
+arriving while either the
 ``clk_otn`` or the ``clk_core`` logic is in reset, or while the input FIFO is
 being cleared after such a reset, are discarded.
 
@@ -73,8 +76,9 @@ The payload is a stream of GFP-F frames. We handle it as follows.
 - A core header is a 16-bit PLI and a 16-bit cHEC (CRC-16, generator
   x^16+x^12+x^5+1, initial value 0), XORed with 0xB6AB31E0 on the line.
 - A frame with PLI 0 is an idle frame of four bytes. A frame with PLI 1 to 3 is
-  a control frame and is skipped. Any other frame has a payload area of PLI
-  bytes after its core header.
+  a control frame and is skipped. Its PLI bytes are payload for the
+  descrambler. Any other frame has a payload area of PLI bytes after its core
+  header.
 - The payload areas are scrambled by the self-synchronous x^43+1 scrambler. Its
   state carries across core headers and idle frames, which are not scrambled.
 - The payload area starts with a four-byte type header: PTI (3 bits), PFI (1),
@@ -85,15 +89,21 @@ header, without correction. The first position that checks clean moves the
 state to PRESYNC. In PRESYNC the header that the first one points to must check
 clean (DELTA = 1), which moves the state to SYNC. Any failure in PRESYNC
 returns to HUNT. In SYNC a core header with a single-bit error is corrected
-and counted in ``CHEC_CORRECTED``. A header with more errors returns to HUNT
-and is counted in ``SYNC_LOSS``. After a failed check the search goes on from
+and counted in ``CHEC_CORRECTED``. A header with two errors returns to HUNT
+and is counted in ``SYNC_LOSS``. The cHEC has distance 4 on the 32 header
+bits, so a header with three or more errors can have the syndrome of a single
+error (64 of the 4,960 three-bit errors do) and is then corrected as that bit,
+wrongly, as with any single-error correction of G.7041. After a failed check
+the search goes on from
 the byte that follows the first byte of the failed header. The
 frame whose header moved the state to SYNC is the first frame processed.
 
 The descrambler history is cleared when SYNC is entered, and it takes only the
 payload bytes of frames processed in SYNC. The first 43 payload bits after SYNC
 is entered are therefore descrambled against a zero history. A frame that holds
-them normally fails its tHEC or FCS and is dropped and counted as such.
+them normally fails its tHEC or FCS and is dropped and counted as such. Where
+one word holds two entries into SYNC, the bytes between them are descrambled
+against the history from before the first.
 
 Frame classification
 --------------------
@@ -106,7 +116,7 @@ sent only in the last row.
 condition                                              counter
 =====================================================  ==================
 FIFO cleared by a reset before the frame ended         ``DROP_ABORT``
-PLI 1 to 3, or PLI 4 to 7 (no room for a type header)  ``DROP_UNKNOWN``
+PLI 1 to 3 (control frame)                             ``DROP_UNKNOWN``
 tHEC does not check (no correction is attempted)       ``DROP_THEC``
 PTI = 100 (client management frame)                    ``CMF_FRAMES``
 not PTI = 000, PFI = 0, EXI = 0000, UPI = 0x01         ``DROP_UNKNOWN``
@@ -125,22 +135,38 @@ in SYNC are counted in ``IDLE_FRAMES``. A frame that is dropped for any reason
 leaves no trace at the shim. Frames are sent in the order they arrived.
 
 The block keeps up with a full 200GE client, 22.2 bytes of Ethernet frame,
-preamble and minimum gap a ``clk_core`` cycle. The ODU port can carry more
-than that, up to 32 bytes of GFP every ``clk_otn`` cycle. Each frame is stored
-from a new 32-byte word, and the store takes about one word for each ODU word
-received. Back-to-back frames at that full rate are therefore stored without
-loss only when the padding of each frame's last word is at most the 8 bytes of
-GFP overhead it replaces, that is when the length modulo 32 is 0 or 24 to 31.
-A long run of other lengths at the full ODU rate is stored in part, and the
-frames that do not fit are dropped whole and counted in ``DROP_FULL``.
+preamble and minimum gap a ``clk_core`` cycle, also when ``odu_valid`` is low
+in the cycles that its GFP stream does not need. The ODU port can carry more
+than that, up to 32 bytes of GFP every ``clk_otn`` cycle, and a run of frames
+at that full rate is stored without loss only for some lengths. Each frame is
+stored from a new 32-byte word, and the store takes one word a ``clk_core``
+cycle, so frames of length L fill the store's input queue when ceil(L / 32) x
+28.44 > L + 8 (lengths 65 to 77, 97 to 105, 129 to 134 and 161 to 162 bytes).
+The shortest run that loses a frame is then 7 frames of 65 or 66 bytes and 10
+of 97 bytes. The encoder sends some lengths more slowly than the full ODU rate
+brings them (65 to 86, 97 to 105, 129 to 162, 193 to 219, 257 to 276, 321 to
+333 and 385 to 390 bytes), and a long run of these fills the buffer instead
+(1,673 frames of 200 bytes). The other lengths from 64 to 700 bytes are stored
+without loss at the full rate. Frames that do not fit are dropped whole and
+counted in ``DROP_FULL``.
 
 The buffer holds 1,024 words of 32 bytes, and each stored frame takes
 ceil(length / 32) words. The descriptor store holds 256 frames, and the
 encoder takes up to four descriptors ahead even while the shim requests
-nothing, so 260 stored frames can wait to be sent. A frame that
+nothing, and also while ``TX_CONTROL.hold`` is 1, so 260 frames of up to 96
+bytes can wait to be sent. Longer frames are fewer, because the encoder then
+takes two or three ahead and the buffer's words run out first. A frame that
 meets a full buffer while it is written, or a full descriptor store when it is
 committed at its end, is dropped whole and counted in ``DROP_FULL``. Space is
-freed when a frame's last block has been read for the shim.
+freed at the ``clk_core`` edge after the one at which the encoder requests the
+line that holds a frame's last word. The encoder holds at most 30 blocks
+ahead of ``shim_block`` (six words, with their start and terminate blocks).
+
+With the shim requesting blocks, ``hold`` at 0 and no other frame in
+progress, a stored frame's start block is launched 23 to 27 ``clk_core``
+edges after the ``clk_otn`` edge that accepts the successor of its last word,
+and up to 30 while other frames' words wait ahead of it in the store's input
+queue.
 
 Shim output
 -----------
@@ -174,12 +200,17 @@ Register port
 -------------
 
 An access is a four-phase handshake on ``clk_reg``. The host drives
-``reg_addr``, ``reg_write`` and ``reg_wdata`` and then raises ``reg_req``. It
-holds them until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid from
-the edge at which ``reg_ack`` is first seen high until ``reg_ack`` falls. The
-host then lowers ``reg_req``, and the block lowers ``reg_ack`` after it. A new
-request must wait until ``reg_ack`` is low. The access itself is done in the
-``clk_core`` domain, so an access takes about 6 ``clk_reg`` cycles.
+``reg_addr``, ``reg_write`` and ``reg_wdata`` no later than the cycle in which
+it raises ``reg_req``, and holds them until ``reg_ack`` rises. For a read,
+``reg_rdata`` is valid from the edge at which ``reg_ack`` is first seen high
+until ``reg_ack`` falls. The host then lowers ``reg_req``, and the block lowers
+``reg_ack`` after it. A new request must wait until ``reg_ack`` is low. The
+access itself is done in the ``clk_core`` domain. With ``clk_core`` out of
+reset, ``reg_ack`` is launched at the third ``clk_reg`` edge after the edge
+that first samples ``reg_req`` high. After a ``rst_reg_n``, a request sampled
+at the first edge after the pin rises is acknowledged at the twelfth edge, and
+one sampled k edges later at the (12 - k)th, never before the third. A
+synchronizer that resolves late can add one cycle to either figure.
 
 Addresses are 32-bit word addresses. An address that is not in the map reads 0
 and ignores writes, and is acknowledged like any other. A write to a read-only
@@ -212,7 +243,7 @@ address  name                type           reset        content
 ``STATUS`` holds the delineation state in bits 1:0 (0 HUNT, 1 PRESYNC, 2
 SYNC), ``sync_lost`` in bit 2, the UPI of the last client management frame in
 bits 15:8 and, in bit 16, a flag that is set by the first client management
-frame after reset.
+frame after ``rst_core_n``.
 
 ``STATUS.sync_lost`` latches the losses of SYNC, so that software polling
 ``STATUS`` sees a loss between two polls without keeping the last value of
@@ -238,14 +269,35 @@ not in the map.
 
 The counters are 32 bits wide, count up, wrap at 2^32 and are not cleared by a
 read. ``max_length`` applies to frames whose length check is made after the
-write has been acknowledged. Values below 64 drop every client frame as
-oversize.
+write has been acknowledged. Values below 64 drop every client frame of 64
+bytes or more as oversize.
+
+A word's counters and ``STATUS`` move at these ``clk_core`` edges, counted
+from the ``clk_otn`` edge that accepts the word's successor:
+
+=============================================================  ===========
+what moves                                                     edge
+=============================================================  ===========
+``STATUS`` bits 1:0                                            11th, 12th
+``ODU_FRAMES``, ``IDLE_FRAMES``, ``CHEC_CORRECTED``,           13th, 14th
+``SYNC_LOSS``, ``STATUS.sync_lost``
+``STATUS.cmf_upi`` and bit 16                                  16th, 17th
+``DROP_RUNT``, ``DROP_OVERSIZE``, ``DROP_THEC``,               17th, 18th
+``DROP_UNKNOWN``, ``CMF_FRAMES``
+``RX_FRAMES_OK``, ``RX_BYTES_OK``, ``DROP_FCS``,               18th to 23rd
+``DROP_FULL``
+=============================================================  ===========
+
+The last row takes the later edges while other frames' words wait in the
+store's input queue.
 
 Where requests meet
 -------------------
 
 - A counter read in the cycle that the counter increments returns the value
   before the increment. The next read shows it.
+- ``TX_FRAMES`` moves at the second ``clk_core`` edge after the edge that
+  launches a frame's terminate block.
 - A read with the shim requesting and no frame ready returns idle blocks in
   every requested lane.
 - A frame whose end meets a full descriptor store is dropped and counted in
@@ -285,9 +337,13 @@ Where requests meet
 Resets
 ------
 
-Each reset is synchronized in its own domain and acts two or three cycles of
-that clock after the pin falls, for as long as the pin is low plus the same
-delay. Any length of reset, one cycle included, has the full effect below.
+Each reset acts from the fall of its pin. The registers of its domain take
+their reset values at the first rising edge of that clock after the fall, and
+``shim_valid`` (for ``rst_core_n``) and ``reg_ack`` (for ``rst_reg_n``) are 0
+from the fall itself. The reset ends at the second rising edge after the pin
+rises, or at the third when the pin rises close to an edge. Any length of
+reset, a pulse shorter than a cycle and one between two edges included, has
+the full effect below.
 
 =================  ==============================================================
 reset              effect
@@ -296,7 +352,10 @@ reset              effect
                    has been cleared on both sides. The ``clk_core`` side drops
                    the frame in progress (``DROP_ABORT``), returns delineation to
                    HUNT and keeps everything stored, its counters, its
-                   configuration and ``STATUS.sync_lost``. Frames already
+                   configuration, ``STATUS.sync_lost``, ``STATUS.cmf_upi`` and
+                   ``STATUS`` bit 16. Words still in the input FIFO when the
+                   reset acts may be processed or discarded, and counted in
+                   ``ODU_FRAMES`` or not. Frames already
                    stored are sent as usual. This return to HUNT is not
                    counted in ``SYNC_LOSS`` and does not set ``sync_lost``. As
                    at any other time, the bit is set by a loss that
@@ -317,9 +376,10 @@ reset              effect
 =================  ==============================================================
 
 The input FIFO is cleared by a four-phase handshake between the two domains,
-so that neither side reads or writes until both pointers are zero. After the
-last reset ends, the first ODU word is accepted at most 24 ``clk_otn`` cycles
-later, and the first access on the register port may start in the first
+so that neither side reads or writes until both pointers are zero. Every ODU
+word from 24 ``clk_otn`` cycles after the later of ``rst_otn_n`` and
+``rst_core_n`` rises at its pin is accepted, and the first access on the
+register port may start in the first
 ``clk_reg`` cycle after ``rst_reg_n`` rises. It is acknowledged once the
 ``clk_core`` logic is out of reset.
 
@@ -361,9 +421,9 @@ group                                clock       max delay   min delay   hold sl
 In shift mode every other port takes 1,600 ps and 0 ps of the 4 ns scan cycle,
 and the ODU inputs then have 9.0 ps of hold slack at FF. The two smallest
 slacks are both port paths: ``scan_in[9]`` into the first flop of chain 9
-(clk_reg) and ``shim_request[0]`` into the encoder's ``ev_sent``. They hold only while the
-neighbour keeps its minimum delay, so the top level must time them with its
-own launch registers.
+(clk_reg) and ``shim_request[0]`` into the encoder's ``ev_sent``. They hold
+only while the neighbour keeps its minimum delay, so the top level must time
+them with its own launch registers.
 
 The 1.25 GHz speed grade (level ``gfe_1g25``, release 1.3) has the same ports,
 registers, protocols and resets as release 1.2, with ``clk_core`` at 800 ps

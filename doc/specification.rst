@@ -36,8 +36,10 @@ unit                    content
 
 The path from the FIFO read to the frame-buffer write is bounded at 16
 ``clk_core`` cycles, counted for every word from the edge that reads it to the
-edge that first writes its bytes into the macros. We use 15 cycles and one
-partial-word wait.
+edge that first writes its bytes into the macros. The stages below take 15
+cycles. A word can also wait in the output queue of stage 13 while a burst of
+short frames drains, up to four cycles, and the bound then does not hold (see
+below).
 
 =======  ==========================================================================
 stage    work
@@ -52,7 +54,7 @@ stage    work
 9        x^43+1 descrambling of the packed stream with a 43-bit history
 10       type header, tHEC, PTI, UPI and EXI decode
 11, 12   alignment of each client frame onto a word boundary, CRC-32 beside it
-13       write queue
+13       output queue of five words
 14, 15   wait for the even slot, macro write
 =======  ==========================================================================
 
@@ -66,9 +68,23 @@ writes of at most 1,000 MHz, so a successor that is read but not popped is the
 normal case about every ninth cycle.
 
 Alignment can leave a word partly filled while the next input word is late.
-Such a word is written as it is after one cycle and written again when it is
-complete, so that no byte waits for more than one cycle in stage 12. This
-costs one extra write for each gap in the input, which the write slots absorb.
+Such a word is written as it is in the first cycle without input in which the
+output queue would pass it on at once, and written again when it is complete.
+This costs one extra write for each gap in the input, which the write slots
+absorb. A partly filled word never waits in the queue, because the next push
+carries the same bytes.
+
+The frame buffer takes one word a cycle, while a frame end can push two (its
+last full word and its tail). A 65-byte frame takes three words for 73 bytes
+of GFP, so a 200GE client whose ODU words come back to back after a gap in
+``odu_valid`` pushes more words than the buffer takes for a few cycles. The
+output queue holds five words for these bursts. A word waits in it at most
+four cycles (assertion ``queue_drains``), which is where the 16-cycle bound
+above is exceeded. A pair of pushes that meets a full queue ends the frame
+whose word waits in the last entry: that frame is dropped, and its FCS is
+still checked over the two pushed words, so that it is counted in
+``DROP_FCS`` when its FCS is bad and in ``DROP_FULL`` only when it is good, as
+the order of the classification table requires.
 
 The boundary loop is the main timing risk, since up to eight idle frames can
 share a word. The loop register holds only the remaining length to the next
@@ -200,7 +216,8 @@ entry header. Those bytes, marked in ``dl_entry_ahead``, are descrambled
 against the old history, and the bytes after the entry header against a
 cleared one. Two entries in one word are not separated, so bytes between
 them see the old history. ``dl_abort`` follows
-``fifo_restart`` when a payload area was open. Loss of SYNC never cuts a frame,
+``fifo_restart`` when a frame whose header was accepted in SYNC was in
+progress, its payload area begun or not. Loss of SYNC never cuts a frame,
 because the failing header lies after the end that the previous PLI gave.
 
 Extraction to frame buffer (``gfe_extract``)
@@ -215,10 +232,16 @@ signal              width  meaning
 ``ex_end``          1      the frame has ended
 ``ex_good``         1      with ``ex_end``, the frame passed every check
 ``ex_length``       14     with ``ex_end`` and ``ex_good``, the frame's length in bytes
-``ev_drop``         8      one bit a reason: FCS, runt, oversize, tHEC, unknown,
-                           abort, 6 a client management frame, 7 a frame
-                           that met a full output queue (counted as full)
-``cmf_upi``         8      with ``ev_drop[6]``, the frame's UPI
+``ev_fcs``          1      a frame dropped for its FCS
+``ev_runt``         3      runts ending in this word
+``ev_oversize``     1      a frame dropped as oversize
+``ev_thec``         3      tHEC failures in this word
+``ev_unknown``      3      unknown frames in this word
+``ev_abort``        1      a frame cut by a FIFO clear
+``ev_cmf``          3      client management frames in this word
+``ev_overrun``      1      a good frame that met a full output queue (counted
+                           as full)
+``cmf_upi``         8      with ``ev_cmf``, the UPI of the word's last one
 ``cfg_max_length``  14     input from the register file
 ==================  =====  =======================================================
 
@@ -297,28 +320,47 @@ Synchronizers for GALS and MCD", the standard 4-phase synchronizer).
   falls, so they are sampled without synchronizers.
 - The FIFO's clearing handshake crosses by the same four-phase scheme.
 
-Each reset pin goes only into its own ``gfe_reset_sync``, which gives an
-active-high synchronous reset in that domain. All registers use synchronous
-reset, because the ASAP7 scan flops have no asynchronous reset.
+Each reset pin goes only into its own ``gfe_reset_sync``, whose two flops the
+pin clears asynchronously and which releases the active-high reset of its
+domain through both stages. A pulse of any length, one between two edges
+included, therefore resets the domain, and the reset ends at the second edge
+after the pin rises. Every other register uses synchronous reset, because the
+ASAP7 scan flops have no asynchronous reset. The six synchronizer flops
+(``DFFASRHQNx1``, the kit's only flop with an asynchronous clear) have no scan
+twin and stay off the chains. Because the reset is asserted straight from the
+pin, it is kept out of every enable that a cycle could see change close to an
+edge: the FIFO's write enable and the register port's accept take no reset
+term, and the input register and the pending flag hold words out instead.
+``shim_valid`` and ``reg_ack`` are gated by the reset, so they fall with the
+pin.
 
 A reset of either FIFO side starts a four-phase clearing handshake, with the
 clk_core side as master:
 
-1. A clk_otn reset zeroes the write pointer and sets a pending flag. A clk_core
-   reset zeroes the read pointer and raises the clear request. The clk_core
-   side also raises the request when it sees the pending flag.
-2. The clk_otn side, on the request, holds the write pointer at zero, drops
-   the pending flag and raises the acknowledge.
-3. The clk_core side, on the acknowledge and a synchronized write pointer of
-   zero, drops the request once its own reset has ended.
+1. A clk_otn reset sets a pending flag. It does not move the write pointer,
+   which stops because writes need the flag low. A clk_core reset raises the
+   clear request. The clk_core side also raises the request when it sees the
+   pending flag with no acknowledge.
+2. The clk_otn side, on the synchronized request, zeroes the write pointer and
+   holds it there, drops the pending flag and raises the acknowledge, which
+   follows the request, in reset too.
+3. The clk_core side zeroes its read pointer from the cycle after the request
+   rises, never by the reset itself, so clk_otn sees the request no later than
+   the pointer jump. It holds the request for ten cycles before it believes an
+   acknowledge, and then drops it on the acknowledge and a synchronized write
+   pointer of zero.
 4. The clk_otn side drops the acknowledge, and the clk_core side then resumes
    reading and gives ``fifo_restart``.
 
-Writes are allowed only with no reset, no pending flag, no acknowledge and no
-request seen. Reads are allowed only with neither request nor acknowledge.
-Because the pending flag is held until the request is seen, a reset of a single
-cycle starts a full handshake, and since neither side moves until both
-pointers are zero, no old word is read again. ``fifo_restart`` returns
+Writes wait only for the pending flag and the request, and the input register
+drops words from the first edge of a clk_otn reset. Reads wait for the reset,
+the request, the acknowledge and the pending flag. A reset can raise the
+request while the acknowledge of the previous clear is still on its way back,
+and the ten-cycle hold, which covers the round trip through both
+synchronizers, is what keeps such a stale acknowledge from ending the new
+clear. Because the pending flag is held until the request is seen, a reset of
+a single cycle starts a full handshake, and since neither side moves until
+both pointers are zero, no old word is read again. ``fifo_restart`` returns
 delineation to HUNT and drops a frame cut by it (``DROP_ABORT``).
 
 Modes
@@ -1202,25 +1244,29 @@ has an abstract of its own. The released levels stay as they are.
 Outline
 ~~~~~~~
 
-The core is sized from the synthesized netlist as for 1.1, at 52% utilization
-after global placement, with the placement growth of 1.04 and spares left out,
-and at an aspect of 1. Synthesis of the 1.5 RTL gives 67,458 cells with 13,666
-registers:
+The core was sized from the synthesized 1.5 netlist as for 1.1, at 52%
+utilization after global placement, with the placement growth of 1.04 and
+spares left out, and at an aspect of 1. The mended RTL of release 1.7 has 8%
+more cells, mostly the output queue of extraction, and at 52% would take a
+die of 48,148 um2, over the goal. The core is therefore fixed at the size
+below (``core_size`` in the overlay), and the cells of 1.7 fill it to 54%:
 
-===================================  ==================================
-figure                               value
-===================================  ==================================
-cells with their scan flops          10,661.4 um2
-macros                               11,936.5 um2
-core area at 52%                     44,276 um2
-core height                          97 rows of 2.16 um, 209.52 um
-core width                           3,913 sites, 211.30 um
-die with the 2.16 um margin          215.62 x 213.84 um (46,108 um2)
-utilization after global placement   52.2%, spares not counted
-===================================  ==================================
+===================================  ================  ================
+figure                               1.5 netlist       1.7 netlist
+===================================  ================  ================
+cells, registers                     67,458, 13,666    72,998, 14,802
+cells with their scan flops          10,661.4 um2      11,656.3 um2
+macros                               11,936.5 um2      11,936.5 um2
+core height (rows of 2.16 um)        97, 209.52 um     97, 209.52 um
+core width (sites)                   3,913, 211.30 um  3,913, 211.30 um
+die, with the 2.16 um margin         46,108 um2        46,108 um2
+planned utilization                  52.0%             54.3%
+===================================  ================  ================
 
 The height is rounded to whole rows first, so the width takes up the rounding.
-The die leaves 292 um2 and 2.4 um a side of room under the goals.
+The die leaves 292 um2 and 2.4 um a side of room under the goals, and the
+abstract keeps its size. The floorplan check holds the utilization after
+placement within 0.02 of 0.54.
 
 Floorplan
 ~~~~~~~~~
