@@ -19,6 +19,7 @@ set sink_trim_cells        {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t
 # ECO
 set eco_hold_margin        5      ;# ps that hold repair on the routed design aims for
 set eco_hold_floor         0      ;# ps under which routed hold starts that repair
+set eco_slew_margin        0      ;# percent of each slew limit that repair on the routed design keeps in hand
 
 # CORNERS AND MODES
 # Both modes are loaded at both corners, so that repair sees the shift paths and the fast corner at once.

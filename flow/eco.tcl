@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_slew_margin
 flow_hook before_setup_repair
 repair_timing -setup -setup_margin 5
 flow_hook after_setup_repair

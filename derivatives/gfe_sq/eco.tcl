@@ -4,3 +4,8 @@
 # here whenever it is under 10 ps on the router's extraction.
 set eco_hold_margin 10
 set eco_hold_floor  $eco_hold_margin
+
+# SLEW ON THE ROUTED DESIGN
+# Sign-off's extraction read two pins of release 1.7 at 322.1 and 320.5 ps against the 320 ps limit, which
+# the router's extraction read within it (run r50). Repair keeps 5% of each limit in hand here.
+set eco_slew_margin 5
