@@ -7,5 +7,6 @@ set eco_hold_floor  $eco_hold_margin
 
 # SLEW ON THE ROUTED DESIGN
 # Sign-off's extraction read two pins of release 1.7 at 322.1 and 320.5 ps against the 320 ps limit, which
-# the router's extraction read within it (run r50). Repair keeps 5% of each limit in hand here.
-set eco_slew_margin 5
+# the router's extraction read within it (run r50); on the first the router read 301.9 ps, 6.7% under
+# sign-off. Repair keeps 10% of each limit in hand here.
+set eco_slew_margin 10
