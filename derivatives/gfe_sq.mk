@@ -19,9 +19,9 @@ SQ_MAKE     = $(MAKE) --no-print-directory -f Makefile $(SQ_SETTINGS)
 # PATCHED SOURCES
 # The sources of release 1.5 (the patches of eco/eco1 and eco/eco2 on the 1.1 sources) with the derivative's
 # own patches, and clk_core at 888.9 ps in the copied design description, so that sign-off runs the bench,
-# the gate simulation, the mutants and the workload power at this period. The RTL patch mends the defects
-# listed in the specification's section on release 1.7, the model and cases patches classify frames of
-# PLI 4 to 7 by their type header, and the bench patch adds a hold sweep and the port tests of release 1.7.
+# the gate simulation, the mutants and the workload power at this period. The RTL patch mends the port
+# defects of releases 1.0 to 1.6, the model and cases patches classify frames of PLI 4 to 7 by their type
+# header, and the bench patch adds a hold sweep and a port test for each mended defect.
 $(SQ)/stamps/src: FORCE
 	$(call stamp,$(ECO2_SOURCES) $(wildcard $(SQ_PATCHES)) derivatives/gfe_sq.mk,$(SQ_PERIOD))
 

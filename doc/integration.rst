@@ -329,20 +329,21 @@ Scan: the new flop joins chain 6 between two flops of its leaf, so chain 6
 has 1,665 flops and now inverts from ``scan_in[6]`` to ``scan_out[6]``. The
 other chains are as in 1.4.
 
-Square derivative (release 1.6, ``gfe_sq``)
--------------------------------------------
+Square derivative (releases 1.6 and 1.7, ``gfe_sq``)
+----------------------------------------------------
 
-The derivative ``gfe_sq`` has the function, ports, registers and port budgets
-of release 1.5 (``TX_CONTROL.hold`` included) with ``clk_core`` at 888.9 ps,
-in a square outline for a slot of about 1:1. It does not drop into the slot of
-1.1 to 1.5: its abstract, ``views/gfe_sq/gfe.lef``, is its own. The figures
-below come from its sign-off (runs r46 and r47) and the project's checks on
-the same layout.
+The derivative ``gfe_sq`` has the ports, registers and port budgets of
+release 1.5 (``TX_CONTROL.hold`` included) with ``clk_core`` at 888.9 ps, in
+a square outline for a slot of about 1:1. Release 1.7 is its layout with the
+port defects of 1.0 to 1.6 mended (README, Release 1.7), in the same outline.
+It does not drop into the slot of 1.1 to 1.5: its abstract,
+``views/gfe_sq/gfe.lef``, is its own. The figures below are those of 1.7,
+from its sign-off (run r50) and the project's checks on the same layout.
 
 =========================  ==========================  ==========================
 release                    abstract                    timing models
 =========================  ==========================  ==========================
-1.6 (``gfe_sq``)           ``views/gfe_sq/gfe.lef``    ``views/gfe_sq/gfe_*.lib``
+1.7 (``gfe_sq``)           ``views/gfe_sq/gfe.lef``    ``views/gfe_sq/gfe_*.lib``
 =========================  ==========================  ==========================
 
 ``make signoff_sq_views`` writes its hand-off into ``build/gfe_sq/handoff``:
@@ -352,13 +353,14 @@ the LEF and the models are kept in ``views/gfe_sq/``.
 
 Outline and pins of the derivative. The die is 215.622 x 213.84 um
 (46,109 um2), with the core 2.16 um inside every edge. Each port keeps its
-1.1 edge:
+1.1 edge. The die is that of 1.6, and the pins of 1.7 lie up to 33.5 um
+from their 1.6 places along the same edges:
 
 =========  ===================================  =====  =====  ==========================
 edge       pins                                 count  layer  span
 =========  ===================================  =====  =====  ==========================
-west       ``odu_*``                            258    M4     y 51.1 to 157.8 um
-east       ``shim_*``                           271    M4     y 58.9 to 99.9 um
+west       ``odu_*``                            258    M4     y 50.7 to 157.8 um
+east       ``shim_*``                           271    M4     y 56.4 to 98.5 um
 south      ``reg_*``, ``scan_*``, ``rst_*``,    106    M5     x 4.2 to 47.7 um
            ``clk_reg``, ``clk_otn``,
            ``clk_core``
@@ -376,32 +378,36 @@ Clocks of the derivative, from its clock-tree check on sign-off's extraction
 ========  ======  ======  ======  =====  ==============  ==============  =====  ======
 clock     corner  flops   macros  gates  port registers  every sink      mean   spread
 ========  ======  ======  ======  =====  ==============  ==============  =====  ======
-clk_core  SS      13,311  23      142    318.0 to 323.9  203.3 to 344.2  320.6  35.5
-clk_core  FF      13,311  23      142    196.3 to 200.5  130.1 to 213.8  197.5  29.4
-clk_otn   SS      287     6       0      301.3 to 305.9  243.8 to 306.4  303.4  5.1
-clk_otn   FF      287     6       0      184.6 to 191.0  142.3 to 192.0  187.9  7.4
+clk_core  SS      14,447  23      142    325.7 to 335.6  216.4 to 353.5  327.7  53.7
+clk_core  FF      14,447  23      142    201.1 to 211.1  138.7 to 220.0  202.5  28.2
+clk_otn   SS      287     6       0      296.0 to 302.7  246.0 to 303.4  298.9  7.5
+clk_otn   FF      287     6       0      180.7 to 188.5  143.4 to 189.5  184.2  8.8
 ========  ======  ======  ======  =====  ==============  ==============  =====  ======
 
-Its offset list, ``derivatives/gfe_sq/clock_offsets.csv``, has 23 macro clock
-pins at -25 to -85 ps, each within 9.6 ps of the extracted tree. Two buffer
+Seven ``clk_core`` sinks of the west strip arrive at 350.3 to 353.5 ps at SS,
+over the block's 350 ps limit (README, Closed and open); the port registers
+are inside the window. Its offset list, ``derivatives/gfe_sq/clock_offsets.csv``,
+has 23 macro clock pins at -25 to -85 ps, each within 9.6 ps of the extracted
+tree. Two buffer
 macros at the north-east corner and the read clocks of register files 0 to 3
 have none (specification, Square derivative (release 1.6)).
 
 Port timing of the derivative: the budgets are those of the interface note.
-Sign-off's smallest hold slack at any port is +9.8 ps at FF in shift mode
-(``odu_data[118]``); ``scan_in`` has 13.9 ps and ``shim_request`` 16.3 ps.
-Setup at SS is +47.1 ps.
+Sign-off's smallest hold slack of any path is +9.7 ps at FF in shift mode, on
+a port path (``odu_data[202]``), so every port path holds at least that.
+Setup at SS is +14.3 ps.
 
-Scan chains of the derivative (stitched anew; the 176 spare flops are on no
-chain): chains 0 to 6 of 1,664 flops and chain 7 of 1,663 on ``clk_core``,
-chain 8 of 287 on ``clk_otn`` and chain 9 of 68 on ``clk_reg``.
+Scan chains of the derivative (stitched anew; the 184 spare flops and the six
+reset synchronizer flops are on no chain): chains 0 to 6 of 1,806 flops and
+chain 7 of 1,803 on ``clk_core``, chain 8 of 285 on ``clk_otn`` and chain 9 of
+66 on ``clk_reg``. The reset pins must be held high while the chains shift.
 
-Spare cells: ``spares.csv`` lists 2,706 spares in 88 clusters of the 1.4 mix,
-33 of them with SLVT gates beside the four tightest path classes. Every cell
-of the block is within 26.3 um of a cluster.
+Spare cells: ``spares.csv`` lists 2,804 spares in 92 clusters of the 1.4 mix,
+32 of them with SLVT gates beside the tightest path classes. Every cell of the
+block is within 26.4 um of a cluster.
 
-Power and drop of the derivative: 170.4 mW at the workload at TT. The static
-drop reads 2.03% on VDD and 0.86% on VSS, inside the block's figures of 1.1,
+Power and drop of the derivative: 171.3 mW at the workload at TT. The static
+drop reads 2.01% on VDD and 0.86% on VSS, inside the block's figures of 1.1,
 2.47% and 1.11%, so the top's grid may again use at most 0.53% on VDD and
 1.89% on VSS over it. It is fed from 16 bumps a rail on the same 50 um
 pattern.

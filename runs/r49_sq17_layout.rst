@@ -90,4 +90,12 @@ ECO stage (setup, then hold repair)     +5.2 ps     +12.3 ps
 ======================================  ==========  ==========
 
 The ECO stage inserted 445 hold buffers, and detailed routing ended with 0
-violations. Final DEF 052de12e, GDS b14bef7a. Sign-off is run r50.
+violations (DEF 052de12e). Sign-off of that layout (run r50) failed only on
+two slews over the 320 ps limit on its own extraction (322.1 and 320.5 ps)
+and on the views, which had not been rebuilt yet. The ECO stage's repair now
+keeps 5% of each slew limit in hand for this level: it resized 3 cells and
+added 1 buffer, with setup and hold on the router's extraction unchanged
+(+5.2 and +12.3 ps) and 0 router violations. Final DEF 5c668dc9, GDS
+653800a3. The abstract keeps its size; the pins moved by up to 33.5 um
+along their edges (557 of 637), with the west ``odu_*`` pins at y 50.7 to
+157.8 um and the east ``shim_*`` pins at y 56.4 to 98.5 um.

@@ -67,3 +67,6 @@ r45,bb3da6a,global placement,9.6,0.0,10.6,,,,0.522,,"gfe_sq trial, placed with L
 r45,bb3da6a,routed,33.4,0.0,12.2,0,0,,,,"gfe_sq routed trial on the router's RC; hold buffers 2.85%; setup classes decided four tight spare classes; the 1.1 offset list as a seed missed two north-east macros, own list sized from the windows behind the tree"
 r46,2756b15,sign-off,47.1,0.0,9.8,,0,11989,,66991,"gfe_sq first sign-off: 29 passed, faults failed (the late hold escaped the 1.5 bench at 888.9 ps) and record failed (first run); VDD 2.03% VSS 0.86%, 170.4 mW, every port path at least 9.8 ps at FF; own checks passed; see r46_sq_signoff.rst"
 r47,833fd23,sign-off,47.1,0.0,9.8,,0,11989,,66991,"gfe_sq signoff --record: SIGNOFF PASS (30 passed), faults 7 of 7 with the derivative bench's hold sweep; figures equal to r46; see r47_sq_record.rst"
+r48,0cc2340,bench,,,,,,,,,"release 1.7 port tests: the 1.7 bench on the 1.6 sources 6 passed and 18 failed (every new phase fails; paced 15.52 bytes a cycle with 308 of 762 frames lost), on the 1.7 sources 24 passed (paced 22.27, none lost); 9 planted faults, 8 caught and made sign-off faults; see r48_port_defects.rst"
+r49,a4e0119,routed,5.2,0.0,12.3,0,0,,0.548,,"release 1.7 layout in the 1.6 core (54.8% after global placement): improvement bounded to 15 rows for the tight reach (14.4 um), detailed routing from -20.4 ps on global routes, ECO stage with a 10% slew margin; DEF 2c0ccbc4; see r49_sq17_layout.rst"
+r50,a4e0119,sign-off,14.3,0.0,9.7,,0,13101,,87025,"release 1.7 signoff --record: SIGNOFF PASS (30 passed), faults 15 of 15, paced 22.27; earlier runs failed electrical on two slews at 5% and 0% margin; own clock-tree check fails, 7 clk_core sinks at 350.3 to 353.5 ps; a root chain one stage shorter took global-route setup to -37.8 ps; see r50_sq17_signoff.rst"

@@ -7,40 +7,82 @@ frames (ITU-T G.7041), checks the Ethernet frames and stores the good ones in a
 blocks a `clk_core` cycle. It is one flat ASAP7 block, `gfe`, with 23 SRAM
 macros, built for 1.125 GHz at SS, 0.63 V, 100 C.
 
-![routed layout of release 1.6, the square derivative, with its spare clusters marked](runs/gfe_sq_final.png)
+![routed layout of release 1.7, the square derivative, with its spare clusters marked](runs/gfe_sq_final.png)
 
-The routed layout of release 1.6, the square derivative `gfe_sq` (`make
-sq_picture`, the layout of runs r46 and r47): the FIFO column in the west
+The routed layout of release 1.7, the delivered level `gfe_sq` (`make
+sq_picture`, the layout of runs r49 and r50): the FIFO column in the west
 strip, the two rows of eight buffer macros ending at the east edge, the
-descriptor macro in the band, and the 88 spare clusters marked. That of
+descriptor macro in the band, and the 92 spare clusters marked. That of
 release 1.5 with its used spares is `runs/gfe_1g25_eco2_final.png`, that of
 the grade's second base `runs/gfe_1g25_final.png`, and that of releases 1.1
 and 1.2 `runs/gfe_final.png`.
 
-**Status: release 1.6 is signed off in the work tree; its release run is
-open.** Release 1.6 is a derivative of the 1.125 GHz block with the function
-of release 1.5, laid out anew in a square outline (215.62 x 213.84 um) with
-an abstract of its own. `gfe_sq` ended in SIGNOFF PASS in run r47 at commit
-833fd23, with every target of 1.6 in the table below met; the figures come
-from runs r46 and r47 (the layout did not change between them) and the
-project's own checks on that layout. The released levels were rebuilt in the
-work tree after each flow change of 1.6 with their DEFs byte for byte
-(85f9bb0d, 08231ca3, 33a55248, a5782994), but their sign-offs were not run
-again in this work; the release run of all five levels in one fresh clone,
-which gives them and `gfe_sq` together, has not been made yet. Release 1.5
-remains commit 6367889 (run r44). After 833fd23, ddbc2a0 moves the grid and
-spare settings that the grade's and the derivative's overlays shared into
-`flow/second_base_grid.tcl` and `flow/spare_clusters.tcl`; all five layouts
-then rebuilt byte for byte (the derivative's DEF 34cd5f87, the signed-off
-one), and sign-off was not run again after it. CI passed at dbb269e (793 s, fresh
-clone, empty HOME). The repository holds no release tags; each release is
-named by its commit.
+**Status: release 1.7 passes the sign-off command in the work tree, and one
+target is missed.** Release 1.7 is the delivered level `gfe_sq` laid out
+again with seven defects mended that simulation at the ports showed in every
+earlier release. `gfe_sq` ended in SIGNOFF PASS (30 passed) in run r50 at
+commit a4e0119, on DEF 2c0ccbc4, and the figures in the table below come
+from runs r48 to r50 and the project's own checks on that layout. The
+project's clock-tree check fails: seven `clk_core` sinks arrive at 350.3 to
+353.5 ps, over the 350 ps limit, so `make signoff` ends with that step
+failed (Closed and open). Releases 1.0 to 1.6 carry all seven defects (Release 1.7 below).
+`make signoff` and CI now build and judge the delivered level alone; the
+flows, ECO stages and sign-off steps of the earlier levels stay in the tree
+outside them, and all five earlier layouts rebuild byte for byte at commit
+7a9a4d9 (DEFs 85f9bb0d, 08231ca3, 33a55248, a5782994 and, for 1.6,
+34cd5f87). The repository holds no release tags; each release is named by
+its commit.
+
+## Release 1.7
+
+Release 1.7 is `gfe_sq` with the defects below mended, laid out anew from
+synthesis in the outline of 1.6, so that its abstract keeps the slot's size.
+It adds no function. The RTL patch is `derivatives/gfe_sq/rtl.patch`, applied
+after the patches of 1.2 and 1.5; the model, cases and bench patches beside
+it carry the tests (run r48).
+
+| defect | seen at the ports in 1.0 to 1.6 | 1.7 |
+|---|---|---|
+| oversize frame of 1,024 words | the buffer stays full until `rst_core_n` | the drop gives every word back |
+| 200GE client with `odu_valid` gaps | about half of short frames lost as `DROP_FULL` | none lost (paced phase, 762 frames) |
+| bad FCS meeting a full queue | counted in `DROP_FULL` | counted in `DROP_FCS`, in the table's order |
+| short reset pulses | a pulse between two edges is lost; a one-edge `rst_reg_n` lets an old acknowledge answer the next access | any pulse resets; each access answered once |
+| one-cycle `rst_core_n` | a frame from before the reset can reopen | alignment opens a frame only with its word's valid |
+| G.7041 CSF frame (PLI 4) | `DROP_UNKNOWN` | `CMF_FRAMES`, with its UPI in `STATUS` |
+| runs of short dropped frames | counts lost, two assertions fire | every frame counted once |
+| frame cut by `rst_otn_n` before its payload | counted nowhere | `DROP_ABORT` |
+
+- **Tests.** Each defect has a phase in an existing bench run (still twelve
+  runs), and each phase fails on the 1.6 sources in both simulators (run
+  r48). Eight sign-off faults plant a defect again each, and the bench
+  catches all eight. The one-cycle `rst_core_n` defect has no fault of its
+  own: behind the mended synchronizer the internal reset spans two edges,
+  and the planted flag alone failed no run.
+- **Layout.** The mended RTL has 8% more cells (the five-word output queue of
+  extraction most of them), so the core is fixed at the 1.6 size and filled
+  to 54% after global placement (specification, Square derivative, Outline).
+  Detailed improvement keeps its moves within 15 rows there, so the tight
+  cells stay within reach of their SLVT clusters, and detailed routing
+  starts from 25 ps of setup miss on the global routes, because the
+  delineation loop read 20.4 ps late through the west strip's congestion;
+  the ECO stage keeps 10% of each slew limit in hand, because sign-off's
+  extraction read two pins over the limit that the router's read within it
+  (runs r49 and r50).
+- **Flow.** The reset synchronizers use the kit's flop with an asynchronous
+  clear, which the level's dont-use list lets through and the scan swap
+  keeps off the chains. The reset pins' bounds now name the port alone.
+- **Earlier levels.** `eco/`, `grades/` and the Makefile's steps of the
+  earlier levels stay in the tree, outside `make signoff` and CI; the
+  derivative's own folder now builds 1.7. Their layouts, and that of 1.6,
+  rebuild byte for byte at 7a9a4d9, and their sign-offs are named in their
+  release sections.
 
 ## Release 1.6
 
 Release 1.6 is the square derivative `gfe_sq`, for a top-level slot of about
-1:1. It is not yet released: one whole `make signoff SIGNOFF_FLAGS=--release`
-of all five levels in one fresh clone is still to be run. The specification
+1:1, signed off in the work tree at 833fd23 (run r47) and not released by a
+release run; release 1.7 takes its place and its outline. It carries the
+defects that 1.7 mends. The specification
 (Square derivative (release 1.6)) derives its outline, floorplan, pin map,
 read budget, drop estimate, offsets and spares, and the integration notes
 give its pin map, abstract and views.
@@ -305,29 +347,28 @@ belong to which release.
 
 ## Targets and results
 
-Targets of release 1.6, the square derivative `gfe_sq`, beside the figures of
-releases 1.1 and 1.2 (`gfe`, `gfe_eco1`). The 1.6 figures come from its
-first sign-off (run r46 at 2756b15), its recorded sign-off (run r47 at
-833fd23, on the same layout) and the project's own checks on that layout.
+Targets of release 1.7, the delivered level `gfe_sq`, beside the figures of
+release 1.6 on the same outline. The 1.7 figures come from the layout of run
+r49 (DEF 2c0ccbc4), its sign-off (run r50 at a4e0119) and the project's
+own checks on that layout; the 1.6 figures from runs r46 and r47.
 
-| target | required | measured, 1.6 (`gfe_sq`) | run | 1.1 and 1.2 (r28, r44) |
+| target | required | measured, 1.7 (`gfe_sq`) | run | 1.6 (r46, r47) |
 |---|---|---|---|---|
-| SIGNOFF PASS | all five levels in one `make signoff SIGNOFF_FLAGS=--release` | `gfe_sq` SIGNOFF PASS in the work tree; the release run of five levels is open | r47 | four levels in one release run (r44) |
-| outline | core aspect about 1 at 52% after global placement, spares not counted; die at most 46,400 um2, each side at most 218 um | core 211.30 x 209.52 um (aspect 1.008), 52.2% after global placement; die 215.62 x 213.84 um, 46,109 um2 | r45, r46 | 2:1, 46,351 um2 |
-| function | the 1.5 function at 1.125 GHz: bench in both simulators, gate simulation, equivalence, reset check, the faults of 1.2 and 1.5 | all passed; 7 of 7 faults caught once the bench had its hold check (the late hold escaped the 1.5 bench at 888.9 ps) | r46, r47 | 1.2 |
-| setup at SS, both modes, OCV | met | +47.1 ps (func), +615.8 ps (shift) | r46 | +38.1 ps |
-| hold at SS and FF, both modes | met; every port path at least 3.8 ps at FF in both modes | +9.8 ps at FF; every port path at least 9.8 ps (`odu_data[118]`, shift), `scan_in` 13.9 ps, `shim_request` 16.3 ps | r46 | +3.8 ps |
-| clock window | every sink at most 350 ps; port registers 270 to 350 ps; skew at most 80 ps | every sink 203.3 to 344.2 ps, port registers 318.0 to 323.9 ps, skew 35.5 ps (clk_core, SS) | r46 | 221.9-334.2, 312.3-333.4, 30.0 ps |
-| offsets | own list from this layout's windows; within 100 ps of nominal, within 15 ps of the tree | 23 sinks, -25 to -85 ps, within 9.6 ps of the tree | r45, r46 | within 10.0 ps |
-| spares | 1 to 3% of cell area; every logic cell within 30 um of a complete cluster; tight clusters where this layout's classes need them, within 15 um; all tied; distance by kind reported | 2.69%; 26.3 um; four tight classes, 11.6 um; 2,706 tied and unloaded; every kind within 25.0 to 27.5 um (LVT) and 11.3 to 15.5 um (SLVT, to the spare's own centre) | r46 | none |
-| SLVT share, hold buffers | at most 35%, at most 4% | 0.41% (spares only), 2.48% | r46 | 0%, 1.23% |
-| static drop | at most 2.47% VDD, 1.11% VSS | VDD 2.03%, VSS 0.86%; floorplan estimate 0.94%, 0.85% | r46, r45 | VDD 2.47%, VSS 1.11% |
-| power at the workload | reported against 1.2 | 170.4 mW (TT) | r46 | 169.12 mW |
-| throughput | at least 22.2 bytes a cycle | 28.64 | r46 | 28.64 |
-| mutants, coverage | sign-off's bars | 30 of 30, 16 of 20; 99.6% lines, 97.3% branches | r46 | 30/30, 16/20; 99.6/97.3% |
-| abstract | `views/gfe_sq/gfe.lef`, the view check passes | equal to a fresh build; 52 figures of the models within 2 ps of the flat netlist, both bad inputs failed | r46 | `views/gfe.lef` |
-| router violations, DRC, LVS | none | none | r46 | none |
-| released levels | DEFs 85f9bb0d, 08231ca3, 33a55248, a5782994 byte for byte, SIGNOFF PASS | byte for byte in the work tree after every flow change; their sign-offs not rerun since r44 | r44 | the same |
+| SIGNOFF PASS | `make signoff` of the delivered level | the sign-off command: SIGNOFF PASS (30 passed); of the own steps the clock tree fails (below) | r50 | SIGNOFF PASS in the work tree |
+| function | the 1.5 function with the seven port defects mended; each port test fails on 1.6; bench in both simulators, gate simulation, equivalence, reset check, faults | all 24 bench runs pass; each new phase fails on the 1.6 sources; 15 of 15 faults caught (7 of 1.2 and 1.5, 8 of 1.7) | r48, r50 | 7 of 7 faults |
+| throughput | at least 22.2 bytes a cycle at the 200GE rate with `odu_valid` low where the stream needs no word, no frame lost | 22.27 (paced phase: 762 frames, none lost); 28.64 with `odu_valid` high in every cycle | r48, r50 | 15.52 paced, 308 of 762 frames lost; 28.64 |
+| outline | die at most 46,400 um2, each side at most 218 um | die 215.62 x 213.84 um, 46,109 um2 (the 1.6 outline); 54.8% after global placement | r49 | the same at 52.2% |
+| setup at SS, both modes, OCV | met | +14.3 ps (func), +645.8 ps (shift) | r50 | +47.1 ps |
+| hold at SS and FF, both modes | met; every port path at least 3.8 ps at FF | +9.7 ps at FF (shift, `odu_data[202]`), so every port path holds at least 9.7 ps; +12.2 ps in func | r50 | +9.8 ps |
+| clock window | every sink at most 350 ps; port registers 270 to 350 ps; skew at most 80 ps | **missed at 7 sinks**: `clk_core` every sink 216.4 to 353.5 ps, seven of the west strip at 350.3 to 353.5 ps; port registers 325.7 to 335.6 ps; skew 53.7 ps; `clk_otn` 246.0 to 303.4, 296.0 to 302.7, 7.5 ps (SS) | r50 | 203.3-344.2, 318.0-323.9, 35.5 ps |
+| offsets | within 100 ps of nominal, within 15 ps of the tree | 23 sinks, -25 to -85 ps, within 9.6 ps of the tree | r50 | within 9.6 ps |
+| spares | 1 to 3% of cell area; every logic cell within 30 um of a complete cluster; tight cells within 15 um of an SLVT cluster | 2.55%; 26.4 um; tight cells 14.4 um; 2,804 tied and unloaded; every kind within 25.0 to 27.5 um (LVT) and 13.0 to 16.1 um (SLVT, to the spare's own centre) | r50 | 2.69%; 26.3 um; 11.6 um |
+| SLVT share, hold buffers | at most 35%, at most 4% | 0.37% (spares only), 2.08% | r50 | 0.41%, 2.48% |
+| static drop | at most 2.47% VDD, 1.11% VSS | VDD 2.01%, VSS 0.86% | r50 | VDD 2.03%, VSS 0.86% |
+| power at the workload | reported | 171.3 mW (TT) | r50 | 170.4 mW |
+| mutants, coverage | sign-off's bars | 29 of 30, 16 of 20 (survivors 21, 91, 93, 98); 99.6% lines, 99.2% branches | r50 | 30/30, 16/20; 99.6/97.3% |
+| abstract | `views/gfe_sq/gfe.lef` of the same size, the view check passes | 215.622 x 213.84 um; pins moved along their edges by up to 33.5 um; 52 figures of the models within 2 ps of the flat netlist, both bad inputs failed | r49, r50 | its own |
+| router violations, DRC, LVS | none | none | r49, r50 | none |
 
 The clock-tree, cell-share, spare, floorplan, scan and view figures come from
 the project's own checks (the clock trees on the netlist and parasitics that
@@ -385,14 +426,61 @@ in one fresh clone (r44); and the square derivative of release 1.6 with
 every 1.6 target met in its sign-off in the work tree (r45 to r47), the
 spare check's reach by kind, `make eco2_paths` reading its nets from the ECO
 log, the spare prefix read through each level's overlay, and a host sampler
-for release runs.
+for release runs; and release 1.7, with the seven port defects of 1.0 to 1.6
+mended, a port test for each that fails on 1.6, eight sign-off faults, the
+paced 200GE throughput met without loss, the interface note's bounds and
+corrections, and the delivered level laid out once more and signed off (runs
+r48 to r50).
 
 Open and left out:
 
-- The release run of 1.6 (all five levels in one fresh clone, about three
-  and a third hours) has not been made, so 1.6 is not released and the four
-  released levels have not been signed off again since r44. Their DEFs were
-  rebuilt byte for byte in the work tree after each flow change.
+- The clock window of 1.7 is missed at seven `clk_core` sinks of the west
+  strip (three delineation flops and the read clocks of register files 0 to
+  2), at 350.3 to 353.5 ps on sign-off's extraction against 350 ps. The
+  root chain is sized on the placement estimate, which read the tree 17.7 ps
+  earlier than sign-off (mean 327.7 ps against 310). One chain stage fewer
+  (`nominal_latency` 290 ps) moved the mean about 25 ps earlier and took
+  setup on the global routes to -37.8 ps on the delineation loop, so it was
+  not kept (run r50). The next step is an offset or a shorter leaf for
+  those sinks, not a whole-tree move.
+- Release 1.7 is signed off in the work tree (run r50); one whole `make
+  signoff SIGNOFF_FLAGS=--release` in a fresh clone has not been run for it.
+  After the last setting change the layout was rebuilt in the work tree to
+  the same DEF 2c0ccbc4 and GDS 4936df7a (run r50).
+- The path from the FIFO read to the frame-buffer write is bounded at 16
+  cycles for every word only outside bursts. A 200GE client's words that
+  come back to back after a gap in `odu_valid` can wait up to four cycles in
+  the five-word output queue of extraction (assertion `queue_drains`), so
+  the path reaches 19 cycles. Keeping the bound would need the FIFO read to
+  be held back before the pipeline knows how many words a word will push;
+  1.7 trades the bound for the 200GE rate without loss.
+- No queue of finite depth keeps every `odu_valid` pattern lossless: a long
+  enough run of valid words brings short frames at the full ODU rate, which
+  the interface note's rule for full-rate runs covers. In scratch runs with
+  `odu_valid` high in a random 80% of cycles, one seed of ten lost one frame
+  of 2,000 (run r48). The bench's paced phase uses the regular pattern of a
+  demapper that idles only where the stream needs no word.
+- The paced throughput is 22.27 bytes a cycle against 22.2, because the
+  phase offers 22.3; it shows that the rate is met without loss, not the
+  headroom. Jumbo frames are left out of its window (two 9,600-byte frames
+  follow it and are checked for loss only).
+- The unqualified tail-open flag of the one-cycle `rst_core_n` defect is
+  not caught at the ports once the synchronizer is mended, because the
+  internal reset then spans two edges; no sign-off fault stands for it
+  (run r48).
+- The reset synchronizers' flops are cleared from the pin, so `shim_valid`
+  and `reg_ack` fall between edges when a reset starts, and the first edge
+  of a reset can find a synchronous-reset flop near its setup time. That
+  this leaves no wrong state once the reset has lasted one more edge rests
+  on review, since a zero-delay simulation cannot show it.
+- The bounds of the interface note (access time, counter edges, start
+  latency, blocks ahead, losing runs) come from the RTL and a scratch bench
+  that is not in the project (run r48); only nominal periods were run.
+- The bench's runner reads BENCH lines only, and the simulator carries on
+  after a failed assertion, so `make sq_bench` there could pass a run with a
+  failed assertion; sign-off's bench group fails on one.
+- Detailed routing of the derivative starts from 25 ps of setup miss on the
+  global routes, against 20 ps for the other levels (run r49).
 - The release run of 1.5 took 152 min 42 s against the plan's two and a
   quarter hours. The three levels that r40 also ran took 123 min against
   104 min there, each long step 4 to 39% longer, with no other job on the
@@ -535,10 +623,10 @@ to a scratch folder before a run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: generated cases, model tests, the bench in both simulators, sign-off's lock, design, bench, coverage and mutant groups, the flow to the placed design with its checks and bad cases, equivalence, the early sign-off run, the reset and scan checks and the back-end checks' bad inputs, and the ECO's patched cases, model tests and bench with sign-off's lock, design and bench groups of `gfe_eco1`, the same groups of `gfe_1g25`, the patched cases, model tests, bench and the same groups of release 1.5 (`gfe_1g25_eco2`), and for the square derivative (`gfe_sq`) the same groups, its flow to the placed design, its floorplan and scan check and its early sign-off run |
-| `make signoff` | from a clean checkout: synthesis, every layout stage, the hand-off views and their check, `signoff run signoff/gfe.toml`, and the own checks of clock trees, cell share, scan and reset; then the same for the ECO (`signoff/gfe_eco1.toml`) for the 1.25 GHz grade (`signoff/gfe_1g25.toml`, with its spare check and the floorplan and scan check of its final layout), for the metal-only ECO of release 1.5 (`signoff/gfe_1g25_eco2.toml`, with the ECO forms of the spare, floorplan and scan checks), and for the square derivative (`signoff/gfe_sq.toml`, with its spare check and the floorplan and scan check of its final layout), with one verdict line a step; `SIGNOFF_FLAGS=--release` passes the release bars to every sign-off run |
+| `make ci` | the test command: generated cases, model tests, the bench in both simulators, sign-off's lock, design, bench, coverage and mutant groups, the 1.1 flow to the placed design with its checks and bad cases, equivalence, the early sign-off run, the reset and scan checks and the back-end checks' bad inputs; and for the delivered level (`gfe_sq`) its patched cases, model tests and bench in both simulators, sign-off's lock, design and bench groups, its flow to the placed design, its floorplan and scan check and its early sign-off run. The CI parts of the earlier levels (`eco1_ci`, `g25_ci`, `eco2_ci`) stay as targets |
+| `make signoff` | from a clean checkout, for the delivered level (`signoff/gfe_sq.toml`): synthesis, every layout stage, the hand-off views and their check, the sign-off command, and the own checks of clock trees, cell share, spares, the floorplan and scan check of the final layout, scan and reset, with one verdict line a step; `SIGNOFF_FLAGS=--release` passes the release bars, and `SIGNOFF_STEPS` names other steps (`layout views command clock_tree cell_share scan reset` of 1.1, and the `eco1_`, `g25_` and `eco2_` steps), which were last run as released at 7a9a4d9 and before |
 | `make g25_synth`, `make g25_finish`, `make g25_gds`, `make g25_TARGET` | the 1.25 GHz grade's synthesis, layout (with its spare cells) and GDS in `build/gfe_1g25`, and any other target of the 1.1 flow for the grade (`g25_check_spares`, `g25_setup_classes`, `g25_setup_classes_final`, `g25_macro_windows`, `g25_hold_classes`) |
-| `make sq_src`, `make sq_synth`, `make sq_place`, `make sq_gds`, `make sq_TARGET` | release 1.6: the derivative's sources under `build/gfe_sq/src`, its synthesis, layout and GDS in `build/gfe_sq`, and any other target of the 1.1 flow for it (`sq_ir`, `sq_check`, `sq_check_spares`, `sq_macro_windows_cts`, `sq_setup_classes_final`) |
+| `make sq_src`, `make sq_synth`, `make sq_place`, `make sq_gds`, `make sq_TARGET` | the delivered level (releases 1.6 and 1.7): its sources under `build/gfe_sq/src`, its synthesis, layout and GDS in `build/gfe_sq`, and any other target of the 1.1 flow for it (`sq_ir`, `sq_check`, `sq_check_spares`, `sq_macro_windows_cts`, `sq_setup_classes_final`) |
 | `make sq_bench`, `make sq_ci`, `make signoff_sq_views`, `make sq_views`, `make sq_picture` | the derivative's bench in both simulators; its CI part; its hand-off in `build/gfe_sq/handoff`, its abstract and models copied into `views/gfe_sq/`, and its layout picture |
 | `make spare_cost` | what one spare gate adds to a path at SS by its distance, LVT and SLVT (the specification's table) |
 | `make eco2_src`, `make eco2_synth`, `make eco2`, `make eco2_gds` | release 1.5: the patched sources under `build/gfe_1g25_eco2/src`, their synthesis with the grade's operator choices, the metal-only ECO stage on the grade's final database, and its GDS |
