@@ -20,12 +20,14 @@ and 1.2 `runs/gfe_final.png`.
 **Status: release 1.7 passes the sign-off command in the work tree, and one
 target is missed.** Release 1.7 is the delivered level `gfe_sq` laid out
 again with seven defects mended that simulation at the ports showed in every
-earlier release. `gfe_sq` ended in SIGNOFF PASS (30 passed) in run r50 at
-commit a4e0119, on DEF 2c0ccbc4, and the figures in the table below come
-from runs r48 to r50 and the project's own checks on that layout. The
-project's clock-tree check fails: seven `clk_core` sinks arrive at 350.3 to
-353.5 ps, over the 350 ps limit, so `make signoff` ends with that step
-failed (Closed and open). Releases 1.0 to 1.6 carry all seven defects (Release 1.7 below).
+earlier release; releases 1.0 to 1.6 carry all seven (Release 1.7 below).
+`gfe_sq` ended in SIGNOFF PASS (30 passed) in run r50 at commit a4e0119, on
+DEF 2c0ccbc4, and the figures in the table below come from runs r48 to r50
+and the project's own checks on that layout. The later commits change the
+floorplan check's target for this level and documents only, and the layout
+rebuilt from them to the same DEF and GDS. The project's clock-tree check
+fails: seven `clk_core` sinks arrive at 350.3 to 353.5 ps, over the 350 ps
+limit, so `make signoff` ends with that step failed (Closed and open).
 `make signoff` and CI now build and judge the delivered level alone; the
 flows, ECO stages and sign-off steps of the earlier levels stay in the tree
 outside them, and all five earlier layouts rebuild byte for byte at commit
