@@ -444,7 +444,8 @@ Open and left out:
   (`nominal_latency` 290 ps) moved the mean about 25 ps earlier and took
   setup on the global routes to -37.8 ps on the delineation loop, so it was
   not kept (run r50). The next step is an offset or a shorter leaf for
-  those sinks, not a whole-tree move.
+  those sinks, not a whole-tree move. This miss and the path bound below
+  stand as the project's own rows in `signoff/pending`.
 - Release 1.7 is signed off in the work tree (run r50); one whole `make
   signoff SIGNOFF_FLAGS=--release` in a fresh clone has not been run for it.
   After the last setting change the layout was rebuilt in the work tree to
