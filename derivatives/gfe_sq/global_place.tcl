@@ -4,12 +4,6 @@
 # (4.05 um), within the 5 um between the plan's reach and the rule.
 set improve_rows 15
 
-# DENSITY
-# At the 1.1 target of 0.60 the west of the band, where delineation meets the larger extraction queue,
-# overflowed global routing by 43,813 tracks on the first routes, and the detours took the loop paths
-# 20 ps past setup. Standard cells use 38% of the free core on average, so a lower target spreads them.
-set place_density 0.60
-
 # SPARE CELLS
 # Clusters on a staggered lattice: four rows evenly inside the band between the buffer macro rows (y 46.2
 # to 169.8 um with the halos), and one row 22 um inside each of the north and south core edges, where only
