@@ -10,3 +10,67 @@ set eco_hold_floor  $eco_hold_margin
 # the router's extraction read within it (run r50); on the first the router read 301.9 ps, 6.7% under
 # sign-off. Repair keeps 10% of each limit in hand here.
 set eco_slew_margin 10
+
+# MACRO CLOCK PINS ON REGISTER LEAVES
+# The tree stage hangs each macro clock pin that has no offset on the nearest register leaf. A pin of
+# 25 fF on a leaf of about 12 fF of flops made that leaf's stage 12 to 18 ps slower than the average
+# leaf, and its flops and the pin the latest sinks of clk_core: 350.3 to 353.5 ps on sign-off's
+# extraction against the 350 ps limit (run r50). Each such pin gets a buffer of its own beside the leaf,
+# driven from the leaf's input net, so that the flops lose the load. The buffer is the fastest of the trim
+# cells: with one of the leaf's own kind the pins still came to 344.9 and 348.6 ps on the router's
+# extraction, 48 ps for the buffer and 12 ps for its wire against 41 ps for a leaf of flops. The
+# buffers are legalized and routed with the repair below. The move comes ahead of the repair overlay's
+# own step before setup repair.
+proc macro_leaves {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[clock_port $iterm] ni $::tree_clocks} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver [driver_of $net]
+      if {$driver eq "" || [string match *BTerm* $driver] || ![tree_cell [$driver getInst]]} {
+        continue
+      }
+      set flops 0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          incr flops
+        }
+      }
+      if {$flops == 0} {
+        continue
+      }
+      set leaf [$driver getInst]
+      set input {}
+      foreach pin [$leaf getITerms] {
+        if {[$pin isInputSignal]} {
+          lappend input $pin
+        }
+      }
+      if {[llength $input] != 1} {
+        error "eco: the leaf [$leaf getName] has [llength $input] inputs"
+      }
+      set sink "[$inst getName]/[[$iterm getMTerm] getName]"
+      $iterm disconnect
+      $iterm connect [[lindex $input 0] getNet]
+      lassign [center $leaf] x y
+      set buffer [insert_buffer -load_pins [list [get_pins $sink]] -buffer_cell [lindex $::sink_trim_cells end] \
+        -location [list [um $x] [um $y]] -buffer_name macro_leaf -net_name macro_clock]
+      puts [format "eco: %s off the leaf %s (%d flops), on %s" $sink [$leaf getName] $flops [get_full_name $buffer]]
+      incr moved
+    }
+  }
+  puts "eco: $moved macro clock pins moved off register leaves"
+}
+
+rename ::grade_before_setup_repair ::repair_before_setup_repair
+proc ::grade_before_setup_repair {} {
+  macro_leaves
+  repair_before_setup_repair
+}
