@@ -48,6 +48,16 @@ sq_%: $(SQ)/design.json FORCE
 sq_bench: $(SQ)/design.json
 	BENCH_DESIGN=$(SQ)/design.json PERIOD_NS=0.8889 BENCH_SIM='$(BENCH_SIM)' tests/run_bench.sh $(SQ)/bench
 
+# The bench's bad input: a planted assertion that fails while every check of the run passes must fail
+# the run in both simulators.
+.PHONY: sq_bench_bad
+sq_bench_bad:
+	$(call patched_copy,$(ECO2_SOURCES),$(wildcard $(SQ_PATCHES)) tests/cases/bench_failed_assertion.patch,$(SQ)/bench_bad/src,$(SQ)/bench_bad/design.json,$(SQ_PERIOD))
+	! BENCH_DESIGN=$(SQ)/bench_bad/design.json PERIOD_NS=0.8889 BENCH_SIM='$(BENCH_SIM)' \
+	  tests/run_bench.sh $(SQ)/bench_bad/bench +test=idle_gap > $(SQ)/bench_bad/summary.txt 2>&1
+	@cat $(SQ)/bench_bad/summary.txt
+	@test $$(grep -c ' FAIL .*gfe_encode.sv:420' $(SQ)/bench_bad/summary.txt) -eq 2
+
 # SIGN-OFF OF THE DERIVATIVE
 # Its own configuration, hand-off views and the project's checks, as for the grade, each run by the
 # derivative's make. make signoff runs these steps after those of release 1.5.
@@ -98,7 +108,7 @@ views/gfe_sq/%: $(SQ)/handoff/%
 # The derivative's model, cases and bench in both simulators, sign-off's lock, design and bench groups of its
 # level, and its flow to the placed design with the floorplan check and the early sign-off checks.
 .PHONY: sq_ci
-sq_ci: sq_cases sq_model_test sq_bench
+sq_ci: sq_cases sq_model_test sq_bench sq_bench_bad
 	signoff run signoff/gfe_sq.toml --only lock,design,bench -j $(THREADS) --out build/signoff/sq_ci \
 	  > $(SQ)/signoff_ci.out 2>&1 || { tail -40 $(SQ)/signoff_ci.out; exit 1; }
 	@grep -v "^ *note:" $(SQ)/signoff_ci.out | tail -8

@@ -65,7 +65,7 @@ run_one() {
       "$(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
   else
     printf '%-10s %-22s FAIL %6.1f s %s\n' "$simulator" "$plusargs" "$seconds" \
-      "$(grep -h -m1 'BENCH FAIL\|Error' "$log" || echo "exit $status, last line: $last")"
+      "$(grep -h -m1 -i 'BENCH FAIL\|error' "$log" || echo "exit $status, last line: $last")"
   fi
 }
 export -f run_one
