@@ -338,7 +338,7 @@ a square outline for a slot of about 1:1. Release 1.7 is its layout with the
 port defects of 1.0 to 1.6 mended (README, Release 1.7), in the same outline.
 It does not drop into the slot of 1.1 to 1.5: its abstract,
 ``views/gfe_sq/gfe.lef``, is its own. The figures below are those of 1.7,
-from its sign-off (run r50) and the project's checks on the same layout.
+from its sign-off (run r52) and the project's checks on the same layout.
 
 =========================  ==========================  ==========================
 release                    abstract                    timing models
@@ -378,24 +378,24 @@ Clocks of the derivative, from its clock-tree check on sign-off's extraction
 ========  ======  ======  ======  =====  ==============  ==============  =====  ======
 clock     corner  flops   macros  gates  port registers  every sink      mean   spread
 ========  ======  ======  ======  =====  ==============  ==============  =====  ======
-clk_core  SS      14,447  23      142    325.7 to 335.6  216.4 to 353.5  327.7  53.7
-clk_core  FF      14,447  23      142    201.1 to 211.1  138.7 to 220.0  202.5  28.2
+clk_core  SS      14,447  23      142    325.7 to 335.6  216.4 to 347.9  327.7  48.1
+clk_core  FF      14,447  23      142    201.1 to 211.1  138.7 to 220.0  202.6  28.2
 clk_otn   SS      287     6       0      296.0 to 302.7  246.0 to 303.4  298.9  7.5
-clk_otn   FF      287     6       0      180.7 to 188.5  143.4 to 189.5  184.2  8.8
+clk_otn   FF      287     6       0      180.7 to 188.5  143.4 to 189.5  184.1  8.8
 ========  ======  ======  ======  =====  ==============  ==============  =====  ======
 
-Seven ``clk_core`` sinks of the west strip arrive at 350.3 to 353.5 ps at SS,
-over the block's 350 ps limit (README, Closed and open); the port registers
-are inside the window. Its offset list, ``derivatives/gfe_sq/clock_offsets.csv``,
-has 23 macro clock pins at -25 to -85 ps, each within 9.6 ps of the extracted
-tree. Two buffer
-macros at the north-east corner and the read clocks of register files 0 to 3
-have none (specification, Square derivative (release 1.6)).
+Every sink is inside the block's 350 ps limit at SS; the latest are flops of
+the write queue at 347.9 ps. Its offset list, ``derivatives/gfe_sq/clock_offsets.csv``,
+has 23 macro clock pins at -25 to -85 ps, each within 9.7 ps of the extracted
+tree. Two buffer macros at the north-east corner and the read clocks of
+register files 0 to 3 have none; those read clocks are driven by buffers of
+their own beside the register leaves (specification, Clock offsets of the
+derivative).
 
 Port timing of the derivative: the budgets are those of the interface note.
 Sign-off's smallest hold slack of any path is +9.7 ps at FF in shift mode, on
 a port path (``odu_data[202]``), so every port path holds at least that.
-Setup at SS is +14.3 ps.
+Setup at SS is +13.8 ps.
 
 Scan chains of the derivative (stitched anew; the 184 spare flops and the six
 reset synchronizer flops are on no chain): chains 0 to 6 of 1,806 flops and

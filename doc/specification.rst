@@ -1395,6 +1395,25 @@ files 0 to 3 need no move and stay in the skew group. Every listed sink
 landed within 8 ps of its aim at the placement estimate. No read out of a
 macro comes near its hold margin after the moves (at least 135 ps at FF).
 
+The read clocks of register files 0 to 3 hang on the nearest register leaf
+from the tree stage. A register file's clock pin is 25 fF, against about
+12 fF of flops on a leaf, so in the layout of release 1.7 those four leaves'
+stages took 52 to 58 ps against 40 ps on average over the 659 ``clk_core``
+leaves, and their flops and pins were the latest sinks of the tree, at 350.3
+to 353.5 ps on sign-off's extraction (run r50). The leaves' flops include
+launch registers of the delineation loop, whose worst path then started
+about 55 ps after its capture register. The derivative's ECO stage
+(``derivatives/gfe_sq/eco.tcl``) therefore takes every macro clock pin that
+shares a leaf with flops off that leaf, before its setup repair, and drives
+it from the leaf's input net through a BUFx16f of its own beside the leaf.
+The four read clocks then arrive at 325.6 to 336.3 ps on the router's
+extraction, within the skew group, and the latest ``clk_core`` sink is a flop
+of the write queue at 344.2 ps (run r51). Moving them from the tree stage
+instead, with an offset of -10 ps (their least move and 10 ps more), moved
+the tree and the placement behind it, and setup on the global routes came to
+-83.5 ps on the delineation loop; with the root chain aimed 12 ps earlier as
+well, -80.3 ps (run r51).
+
 Spares of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

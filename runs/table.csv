@@ -70,3 +70,6 @@ r47,833fd23,sign-off,47.1,0.0,9.8,,0,11989,,66991,"gfe_sq signoff --record: SIGN
 r48,0cc2340,bench,,,,,,,,,"release 1.7 port tests: the 1.7 bench on the 1.6 sources 6 passed and 18 failed (every new phase fails; paced 15.52 bytes a cycle with 308 of 762 frames lost), on the 1.7 sources 24 passed (paced 22.27, none lost); 9 planted faults, 8 caught and made sign-off faults; see r48_port_defects.rst"
 r49,a4e0119,routed,5.2,0.0,12.3,0,0,,0.548,,"release 1.7 layout in the 1.6 core (54.8% after global placement): improvement bounded to 15 rows for the tight reach (14.4 um), detailed routing from -20.4 ps on global routes, ECO stage with a 10% slew margin; DEF 2c0ccbc4; see r49_sq17_layout.rst"
 r50,a4e0119,sign-off,14.3,0.0,9.7,,0,13101,,87025,"release 1.7 signoff --record: SIGNOFF PASS (30 passed), faults 15 of 15, paced 22.27; earlier runs failed electrical on two slews at 5% and 0% margin; own clock-tree check fails, 7 clk_core sinks at 350.3 to 353.5 ps; a root chain one stage shorter took global-route setup to -37.8 ps; see r50_sq17_signoff.rst"
+r51,7f91ea3,routed,7.0,0.0,12.3,0,0,,0.548,,"release 1.7 clock window: the register files' read clocks 0 to 3 made their register leaves the latest sinks; offsets of -10 ps from the tree stage took global-route setup to -83.5 ps, and with the root chain aimed 12 ps earlier -80.3 ps (not kept); the ECO stage drives each macro clock pin on a register leaf from the leaf's input net through a BUFx16f: latest sink 344.2 ps on the router's extraction; DEF 2ede32b3; see r51_sq17_clock_leaves.rst"
+r52,021da95,sign-off,13.8,0.0,9.7,,0,13103,,87033,"release 1.7 signoff --record: SIGNOFF PASS (30 passed), faults 15 of 15, paced 22.27; every own check passed, clock tree 216.4 to 347.9 ps on sign-off's extraction; see r52_sq17_signoff.rst"
+r53,work tree after 32b8a4c,bench,,,,,,,,,"release 1.7: the types run sends two CSF frames whose type header ends on byte 0 or 2 of a word with no other payload; signoff --only bench,mutants,coverage: control mutants 17 of 20 (91 caught), all 29 of 30, coverage unchanged; the five older fault patches rewritten without offsets, faults 15 of 15; see r53_sq17_mutant91.rst"

@@ -10,24 +10,23 @@ macros, built for 1.125 GHz at SS, 0.63 V, 100 C.
 ![routed layout of release 1.7, the square derivative, with its spare clusters marked](runs/gfe_sq_final.png)
 
 The routed layout of release 1.7, the delivered level `gfe_sq` (`make
-sq_picture`, the layout of runs r49 and r50): the FIFO column in the west
+sq_picture`, the layout of runs r51 and r52): the FIFO column in the west
 strip, the two rows of eight buffer macros ending at the east edge, the
 descriptor macro in the band, and the 92 spare clusters marked. That of
 release 1.5 with its used spares is `runs/gfe_1g25_eco2_final.png`, that of
 the grade's second base `runs/gfe_1g25_final.png`, and that of releases 1.1
 and 1.2 `runs/gfe_final.png`.
 
-**Status: release 1.7 passes the sign-off command in the work tree, and one
-target is missed.** Release 1.7 is the delivered level `gfe_sq` laid out
-again with seven defects mended that simulation at the ports showed in every
-earlier release; releases 1.0 to 1.6 carry all seven (Release 1.7 below).
-`gfe_sq` ended in SIGNOFF PASS (30 passed) in run r50 at commit a4e0119, on
-DEF 2c0ccbc4, and the figures in the table below come from runs r48 to r50
-and the project's own checks on that layout. The later commits change the
-floorplan check's target for this level and documents only, and the layout
-rebuilt from them to the same DEF and GDS. The project's clock-tree check
-fails: seven `clk_core` sinks arrive at 350.3 to 353.5 ps, over the 350 ps
-limit, so `make signoff` ends with that step failed (Closed and open).
+**Status: release 1.7 meets every target; it passes the sign-off command and
+every own check in the work tree.** Release 1.7 is the delivered level
+`gfe_sq` laid out again with seven defects mended that simulation at the
+ports showed in every earlier release; releases 1.0 to 1.6 carry all seven
+(Release 1.7 below). `gfe_sq` ended in SIGNOFF PASS (30 passed) in run r52
+at commit 021da95, on DEF 2ede32b3, and every own step of `make signoff`
+passed on that layout, the clock tree among them (latest sink 347.9 ps on
+sign-off's extraction). The figures in the table below come from runs r48
+to r53 and the project's own checks on that layout; the later commits change
+the types run's case and documents, not the layout.
 `make signoff` and CI now build and judge the delivered level alone; the
 flows, ECO stages and sign-off steps of the earlier levels stay in the tree
 outside them, and all five earlier layouts rebuild byte for byte at commit
@@ -59,7 +58,11 @@ it carry the tests (run r48).
   r48). Eight sign-off faults plant a defect again each, and the bench
   catches all eight. The one-cycle `rst_core_n` defect has no fault of its
   own: behind the mended synchronizer the internal reset spans two edges,
-  and the planted flag alone failed no run.
+  and the planted flag alone failed no run. The types run also sends two
+  CSF frames whose type header ends on byte 0 or 2 of a word that holds no
+  other payload, which catches sign-off's control mutant 91 (run r53), and
+  a planted assertion shows that a failed assertion fails a run in both
+  simulators (`make sq_bench_bad`, run r51).
 - **Layout.** The mended RTL has 8% more cells (the five-word output queue of
   extraction most of them), so the core is fixed at the 1.6 size and filled
   to 54% after global placement (specification, Square derivative, Outline).
@@ -70,6 +73,12 @@ it carry the tests (run r48).
   the ECO stage keeps 10% of each slew limit in hand, because sign-off's
   extraction read two pins over the limit that the router's read within it
   (runs r49 and r50).
+- **Clock window.** The read clocks of register files 0 to 3 hung on
+  register leaves, and their 25 fF pins made those leaves the latest of the
+  tree (350.3 to 353.5 ps against 350). The derivative's ECO stage now
+  drives each macro clock pin that shares a leaf with flops from the leaf's
+  input net through a BUFx16f of its own; the latest sink is 347.9 ps
+  (specification, Clock offsets of the derivative; runs r51 and r52).
 - **Flow.** The reset synchronizers use the kit's flop with an asynchronous
   clear, which the level's dont-use list lets through and the scan swap
   keeps off the chains. The reset pins' bounds now name the port alone.
@@ -350,27 +359,28 @@ belong to which release.
 ## Targets and results
 
 Targets of release 1.7, the delivered level `gfe_sq`, beside the figures of
-release 1.6 on the same outline. The 1.7 figures come from the layout of run
-r49 (DEF 2c0ccbc4), its sign-off (run r50 at a4e0119) and the project's
-own checks on that layout; the 1.6 figures from runs r46 and r47.
+release 1.6 on the same outline. The 1.7 figures come from the layout of runs
+r49 and r51 (DEF 2ede32b3), its sign-off (run r52 at 021da95), the bench and
+mutant groups of run r53 and the project's own checks on that layout; the
+1.6 figures from runs r46 and r47.
 
 | target | required | measured, 1.7 (`gfe_sq`) | run | 1.6 (r46, r47) |
 |---|---|---|---|---|
-| SIGNOFF PASS | `make signoff` of the delivered level | the sign-off command: SIGNOFF PASS (30 passed); of the own steps the clock tree fails (below) | r50 | SIGNOFF PASS in the work tree |
-| function | the 1.5 function with the seven port defects mended; each port test fails on 1.6; bench in both simulators, gate simulation, equivalence, reset check, faults | all 24 bench runs pass; each new phase fails on the 1.6 sources; 15 of 15 faults caught (7 of 1.2 and 1.5, 8 of 1.7) | r48, r50 | 7 of 7 faults |
-| throughput | at least 22.2 bytes a cycle at the 200GE rate with `odu_valid` low where the stream needs no word, no frame lost | 22.27 (paced phase: 762 frames, none lost); 28.64 with `odu_valid` high in every cycle | r48, r50 | 15.52 paced, 308 of 762 frames lost; 28.64 |
+| SIGNOFF PASS | `make signoff` of the delivered level | the sign-off command: SIGNOFF PASS (30 passed), and every own step passed | r52 | SIGNOFF PASS in the work tree |
+| function | the 1.5 function with the seven port defects mended; each port test fails on 1.6; bench in both simulators, gate simulation, equivalence, reset check, faults | all 24 bench runs pass; each new phase fails on the 1.6 sources; 15 of 15 faults caught (7 of 1.2 and 1.5, 8 of 1.7) | r48, r52, r53 | 7 of 7 faults |
+| throughput | at least 22.2 bytes a cycle at the 200GE rate with `odu_valid` low where the stream needs no word, no frame lost | 22.27 (paced phase: 762 frames, none lost); 28.64 with `odu_valid` high in every cycle | r48, r52 | 15.52 paced, 308 of 762 frames lost; 28.64 |
 | outline | die at most 46,400 um2, each side at most 218 um | die 215.62 x 213.84 um, 46,109 um2 (the 1.6 outline); 54.8% after global placement | r49 | the same at 52.2% |
-| setup at SS, both modes, OCV | met | +14.3 ps (func), +645.8 ps (shift) | r50 | +47.1 ps |
-| hold at SS and FF, both modes | met; every port path at least 3.8 ps at FF | +9.7 ps at FF (shift, `odu_data[202]`), so every port path holds at least 9.7 ps; +12.2 ps in func | r50 | +9.8 ps |
-| clock window | every sink at most 350 ps; port registers 270 to 350 ps; skew at most 80 ps | **missed at 7 sinks**: `clk_core` every sink 216.4 to 353.5 ps, seven of the west strip at 350.3 to 353.5 ps; port registers 325.7 to 335.6 ps; skew 53.7 ps; `clk_otn` 246.0 to 303.4, 296.0 to 302.7, 7.5 ps (SS) | r50 | 203.3-344.2, 318.0-323.9, 35.5 ps |
-| offsets | within 100 ps of nominal, within 15 ps of the tree | 23 sinks, -25 to -85 ps, within 9.6 ps of the tree | r50 | within 9.6 ps |
-| spares | 1 to 3% of cell area; every logic cell within 30 um of a complete cluster; tight cells within 15 um of an SLVT cluster | 2.55%; 26.4 um; tight cells 14.4 um; 2,804 tied and unloaded; every kind within 25.0 to 27.5 um (LVT) and 13.0 to 16.1 um (SLVT, to the spare's own centre) | r50 | 2.69%; 26.3 um; 11.6 um |
-| SLVT share, hold buffers | at most 35%, at most 4% | 0.37% (spares only), 2.08% | r50 | 0.41%, 2.48% |
-| static drop | at most 2.47% VDD, 1.11% VSS | VDD 2.01%, VSS 0.86% | r50 | VDD 2.03%, VSS 0.86% |
-| power at the workload | reported | 171.3 mW (TT) | r50 | 170.4 mW |
-| mutants, coverage | sign-off's bars | 29 of 30, 16 of 20 (survivors 21, 91, 93, 98); 99.6% lines, 99.2% branches | r50 | 30/30, 16/20; 99.6/97.3% |
-| abstract | `views/gfe_sq/gfe.lef` of the same size, the view check passes | 215.622 x 213.84 um; pins moved along their edges by up to 33.5 um; 52 figures of the models within 2 ps of the flat netlist, both bad inputs failed | r49, r50 | its own |
-| router violations, DRC, LVS | none | none | r49, r50 | none |
+| setup at SS, both modes, OCV | met | +13.8 ps (func), +645.8 ps (shift) | r52 | +47.1 ps |
+| hold at SS and FF, both modes | met; every port path at least 3.8 ps at FF | +9.7 ps at FF (shift, `odu_data[202]`), so every port path holds at least 9.7 ps; +12.2 ps in func | r52 | +9.8 ps |
+| clock window | every sink at most 350 ps; port registers 270 to 350 ps; skew at most 80 ps | `clk_core` every sink 216.4 to 347.9 ps; port registers 325.7 to 335.6 ps; skew 48.1 ps; `clk_otn` 246.0 to 303.4, 296.0 to 302.7, 7.5 ps (SS) | r52 | 203.3-344.2, 318.0-323.9, 35.5 ps |
+| offsets | within 100 ps of nominal, within 15 ps of the tree | 23 sinks, -25 to -85 ps, within 9.7 ps of the tree | r52 | within 9.6 ps |
+| spares | 1 to 3% of cell area; every logic cell within 30 um of a complete cluster; tight cells within 15 um of an SLVT cluster | 2.55%; 26.4 um; tight cells 14.4 um; 2,804 tied and unloaded; every kind within 25.0 to 27.5 um (LVT) and 13.0 to 16.1 um (SLVT, to the spare's own centre) | r52 | 2.69%; 26.3 um; 11.6 um |
+| SLVT share, hold buffers | at most 35%, at most 4% | 0.37% (spares only), 2.08% | r52 | 0.41%, 2.48% |
+| static drop | at most 2.47% VDD, 1.11% VSS | VDD 2.01%, VSS 0.86% | r52 | VDD 2.03%, VSS 0.86% |
+| power at the workload | reported | 171.3 mW (TT) | r52 | 170.4 mW |
+| mutants, coverage | sign-off's bars | 29 of 30, 17 of 20 (survivors 21; 93, 98, 101); 99.6% lines, 99.2% branches | r53 | 30/30, 16/20; 99.6/97.3% |
+| abstract | `views/gfe_sq/gfe.lef` of the same size, the view check passes | 215.622 x 213.84 um; pins moved along their edges by up to 33.5 um; 52 figures of the models within 2 ps of the flat netlist, both bad inputs failed | r49, r51 | its own |
+| router violations, DRC, LVS | none | none | r51, r52 | none |
 
 The clock-tree, cell-share, spare, floorplan, scan and view figures come from
 the project's own checks (the clock trees on the netlist and parasitics that
@@ -432,24 +442,26 @@ for release runs; and release 1.7, with the seven port defects of 1.0 to 1.6
 mended, a port test for each that fails on 1.6, eight sign-off faults, the
 paced 200GE throughput met without loss, the interface note's bounds and
 corrections, and the delivered level laid out once more and signed off (runs
-r48 to r50).
+r48 to r50), with its clock window met by taking the register files' read
+clocks off their register leaves on the routed design (runs r51 and r52), a
+bad input for the bench runner, and a case that catches the control mutant
+91 (run r53).
 
 Open and left out:
 
-- The clock window of 1.7 is missed at seven `clk_core` sinks of the west
-  strip (three delineation flops and the read clocks of register files 0 to
-  2), at 350.3 to 353.5 ps on sign-off's extraction against 350 ps. The
-  root chain is sized on the placement estimate, which read the tree 17.7 ps
-  earlier than sign-off (mean 327.7 ps against 310). One chain stage fewer
-  (`nominal_latency` 290 ps) moved the mean about 25 ps earlier and took
-  setup on the global routes to -37.8 ps on the delineation loop, so it was
-  not kept (run r50). The next step is an offset or a shorter leaf for
-  those sinks, not a whole-tree move. This miss and the path bound below
-  stand as the project's own rows in `signoff/pending`.
-- Release 1.7 is signed off in the work tree (run r50); one whole `make
-  signoff SIGNOFF_FLAGS=--release` in a fresh clone has not been run for it.
-  After the last setting change the layout was rebuilt in the work tree to
-  the same DEF 2c0ccbc4 and GDS 4936df7a (run r50).
+- The clock window of 1.7 is met with 2.1 ps to spare: the latest sinks are
+  flops of the write queue's third group behind a clock gate, at 347.5 to
+  347.9 ps on sign-off's extraction (18 sinks over 345 ps), and the mean of
+  the flops is 327.7 ps against the nominal 310 ps. The root chain aims at
+  the nominal on the placement estimate, which reads the mean about 25 ps
+  early at the end of the tree stage. One chain stage fewer moved the
+  placement behind it and took setup on the global routes to -37.8 ps (run
+  r50), and to -80.3 ps with offsets on the read clocks as well (run r51),
+  so the chain was left as it was. The FIFO-to-buffer path
+  bound below stands as the project's own row in `signoff/pending`.
+- Release 1.7 is signed off in the work tree (run r52, with the bench and
+  mutant groups of run r53); one whole `make signoff SIGNOFF_FLAGS=--release`
+  in a fresh clone has not been run for it.
 - The path from the FIFO read to the frame-buffer write is bounded at 16
   cycles for every word only outside bursts. A 200GE client's words that
   come back to back after a gap in `odu_valid` can wait up to four cycles in
@@ -479,9 +491,6 @@ Open and left out:
 - The bounds of the interface note (access time, counter edges, start
   latency, blocks ahead, losing runs) come from the RTL and a scratch bench
   that is not in the project (run r48); only nominal periods were run.
-- The bench's runner reads BENCH lines only, and the simulator carries on
-  after a failed assertion, so `make sq_bench` there could pass a run with a
-  failed assertion; sign-off's bench group fails on one.
 - Detailed routing of the derivative starts from 25 ps of setup miss on the
   global routes, against 20 ps for the other levels (run r49).
 - The release run of 1.5 took 152 min 42 s against the plan's two and a
@@ -579,10 +588,14 @@ Open and left out:
   mean clock arrival in the constraints; which sinks moved it was not traced.
 - CI runs the ECO's quick sign-off groups but no `--early` run of the ECO
   level, which would need the whole 1.1 layout first.
-- Four control mutants of sign-off's draw survive (91, 93, 100 and 103), and
-  two control mutants of a second draw (94 and 99). We found no legal input
-  that reaches them. The records of runs r11 and r13 give the reason for
-  each. They are reasons, not proofs.
+- Four control mutants of sign-off's draw survive in 1.1 (91, 93, 100 and
+  103), and two control mutants of a second draw (94 and 99). We found no
+  legal input that reaches them. The records of runs r11 and r13 give the
+  reason for each. They are reasons, not proofs. In 1.7 the control
+  survivors are 93, 98 and 101, on the lines of 1.1's 93, 100 and 103, with
+  the same reasons; 91 is caught by the types run's CSF frames, since 1.7
+  classifies frames of PLI 4 to 7 by their type header (run r53). Survivor 21
+  of the all draw is new in 1.7 (reason in run r50).
 - The smallest margins of 1.1 and 1.2 are hold at FF on port paths: 3.8 ps
   in shift (`scan_in[9]`, 4.8 ps in 1.0) and 8.1 ps in func
   (`shim_request[0]`).
