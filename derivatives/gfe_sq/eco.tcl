@@ -12,15 +12,12 @@ set eco_hold_floor  $eco_hold_margin
 set eco_slew_margin 10
 
 # MACRO CLOCK PINS ON REGISTER LEAVES
-# The tree stage hangs each macro clock pin that has no offset on the nearest register leaf. A pin of
-# 25 fF on a leaf of about 12 fF of flops made that leaf's stage 12 to 18 ps slower than the average
-# leaf, and its flops and the pin the latest sinks of clk_core: 350.3 to 353.5 ps on sign-off's
-# extraction against the 350 ps limit (run r50). Each such pin gets a buffer of its own beside the leaf,
-# driven from the leaf's input net, so that the flops lose the load. The buffer is the fastest of the trim
-# cells: with one of the leaf's own kind the pins still came to 344.9 and 348.6 ps on the router's
-# extraction, 48 ps for the buffer and 12 ps for its wire against 41 ps for a leaf of flops. The
-# buffers are legalized and routed with the repair below. The move comes ahead of the repair overlay's
-# own step before setup repair.
+# The tree stage hangs each macro clock pin that has no offset on the nearest register leaf, where a
+# pin of 25 fF makes the leaf's flops, and the pin, the latest sinks of the tree (specification, Clock
+# offsets of the derivative). Each such pin that shares a leaf with flops is taken off it here and driven
+# from the leaf's input net through a buffer of its own beside the leaf, the fastest of the trim cells.
+# The buffers are legalized and routed with the repair below. The move comes ahead of the repair
+# overlay's own step before setup repair.
 proc macro_leaves {} {
   set block [ord::get_db_block]
   set moved 0

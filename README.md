@@ -639,11 +639,11 @@ to a scratch folder before a run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: generated cases, model tests, the bench in both simulators, sign-off's lock, design, bench, coverage and mutant groups, the 1.1 flow to the placed design with its checks and bad cases, equivalence, the early sign-off run, the reset and scan checks and the back-end checks' bad inputs; and for the delivered level (`gfe_sq`) its patched cases, model tests and bench in both simulators, sign-off's lock, design and bench groups, its flow to the placed design, its floorplan and scan check and its early sign-off run. The CI parts of the earlier levels (`eco1_ci`, `g25_ci`, `eco2_ci`) stay as targets |
+| `make ci` | the test command: generated cases, model tests, the bench in both simulators, sign-off's lock, design, bench, coverage and mutant groups, the 1.1 flow to the placed design with its checks and bad cases, equivalence, the early sign-off run, the reset and scan checks and the back-end checks' bad inputs; and for the delivered level (`gfe_sq`) its patched cases, model tests and bench in both simulators, the bench runner's bad input, sign-off's lock, design and bench groups, its flow to the placed design, its floorplan and scan check and its early sign-off run. The CI parts of the earlier levels (`eco1_ci`, `g25_ci`, `eco2_ci`) stay as targets |
 | `make signoff` | from a clean checkout, for the delivered level (`signoff/gfe_sq.toml`): synthesis, every layout stage, the hand-off views and their check, the sign-off command, and the own checks of clock trees, cell share, spares, the floorplan and scan check of the final layout, scan and reset, with one verdict line a step; `SIGNOFF_FLAGS=--release` passes the release bars, and `SIGNOFF_STEPS` names other steps (`layout views command clock_tree cell_share scan reset` of 1.1, and the `eco1_`, `g25_` and `eco2_` steps), which were last run as released at 7a9a4d9 and before |
 | `make g25_synth`, `make g25_finish`, `make g25_gds`, `make g25_TARGET` | the 1.25 GHz grade's synthesis, layout (with its spare cells) and GDS in `build/gfe_1g25`, and any other target of the 1.1 flow for the grade (`g25_check_spares`, `g25_setup_classes`, `g25_setup_classes_final`, `g25_macro_windows`, `g25_hold_classes`) |
 | `make sq_src`, `make sq_synth`, `make sq_place`, `make sq_gds`, `make sq_TARGET` | the delivered level (releases 1.6 and 1.7): its sources under `build/gfe_sq/src`, its synthesis, layout and GDS in `build/gfe_sq`, and any other target of the 1.1 flow for it (`sq_ir`, `sq_check`, `sq_check_spares`, `sq_macro_windows_cts`, `sq_setup_classes_final`) |
-| `make sq_bench`, `make sq_ci`, `make signoff_sq_views`, `make sq_views`, `make sq_picture` | the derivative's bench in both simulators; its CI part; its hand-off in `build/gfe_sq/handoff`, its abstract and models copied into `views/gfe_sq/`, and its layout picture |
+| `make sq_bench`, `make sq_bench_bad`, `make sq_ci`, `make signoff_sq_views`, `make sq_views`, `make sq_picture` | the derivative's bench in both simulators; the bench runner's bad input (a planted assertion must fail the run in both); its CI part; its hand-off in `build/gfe_sq/handoff`, its abstract and models copied into `views/gfe_sq/`, and its layout picture |
 | `make spare_cost` | what one spare gate adds to a path at SS by its distance, LVT and SLVT (the specification's table) |
 | `make eco2_src`, `make eco2_synth`, `make eco2`, `make eco2_gds` | release 1.5: the patched sources under `build/gfe_1g25_eco2/src`, their synthesis with the grade's operator choices, the metal-only ECO stage on the grade's final database, and its GDS |
 | `make eco2_bench`, `make eco2_ci`, `make eco2_paths` | the patched bench of 1.5 in both simulators; with its cases, model tests and its level's quick sign-off groups; the setup through each gate put into an existing path, on sign-off's extraction of 1.4 and 1.5 |
