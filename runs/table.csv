@@ -73,3 +73,4 @@ r50,a4e0119,sign-off,14.3,0.0,9.7,,0,13101,,87025,"release 1.7 signoff --record:
 r51,7f91ea3,routed,7.0,0.0,12.3,0,0,,0.548,,"release 1.7 clock window: the register files' read clocks 0 to 3 made their register leaves the latest sinks; offsets of -10 ps from the tree stage took global-route setup to -83.5 ps, and with the root chain aimed 12 ps earlier -80.3 ps (not kept); the ECO stage drives each macro clock pin on a register leaf from the leaf's input net through a BUFx16f: latest sink 344.2 ps on the router's extraction; DEF 2ede32b3; see r51_sq17_clock_leaves.rst"
 r52,021da95,sign-off,13.8,0.0,9.7,,0,13103,,87033,"release 1.7 signoff --record: SIGNOFF PASS (30 passed), faults 15 of 15, paced 22.27; every own check passed, clock tree 216.4 to 347.9 ps on sign-off's extraction; see r52_sq17_signoff.rst"
 r53,work tree after 32b8a4c,bench,,,,,,,,,"release 1.7: the types run sends two CSF frames whose type header ends on byte 0 or 2 of a word with no other payload; signoff --only bench,mutants,coverage: control mutants 17 of 20 (91 caught), all 29 of 30, coverage unchanged; the five older fault patches rewritten without offsets, faults 15 of 15; see r53_sq17_mutant91.rst"
+r54,73d00cd,release,13.8,0.0,9.7,,0,13103,,87033,"release run of 1.7: one make signoff SIGNOFF_FLAGS=--release in a fresh clone, 9 of 9 steps passed in 50 min, SIGNOFF PASS (30 passed), figures equal to r52 and r53, DEF 2ede32b3; the GDS differs only in its header dates; see r54_release.rst"

@@ -17,30 +17,33 @@ release 1.5 with its used spares is `runs/gfe_1g25_eco2_final.png`, that of
 the grade's second base `runs/gfe_1g25_final.png`, and that of releases 1.1
 and 1.2 `runs/gfe_final.png`.
 
-**Status: release 1.7 meets every target; it passes the sign-off command and
-every own check in the work tree.** Release 1.7 is the delivered level
-`gfe_sq` laid out again with seven defects mended that simulation at the
-ports showed in every earlier release; releases 1.0 to 1.6 carry all seven
-(Release 1.7 below). `gfe_sq` ended in SIGNOFF PASS (30 passed) in run r52
-at commit 021da95, on DEF 2ede32b3, and every own step of `make signoff`
-passed on that layout, the clock tree among them (latest sink 347.9 ps on
-sign-off's extraction). The figures in the table below come from runs r48
-to r53 and the project's own checks on that layout; the later commits change
-the types run's case and documents, not the layout.
+**Status: release 1.7 is released and meets every target.** Release 1.7 is
+commit 73d00cd: the delivered level `gfe_sq` laid out again with seven
+defects mended that simulation at the ports showed in every earlier release;
+releases 1.0 to 1.6 carry all seven (Release 1.7 below). One whole `make
+signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit passed all
+nine steps in 50 minutes (run r54): SIGNOFF PASS (30 passed) on DEF
+2ede32b3, and every own check, the clock tree among them (latest sink
+347.9 ps on sign-off's extraction). The figures in the table below come from
+runs r48 to r54; those of r52 and r53 in the work tree equal the release
+run's. The later commits change a comment of the ECO overlay, with which
+the ECO stage rebuilt the same database, and documents.
 `make signoff` and CI now build and judge the delivered level alone; the
 flows, ECO stages and sign-off steps of the earlier levels stay in the tree
 outside them, and all five earlier layouts rebuild byte for byte at commit
 7a9a4d9 (DEFs 85f9bb0d, 08231ca3, 33a55248, a5782994 and, for 1.6,
-34cd5f87). CI passed at ef11736 (684 s, fresh clone, empty HOME). The
+34cd5f87). CI passed at 73d00cd (760 s, fresh clone, empty HOME, beside the release
+run). The
 repository holds no release tags; each release is named by its commit.
 
 ## Release 1.7
 
-Release 1.7 is `gfe_sq` with the defects below mended, laid out anew from
-synthesis in the outline of 1.6, so that its abstract keeps the slot's size.
-It adds no function. The RTL patch is `derivatives/gfe_sq/rtl.patch`, applied
-after the patches of 1.2 and 1.5; the model, cases and bench patches beside
-it carry the tests (run r48).
+Release 1.7 is commit 73d00cd, released by run r54 (one whole `make signoff
+SIGNOFF_FLAGS=--release` in one fresh clone, 50 min). It is `gfe_sq` with the
+defects below mended, laid out anew from synthesis in the outline of 1.6, so
+that its abstract keeps the slot's size. It adds no function. The RTL patch is
+`derivatives/gfe_sq/rtl.patch`, applied after the patches of 1.2 and 1.5; the
+model, cases and bench patches beside it carry the tests (run r48).
 
 | defect | seen at the ports in 1.0 to 1.6 | 1.7 |
 |---|---|---|
@@ -362,11 +365,12 @@ Targets of release 1.7, the delivered level `gfe_sq`, beside the figures of
 release 1.6 on the same outline. The 1.7 figures come from the layout of runs
 r49 and r51 (DEF 2ede32b3), its sign-off (run r52 at 021da95), the bench and
 mutant groups of run r53 and the project's own checks on that layout; the
-1.6 figures from runs r46 and r47.
+release run r54 at 73d00cd gave the same figures. The 1.6 figures come from
+runs r46 and r47.
 
 | target | required | measured, 1.7 (`gfe_sq`) | run | 1.6 (r46, r47) |
 |---|---|---|---|---|
-| SIGNOFF PASS | `make signoff` of the delivered level | the sign-off command: SIGNOFF PASS (30 passed), and every own step passed | r52 | SIGNOFF PASS in the work tree |
+| SIGNOFF PASS | `make signoff` of the delivered level | the sign-off command: SIGNOFF PASS (30 passed), and every own step passed, in the work tree and in the release run | r52, r54 | SIGNOFF PASS in the work tree |
 | function | the 1.5 function with the seven port defects mended; each port test fails on 1.6; bench in both simulators, gate simulation, equivalence, reset check, faults | all 24 bench runs pass; each new phase fails on the 1.6 sources; 15 of 15 faults caught (7 of 1.2 and 1.5, 8 of 1.7) | r48, r52, r53 | 7 of 7 faults |
 | throughput | at least 22.2 bytes a cycle at the 200GE rate with `odu_valid` low where the stream needs no word, no frame lost | 22.27 (paced phase: 762 frames, none lost); 28.64 with `odu_valid` high in every cycle | r48, r52 | 15.52 paced, 308 of 762 frames lost; 28.64 |
 | outline | die at most 46,400 um2, each side at most 218 um | die 215.62 x 213.84 um, 46,109 um2 (the 1.6 outline); 54.8% after global placement | r49 | the same at 52.2% |
@@ -445,7 +449,7 @@ corrections, and the delivered level laid out once more and signed off (runs
 r48 to r50), with its clock window met by taking the register files' read
 clocks off their register leaves on the routed design (runs r51 and r52), a
 bad input for the bench runner, and a case that catches the control mutant
-91 (run r53).
+91 (run r53), and one whole release run in one fresh clone (r54).
 
 Open and left out:
 
@@ -459,9 +463,10 @@ Open and left out:
   r50), and to -80.3 ps with offsets on the read clocks as well (run r51),
   so the chain was left as it was. The FIFO-to-buffer path
   bound below stands as the project's own row in `signoff/pending`.
-- Release 1.7 is signed off in the work tree (run r52, with the bench and
-  mutant groups of run r53); one whole `make signoff SIGNOFF_FLAGS=--release`
-  in a fresh clone has not been run for it.
+- The merged GDS carries the dates at which it was written, so its hash
+  differs from build to build; the release run's GDS and the work tree's
+  hold the same records apart from those dates (run r54), and the DEF is
+  the file that rebuilds byte for byte.
 - The path from the FIFO read to the frame-buffer write is bounded at 16
   cycles for every word only outside bursts. A 200GE client's words that
   come back to back after a gap in `odu_valid` can wait up to four cycles in
