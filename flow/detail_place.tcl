@@ -9,7 +9,11 @@ repair_design
 
 # LEGALIZATION
 detailed_placement
-improve_placement {*}[expr {[llength $improve_rows] ? [list -max_displacement $improve_rows] : {}}]
+set improve_options {}
+if {$improve_rows ne ""} {
+  set improve_options [list -max_displacement $improve_rows]
+}
+improve_placement {*}$improve_options
 optimize_mirroring
 check_placement -verbose
 

@@ -1,7 +1,7 @@
 # DETAILED IMPROVEMENT
-# The fixed core holds 54% after global placement, and detailed improvement moved a tight cell of the
-# extraction queue 21 um, to 25 um from the SLVT cluster planned 4 um from it. Its moves are held to 15 rows
-# (4.05 um), within the 5 um between the plan's reach and the rule.
+# In the fixed core, at 54% after global placement, detailed improvement left free moves tight cells out
+# of the 15 um reach of their SLVT clusters (run r49). Its moves are held to 15 rows (4.05 um), within the
+# 5 um between the spare plan's 10 um reach and the rule.
 set improve_rows 15
 
 # SPARE CELLS
