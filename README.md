@@ -26,14 +26,14 @@ nine steps in 50 minutes (run r54): SIGNOFF PASS (30 passed) on DEF
 2ede32b3, and every own check, the clock tree among them (latest sink
 347.9 ps on sign-off's extraction). The figures in the table below come from
 runs r48 to r54; those of r52 and r53 in the work tree equal the release
-run's. The later commits change a comment of the ECO overlay, with which
-the ECO stage rebuilt the same database, and documents.
+run's. The later commits change two comments of the layout overlay and the
+way detailed improvement's bound is written, with which the stages rebuilt
+the same databases, and documents.
 `make signoff` and CI now build and judge the delivered level alone; the
 flows, ECO stages and sign-off steps of the earlier levels stay in the tree
 outside them, and all five earlier layouts rebuild byte for byte at commit
 7a9a4d9 (DEFs 85f9bb0d, 08231ca3, 33a55248, a5782994 and, for 1.6,
-34cd5f87). CI passed at 73d00cd (760 s, fresh clone, empty HOME, beside the release
-run). The
+34cd5f87). CI passed at f8f49c2 (674 s, fresh clone, empty HOME). The
 repository holds no release tags; each release is named by its commit.
 
 ## Release 1.7
