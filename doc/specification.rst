@@ -1408,7 +1408,8 @@ shares a leaf with flops off that leaf, before its setup repair, and drives
 it from the leaf's input net through a BUFx16f of its own beside the leaf.
 The four read clocks then arrive at 325.6 to 336.3 ps on the router's
 extraction, within the skew group, and the latest ``clk_core`` sink is a flop
-of the write queue at 344.2 ps (run r51). Moving them from the tree stage
+of the write queue at 344.2 ps (run r51), 347.9 ps on sign-off's extraction
+(run r52). Moving them from the tree stage
 instead, with an offset of -10 ps (their least move and 10 ps more), moved
 the tree and the placement behind it, and setup on the global routes came to
 -83.5 ps on the delineation loop; with the root chain aimed 12 ps earlier as
