@@ -44,18 +44,13 @@ proc macro_leaves {} {
         continue
       }
       set leaf [$driver getInst]
-      set input {}
-      foreach pin [$leaf getITerms] {
-        if {[$pin isInputSignal]} {
-          lappend input $pin
-        }
-      }
-      if {[llength $input] != 1} {
-        error "eco: the leaf [$leaf getName] has [llength $input] inputs"
+      set input [$leaf findITerm A]
+      if {$input eq "NULL"} {
+        error "eco: the leaf [$leaf getName] has no input A"
       }
       set sink "[$inst getName]/[[$iterm getMTerm] getName]"
       $iterm disconnect
-      $iterm connect [[lindex $input 0] getNet]
+      $iterm connect [$input getNet]
       lassign [center $leaf] x y
       set buffer [insert_buffer -load_pins [list [get_pins $sink]] -buffer_cell [lindex $::sink_trim_cells end] \
         -location [list [um $x] [um $y]] -buffer_name macro_leaf -net_name macro_clock]
