@@ -26,9 +26,10 @@ nine steps in 50 minutes (run r54): SIGNOFF PASS (30 passed) on DEF
 2ede32b3, and every own check, the clock tree among them (latest sink
 347.9 ps on sign-off's extraction). The figures in the table below come from
 runs r48 to r54; those of r52 and r53 in the work tree equal the release
-run's. The later commits change two comments of the layout overlay and the
-way detailed improvement's bound is written, with which the stages rebuilt
-the same databases, and documents.
+run's. The later commits change two comments of the layout overlay, the
+way detailed improvement's bound is written and the way the ECO stage finds
+a leaf's input, with which the stages rebuilt the same databases, and
+documents.
 `make signoff` and CI now build and judge the delivered level alone; the
 flows, ECO stages and sign-off steps of the earlier levels stay in the tree
 outside them, and all five earlier layouts rebuild byte for byte at commit
