@@ -34,7 +34,7 @@ documents.
 flows, ECO stages and sign-off steps of the earlier levels stay in the tree
 outside them, and all five earlier layouts rebuild byte for byte at commit
 7a9a4d9 (DEFs 85f9bb0d, 08231ca3, 33a55248, a5782994 and, for 1.6,
-34cd5f87). CI passed at 0207082 (728 s, fresh clone, empty HOME). The
+34cd5f87). CI passed at e6acb13 (670 s, fresh clone, empty HOME). The
 repository holds no release tags; each release is named by its commit.
 
 ## Release 1.7
