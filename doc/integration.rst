@@ -299,7 +299,8 @@ Where requests meet, Resets). It is a metal-only ECO on the 1.4 layout, so
 the cells, their places, the fill, the pins, the outline and the supply
 layers M8 and M9 are those of 1.4. The abstract stays ``views/gfe.lef``, and
 the block drops into the slot of 1.4 with new masks for M1 to M7 and their
-vias only. Only 1.5 has the register; in 1.1 to 1.4 address 0x003 reads 0.
+vias only. Releases 1.5 and later have the register; in 1.1 to 1.4 address
+0x003 reads 0.
 Release 1.5 is commit 6367889, released by one whole release run of all
 four levels in one fresh clone (run r44).
 

@@ -264,8 +264,8 @@ time. When the bit returns to 0, the oldest stored frame starts next, and
 frames leave in the order in which they arrived. The other bits of
 ``TX_CONTROL`` read 0 and ignore writes. The register resets to 0 with
 ``CONFIG``, so software that never writes it sees the block of release 1.4.
-``TX_CONTROL`` is in release 1.5 only. In releases 1.1 to 1.4 address 0x003 is
-not in the map.
+``TX_CONTROL`` is in release 1.5 and later. In releases 1.1 to 1.4 address
+0x003 is not in the map.
 
 The counters are 32 bits wide, count up, wrap at 2^32 and are not cleared by a
 read. ``max_length`` applies to frames whose length check is made after the
