@@ -148,12 +148,17 @@ fails = "bench"
 needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/cases/workload_frames.hex", "build/gfe_sq/src/tests/cases/workload_odu.hex"]
 
 [[fault]]
-patch = "tests/cases/sq_fault_queue_shallow.patch"
+patch = "tests/cases/sq_fault_tail_refused.patch"
 fails = "bench"
 needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/cases/workload_frames.hex", "build/gfe_sq/src/tests/cases/workload_odu.hex"]
 
 [[fault]]
 patch = "tests/cases/sq_fault_full_before_fcs.patch"
+fails = "bench"
+needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/cases/workload_frames.hex", "build/gfe_sq/src/tests/cases/workload_odu.hex"]
+
+[[fault]]
+patch = "tests/cases/sq_fault_path_queue.patch"
 fails = "bench"
 needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/cases/workload_frames.hex", "build/gfe_sq/src/tests/cases/workload_odu.hex"]
 
