@@ -1,8 +1,9 @@
 # DETAILED IMPROVEMENT
 # In the fixed core, at 54% after global placement, detailed improvement left free moves tight cells out
-# of the 15 um reach of their SLVT clusters (run r49). Its moves are held to 15 rows (4.05 um), within the
-# 5 um between the spare plan's 10 um reach and the rule.
-set improve_rows 15
+# of the 15 um reach of their SLVT clusters (run r49). Reach is measured as the sum of the x and y
+# distances, and the bound applies to each axis, so 9 rows (2.43 um) keep a move within the 5 um between
+# the spare plan's 10 um reach and the rule.
+set improve_rows 9
 
 # SPARE CELLS
 # Clusters on a staggered lattice: four rows evenly inside the band between the buffer macro rows (y 46.2
