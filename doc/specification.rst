@@ -36,10 +36,13 @@ unit                    content
 
 The path from the FIFO read to the frame-buffer write is bounded at 16
 ``clk_core`` cycles, counted for every word from the edge that reads it to the
-edge that first writes its bytes into the macros. The stages below take 15
-cycles. A word can also wait in the output queue of stage 13 while a burst of
-short frames drains, up to four cycles, and the bound then does not hold (see
-below).
+edge that first writes its bytes into the macros, with the cycle of the read
+and that of the write both counted. The stages below take 15 cycles, and the
+bytes of a partly filled word that a hold writes (see below) take 16. The
+assertion ``read_to_write_bounded`` of the frame buffer measures the path of
+every word in every bench run. Each word carries the cycle of the read of its
+first unwritten byte to the macros, in registers that only assertions read and
+that synthesis removes.
 
 =======  ==========================================================================
 stage    work
@@ -54,7 +57,7 @@ stage    work
 9        x^43+1 descrambling of the packed stream with a 43-bit history
 10       type header, tHEC, PTI, UPI and EXI decode
 11, 12   alignment of each client frame onto a word boundary, CRC-32 beside it
-13       output queue of five words
+13       output register of the cycle's one or two words
 14, 15   wait for the even slot, macro write
 =======  ==========================================================================
 
@@ -68,23 +71,21 @@ writes of at most 1,000 MHz, so a successor that is read but not popped is the
 normal case about every ninth cycle.
 
 Alignment can leave a word partly filled while the next input word is late.
-Such a word is written as it is in the first cycle without input in which the
-output queue would pass it on at once, and written again when it is complete.
-This costs one extra write for each gap in the input, which the write slots
-absorb. A partly filled word never waits in the queue, because the next push
-carries the same bytes.
+Such a word is written as it is in the first cycle without input, and written
+again when it is complete. This costs one extra write for each gap in the
+input, which the write slots absorb.
 
-The frame buffer takes one word a cycle, while a frame end can push two (its
-last full word and its tail). A 65-byte frame takes three words for 73 bytes
-of GFP, so a 200GE client whose ODU words come back to back after a gap in
-``odu_valid`` pushes more words than the buffer takes for a few cycles. The
-output queue holds five words for these bursts. A word waits in it at most
-four cycles (assertion ``queue_drains``), which is where the 16-cycle bound
-above is exceeded. A pair of pushes that meets a full queue ends the frame
-whose word waits in the last entry: that frame is dropped, and its FCS is
-still checked over the two pushed words, so that it is counted in
-``DROP_FCS`` when its FCS is bad and in ``DROP_FULL`` only when it is good, as
-the order of the classification table requires.
+A frame end can push two words in one cycle, its last full word and its tail.
+A 65-byte frame takes three words for 73 bytes of GFP, so a 200GE client whose
+ODU words come back to back after a gap in ``odu_valid`` brings more than one
+word a cycle for a few cycles. Both words of a frame end leave the output
+register together (``ex_tail``), and the frame buffer loads them into the
+registers of two word groups in the same cycle. Every even cycle writes each
+group that holds a word, up to four, so no word waits for another anywhere on
+the path. The FCS of a frame that ends with a tail is checked over the seed
+and both words at once. A frame that meets a full buffer is dropped whole
+there, and is counted in ``DROP_FCS`` when its FCS is bad and in ``DROP_FULL``
+only when it is good, as the order of the classification table requires.
 
 The boundary loop is the main timing risk, since up to eight idle frames can
 share a word. The loop register holds only the remaining length to the next
@@ -129,13 +130,14 @@ and every committed frame is good.
 Frame buffer and encoder
 ------------------------
 
-The write side keeps one pending word for each word group. Consecutive words go
-to different groups, and a word held for a rewrite is simply replaced, so each
-even slot writes whatever is pending and a word reaches the macros at the
-second or third edge after it leaves extraction. One count covers the
-committed words and the open frame's words, so the room check is a single
-compare, and a dropped frame gives its words back by rewinding the write
-pointer to its first word. A frame is committed at its end when it passed every
+The write side keeps one pending word for each word group and takes up to two
+words a cycle, a frame's tail going to the group after its last word's.
+Consecutive words go to different groups, at most four arrive in two cycles,
+and a word held for a rewrite is simply replaced, so each even slot writes
+whatever is pending and a word reaches the macros at the second or third edge
+after it leaves extraction. One count covers the committed words and the open
+frame's words, so the room check is a compare on that count, and a dropped
+frame gives its words back by rewinding the write pointer to its first word. A frame is committed at its end when it passed every
 check and a descriptor is free.
 
 The descriptor store keeps 256 lengths in order. Slots 0 to 127 are the
@@ -229,6 +231,8 @@ signal              width  meaning
 ``ex_data``         256    the word, byte 0 of the frame in byte 0 of its first word
 ``ex_first``        1      the first word of a frame
 ``ex_hold``         1      the word is partly filled; the next word rewrites it
+``ex_tail``         1      a second word, the frame's last, follows ``ex_data``
+``ex_tail_data``    256    the second word
 ``ex_end``          1      the frame has ended
 ``ex_good``         1      with ``ex_end``, the frame passed every check
 ``ex_length``       14     with ``ex_end`` and ``ex_good``, the frame's length in bytes
@@ -239,8 +243,6 @@ signal              width  meaning
 ``ev_unknown``      3      unknown frames in this word
 ``ev_abort``        1      a frame cut by a FIFO clear
 ``ev_cmf``          3      client management frames in this word
-``ev_overrun``      1      a good frame that met a full output queue (counted
-                           as full)
 ``cmf_upi``         8      with ``ev_cmf``, the UPI of the word's last one
 ``cfg_max_length``  14     input from the register file
 ==================  =====  =======================================================
@@ -250,7 +252,9 @@ A frame that is dropped before its first word has no ``ex_first`` and no
 cycle of its last word or later (possibly with no word), and before the next
 ``ex_first``. A partly filled word is written in the first cycle without
 input, with ``ex_hold``, so that no byte waits longer than the 16-cycle bound
-allows, and is written again, without ``ex_first``, when it is complete.
+allows, and is written again, without ``ex_first``, when it is complete. A
+cycle with ``ex_tail`` carries the frame's end, and never a first word or a
+hold.
 
 Frame buffer to encoder (``gfe_frame_buffer``, ``gfe_encode``)
 
@@ -1246,28 +1250,28 @@ Outline
 
 The core was sized from the synthesized 1.5 netlist as for 1.1, at 52%
 utilization after global placement, with the placement growth of 1.04 and
-spares left out, and at an aspect of 1. The mended RTL of release 1.7 has 8%
-more cells, mostly the output queue of extraction, and at 52% would take a
-die of 48,148 um2, over the goal. The core is therefore fixed at the size
-below (``core_size`` in the overlay), and the cells of 1.7 fill it to 54%:
+spares left out, and at an aspect of 1. The mended RTL of the delivered level
+has 8% more cells, and at 52% would take a die of about 48,100 um2, over the
+goal. The core is therefore fixed at the size below (``core_size`` in the
+overlay), and the delivered cells fill it to 54%:
 
 ===================================  ================  ================
-figure                               1.5 netlist       1.7 netlist
+figure                               1.5 netlist       delivered netlist
 ===================================  ================  ================
-cells, registers                     67,458, 13,666    72,998, 14,802
-cells with their scan flops          10,661.4 um2      11,656.3 um2
+cells, registers                     67,458, 13,666    72,875, 13,854
+cells with their scan flops          10,661.4 um2      11,469.8 um2
 macros                               11,936.5 um2      11,936.5 um2
 core height (rows of 2.16 um)        97, 209.52 um     97, 209.52 um
 core width (sites)                   3,913, 211.30 um  3,913, 211.30 um
 die, with the 2.16 um margin         46,108 um2        46,108 um2
-planned utilization                  52.0%             54.3%
+planned utilization                  52.0%             53.9%
 ===================================  ================  ================
 
 The height is rounded to whole rows first, so the width takes up the rounding.
 The die leaves 292 um2 and 2.4 um a side of room under the goals, and the
-abstract keeps its size. Global placement reads 54.8% and the final layout,
-with the clock tree and the repair buffers, 56.1%, so the floorplan check
-holds both within 0.02 of 0.55.
+abstract keeps its size. Global placement reads 54.6% and the final layout,
+with the clock tree and the repair buffers, 56.4% (run r55), so the floorplan
+check holds both within 0.02 of 0.55.
 
 Floorplan
 ~~~~~~~~~
