@@ -57,16 +57,16 @@ gfe_eco1,timed_endpoints,72452
 gfe_eco1,wire_length_um,720201
 gfe_sq,bench_client_bytes_per_cycle,28.64
 gfe_sq,bench_paced_client_bytes_per_cycle,22.27
-gfe_sq,cell_area_um2,13102.5
+gfe_sq,cell_area_um2,12918.8
 gfe_sq,core_area_um2,44272
 gfe_sq,die_area_um2,46108.6
 gfe_sq,excepted_endpoints,338
 gfe_sq,exceptions,25
-gfe_sq,hold_slack_ns,0.009674
+gfe_sq,hold_slack_ns,0.010587
 gfe_sq,max_delays_ns,5.8889
 gfe_sq,period_ns,0.8889
-gfe_sq,power_mw,171.296
-gfe_sq,setup_slack_ns,0.013838
-gfe_sq,synth_cells,72975
-gfe_sq,timed_endpoints,78125
-gfe_sq,wire_length_um,857637
+gfe_sq,power_mw,172.597
+gfe_sq,setup_slack_ns,0.024112
+gfe_sq,synth_cells,72852
+gfe_sq,timed_endpoints,73385
+gfe_sq,wire_length_um,915384
