@@ -330,21 +330,23 @@ Scan: the new flop joins chain 6 between two flops of its leaf, so chain 6
 has 1,665 flops and now inverts from ``scan_in[6]`` to ``scan_out[6]``. The
 other chains are as in 1.4.
 
-Square derivative (releases 1.6 and 1.7, ``gfe_sq``)
-----------------------------------------------------
+Square derivative (releases 1.6 to 1.8, ``gfe_sq``)
+---------------------------------------------------
 
 The derivative ``gfe_sq`` has the ports, registers and port budgets of
 release 1.5 (``TX_CONTROL.hold`` included) with ``clk_core`` at 888.9 ps, in
 a square outline for a slot of about 1:1. Release 1.7 is its layout with the
-port defects of 1.0 to 1.6 mended (README, Release 1.7), in the same outline.
+port defects of 1.0 to 1.6 mended (README, Release 1.7), and release 1.8 its
+layout with the FIFO-to-buffer path held to 16 cycles (README, Release 1.8),
+both in the outline of 1.6.
 It does not drop into the slot of 1.1 to 1.5: its abstract,
-``views/gfe_sq/gfe.lef``, is its own. The figures below are those of 1.7,
-from its sign-off (run r52) and the project's checks on the same layout.
+``views/gfe_sq/gfe.lef``, is its own. The figures below are those of 1.8,
+from its sign-off (run r56) and the project's checks on the same layout.
 
 =========================  ==========================  ==========================
 release                    abstract                    timing models
 =========================  ==========================  ==========================
-1.7 (``gfe_sq``)           ``views/gfe_sq/gfe.lef``    ``views/gfe_sq/gfe_*.lib``
+1.8 (``gfe_sq``)           ``views/gfe_sq/gfe.lef``    ``views/gfe_sq/gfe_*.lib``
 =========================  ==========================  ==========================
 
 ``make signoff_sq_views`` writes its hand-off into ``build/gfe_sq/handoff``:
@@ -354,14 +356,15 @@ the LEF and the models are kept in ``views/gfe_sq/``.
 
 Outline and pins of the derivative. The die is 215.622 x 213.84 um
 (46,109 um2), with the core 2.16 um inside every edge. Each port keeps its
-1.1 edge. The die is that of 1.6, and the pins of 1.7 lie up to 33.5 um
-from their 1.6 places along the same edges:
+1.1 edge. The die is that of 1.6, and the pins of 1.8 lie up to 104.8 um
+from their 1.7 places along the same edges (``odu_valid``; the others within
+37.1 um):
 
 =========  ===================================  =====  =====  ==========================
 edge       pins                                 count  layer  span
 =========  ===================================  =====  =====  ==========================
-west       ``odu_*``                            258    M4     y 50.7 to 157.8 um
-east       ``shim_*``                           271    M4     y 56.4 to 98.5 um
+west       ``odu_*``                            258    M4     y 51.1 to 157.7 um
+east       ``shim_*``                           271    M4     y 58.1 to 88.0 um
 south      ``reg_*``, ``scan_*``, ``rst_*``,    106    M5     x 4.2 to 47.7 um
            ``clk_reg``, ``clk_otn``,
            ``clk_core``
@@ -379,36 +382,36 @@ Clocks of the derivative, from its clock-tree check on sign-off's extraction
 ========  ======  ======  ======  =====  ==============  ==============  =====  ======
 clock     corner  flops   macros  gates  port registers  every sink      mean   spread
 ========  ======  ======  ======  =====  ==============  ==============  =====  ======
-clk_core  SS      14,447  23      142    325.7 to 335.6  216.4 to 347.9  327.7  48.1
-clk_core  FF      14,447  23      142    201.1 to 211.1  138.7 to 220.0  202.6  28.2
-clk_otn   SS      287     6       0      296.0 to 302.7  246.0 to 303.4  298.9  7.5
-clk_otn   FF      287     6       0      180.7 to 188.5  143.4 to 189.5  184.1  8.8
+clk_core  SS      13,499  23      142    317.6 to 323.2  200.4 to 329.5  317.0  24.2
+clk_core  FF      13,499  23      142    193.9 to 198.9  127.8 to 208.2  195.8  21.2
+clk_otn   SS      287     6       0      313.0 to 317.0  264.4 to 317.0  315.1  4.0
+clk_otn   FF      287     6       0      190.6 to 195.0  151.6 to 195.0  193.0  4.4
 ========  ======  ======  ======  =====  ==============  ==============  =====  ======
 
-Every sink is inside the block's 350 ps limit at SS; the latest are flops of
-the write queue at 347.9 ps. Its offset list, ``derivatives/gfe_sq/clock_offsets.csv``,
-has 23 macro clock pins at -25 to -85 ps, each within 9.7 ps of the extracted
-tree. Two buffer macros at the north-east corner and the read clocks of
-register files 0 to 3 have none; those read clocks are driven by buffers of
-their own beside the register leaves (specification, Clock offsets of the
-derivative).
+Every sink is inside the block's 350 ps limit at SS; the latest are the
+output registers of extraction at 329.5 ps. Its offset list,
+``derivatives/gfe_sq/clock_offsets.csv``, has 23 macro clock pins at -25 to
+-85 ps, each within 11.7 ps of the extracted tree. Two buffer macros at the
+north-east corner and the read clocks of register files 0 to 3 have none;
+those read clocks are driven by buffers of their own beside the register
+leaves (specification, Clock offsets of the derivative).
 
 Port timing of the derivative: the budgets are those of the interface note.
-Sign-off's smallest hold slack of any path is +9.7 ps at FF in shift mode, on
-a port path (``odu_data[202]``), so every port path holds at least that.
-Setup at SS is +13.8 ps.
+Sign-off's smallest hold slack of any path is +10.6 ps at FF in shift mode, on
+a port path (``odu_data[159]``), so every port path holds at least that.
+Setup at SS is +24.1 ps.
 
-Scan chains of the derivative (stitched anew; the 184 spare flops and the six
-reset synchronizer flops are on no chain): chains 0 to 6 of 1,806 flops and
-chain 7 of 1,803 on ``clk_core``, chain 8 of 285 on ``clk_otn`` and chain 9 of
+Scan chains of the derivative (stitched anew; the 204 spare flops and the six
+reset synchronizer flops are on no chain): chains 0 to 6 of 1,688 flops and
+chain 7 of 1,681 on ``clk_core``, chain 8 of 285 on ``clk_otn`` and chain 9 of
 66 on ``clk_reg``. The reset pins must be held high while the chains shift.
 
-Spare cells: ``spares.csv`` lists 2,804 spares in 92 clusters of the 1.4 mix,
-32 of them with SLVT gates beside the tightest path classes. Every cell of the
-block is within 26.4 um of a cluster.
+Spare cells: ``spares.csv`` lists 3,174 spares in 102 clusters of the 1.4 mix,
+42 of them with SLVT gates beside the tightest path classes. Every cell of the
+block is within 26.8 um of a cluster.
 
-Power and drop of the derivative: 171.3 mW at the workload at TT. The static
-drop reads 2.01% on VDD and 0.86% on VSS, inside the block's figures of 1.1,
+Power and drop of the derivative: 172.6 mW at the workload at TT. The static
+drop reads 1.99% on VDD and 0.86% on VSS, inside the block's figures of 1.1,
 2.47% and 1.11%, so the top's grid may again use at most 0.53% on VDD and
 1.89% on VSS over it. It is fed from 16 bumps a rail on the same 50 um
 pattern.

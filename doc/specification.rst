@@ -37,8 +37,9 @@ unit                    content
 The path from the FIFO read to the frame-buffer write is bounded at 16
 ``clk_core`` cycles, counted for every word from the edge that reads it to the
 edge that first writes its bytes into the macros, with the cycle of the read
-and that of the write both counted. The stages below take 15 cycles, and the
-bytes of a partly filled word that a hold writes (see below) take 16. The
+and that of the write both counted. The stages below take 15 cycles. Bytes
+that wait for the next input word to complete their word, and those of a
+partly filled word that a hold writes (see below), take 16. The
 assertion ``read_to_write_bounded`` of the frame buffer measures the path of
 every word in every bench run. Each word carries the cycle of the read of its
 first unwritten byte to the macros, in registers that only assertions read and
@@ -1410,10 +1411,10 @@ about 55 ps after its capture register. The derivative's ECO stage
 (``derivatives/gfe_sq/eco.tcl``) therefore takes every macro clock pin that
 shares a leaf with flops off that leaf, before its setup repair, and drives
 it from the leaf's input net through a BUFx16f of its own beside the leaf.
-The four read clocks then arrive at 325.6 to 336.3 ps on the router's
-extraction, within the skew group, and the latest ``clk_core`` sink is a flop
-of the write queue at 344.2 ps (run r51), 347.9 ps on sign-off's extraction
-(run r52). Moving them from the tree stage
+In the layout of release 1.8 the four read clocks arrive at 316.1 to
+320.0 ps on sign-off's extraction, within the skew group, and the latest
+``clk_core`` sinks are the output registers of extraction at 329.5 ps (run
+r56). Moving them from the tree stage
 instead, with an offset of -10 ps (their least move and 10 ps more), moved
 the tree and the placement behind it, and setup on the global routes came to
 -83.5 ps on the delineation loop; with the root chain aimed 12 ps earlier as
@@ -1452,44 +1453,44 @@ from the paths of these four classes with less than 45 ps of setup there
 42 ps worse than the routed layout, and 66.2 ps there took 1,956 cells and
 3.3% of the cell area in spares, over the 3% bound. 45 ps is the least figure
 that takes cells of all four classes (``shim_request``'s worst is 41.6 ps at
-global placement): 11 in ``shim_request``, 190 in ``extract``, 614 in
-``delineate`` and 2 in ``register_port``. The clusters with SLVT gates are
+global placement). In the layout of release 1.8 that is 14 cells in
+``shim_request``, 336 in ``extract``, 873 in ``delineate`` and 2 in
+``register_port``. The clusters with SLVT gates are
 planned at 10 um, since at 11 um one cell under a new cluster was pushed
 20 um by legalization.
 
-Result on the final layout: 88 clusters, 33 of them with SLVT gates, 2,706
-spare cells and 322.5 um2, 2.69% of the 12,003.4 um2 of standard cells; the
-farthest cell 26.3 um from a complete cluster and the farthest tight cell
-11.6 um from the centre of one with SLVT gates. By kind, every cell is within
-25.0 to 27.5 um of an unused LVT spare of each kind, and every tight cell
-within 11.3 to 15.5 um of an unused SLVT spare of each kind (the check
-measures this to the spare's own centre, so ``inv_slvt`` reads 15.5 um where
-its cluster's centre is 11.6 um away).
+Result on the final layout of release 1.8 (run r56): 102 clusters, 42 of
+them with SLVT gates, 3,174 spare cells and 378.7 um2, 2.93% of the
+12,918.8 um2 of standard cells; the farthest cell 26.8 um from a complete
+cluster and the farthest tight cell 11.8 um from the centre of one with SLVT
+gates. By kind, every cell is within 25.9 to 28.4 um of an unused LVT spare
+of each kind, and every tight cell within 11.3 to 13.8 um of an unused SLVT
+spare of each kind (the check measures this to the spare's own centre).
 
 Results of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the release layout (commit 2756b15, sign-off runs r46 and r47):
+Release 1.6 (commit 2756b15, sign-off runs r46 and r47) and the delivered
+layout of release 1.8 (commit 58ea3e5, run r56):
 
-==============================  ==========================================
-figure                          square derivative
-==============================  ==========================================
-setup at SS, func               +47.1 ps (1.2: +38.1 ps)
-hold at SS and FF, both modes   +9.8 ps at FF in shift (``odu_data[118]``);
-                                every port path at least 9.8 ps, and
-                                ``scan_in`` 13.9 ps
-clock window at SS              every sink 203.3 to 344.2 ps, port
-                                registers 318.0 to 323.9 ps, skew 35.5 ps
-offsets                         23 sinks, -25 to -85 ps, within 9.6 ps of
-                                the extracted tree
-SLVT cells                      330 of 80,875 (0.41%), all of them spares
-hold buffers                    2.48% of cell area (3,600 buffers)
-spares                          2,706 cells, 2.69% of cell area
-static drop                     VDD 2.03%, VSS 0.86%
-power at the workload           170.4 mW at TT (1.2: 169.12 mW)
-throughput                      28.64 bytes a cycle
-die                             215.62 x 213.84 um, 46,109 um2
-==============================  ==========================================
+==============================  =========================  =========================
+figure                          1.6                        1.8
+==============================  =========================  =========================
+setup at SS, func               +47.1 ps                   +24.1 ps
+hold at FF, every port path     +9.8 ps (shift,            +10.6 ps (shift,
+                                ``odu_data[118]``)         ``odu_data[159]``)
+clock window at SS              203.3 to 344.2 ps, ports   200.4 to 329.5 ps, ports
+                                318.0 to 323.9 ps, skew    317.6 to 323.2 ps, skew
+                                35.5 ps                    24.2 ps
+offsets, within the tree        9.6 ps                     11.7 ps
+SLVT cells, all spares          330 (0.41%)                420 (0.48%)
+hold buffers                    2.48% (3,600)              1.97% (3,081)
+spares                          2,706 cells, 2.69%         3,174 cells, 2.93%
+static drop                     VDD 2.03%, VSS 0.86%       VDD 1.99%, VSS 0.86%
+power at the workload (TT)      170.4 mW                   172.6 mW
+throughput, paced               15.52 bytes a cycle        22.27 bytes a cycle
+die                             215.62 x 213.84 um         215.62 x 213.84 um
+==============================  =========================  =========================
 
 The worst VDD node is at input register file 2, the worst VSS node at
 register file 5, both in the west strip; the straps over the hot strip of

@@ -7,29 +7,26 @@ frames (ITU-T G.7041), checks the Ethernet frames and stores the good ones in a
 blocks a `clk_core` cycle. It is one flat ASAP7 block, `gfe`, with 23 SRAM
 macros, built for 1.125 GHz at SS, 0.63 V, 100 C.
 
-![routed layout of release 1.7, the square derivative, with its spare clusters marked](runs/gfe_sq_final.png)
+![routed layout of release 1.8, the square derivative, with its spare clusters marked](runs/gfe_sq_final.png)
 
-The routed layout of release 1.7, the delivered level `gfe_sq` (`make
-sq_picture`, the layout of runs r51 and r52): the FIFO column in the west
+The routed layout of release 1.8, the delivered level `gfe_sq` (`make
+sq_picture`, the layout of runs r55 and r56): the FIFO column in the west
 strip, the two rows of eight buffer macros ending at the east edge, the
-descriptor macro in the band, and the 92 spare clusters marked. That of
+descriptor macro in the band, and the 102 spare clusters marked. That of
 release 1.5 with its used spares is `runs/gfe_1g25_eco2_final.png`, that of
 the grade's second base `runs/gfe_1g25_final.png`, and that of releases 1.1
 and 1.2 `runs/gfe_final.png`.
 
-**Status: release 1.7 is released and meets every target.** Release 1.7 is
-commit 73d00cd: the delivered level `gfe_sq` laid out again with seven
-defects mended that simulation at the ports showed in every earlier release;
-releases 1.0 to 1.6 carry all seven (Release 1.7 below). One whole `make
-signoff SIGNOFF_FLAGS=--release` in a fresh clone of that commit passed all
-nine steps in 50 minutes (run r54): SIGNOFF PASS (30 passed) on DEF
-2ede32b3, and every own check, the clock tree among them (latest sink
-347.9 ps on sign-off's extraction). The figures in the table below come from
-runs r48 to r54; those of r52 and r53 in the work tree equal the release
-run's. The later commits change two comments of the layout overlay, the
-way detailed improvement's bound is written and the way the ECO stage finds
-a leaf's input, with which the stages rebuilt the same databases, and
-documents.
+**Status: release 1.8 is signed off in the work tree and meets every
+target.** Release 1.8 is the delivered level `gfe_sq` laid out again with
+the path from the FIFO read to the frame-buffer write held to its 16-cycle
+bound for every word, which release 1.7 exceeded after gaps in `odu_valid`
+(Release 1.8 below). One `make signoff SIGNOFF_FLAGS=--record` in the work
+tree at 58ea3e5 passed all nine steps in about 40 minutes (run r56):
+SIGNOFF PASS (30 passed) on DEF 0866212a, and every own check, the clock
+tree among them (latest sink 329.5 ps on sign-off's extraction). The
+figures in the table below come from runs r55 and r56. The later commits
+change documents and run records only.
 `make signoff` and CI now build and judge the delivered level alone; the
 flows, ECO stages and sign-off steps of the earlier levels stay in the tree
 outside them, and all five earlier layouts rebuild byte for byte at commit
@@ -37,10 +34,58 @@ outside them, and all five earlier layouts rebuild byte for byte at commit
 34cd5f87). CI passed at e6acb13 (670 s, fresh clone, empty HOME). The
 repository holds no release tags; each release is named by its commit.
 
+## Release 1.8
+
+Release 1.8 is `gfe_sq` with every word written into the frame buffer at
+most 16 `clk_core` cycles after its FIFO read, as the requirements bound it,
+while a 200GE client with gaps in `odu_valid` is still stored without loss
+and drops keep the order of the classification table. In 1.7 a frame end
+pushed two words into a five-word output queue that passed one word a
+cycle, so after a gap a word could wait up to four cycles there and its path
+reached 19 cycles. It adds no function. The RTL patch is
+`derivatives/gfe_sq/rtl.patch` as for 1.7 (runs r55 and r56).
+
+- **RTL.** Both words of a frame end leave extraction together (`ex_tail`),
+  and the frame buffer loads them into two word groups in one cycle; its even
+  slots already wrote all four groups. The FCS of a frame that ends with a
+  tail is checked over the seed and both words in one tree. No word waits
+  behind another, so the queue's squeeze, its separate FCS check of squeezed
+  frames and the overrun event go; a frame that meets a full buffer is
+  dropped there, in `DROP_FCS` when its FCS is bad and in `DROP_FULL` only
+  when it is good.
+- **Check.** Every word carries the cycle of the FIFO read of its first
+  unwritten byte to the macros, in registers that only assertions read and
+  that synthesis removes, and the assertion `read_to_write_bounded` fails a
+  run when a word is written after cycle 16. In all 24 bench runs no word
+  takes more than 16 cycles (41,611 words take 16: those whose first bytes
+  wait for the next input word, and holds); on the 1.7 sources every run
+  fails, the first word at cycle 17 (sign-off fault `sq_fault_path_queue`).
+- **Bench.** The gaps run adds a phase of 315 frames of 65, 66, 97 and 200
+  bytes at the 200GE rate through an ODUflex whose `odu_valid` is low in
+  single cycles and in bursts of up to 15 (81% high); none is lost. The
+  paced phase and the full-rate runs are as in 1.7.
+- **Faults.** Sixteen sign-off faults, all caught: the 1.7 queue restored,
+  a buffer that takes at most three words in two cycles (in place of the
+  two-entry queue of 1.7's fault), and a bad frame meeting a full buffer
+  counted full.
+- **Layout.** Synthesis gives 72,875 cells with 13,854 registers. Detailed
+  improvement is held to 9 rows, because the spare reach is the sum of the x
+  and y distances while its bound applies to each axis; at 15 rows a cell of
+  the new FCS tree ended 16.3 um from its SLVT cluster (limit 15). Setup on
+  the global routes was -24.4 ps on the delineation loop, within the level's
+  25 ps guard, and the routed layout signs off at +24.1 ps with every sink
+  of `clk_core` by 329.5 ps (runs r55 and r56).
+- **Mutants.** Control survivor 109 holds the aligner's hold flag at 1, so
+  no hold is pushed. It changes nothing at the ports, and sign-off's mutant
+  runs leave assertions out; the path check's first form read that flag and
+  passed the planted mutant, and now follows the pushes and fails it.
+
 ## Release 1.7
 
 Release 1.7 is commit 73d00cd, released by run r54 (one whole `make signoff
-SIGNOFF_FLAGS=--release` in one fresh clone, 50 min). It is `gfe_sq` with the
+SIGNOFF_FLAGS=--release` in one fresh clone, 50 min). It misses the
+16-cycle bound of the FIFO-to-buffer path (up to 19 cycles after a gap in
+`odu_valid`), which release 1.8 meets. It is `gfe_sq` with the
 defects below mended, laid out anew from synthesis in the outline of 1.6, so
 that its abstract keeps the slot's size. It adds no function. The RTL patch is
 `derivatives/gfe_sq/rtl.patch`, applied after the patches of 1.2 and 1.5; the
@@ -354,7 +399,8 @@ commit f2e31b5), and its abstract is `views/gfe.lef`. The hand-off of release
 1.5 is built from the ECO database by `make signoff_eco2_views` into
 `build/gfe_1g25_eco2/handoff`, with the spare list marking the used spares;
 its models are in `views/gfe_1g25_eco2/`, and its abstract is `views/gfe.lef`.
-The hand-off of release 1.6 is built from the derivative's final layout by
+The hand-off of the delivered level (releases 1.6 to 1.8) is built from the
+derivative's final layout by
 `make signoff_sq_views` into `build/gfe_sq/handoff`, with its own offset list
 and spare list; its abstract and models are in `views/gfe_sq/`.
 `doc/integration.rst` gives the notes for the top level, with which views
@@ -362,30 +408,29 @@ belong to which release.
 
 ## Targets and results
 
-Targets of release 1.7, the delivered level `gfe_sq`, beside the figures of
-release 1.6 on the same outline. The 1.7 figures come from the layout of runs
-r49 and r51 (DEF 2ede32b3), its sign-off (run r52 at 021da95), the bench and
-mutant groups of run r53 and the project's own checks on that layout; the
-release run r54 at 73d00cd gave the same figures. The 1.6 figures come from
-runs r46 and r47.
+Targets of release 1.8, the delivered level `gfe_sq`, beside the figures of
+release 1.7 on the same outline. The 1.8 figures come from the layout of run
+r55 (DEF 0866212a), its sign-off (run r56 at 58ea3e5) and the project's own
+checks on that layout. The 1.7 figures come from runs r48 to r54.
 
-| target | required | measured, 1.7 (`gfe_sq`) | run | 1.6 (r46, r47) |
+| target | required | measured, 1.8 (`gfe_sq`) | run | 1.7 (r48 to r54) |
 |---|---|---|---|---|
-| SIGNOFF PASS | `make signoff` of the delivered level | the sign-off command: SIGNOFF PASS (30 passed), and every own step passed, in the work tree and in the release run | r52, r54 | SIGNOFF PASS in the work tree |
-| function | the 1.5 function with the seven port defects mended; each port test fails on 1.6; bench in both simulators, gate simulation, equivalence, reset check, faults | all 24 bench runs pass; each new phase fails on the 1.6 sources; 15 of 15 faults caught (7 of 1.2 and 1.5, 8 of 1.7) | r48, r52, r53 | 7 of 7 faults |
-| throughput | at least 22.2 bytes a cycle at the 200GE rate with `odu_valid` low where the stream needs no word, no frame lost | 22.27 (paced phase: 762 frames, none lost); 28.64 with `odu_valid` high in every cycle | r48, r52 | 15.52 paced, 308 of 762 frames lost; 28.64 |
-| outline | die at most 46,400 um2, each side at most 218 um | die 215.62 x 213.84 um, 46,109 um2 (the 1.6 outline); 54.8% after global placement | r49 | the same at 52.2% |
-| setup at SS, both modes, OCV | met | +13.8 ps (func), +645.8 ps (shift) | r52 | +47.1 ps |
-| hold at SS and FF, both modes | met; every port path at least 3.8 ps at FF | +9.7 ps at FF (shift, `odu_data[202]`), so every port path holds at least 9.7 ps; +12.2 ps in func | r52 | +9.8 ps |
-| clock window | every sink at most 350 ps; port registers 270 to 350 ps; skew at most 80 ps | `clk_core` every sink 216.4 to 347.9 ps; port registers 325.7 to 335.6 ps; skew 48.1 ps; `clk_otn` 246.0 to 303.4, 296.0 to 302.7, 7.5 ps (SS) | r52 | 203.3-344.2, 318.0-323.9, 35.5 ps |
-| offsets | within 100 ps of nominal, within 15 ps of the tree | 23 sinks, -25 to -85 ps, within 9.7 ps of the tree | r52 | within 9.6 ps |
-| spares | 1 to 3% of cell area; every logic cell within 30 um of a complete cluster; tight cells within 15 um of an SLVT cluster | 2.55%; 26.4 um; tight cells 14.4 um; 2,804 tied and unloaded; every kind within 25.0 to 27.5 um (LVT) and 13.0 to 16.1 um (SLVT, to the spare's own centre) | r52 | 2.69%; 26.3 um; 11.6 um |
-| SLVT share, hold buffers | at most 35%, at most 4% | 0.37% (spares only), 2.08% | r52 | 0.41%, 2.48% |
-| static drop | at most 2.47% VDD, 1.11% VSS | VDD 2.01%, VSS 0.86% | r52 | VDD 2.03%, VSS 0.86% |
-| power at the workload | reported | 171.3 mW (TT) | r52 | 170.4 mW |
-| mutants, coverage | sign-off's bars | 29 of 30, 17 of 20 (survivors 21; 93, 98, 101); 99.6% lines, 99.2% branches | r53 | 30/30, 16/20; 99.6/97.3% |
-| abstract | `views/gfe_sq/gfe.lef` of the same size, the view check passes | 215.622 x 213.84 um; pins moved along their edges by up to 33.5 um; 52 figures of the models within 2 ps of the flat netlist, both bad inputs failed | r49, r51 | its own |
-| router violations, DRC, LVS | none | none | r51, r52 | none |
+| SIGNOFF PASS | `make signoff` of the delivered level | the sign-off command: SIGNOFF PASS (30 passed), and every own step passed, in the work tree | r56 | SIGNOFF PASS, also in a release run |
+| function | the 1.5 function with the seven port defects mended; bench in both simulators, gate simulation, equivalence, reset check, faults | all 24 bench runs pass; 16 of 16 faults caught | r55, r56 | 15 of 15 faults |
+| FIFO-to-buffer path | every word written at most 16 `clk_core` cycles after its FIFO read | at most 16 in every bench run (assertion `read_to_write_bounded`); every run fails on the 1.7 sources | r55, r56 | up to 19 |
+| throughput | at least 22.2 bytes a cycle at the 200GE rate with `odu_valid` low where the stream needs no word, no frame lost | 22.27 (paced phase: 762 frames, none lost); none of 315 lost through bursts of low `odu_valid`; 28.64 with `odu_valid` high in every cycle | r55, r56 | 22.27, none lost; 28.64 |
+| outline | die at most 46,400 um2, each side at most 218 um | die 215.62 x 213.84 um, 46,109 um2 (the 1.6 outline); 54.6% after global placement | r55 | the same at 54.8% |
+| setup at SS, both modes, OCV | met | +24.1 ps (func), +692.3 ps (shift) | r56 | +13.8 ps |
+| hold at SS and FF, both modes | met; every port path at least 3.8 ps at FF | +10.6 ps at FF (shift, `odu_data[159]`), so every port path holds at least 10.6 ps; +12.1 ps in func | r56 | +9.7 ps |
+| clock window | every sink at most 350 ps; port registers 270 to 350 ps; skew at most 80 ps | `clk_core` every sink 200.4 to 329.5 ps; port registers 317.6 to 323.2 ps; skew 24.2 ps; `clk_otn` 264.4 to 317.0, 313.0 to 317.0, 4.0 ps (SS) | r56 | 216.4-347.9, 325.7-335.6, 48.1 ps |
+| offsets | within 100 ps of nominal, within 15 ps of the tree | 23 sinks, -25 to -85 ps, within 11.7 ps of the tree | r56 | within 9.7 ps |
+| spares | 1 to 3% of cell area; every logic cell within 30 um of a complete cluster; tight cells within 15 um of an SLVT cluster | 2.93% (102 clusters); 26.8 um; tight cells 11.8 um; 3,174 tied and unloaded; every kind within 25.9 to 28.4 um (LVT) and 11.3 to 13.8 um (SLVT, to the spare's own centre) | r56 | 2.55%; 26.4 um; 14.4 um |
+| SLVT share, hold buffers | at most 35%, at most 4% | 0.48% (spares only), 1.97% | r56 | 0.37%, 2.08% |
+| static drop | at most 2.47% VDD, 1.11% VSS | VDD 1.99%, VSS 0.86% | r56 | VDD 2.01%, VSS 0.86% |
+| power at the workload | reported | 172.6 mW (TT) | r56 | 171.3 mW |
+| mutants, coverage | sign-off's bars | 29 of 30, 16 of 20 (survivors 21; 93, 99, 102, 109); 99.6% lines, 99.0% branches | r56 | 29/30, 17/20; 99.6/99.2% |
+| abstract | `views/gfe_sq/gfe.lef` of the same size, the view check passes | 215.622 x 213.84 um; pins moved along their edges by up to 104.8 um; 52 figures of the models within 2 ps of the flat netlist, both bad inputs failed | r55 | its own |
+| router violations, DRC, LVS | none | none | r55, r56 | none |
 
 The clock-tree, cell-share, spare, floorplan, scan and view figures come from
 the project's own checks (the clock trees on the netlist and parasitics that
@@ -404,7 +449,7 @@ and those of release 1.1 in `runs/r24_release.rst`.
   lower level to compare.
 - `faults`: `gfe` and `gfe_1g25` list no fault of their own (the general
   faults need no entry); `gfe_eco1` lists the two faults of the 1.2 function,
-  `gfe_1g25_eco2` the five of the transmit hold, and `gfe_sq` all seven, and
+  `gfe_1g25_eco2` the five of the transmit hold, and `gfe_sq` sixteen, and
   their groups run.
 - `frozen`: `gfe`, `gfe_1g25` and `gfe_sq` are new implementations with
   nothing frozen; the frozen tables of `gfe_eco1` and `gfe_1g25_eco2` run.
@@ -450,37 +495,26 @@ corrections, and the delivered level laid out once more and signed off (runs
 r48 to r50), with its clock window met by taking the register files' read
 clocks off their register leaves on the routed design (runs r51 and r52), a
 bad input for the bench runner, and a case that catches the control mutant
-91 (run r53), and one whole release run in one fresh clone (r54).
+91 (run r53), and one whole release run in one fresh clone (r54); and
+release 1.8, with the FIFO-to-buffer path held to 16 cycles for every word
+and measured in every bench run, a bench phase of bursts after gaps, and
+the delivered level laid out again and signed off (runs r55 and r56).
 
 Open and left out:
 
-- The clock window of 1.7 is met with 2.1 ps to spare: the latest sinks are
-  flops of the write queue's third group behind a clock gate, at 347.5 to
-  347.9 ps on sign-off's extraction (18 sinks over 345 ps), and the mean of
-  the flops is 327.7 ps against the nominal 310 ps. The root chain aims at
-  the nominal on the placement estimate, which reads the mean about 25 ps
-  early at the end of the tree stage. One chain stage fewer moved the
-  placement behind it and took setup on the global routes to -37.8 ps (run
-  r50), and to -80.3 ps with offsets on the read clocks as well (run r51),
-  so the chain was left as it was. The FIFO-to-buffer path
-  bound below stands as the project's own row in `signoff/pending`.
 - The merged GDS carries the dates at which it was written, so its hash
   differs from build to build; the release run's GDS and the work tree's
   hold the same records apart from those dates (run r54), and the DEF is
   the file that rebuilds byte for byte.
-- The path from the FIFO read to the frame-buffer write is bounded at 16
-  cycles for every word only outside bursts. A 200GE client's words that
-  come back to back after a gap in `odu_valid` can wait up to four cycles in
-  the five-word output queue of extraction (assertion `queue_drains`), so
-  the path reaches 19 cycles. Keeping the bound would need the FIFO read to
-  be held back before the pipeline knows how many words a word will push;
-  1.7 trades the bound for the 200GE rate without loss.
-- No queue of finite depth keeps every `odu_valid` pattern lossless: a long
+- No buffer of finite size keeps every `odu_valid` pattern lossless: a long
   enough run of valid words brings short frames at the full ODU rate, which
-  the interface note's rule for full-rate runs covers. In scratch runs with
-  `odu_valid` high in a random 80% of cycles, one seed of ten lost one frame
-  of 2,000 (run r48). The bench's paced phase uses the regular pattern of a
-  demapper that idles only where the stream needs no word.
+  the interface note's rule for full-rate runs covers. In 1.8 a frame is
+  dropped only when the 1,024-word buffer is full. The scratch runs with
+  `odu_valid` high in a random 80% of cycles (one seed of ten lost one frame
+  of 2,000, run r48) were made on 1.7 and not repeated; the bench's bursts
+  phase (81% high, bursts of up to 15) loses none, and its paced phase uses
+  the regular pattern of a demapper that idles only where the stream needs
+  no word.
 - The paced throughput is 22.27 bytes a cycle against 22.2, because the
   phase offers 22.3; it shows that the rate is met without loss, not the
   headroom. Jumbo frames are left out of its window (two 9,600-byte frames
@@ -498,7 +532,11 @@ Open and left out:
   latency, blocks ahead, losing runs) come from the RTL and a scratch bench
   that is not in the project (run r48); only nominal periods were run.
 - Detailed routing of the derivative starts from 25 ps of setup miss on the
-  global routes, against 20 ps for the other levels (run r49).
+  global routes, against 20 ps for the other levels (runs r49 and r55).
+- The path check rests on registers beside the design that follow its
+  pushes, and on the frame buffer's own assertions for the wait of a loaded
+  word for its slot. It measures from the read cycle that the top counts 8
+  cycles ahead of alignment, an offset asserted for every word.
 - The release run of 1.5 took 152 min 42 s against the plan's two and a
   quarter hours. The three levels that r40 also ran took 123 min against
   104 min there, each long step 4 to 39% longer, with no other job on the
@@ -597,11 +635,12 @@ Open and left out:
 - Four control mutants of sign-off's draw survive in 1.1 (91, 93, 100 and
   103), and two control mutants of a second draw (94 and 99). We found no
   legal input that reaches them. The records of runs r11 and r13 give the
-  reason for each. They are reasons, not proofs. In 1.7 the control
-  survivors are 93, 98 and 101, on the lines of 1.1's 93, 100 and 103, with
-  the same reasons; 91 is caught by the types run's CSF frames, since 1.7
-  classifies frames of PLI 4 to 7 by their type header (run r53). Survivor 21
-  of the all draw is new in 1.7 (reason in run r50).
+  reason for each. They are reasons, not proofs. In 1.8 the control
+  survivors are 93, 99 and 102, on the lines of 1.1's 93, 100 and 103, with
+  the same reasons, and 109, which holds the aligner's hold flag and changes
+  nothing at the ports (run r56); 91 is caught by the types run's CSF frames,
+  since 1.7 classifies frames of PLI 4 to 7 by their type header (run r53).
+  Survivor 21 of the all draw is new in 1.7 (reason in run r50).
 - The smallest margins of 1.1 and 1.2 are hold at FF on port paths: 3.8 ps
   in shift (`scan_in[9]`, 4.8 ps in 1.0) and 8.1 ps in func
   (`shim_request[0]`).
@@ -634,7 +673,8 @@ Open and left out:
   bytes between them see the old history (specification, Unit interfaces).
 - The RTL assertions can fire under a simulator's random two-state start
   before reset. The bench starts from reset and passes.
-- The instance count is 68,088 after synthesis against 50,000 planned.
+- The instance count of the delivered level is 72,875 cells after synthesis
+  (run r55) against 50,000 planned.
 
 ## Use
 
@@ -648,7 +688,7 @@ to a scratch folder before a run.
 | `make ci` | the test command: generated cases, model tests, the bench in both simulators, sign-off's lock, design, bench, coverage and mutant groups, the 1.1 flow to the placed design with its checks and bad cases, equivalence, the early sign-off run, the reset and scan checks and the back-end checks' bad inputs; and for the delivered level (`gfe_sq`) its patched cases, model tests and bench in both simulators, the bench runner's bad input, sign-off's lock, design and bench groups, its flow to the placed design, its floorplan and scan check and its early sign-off run. The CI parts of the earlier levels (`eco1_ci`, `g25_ci`, `eco2_ci`) stay as targets |
 | `make signoff` | from a clean checkout, for the delivered level (`signoff/gfe_sq.toml`): synthesis, every layout stage, the hand-off views and their check, the sign-off command, and the own checks of clock trees, cell share, spares, the floorplan and scan check of the final layout, scan and reset, with one verdict line a step; `SIGNOFF_FLAGS=--release` passes the release bars, and `SIGNOFF_STEPS` names other steps (`layout views command clock_tree cell_share scan reset` of 1.1, and the `eco1_`, `g25_` and `eco2_` steps), which were last run as released at 7a9a4d9 and before |
 | `make g25_synth`, `make g25_finish`, `make g25_gds`, `make g25_TARGET` | the 1.25 GHz grade's synthesis, layout (with its spare cells) and GDS in `build/gfe_1g25`, and any other target of the 1.1 flow for the grade (`g25_check_spares`, `g25_setup_classes`, `g25_setup_classes_final`, `g25_macro_windows`, `g25_hold_classes`) |
-| `make sq_src`, `make sq_synth`, `make sq_place`, `make sq_gds`, `make sq_TARGET` | the delivered level (releases 1.6 and 1.7): its sources under `build/gfe_sq/src`, its synthesis, layout and GDS in `build/gfe_sq`, and any other target of the 1.1 flow for it (`sq_ir`, `sq_check`, `sq_check_spares`, `sq_macro_windows_cts`, `sq_setup_classes_final`) |
+| `make sq_src`, `make sq_synth`, `make sq_place`, `make sq_gds`, `make sq_TARGET` | the delivered level (releases 1.6 to 1.8): its sources under `build/gfe_sq/src`, its synthesis, layout and GDS in `build/gfe_sq`, and any other target of the 1.1 flow for it (`sq_ir`, `sq_check`, `sq_check_spares`, `sq_macro_windows_cts`, `sq_setup_classes_final`) |
 | `make sq_bench`, `make sq_bench_bad`, `make sq_ci`, `make signoff_sq_views`, `make sq_views`, `make sq_picture` | the derivative's bench in both simulators; the bench runner's bad input (a planted assertion must fail the run in both); its CI part; its hand-off in `build/gfe_sq/handoff`, its abstract and models copied into `views/gfe_sq/`, and its layout picture |
 | `make spare_cost` | what one spare gate adds to a path at SS by its distance, LVT and SLVT (the specification's table) |
 | `make eco2_src`, `make eco2_synth`, `make eco2`, `make eco2_gds` | release 1.5: the patched sources under `build/gfe_1g25_eco2/src`, their synthesis with the grade's operator choices, the metal-only ECO stage on the grade's final database, and its GDS |
