@@ -17,27 +17,29 @@ release 1.5 with its used spares is `runs/gfe_1g25_eco2_final.png`, that of
 the grade's second base `runs/gfe_1g25_final.png`, and that of releases 1.1
 and 1.2 `runs/gfe_final.png`.
 
-**Status: release 1.8 is signed off in the work tree and meets every
-target.** Release 1.8 is the delivered level `gfe_sq` laid out again with
-the path from the FIFO read to the frame-buffer write held to its 16-cycle
-bound for every word, which release 1.7 exceeded after gaps in `odu_valid`
-(Release 1.8 below). One `make signoff SIGNOFF_FLAGS=--record` in the work
-tree at 58ea3e5 passed all nine steps in about 40 minutes (run r56):
-SIGNOFF PASS (30 passed) on DEF 0866212a, and every own check, the clock
-tree among them (latest sink 329.5 ps on sign-off's extraction). The
-figures in the table below come from runs r55 and r56. The later commits
-change documents and run records only.
+**Status: release 1.8 is released and meets every target.** Release 1.8 is
+commit 22f9b8b: the delivered level `gfe_sq` laid out again with the path
+from the FIFO read to the frame-buffer write held to its 16-cycle bound for
+every word, which release 1.7 exceeded after gaps in `odu_valid` (Release
+1.8 below). One whole `make signoff SIGNOFF_FLAGS=--release` in a fresh
+clone of that commit passed all nine steps in 45 minutes (run r57): SIGNOFF
+PASS (30 passed) on DEF 0866212a, and every own check, the clock tree among
+them (latest sink 329.5 ps on sign-off's extraction). The figures in the
+table below come from runs r55 and r56 in the work tree, and the release
+run's equal them. The later commits change documents and run records only.
 `make signoff` and CI now build and judge the delivered level alone; the
 flows, ECO stages and sign-off steps of the earlier levels stay in the tree
 outside them, and all five earlier layouts rebuild byte for byte at commit
 7a9a4d9 (DEFs 85f9bb0d, 08231ca3, 33a55248, a5782994 and, for 1.6,
-34cd5f87). CI passed at e6acb13 (670 s, fresh clone, empty HOME). The
+34cd5f87). CI passed at 22f9b8b (708 s, fresh clone, empty HOME). The
 repository holds no release tags; each release is named by its commit.
 
 ## Release 1.8
 
-Release 1.8 is `gfe_sq` with every word written into the frame buffer at
-most 16 `clk_core` cycles after its FIFO read, as the requirements bound it,
+Release 1.8 is commit 22f9b8b, released by run r57 (one whole `make signoff
+SIGNOFF_FLAGS=--release` in one fresh clone, 45 min). It is `gfe_sq` with
+every word written into the frame buffer at most 16 `clk_core` cycles after
+its FIFO read, as the requirements bound it,
 while a 200GE client with gaps in `odu_valid` is still stored without loss
 and drops keep the order of the classification table. In 1.7 a frame end
 pushed two words into a five-word output queue that passed one word a
@@ -411,11 +413,12 @@ belong to which release.
 Targets of release 1.8, the delivered level `gfe_sq`, beside the figures of
 release 1.7 on the same outline. The 1.8 figures come from the layout of run
 r55 (DEF 0866212a), its sign-off (run r56 at 58ea3e5) and the project's own
-checks on that layout. The 1.7 figures come from runs r48 to r54.
+checks on that layout; the release run r57 at 22f9b8b gave the same figures.
+The 1.7 figures come from runs r48 to r54.
 
 | target | required | measured, 1.8 (`gfe_sq`) | run | 1.7 (r48 to r54) |
 |---|---|---|---|---|
-| SIGNOFF PASS | `make signoff` of the delivered level | the sign-off command: SIGNOFF PASS (30 passed), and every own step passed, in the work tree | r56 | SIGNOFF PASS, also in a release run |
+| SIGNOFF PASS | `make signoff` of the delivered level | the sign-off command: SIGNOFF PASS (30 passed), and every own step passed, in the work tree and in the release run | r56, r57 | SIGNOFF PASS, also in a release run |
 | function | the 1.5 function with the seven port defects mended; bench in both simulators, gate simulation, equivalence, reset check, faults | all 24 bench runs pass; 16 of 16 faults caught | r55, r56 | 15 of 15 faults |
 | FIFO-to-buffer path | every word written at most 16 `clk_core` cycles after its FIFO read | at most 16 in every bench run (assertion `read_to_write_bounded`); every run fails on the 1.7 sources | r55, r56 | up to 19 |
 | throughput | at least 22.2 bytes a cycle at the 200GE rate with `odu_valid` low where the stream needs no word, no frame lost | 22.27 (paced phase: 762 frames, none lost); none of 315 lost through bursts of low `odu_valid`; 28.64 with `odu_valid` high in every cycle | r55, r56 | 22.27, none lost; 28.64 |
@@ -498,13 +501,14 @@ bad input for the bench runner, and a case that catches the control mutant
 91 (run r53), and one whole release run in one fresh clone (r54); and
 release 1.8, with the FIFO-to-buffer path held to 16 cycles for every word
 and measured in every bench run, a bench phase of bursts after gaps, and
-the delivered level laid out again and signed off (runs r55 and r56).
+the delivered level laid out again and signed off (runs r55 and r56), and
+one whole release run in one fresh clone (r57).
 
 Open and left out:
 
 - The merged GDS carries the dates at which it was written, so its hash
   differs from build to build; the release run's GDS and the work tree's
-  hold the same records apart from those dates (run r54), and the DEF is
+  hold the same records apart from those dates (runs r54 and r57), and the DEF is
   the file that rebuilds byte for byte.
 - No buffer of finite size keeps every `odu_valid` pattern lossless: a long
   enough run of valid words brings short frames at the full ODU rate, which
