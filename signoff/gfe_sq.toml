@@ -103,10 +103,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 workload = "test=workload"
 
 # FAULTS
-# The faults of the latched loss of SYNC (release 1.2), of the transmit hold (release 1.5) and of the defects
-# mended in release 1.7, each of which the derivative's bench must catch, planted in its copy of the sources. The copy of the project that a
-# fault runs in takes built files over 1 MB only when named, so the large case files of the bench are
-# listed.
+# The faults of the latched loss of SYNC (release 1.2), of the transmit hold (release 1.5), of the defects
+# mended in release 1.7 and of the output queue that release 1.8 replaced, each of which the derivative's
+# bench must catch, planted in its copy of the sources. The copy of the project that a fault runs in takes
+# built files over 1 MB only when named, so the large case files of the bench are listed.
 [[fault]]
 patch = "tests/cases/sq_fault_early_set.patch"
 fails = "bench"

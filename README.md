@@ -26,7 +26,8 @@ clone of that commit passed all nine steps in 45 minutes (run r57): SIGNOFF
 PASS (30 passed) on DEF 0866212a, and every own check, the clock tree among
 them (latest sink 329.5 ps on sign-off's extraction). The figures in the
 table below come from runs r55 and r56 in the work tree, and the release
-run's equal them. The later commits change documents and run records only.
+run's equal them. The later commits change documents, run records and a
+comment of the sign-off configuration only.
 `make signoff` and CI now build and judge the delivered level alone; the
 flows, ECO stages and sign-off steps of the earlier levels stay in the tree
 outside them, and all five earlier layouts rebuild byte for byte at commit
