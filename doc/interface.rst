@@ -139,16 +139,13 @@ preamble and minimum gap a ``clk_core`` cycle, also when ``odu_valid`` is low
 in the cycles that its GFP stream does not need. The ODU port can carry more
 than that, up to 32 bytes of GFP every ``clk_otn`` cycle, and a run of frames
 at that full rate is stored without loss only for some lengths. Each frame is
-stored from a new 32-byte word, and the store takes one word a ``clk_core``
-cycle, so frames of length L fill the store's input queue when ceil(L / 32) x
-28.44 > L + 8 (lengths 65 to 77, 97 to 105, 129 to 134 and 161 to 162 bytes).
-The shortest run that loses a frame is then 7 frames of 65 or 66 bytes and 10
-of 97 bytes. The encoder sends some lengths more slowly than the full ODU rate
-brings them (65 to 86, 97 to 105, 129 to 162, 193 to 219, 257 to 276, 321 to
-333 and 385 to 390 bytes), and a long run of these fills the buffer instead
-(1,673 frames of 200 bytes). The other lengths from 64 to 700 bytes are stored
-without loss at the full rate. Frames that do not fit are dropped whole and
-counted in ``DROP_FULL``.
+stored from a new 32-byte word, and the store takes every word at the full ODU
+rate. The encoder sends some lengths more slowly than the full ODU rate brings
+them (65 to 86, 97 to 105, 129 to 162, 193 to 219, 257 to 276, 321 to 333 and
+385 to 390 bytes), and a long run of these fills the buffer (1,673 frames of
+200 bytes). The other lengths from 64 to 700 bytes are stored without loss at
+the full rate. Frames that do not fit are dropped whole and counted in
+``DROP_FULL``.
 
 The buffer holds 1,024 words of 32 bytes, and each stored frame takes
 ceil(length / 32) words. The descriptor store holds 256 frames, and the
@@ -163,10 +160,8 @@ line that holds a frame's last word. The encoder holds at most 30 blocks
 ahead of ``shim_block`` (six words, with their start and terminate blocks).
 
 With the shim requesting blocks, ``hold`` at 0 and no other frame in
-progress, a stored frame's start block is launched 23 to 27 ``clk_core``
-edges after the ``clk_otn`` edge that accepts the successor of its last word,
-and up to 30 while other frames' words wait ahead of it in the store's input
-queue.
+progress, a stored frame's start block is launched 23 to 26 ``clk_core``
+edges after the ``clk_otn`` edge that accepts the successor of its last word.
 
 Shim output
 -----------
@@ -284,12 +279,9 @@ what moves                                                     edge
 ``STATUS.cmf_upi`` and bit 16                                  16th, 17th
 ``DROP_RUNT``, ``DROP_OVERSIZE``, ``DROP_THEC``,               17th, 18th
 ``DROP_UNKNOWN``, ``CMF_FRAMES``
-``RX_FRAMES_OK``, ``RX_BYTES_OK``, ``DROP_FCS``,               18th to 23rd
+``RX_FRAMES_OK``, ``RX_BYTES_OK``, ``DROP_FCS``,               18th, 19th
 ``DROP_FULL``
 =============================================================  ===========
-
-The last row takes the later edges while other frames' words wait in the
-store's input queue.
 
 Where requests meet
 -------------------

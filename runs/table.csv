@@ -77,3 +77,4 @@ r54,73d00cd,release,13.8,0.0,9.7,,0,13103,,87033,"release run of 1.7: one make s
 r55,f072448,routed,14.5,0.0,12.3,0,0,,0.546,72875,"release 1.8: both words of a frame end pass to the buffer together, no output queue wait; path assertion read_to_write_bounded: at most 16 cycles in all 24 runs, every run fails on the 1.7 sources; synthesis 72875 cells; detailed improvement held to 9 rows (tight reach 16.3 um at 15 rows, 11.7 um at 9); global routes -24.4 ps on the delineation loop; DEF 0866212a; see r55_sq18_layout.rst"
 r56,58ea3e5,sign-off,24.1,0.0,10.6,,0,12919,,87027,"release 1.8 make signoff --record: SIGNOFF PASS (30 passed), faults 16 of 16, paced 22.27; every own check passed, clk_core 200.4 to 329.5 ps on sign-off's extraction; see r56_sq18_signoff.rst"
 r57,22f9b8b,release,24.1,0.0,10.6,,0,12919,,87027,"release run of 1.8: one make signoff SIGNOFF_FLAGS=--release in a fresh clone, 9 of 9 steps passed in 45 min, SIGNOFF PASS (30 passed), figures equal to r56, DEF 0866212a; the GDS differs only in its header dates; see r57_release.rst"
+r58,5a32db1,bench probe,,,,,,,,,"interface note on 1.8: probe tests/cases/interface_edges_probe.patch on the delivered bench; counters move at the 18th or 19th edge after the successor of a frame's last word (1.7: 18th to 23rd), starts 23 to 26 edges (1.7: 23 to 27), no run of 7 to 128 frames at the full ODU rate lost a frame (1.7: 7 frames of 65 bytes); see r58_interface_edges.rst"

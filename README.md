@@ -26,8 +26,9 @@ clone of that commit passed all nine steps in 45 minutes (run r57): SIGNOFF
 PASS (30 passed) on DEF 0866212a, and every own check, the clock tree among
 them (latest sink 329.5 ps on sign-off's extraction). The figures in the
 table below come from runs r55 and r56 in the work tree, and the release
-run's equal them. The later commits change documents, run records and a
-comment of the sign-off configuration only.
+run's equal them. The later commits change documents, run records, a
+comment of the sign-off configuration and a probe of the bench that no
+target runs (run r58) only.
 `make signoff` and CI now build and judge the delivered level alone; the
 flows, ECO stages and sign-off steps of the earlier levels stay in the tree
 outside them, and all five earlier layouts rebuild byte for byte at commit
@@ -503,7 +504,8 @@ bad input for the bench runner, and a case that catches the control mutant
 release 1.8, with the FIFO-to-buffer path held to 16 cycles for every word
 and measured in every bench run, a bench phase of bursts after gaps, and
 the delivered level laid out again and signed off (runs r55 and r56), and
-one whole release run in one fresh clone (r57).
+one whole release run in one fresh clone (r57); and the interface note's
+store input, start latency and counter edges measured on 1.8 (run r58).
 
 Open and left out:
 
@@ -514,12 +516,12 @@ Open and left out:
 - No buffer of finite size keeps every `odu_valid` pattern lossless: a long
   enough run of valid words brings short frames at the full ODU rate, which
   the interface note's rule for full-rate runs covers. In 1.8 a frame is
-  dropped only when the 1,024-word buffer is full. The scratch runs with
-  `odu_valid` high in a random 80% of cycles (one seed of ten lost one frame
-  of 2,000, run r48) were made on 1.7 and not repeated; the bench's bursts
-  phase (81% high, bursts of up to 15) loses none, and its paced phase uses
-  the regular pattern of a demapper that idles only where the stream needs
-  no word.
+  dropped only when the 1,024-word buffer or the descriptor store is full.
+  The scratch runs with `odu_valid` high in a random 80% of cycles (one seed
+  of ten lost one frame of 2,000, run r48) were made on 1.7 and not
+  repeated; the bench's bursts phase (81% high, bursts of up to 15) loses
+  none, and its paced phase uses the regular pattern of a demapper that
+  idles only where the stream needs no word.
 - The paced throughput is 22.27 bytes a cycle against 22.2, because the
   phase offers 22.3; it shows that the rate is met without loss, not the
   headroom. Jumbo frames are left out of its window (two 9,600-byte frames
@@ -535,7 +537,10 @@ Open and left out:
   on review, since a zero-delay simulation cannot show it.
 - The bounds of the interface note (access time, counter edges, start
   latency, blocks ahead, losing runs) come from the RTL and a scratch bench
-  that is not in the project (run r48); only nominal periods were run.
+  that is not in the project (run r48, on 1.7); only nominal periods were
+  run. The counter edges, start latency and full-rate runs of 1.8 come from
+  a probe of the bench kept in `tests/cases` (run r58), at two periods
+  with the clocks' phases as they fall, not swept; no make target runs it.
 - Detailed routing of the derivative starts from 25 ps of setup miss on the
   global routes, against 20 ps for the other levels (runs r49 and r55).
 - The path check rests on registers beside the design that follow its
