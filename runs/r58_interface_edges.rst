@@ -25,9 +25,10 @@ k-th move of their sum belongs to the k-th such frame; the probe counts the
 last word to the edge at which the count moves (the count's register, which
 a read returns). For starts it counts to the edge after which the start
 block is on ``shim_block``. It reports the first frame that moves
-``DROP_FULL`` in a run. A move with no frame queued, or an edge that falls
-at the same time as the accepting ``clk_otn`` edge, is counted as an error;
-there were none. The shim requests four blocks every cycle except in group
+``DROP_FULL`` in a run. A move with no frame queued is counted as an error,
+and a ``clk_core`` edge at the same time as the accepting ``clk_otn`` edge,
+or a successor word not seen, enters the histogram as -2 or -1; none of
+these occurred. The shim requests four blocks every cycle except in group
 E.
 
 ===== ==========================================================================
@@ -103,15 +104,17 @@ Frames lost at the full ODU rate:
   In group H the first frame counted in ``DROP_FULL`` was the 1,114th of
   65 bytes, 1,168th of 66, 1,447th of 70, 2,488th of 77, 1,031st of 129,
   1,213th of 134 and 1,694th of 200 bytes; runs of 97, 100, 105, 161 and
-  162 bytes lost none in 2,000 or 3,000 frames. These are the lengths that
-  the encoder sends more slowly than the full rate brings them, and each
-  loss is the buffer filling. The note's 1,673 frames of 200 bytes is the
-  shortest over 32 start offsets and 8 or 16 clock phases (run r48); this
-  run tried one offset and phase, and its 1,694 is consistent with it.
+  162 bytes lost none in 2,000 or 3,000 frames. All twelve are among the
+  lengths that the encoder sends more slowly than the full rate brings
+  them; each loss is the buffer filling, and the others fill it too slowly
+  to lose a frame within the run. The note's 1,673 frames of 200 bytes is
+  the shortest over 32 start offsets and 8 or 16 clock phases (run r48);
+  this run tried one start offset with the clocks' phase as it fell, and
+  its 1,694 is consistent with it.
 - 1.7, same stimulus: 18 of the 48 runs of group B and 9 of the 96 of
   group C lost frames, and in group H the first loss came at the 7th frame
-  of 65 bytes, 9th of 66 and 13th of 97, as the 1.7 note said; 200 bytes
-  first lost at the 1,695th.
+  of 65 bytes, 9th of 66 and 13th of 97, against the 1.7 note's shortest
+  runs over all offsets of 7 and 10; 200 bytes first lost at the 1,695th.
 - Group D: with ``hold`` at 1, 260 frames of 64 bytes were stored and the
   rest of the good ones counted in ``DROP_FULL`` (15 of 275) on both
   sources, the descriptor store filling first, and 16 of 48 good frames of
