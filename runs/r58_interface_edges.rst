@@ -61,21 +61,22 @@ refuses a path through the build link, hence the copy)::
   BENCH_DESIGN=/tmp/probe/design.json PERIOD_NS=0.8889 tests/run_bench.sh /tmp/probe/run \
     '+test=idle_gap +edges=A' '+test=idle_gap +edges=B' ... '+test=idle_gap +edges=H'
 
-For 1.7 the design description's RTL files were those of ``make sq_src``
-at commit 73d00cd, with the same probed bench. All eight groups ran in
+For 1.7 the design description's RTL files were those of ``make sq_src`` at
+commit 73d00cd, with the same probed bench. All eight groups ran in
 Verilator and in the other simulator at the nominal period, and every
-histogram below is the same in both, except in three runs of groups B and
-C on 1.8 (four on 1.7), where one to nine frames fall one edge apart; on 1.8
-they stay at the 18th and 19th edges in both. The cause was not traced;
-the two clocks' edges meet every 111 ns at these periods, where the
-simulators may order them differently. The other simulator's
-runs end with warnings after ``BENCH PASS`` (an associative array read
-before its first entry, and the probe's signals used ahead of their
-declaration), so the runner lists them as failed; the figures were read
-from their logs. Groups A and C to G also ran in Verilator with
-``clk_core`` at 0.8891 ns, which the 1 ps time step makes 0.890 ns against
-0.888 ns at the nominal setting, so the two periods step the clocks' phase
-by 8 and 10 ps.
+histogram below is the same in both, except in three runs of groups B and C
+on 1.8 (four on 1.7), where one to nine frames fall one edge apart; on 1.8
+they stay at the 18th and 19th edges in both. The cause was not traced; the
+two clocks' edges meet every 111 ns at these periods, where the simulators
+may order them differently. The probe's first form read a histogram entry
+before its first write and declared its signals after the bench used them;
+the other simulator warned after ``BENCH PASS``, so the runner listed those
+runs as failed, and the 1.7 figures were read from their logs. The probe as
+committed counts and declares them in order: on 1.8 its eight groups pass in
+both simulators and print the same lines as the first form. Groups A and C
+to G also ran in Verilator with ``clk_core`` at 0.8891 ns, which the 1 ps
+time step makes 0.890 ns against 0.888 ns at the nominal setting, so the two
+periods step the clocks' phase by 8 and 10 ps.
 
 Results
 -------
