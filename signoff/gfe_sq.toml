@@ -104,9 +104,10 @@ workload = "test=workload"
 
 # FAULTS
 # The faults of the latched loss of SYNC (release 1.2), of the transmit hold (release 1.5), of the defects
-# mended in release 1.7 and of the output queue that release 1.8 replaced, each of which the derivative's
-# bench must catch, planted in its copy of the sources. The copy of the project that a fault runs in takes
-# built files over 1 MB only when named, so the large case files of the bench are listed.
+# mended in release 1.7, of the output queue that release 1.8 replaced and of the UPI that STATUS takes from
+# a client management frame on byte 16 of a word, each of which the derivative's bench must catch, planted
+# in its copy of the sources. The copy of the project that a fault runs in takes built files over 1 MB only
+# when named, so the large case files of the bench are listed.
 [[fault]]
 patch = "tests/cases/sq_fault_early_set.patch"
 fails = "bench"
@@ -184,5 +185,10 @@ needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/ca
 
 [[fault]]
 patch = "tests/cases/sq_fault_cut_uncounted.patch"
+fails = "bench"
+needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/cases/workload_frames.hex", "build/gfe_sq/src/tests/cases/workload_odu.hex"]
+
+[[fault]]
+patch = "tests/cases/sq_fault_cmf_upi_half.patch"
 fails = "bench"
 needs = ["build/gfe_sq/src/tests/cases/chec_odu.hex", "build/gfe_sq/src/tests/cases/workload_frames.hex", "build/gfe_sq/src/tests/cases/workload_odu.hex"]
