@@ -78,3 +78,4 @@ r55,f072448,routed,14.5,0.0,12.3,0,0,,0.546,72875,"release 1.8: both words of a 
 r56,58ea3e5,sign-off,24.1,0.0,10.6,,0,12919,,87027,"release 1.8 make signoff --record: SIGNOFF PASS (30 passed), faults 16 of 16, paced 22.27; every own check passed, clk_core 200.4 to 329.5 ps on sign-off's extraction; see r56_sq18_signoff.rst"
 r57,22f9b8b,release,24.1,0.0,10.6,,0,12919,,87027,"release run of 1.8: one make signoff SIGNOFF_FLAGS=--release in a fresh clone, 9 of 9 steps passed in 45 min, SIGNOFF PASS (30 passed), figures equal to r56, DEF 0866212a; the GDS differs only in its header dates; see r57_release.rst"
 r58,5a32db1,bench probe,,,,,,,,,"interface note on 1.8: probe tests/cases/interface_edges_probe.patch on the delivered bench; counters move at the 18th or 19th edge after the successor of a frame's last word (1.7: 18th to 23rd), starts 23 to 26 edges (1.7: 23 to 27), no run of 7 to 128 frames at the full ODU rate lost a frame (1.7: 7 frames of 65 bytes); see r58_interface_edges.rst"
+r59,94b4c4b,sign-off,24.1,0.0,10.6,,0,12919,,87027,"cmf phase of the types run: the later of two client management frames in a word on payload bytes 4 to 20, UPI in STATUS; fault sq_fault_cmf_upi_half (position[4] from bits[31:17]) passed the old bench and fails the types run in both simulators; make signoff in the work tree: SIGNOFF PASS (31 passed), faults 17 of 17, DEF 0866212a, figures equal to r56; see r59_cmf_upi_position.rst"

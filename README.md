@@ -28,7 +28,11 @@ them (latest sink 329.5 ps on sign-off's extraction). The figures in the
 table below come from runs r55 and r56 in the work tree, and the release
 run's equal them. The later commits change documents, run records, a
 comment of the sign-off configuration and a probe of the bench that no
-target runs (run r58) only.
+target runs (run r58), and add a phase to the delivered level's bench and a
+sign-off fault that it catches (run r59); the RTL and the layout are those of
+22f9b8b. One whole `make signoff` in the work tree at 94b4c4b gave SIGNOFF
+PASS (31 passed, its figures within the record) and passed every own step,
+17 of 17 faults caught (run r59).
 `make signoff` and CI now build and judge the delivered level alone; the
 flows, ECO stages and sign-off steps of the earlier levels stay in the tree
 outside them, and all five earlier layouts rebuild byte for byte at commit
@@ -421,7 +425,7 @@ The 1.7 figures come from runs r48 to r54.
 | target | required | measured, 1.8 (`gfe_sq`) | run | 1.7 (r48 to r54) |
 |---|---|---|---|---|
 | SIGNOFF PASS | `make signoff` of the delivered level | the sign-off command: SIGNOFF PASS (30 passed), and every own step passed, in the work tree and in the release run | r56, r57 | SIGNOFF PASS, also in a release run |
-| function | the 1.5 function with the seven port defects mended; bench in both simulators, gate simulation, equivalence, reset check, faults | all 24 bench runs pass; 16 of 16 faults caught | r55, r56 | 15 of 15 faults |
+| function | the 1.5 function with the seven port defects mended; bench in both simulators, gate simulation, equivalence, reset check, faults | all 24 bench runs pass; 16 of 16 faults caught, 17 of 17 with the cmf phase and fault of r59 | r55, r56, r59 | 15 of 15 faults |
 | FIFO-to-buffer path | every word written at most 16 `clk_core` cycles after its FIFO read | at most 16 in every bench run (assertion `read_to_write_bounded`); every run fails on the 1.7 sources | r55, r56 | up to 19 |
 | throughput | at least 22.2 bytes a cycle at the 200GE rate with `odu_valid` low where the stream needs no word, no frame lost | 22.27 (paced phase: 762 frames, none lost); none of 315 lost through bursts of low `odu_valid`; 28.64 with `odu_valid` high in every cycle | r55, r56 | 22.27, none lost; 28.64 |
 | outline | die at most 46,400 um2, each side at most 218 um | die 215.62 x 213.84 um, 46,109 um2 (the 1.6 outline); 54.6% after global placement | r55 | the same at 54.8% |
@@ -454,7 +458,7 @@ and those of release 1.1 in `runs/r24_release.rst`.
   lower level to compare.
 - `faults`: `gfe` and `gfe_1g25` list no fault of their own (the general
   faults need no entry); `gfe_eco1` lists the two faults of the 1.2 function,
-  `gfe_1g25_eco2` the five of the transmit hold, and `gfe_sq` sixteen, and
+  `gfe_1g25_eco2` the five of the transmit hold, and `gfe_sq` seventeen, and
   their groups run.
 - `frozen`: `gfe`, `gfe_1g25` and `gfe_sq` are new implementations with
   nothing frozen; the frozen tables of `gfe_eco1` and `gfe_1g25_eco2` run.
@@ -505,7 +509,10 @@ release 1.8, with the FIFO-to-buffer path held to 16 cycles for every word
 and measured in every bench run, a bench phase of bursts after gaps, and
 the delivered level laid out again and signed off (runs r55 and r56), and
 one whole release run in one fresh clone (r57); and the interface note's
-store input, start latency and counter edges measured on 1.8 (run r58).
+store input, start latency and counter edges measured on 1.8 (run r58); and
+a bench phase that puts the later of two client management frames in a word
+on each payload byte from 4 to 20, which catches a fault of the UPI that
+`STATUS` takes, with that fault as a sign-off fault (run r59).
 
 Open and left out:
 
@@ -541,6 +548,11 @@ Open and left out:
   run. The counter edges, start latency and full-rate runs of 1.8 come from
   a probe of the bench kept in `tests/cases` (run r58), at two periods
   with the clocks' phases as they fall, not swept; no make target runs it.
+- The cmf phase puts the later client management frame of a word on
+  payload bytes 4 to 20 only. A fault of the aligner's highest-start pick
+  that acts only for a start on bytes 0 to 3 or 21 to 31 would not be seen
+  by it, and of that pick's one-line faults only the one on bit 4 was
+  planted (run r59).
 - Detailed routing of the derivative starts from 25 ps of setup miss on the
   global routes, against 20 ps for the other levels (runs r49 and r55).
 - The path check rests on registers beside the design that follow its
