@@ -37,7 +37,8 @@ PASS (31 passed, its figures within the record) and passed every own step,
 flows, ECO stages and sign-off steps of the earlier levels stay in the tree
 outside them, and all five earlier layouts rebuild byte for byte at commit
 7a9a4d9 (DEFs 85f9bb0d, 08231ca3, 33a55248, a5782994 and, for 1.6,
-34cd5f87). CI passed at 22f9b8b (708 s, fresh clone, empty HOME). The
+34cd5f87). CI passed at 22f9b8b (708 s, fresh clone, empty HOME) and at
+ea6efad (665 s). The
 repository holds no release tags; each release is named by its commit.
 
 ## Release 1.8
