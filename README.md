@@ -38,8 +38,8 @@ flows, ECO stages and sign-off steps of the earlier levels stay in the tree
 outside them, and all five earlier layouts rebuild byte for byte at commit
 7a9a4d9 (DEFs 85f9bb0d, 08231ca3, 33a55248, a5782994 and, for 1.6,
 34cd5f87). CI passed at 22f9b8b (708 s, fresh clone, empty HOME) and at
-ea6efad (665 s). The
-repository holds no release tags; each release is named by its commit.
+ea6efad (665 s). The repository holds no release tags; each release is named
+by its commit.
 
 ## Release 1.8
 
@@ -425,7 +425,7 @@ The 1.7 figures come from runs r48 to r54.
 
 | target | required | measured, 1.8 (`gfe_sq`) | run | 1.7 (r48 to r54) |
 |---|---|---|---|---|
-| SIGNOFF PASS | `make signoff` of the delivered level | the sign-off command: SIGNOFF PASS (30 passed), and every own step passed, in the work tree and in the release run | r56, r57 | SIGNOFF PASS, also in a release run |
+| SIGNOFF PASS | `make signoff` of the delivered level | the sign-off command: SIGNOFF PASS (30 passed), and every own step passed, in the work tree and in the release run; again at 94b4c4b with the cmf phase (31 passed, its figures within the record) | r56, r57, r59 | SIGNOFF PASS, also in a release run |
 | function | the 1.5 function with the seven port defects mended; bench in both simulators, gate simulation, equivalence, reset check, faults | all 24 bench runs pass; 16 of 16 faults caught, 17 of 17 with the cmf phase and fault of r59 | r55, r56, r59 | 15 of 15 faults |
 | FIFO-to-buffer path | every word written at most 16 `clk_core` cycles after its FIFO read | at most 16 in every bench run (assertion `read_to_write_bounded`); every run fails on the 1.7 sources | r55, r56 | up to 19 |
 | throughput | at least 22.2 bytes a cycle at the 200GE rate with `odu_valid` low where the stream needs no word, no frame lost | 22.27 (paced phase: 762 frames, none lost); none of 315 lost through bursts of low `odu_valid`; 28.64 with `odu_valid` high in every cycle | r55, r56 | 22.27, none lost; 28.64 |
